@@ -1,0 +1,626 @@
+Interface specification
+=======================
+
+The SNC address router takes requests from two mesh request ports, decides for
+each one a target cache slice, a memory channel group and the set of clusters
+that must be snooped, and returns the decision on the decision port of the same
+number. Lines that are placed outside the requester's cluster are tracked in a
+snoop-filter shadow, so that they can be recalled when the routing mode changes
+or when a cluster leaves fallback. Software configures the router over an
+AHB-Lite slave on the fabric clock.
+
+This document gives everything that is visible at the ports and registers. It is
+the reference for the testbench and for the reference model. The plan
+(``plan.rst``) gives the pipeline and floorplan behind it.
+
+Terms
+-----
+
+- A *line* is 64 bytes. The line address is ``line = addr[51:6]`` (46 bits).
+- The chip has 32 slices and four clusters. Slice ``s`` belongs to cluster
+  ``s[4:3]``, and core ``c`` belongs to cluster ``c[4:3]``. The *requester's
+  cluster* is ``core[4:3]``.
+- ``fold_k(x)`` is the XOR of the ``k``-bit groups of ``x``, taken from bit 0
+  upwards, with the last group padded with zeros.
+- ``N`` is the number of shadow banks (``SHADOW_BANKS``). The ``ID`` register
+  reports it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``clk``
+     - Router clock, 1.0 GHz. Every port except AHB-Lite is sampled and driven on
+       its rising edge.
+   * - ``rst_n``
+     - Reset of the ``clk`` domain, active low. Asserted asynchronously, released
+       synchronously inside the router.
+   * - ``hclk``
+     - Fabric clock, 400 MHz, asynchronous to ``clk``. AHB-Lite is sampled and
+       driven on its rising edge.
+   * - ``hresetn``
+     - Reset of the ``hclk`` domain, active low, synchronous to ``hclk``.
+
+Ports
+-----
+
+Request ports (``p`` = 0, 1), valid/ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - description
+   * - ``req{p}_valid``
+     - in
+     - 1
+     - request present
+   * - ``req{p}_ready``
+     - out
+     - 1
+     - router accepts; a request is accepted at a rising edge where valid and
+       ready are both high
+   * - ``req{p}_addr``
+     - in
+     - 52
+     - physical byte address
+   * - ``req{p}_core``
+     - in
+     - 5
+     - requesting core
+   * - ``req{p}_opcode``
+     - in
+     - 4
+     - request type (see Opcodes)
+
+Decision ports (``p`` = 0, 1), valid/ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - description
+   * - ``dec{p}_valid``
+     - out
+     - 1
+     - decision present; held with its payload until accepted
+   * - ``dec{p}_ready``
+     - in
+     - 1
+     - mesh accepts
+   * - ``dec{p}_slice``
+     - out
+     - 5
+     - target slice
+   * - ``dec{p}_chgrp``
+     - out
+     - 3
+     - memory channel group
+   * - ``dec{p}_snoop``
+     - out
+     - 4
+     - clusters to snoop, bit ``c`` for cluster ``c``
+   * - ``dec{p}_addr``, ``dec{p}_core``, ``dec{p}_opcode``
+     - out
+     - 52, 5, 4
+     - the request, unchanged
+
+Credit return and recall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - description
+   * - ``crd_valid``
+     - in
+     - 32
+     - bit ``s`` returns one credit of slice ``s`` in this cycle
+   * - ``rcl_valid``
+     - out
+     - 1
+     - recall present; held with its payload until accepted
+   * - ``rcl_ready``
+     - in
+     - 1
+     - mesh accepts
+   * - ``rcl_addr``
+     - out
+     - 52
+     - line to recall, ``{line, 6'b0}``
+   * - ``rcl_owners``
+     - out
+     - 4
+     - clusters that may hold the line
+   * - ``rcl_cause``
+     - out
+     - 2
+     - 0 mode switch, 1 end of fallback, 2 displacement (3 is never sent)
+
+The mesh must drain the recall port without waiting on this router's request or
+decision ports, because allocating requests are held while the recall queue has
+no free entry. The mesh must order an accepted recall ahead of every later
+decision on the same line.
+
+AHB-Lite slave (``hclk``): ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+``hready`` in, and ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out.
+
+Test: ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out.
+In functional operation ``scan_en`` and ``test_mode`` are 0. In the RTL the scan
+outputs are tied low; the scan chains are stitched by the layout flow.
+
+Opcodes
+-------
+
+The opcode is carried through unchanged. Two registers classify it:
+``ALLOC_MASK[op]`` marks opcodes that allocate the line in the requester's
+cluster, and ``UNIQUE_MASK[op]`` marks allocating opcodes that take the line
+unique. The reset values give the customary meaning below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - allocates
+     - unique
+   * - 0
+     - ``RD_SHARED``
+     - yes
+     - no
+   * - 1
+     - ``RD_CLEAN``
+     - yes
+     - no
+   * - 2
+     - ``RD_UNIQUE``
+     - yes
+     - yes
+   * - 3
+     - ``CLEAN_UNIQUE``
+     - yes
+     - yes
+   * - 4
+     - ``MAKE_UNIQUE``
+     - yes
+     - yes
+   * - 5 to 15
+     - reads without snoop, writes, evictions and maintenance
+     - no
+     - no
+
+Address hashes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - definition
+   * - shadow bank
+     - ``fold_6(line) mod N``
+   * - shadow set
+     - ``line[7:0]``
+   * - shadow tag
+     - ``line[45:8]`` (38 bits)
+   * - global slice
+     - ``fold_5(line)``
+   * - global channel group
+     - ``fold_3(line)``
+   * - map index
+     - ``addr[30+2g +: 8]``, where ``g`` is ``CTRL.GRANULE`` (1, 4, 16 or 64 GiB
+       regions)
+   * - cluster hash start
+     - ``fold_3(line)``
+
+Affinity map
+------------
+
+The map has 256 entries, one per address region. Both ports hold identical
+copies, and software writes both at once through the map window. An entry is a
+32-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 1:0
+     - ``HOME``
+     - home cluster of the region
+   * - 4:2
+     - ``CHGRP``
+     - memory channel group
+   * - 12:5
+     - ``SLICES``
+     - allowed slices within the home cluster, bit ``k`` for slice ``8*HOME+k``
+   * - 13
+     - ``VALID``
+     - entry in use
+   * - 14
+     - ``PARITY``
+     - even parity over bits 13:0, computed by the router on every write
+   * - 31:15
+     - reserved
+     - written as zero, read as zero
+
+An entry is *usable* when ``VALID`` is 1 and its parity holds. A parity failure
+increments ``MAP_ERRORS`` once for each request that reads it.
+
+Routing decision
+----------------
+
+The routing mode (``CTRL.MODE``) and the fallback flags are bound to a request
+when it leaves the hash stage, which is no earlier than its acceptance and, when
+nothing holds it, one cycle after.
+
+*Flat routing* is used when ``CTRL.MODE`` is 1 or the entry is not usable:
+``slice`` is the global slice, ``chgrp`` is the global channel group, and the
+home cluster is ``slice[4:3]``.
+
+*SNC routing* is used otherwise, with ``home = HOME`` and ``chgrp = CHGRP``:
+
+- If the request allocates and cluster ``home`` is in fallback, the request is
+  *diverted*: ``slice`` is the global slice.
+- Else the *cluster hash* picks the slice. The candidates are
+  ``SLICES & CLUSTER_SLICES[home]``, or ``CLUSTER_SLICES[home]`` alone when that
+  is zero. Starting at bit ``fold_3(line)`` and moving upwards cyclically, the
+  first candidate bit ``k`` gives ``slice = 8*home + k``. When both masks are
+  zero, the global slice is used.
+
+The request *updates* the shadow when it allocates and either it is diverted or
+``slice[4:3]`` differs from the requester's cluster. Other requests only look
+the shadow up.
+
+Shadow entry
+------------
+
+Each bank holds 256 entries, one per set, as a 64-bit codeword of 57 data bits
+and 7 check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 37:0
+     - ``TAG``
+     - ``line[45:8]``
+   * - 41:38
+     - ``OWNERS``
+     - clusters that may hold the line
+   * - 43:42
+     - ``STATE``
+     - 0 invalid, 1 shared, 2 unique (3 is never written and reads as shared)
+   * - 46:44
+     - ``FB``
+     - fallback tag: bit 46 valid, bits 45:44 the cluster whose fallback placed
+       the line
+   * - 47
+     - ``LOST``
+     - the set has lost a tracked line to an uncorrectable error
+   * - 56:48
+     - spare
+     - written as zero
+   * - 63:57
+     - check bits
+     - SEC-DED code below
+
+An entry is *valid* when ``STATE`` is not 0. A lookup *hits* when the entry is
+valid and ``TAG`` equals the request's tag.
+
+The code is a Hsiao (64,57) code. Data bit ``i`` has the 7-bit column ``H[i]``:
+the 35 patterns of weight 3 in increasing order for ``i`` = 0 to 34, the 21
+patterns of weight 5 in increasing order for ``i`` = 35 to 55, and ``0x7F`` for
+``i`` = 56. Check bit ``j`` is the XOR of the data bits whose column has bit
+``j`` set. On a read, the syndrome is the stored check bits XOR the recomputed
+ones. A zero syndrome is clean. A syndrome equal to a data column or of weight 1
+is a single error, which is corrected. Every other syndrome is a double error.
+
+Shadow operation
+----------------
+
+Each request looks up its set. The snoop vector of its decision is the OR of:
+
+- ``OWNERS`` of the entry when the lookup hits,
+- ``4'b1111`` when the word had a double error, or when the lookup misses in a set
+  whose ``LOST`` bit is set,
+- the bit of the home cluster when the request is diverted,
+- ``rcl_owners`` of every recall for the same line that is in the recall queue
+  when the decision is made, including one pushed by an earlier operation on the
+  same set.
+
+The lookup sees the entry as left by every earlier operation on its set, where
+earlier means granted at the hash stage in an earlier cycle. An update is visible
+to a lookup of the same set in the next cycle.
+
+An update then writes the set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry before
+     - entry after
+     - recall
+   * - hit
+     - ``OWNERS`` gets the requester's cluster: ORed in for a shared allocation,
+       alone for a unique one. ``STATE`` is unique when ``OWNERS`` has one bit and
+       the opcode is unique, else shared. ``FB`` is the request's tag when the
+       request is diverted, else unchanged.
+     - none
+   * - valid, other tag
+     - the new line, owned by the requester's cluster, with the request's ``FB``
+     - the old entry, cause 2 (displacement)
+   * - invalid
+     - the new line, owned by the requester's cluster, with the request's ``FB``
+     - none
+
+A diverted request's ``FB`` is ``{1, home}``, any other request's is 0. Every
+write keeps ``LOST``, and a write that follows a double error sets it. A write
+whose entry would not change leaves the SRAM disabled.
+
+Error counting: a single error increments ``SEC_COUNT`` and a double error
+``DED_COUNT``, once for each request lookup or walker read that takes its entry
+from the SRAM word. A lookup that receives its entry by forwarding from an
+in-flight operation counts nothing. Diagnostic reads count nothing.
+
+Mode switch, fallback and recall walks
+--------------------------------------
+
+*Occupancy.* Each slice has an 8-bit occupancy counter. It increments for each
+decision accepted on either decision port with that slice (by 2 when both ports
+send one in the same cycle) and decrements for each ``crd_valid`` bit. It
+saturates at 0 and 255. Each cluster's sum is the sum of its eight counters.
+
+*Fallback.* Cluster ``c`` is in fallback while its sum is greater than
+``THRESHOLD[c]``. The flag follows the sum within two cycles.
+
+*Triggers.* A write to ``CTRL`` that changes ``MODE`` sets the mode trigger.
+When cluster ``c`` leaves fallback and then stays out of it for 512 cycles (the
+dwell), the trigger of cluster ``c`` is set. Re-entering fallback during the
+dwell cancels it.
+
+*Walks.* When no walk is running and a trigger is set, a walk starts no earlier
+than eight cycles after the latest trigger, so that every request bound to the
+old mode has written the shadow. The walk takes the set triggers as its match
+set and clears them, and triggers that arrive during the walk wait for the next
+one. It reads every set of every bank once. A valid entry matches when the mode
+trigger is in the match set, or when its ``FB`` is valid and names a cluster in
+the match set. A matching entry is pushed as a recall (cause 0 when the mode
+trigger is in the match set, else 1) and written invalid, keeping ``LOST``.
+
+*Walk rate.* The walker uses read slots that no port was granted, at most one
+every two cycles in each bank, and never holds a port, except that after 16
+consecutive refused cycles in one bank it takes that bank's next read slot and
+the competing port is held for one cycle. A walk therefore ends within
+``256 * 17`` cycles plus the time that ``rcl_ready`` is low.
+
+*Recall queue.* Sixteen entries, sent in push order. An allocating request
+reserves an entry when it leaves the hash stage and releases it if it displaced
+nothing. The walker reserves one for each read. Nothing is reserved past the
+sixteenth entry: an allocating request then waits at the hash stage, and the
+walker pauses.
+
+*Initialization.* After ``rst_n`` is released, the router writes every set of
+every bank invalid, with ``LOST`` clear, in about 260 cycles, and then sets
+``STATUS.INIT_DONE``.
+
+Throughput and latency
+----------------------
+
+- ``req{p}_ready`` is high when ``CTRL.ENABLE`` and ``STATUS.INIT_DONE`` are set,
+  the router is out of reset, and the port is not held. Each port accepts up to
+  one request per cycle.
+- A port is held at the hash stage when its bank's read slot goes to the other
+  port, to a reserved write or to the walker, when its decision queue (ten
+  entries) has no room for another request, when it allocates and the recall
+  queue has no free entry, and for one cycle for each map access from AHB-Lite.
+- When both ports want one bank in one cycle, a port held in the previous cycle
+  wins, and otherwise the port that lost the last tie wins.
+- Uncontended, ``dec{p}_valid`` rises eight cycles after the edge that accepted
+  the request (limit 10). With ``dec{p}_ready`` high, a decision leaves exactly
+  seven cycles after its request left the hash stage, so the order in time of two
+  decisions on one set is their grant order.
+- Decisions leave each port in the order in which its requests were accepted.
+- The sustained workload (uniform addresses, one update in eight, ``dec_ready``
+  and ``rcl_ready`` high) must average at least 1.6 requests per cycle over both
+  ports.
+
+Registers
+---------
+
+All registers are 32 bits wide and accessed as words (``hsize`` = 2). Registers
+live in the ``clk`` domain, and a write takes effect there before its AHB-Lite
+transfer completes. Reserved bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x534E01nn``
+     - ``nn`` is ``N``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``, [1] ``MODE`` (0 SNC, 1 flat), [3:2] ``GRANULE``,
+       [4] ``PARITY_FLIP`` (map writes store inverted parity, for tests)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``INIT_DONE``, [1] ``WALK_ACTIVE``, [7:4] fallback flags,
+       [11:8] cluster triggers, [12] mode trigger, [19:16] dwell running
+   * - 0x00C
+     - ``ALLOC_MASK``
+     - RW
+     - ``0x001F``
+     - [15:0] allocating opcodes
+   * - 0x010
+     - ``UNIQUE_MASK``
+     - RW
+     - ``0x001C``
+     - [15:0] unique opcodes
+   * - 0x014
+     - ``CLUSTER_SLICES``
+     - RW
+     - ``0xFFFFFFFF``
+     - byte ``c``: enabled slices of cluster ``c``
+   * - 0x020 + 4c
+     - ``THRESHOLD[c]``
+     - RW
+     - ``0x7FF``
+     - [10:0] fallback threshold of cluster ``c``
+   * - 0x030
+     - ``SEC_COUNT``
+     - RW
+     - 0
+     - [15:0] corrected errors, saturating; any write clears
+   * - 0x034
+     - ``DED_COUNT``
+     - RW
+     - 0
+     - [15:0] double errors, saturating; any write clears
+   * - 0x038
+     - ``MAP_ERRORS``
+     - RW
+     - 0
+     - [15:0] map parity failures, saturating; any write clears
+   * - 0x040
+     - ``DIAG_SEL``
+     - RW
+     - 0
+     - [7:0] set, [11:8] bank
+   * - 0x044
+     - ``DIAG_CMD``
+     - WO
+     - 
+     - write 1 reads the selected word into ``DIAG_RDATA``, write 2 writes it
+   * - 0x048, 0x04C
+     - ``DIAG_WDATA0``, ``DIAG_WDATA1``
+     - RW
+     - 0
+     - data bits 31:0 and 56:32 for a diagnostic write
+   * - 0x050, 0x054
+     - ``DIAG_FLIP0``, ``DIAG_FLIP1``
+     - RW
+     - 0
+     - codeword bits 31:0 and 63:32 inverted after encoding on a diagnostic write
+   * - 0x058, 0x05C
+     - ``DIAG_RDATA0``, ``DIAG_RDATA1``
+     - RO
+     - 0
+     - raw codeword bits 31:0 and 63:32 of the last diagnostic read
+   * - 0x100 + 4s
+     - ``OCCUPANCY[s]``
+     - RO
+     - 0
+     - [7:0] occupancy of slice ``s``
+   * - 0x180 + 4c
+     - ``CLUSTER_SUM[c]``
+     - RO
+     - 0
+     - [10:0] occupancy sum of cluster ``c``
+   * - 0x400 + 4i
+     - ``MAP[i]``
+     - RW
+     - none
+     - affinity entry ``i``
+
+A diagnostic command takes the bank's next free slot through the bank pipeline,
+so it is ordered with requests on that set, and its AHB-Lite transfer completes
+after the word has been read or written. A map access holds both request ports at
+the hash stage for one cycle, writes both copies on the same edge (reads come from
+copy 0), and completes its transfer after that edge.
+
+AHB-Lite responses
+------------------
+
+- ``htrans`` IDLE or BUSY gets a zero-wait OKAY.
+- A transfer to an address not listed above, or with ``hsize`` other than 2,
+  gets an ERROR response. Writes to RO registers are ignored with OKAY.
+- Register transfers cross to the ``clk`` domain and take wait states
+  (``hreadyout`` low) until the ``clk`` side has answered.
+- Every ERROR response takes two cycles, as AHB-Lite requires.
+
+Resets
+------
+
+*Reset of the* ``clk`` *domain alone* (``rst_n`` low):
+
+- ``req{p}_ready``, ``dec{p}_valid`` and ``rcl_valid`` fall at once, without
+  waiting for an edge, so no transfer takes place on those ports while the reset
+  is asserted.
+- Every ``clk``-domain register returns to its reset value: configuration,
+  counters, queues and walks. Requests in flight, decisions and recalls not yet
+  accepted are dropped. The maps keep their contents, but ``CTRL.ENABLE`` is 0.
+- After the release, the shadow is initialized (all tracking is dropped without
+  recalls) and the request ports stay not ready until software sets
+  ``CTRL.ENABLE``. A request offered in the first cycle after the release is not
+  accepted.
+- Every AHB-Lite transfer that the slave has started or starts while the ``clk``
+  side is in reset, including one waiting for its answer, gets an ERROR response.
+  The ``hclk`` side sees the release within three ``hclk`` cycles, and transfers
+  complete normally from then on.
+- The system must flush the lines that the shadow tracks before asserting
+  ``rst_n`` alone.
+
+*Reset of the* ``hclk`` *domain alone* (``hresetn`` low):
+
+- The AHB-Lite slave returns to idle with ``hreadyout`` high and ``hresp`` OKAY.
+  A transfer that had already crossed to the ``clk`` side is completed there, and
+  its answer is discarded.
+- Routing, configuration and the shadow are not affected.
+- A transfer in the first cycle after ``hresetn`` is released is accepted.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two requests on one set, either port
+     - the later in grant order sees the earlier one's update
+   * - both ports, one bank, one cycle
+     - one is held a cycle by the tie rule; its lookup sees the winner's update
+   * - request and walker on one set
+     - ordered by their read slots; a request after the walker's read sees the
+       invalidated entry and the queued recall
+   * - request for a line whose recall is queued
+     - the recall's owners are in the snoop vector
+   * - map write and requests to that region
+     - requests leaving the hash stage in the cycle after the write see the new
+       entry on both ports; requests leaving earlier see the old one
+   * - two map writes to one entry
+     - applied in AHB-Lite order
+   * - ``CTRL`` write and requests
+     - a request accepted after the write's transfer completes is routed by the
+       new value
+   * - two clusters' triggers and a mode trigger during a walk
+     - all wait, and the next walk matches their union
+   * - diagnostic write and requests on one set
+     - ordered by their slots in the bank
+   * - credit return and decision for one slice in one cycle
+     - both apply; the counter changes by their difference
