@@ -1,0 +1,151 @@
+// Decision egress of one port: snoop return, join, decision queue and output register.
+module snc_egress
+  import snc_pkg::*;
+#(
+  parameter int SHADOW_BANKS = 8,
+  parameter bit PORT = 1'b0
+) (
+  input  logic                    clk,
+  input  logic                    gated_clk,
+  input  logic                    rst,
+
+  input  logic                    slot_grant,
+  output logic                    credit_available,
+
+  input  logic                    join_valid,
+  input  logic [ADDR_WIDTH-1:0]   join_addr,
+  input  logic [4:0]              join_core,
+  input  logic [3:0]              join_opcode,
+  input  logic [4:0]              join_slice,
+  input  logic [2:0]              join_chgrp,
+  input  logic [3:0]              join_snoop,
+  input  logic [3:0]              recall_owners,
+
+  input  logic [SHADOW_BANKS-1:0] bank_result_valid,
+  input  logic [SHADOW_BANKS-1:0] bank_result_port,
+  input  logic [4*SHADOW_BANKS-1:0] bank_result_snoop,
+
+  output logic                    dec_valid,
+  input  logic                    dec_ready,
+  output logic [4:0]              dec_slice,
+  output logic [2:0]              dec_chgrp,
+  output logic [3:0]              dec_snoop,
+  output logic [ADDR_WIDTH-1:0]   dec_addr,
+  output logic [4:0]              dec_core,
+  output logic [3:0]              dec_opcode,
+
+  output logic                    decision_fire,
+  output logic [4:0]              decision_slice,
+
+  output logic                    clock_enable
+);
+
+  localparam int CREDITS = 10;
+  localparam int ARRAY_DEPTH = CREDITS - 1;
+  localparam int WIDTH = ADDR_WIDTH + 5 + 4 + 5 + 3 + 4;
+
+  logic [3:0]       used;
+  logic [3:0]       used_next;
+  logic             enable_q;
+
+  logic [3:0]       return_snoop;
+  logic [3:0]       return_next;
+  logic [WIDTH-1:0] join_word;
+
+  logic [WIDTH-1:0] array_word [ARRAY_DEPTH];
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [3:0]       array_count;
+  logic             array_pop;
+
+  logic             out_valid;
+  logic [WIDTH-1:0] out_word;
+
+  // CREDITS
+  // One credit for each request from its grant until its decision is taken,
+  // so the queue never overflows and nothing behind the hash stage stalls.
+  assign decision_fire = dec_valid & dec_ready;
+  assign used_next = used + {3'd0, slot_grant} - {3'd0, decision_fire};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used <= 4'd0;
+      credit_available <= 1'b0;
+      enable_q <= 1'b0;
+    end else begin
+      used <= used_next;
+      credit_available <= used_next != 4'(CREDITS);
+      enable_q <= used_next != 4'd0;
+    end
+  end
+
+  assign clock_enable = enable_q | rst;
+
+  // SNOOP RETURN
+  always_comb begin
+    return_next = 4'd0;
+    for (int b = 0; b < SHADOW_BANKS; b++) begin
+      if (bank_result_valid[b] && bank_result_port[b] == PORT) begin
+        return_next = return_next | bank_result_snoop[4*b +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    return_snoop <= return_next;
+  end
+
+  // JOIN
+  assign join_word = {join_slice, join_chgrp, join_snoop | return_snoop | recall_owners,
+                      join_addr, join_core, join_opcode};
+
+  // DECISION QUEUE
+  assign array_pop = (array_count != 4'd0) & (~out_valid | dec_ready);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      array_count <= 4'd0;
+    end else begin
+      if (join_valid) begin
+        write_pointer <= (write_pointer == 4'(ARRAY_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (array_pop) begin
+        read_pointer <= (read_pointer == 4'(ARRAY_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+      array_count <= array_count + {3'd0, join_valid} - {3'd0, array_pop};
+    end
+  end
+
+  for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_entry
+    always_ff @(posedge gated_clk) begin
+      if (join_valid && write_pointer == 4'(i)) begin
+        array_word[i] <= join_word;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (array_pop) begin
+      out_valid <= 1'b1;
+    end else if (dec_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (array_pop) begin
+      out_word <= array_word[read_pointer];
+    end
+  end
+
+  // The valid is cut at once by the asynchronously asserted reset.
+  assign dec_valid = out_valid & ~rst;
+  assign {dec_slice, dec_chgrp, dec_snoop, dec_addr, dec_core, dec_opcode} = out_word;
+  assign decision_slice = dec_slice;
+
+endmodule
