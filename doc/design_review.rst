@@ -1,0 +1,245 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements, by working
+concrete cases through ordinary operation, limits, errors, mode changes and the
+budgets. Each finding below gives the failing case, its severity, the fix taken
+into the plan or the reason for none, and the run that covers it. Serious
+findings are R1 to R11, minor ones m1 to m11.
+
+No run had been made when this table was written. The last column names the
+testbench run or flow stage that will cover each finding, and run names are
+kept in that column only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Unit clock gates opened a cycle after they were needed. A request after
+       an idle cycle, a lone credit return or an AHB-Lite address phase met a
+       closed gate, so a payload or credit was lost and a register write hung.
+     - serious
+     - Inputs that arrive without warning are sampled on the ungated clock,
+       and the unit enables are derived from those samplers.
+     - ``latency``, ``idle``, gated-share script
+   * - R2
+     - A synchronous reset could not reach flops behind a closed gate, so a
+       reset while idle left the mode and the queue pointers stale, and
+       control outputs were unknown after power-up.
+     - serious
+     - Every gate is held open during its domain's reset, and SRAM enables are
+       held low.
+     - four-state simulation, ``resets``
+   * - R3
+     - Ports took transfers while the logic behind them was in reset. A
+       request was accepted on the resetting edge, the first AHB-Lite transfer
+       after ``hresetn`` was dropped with OKAY, and a transfer waiting across
+       ``rst_n`` ended OKAY without effect.
+     - serious
+     - ``req_ready`` falls with the asynchronous reset, ``hresetn`` is a
+       synchronous reset of the slave, and every transfer during a ``clk``
+       reset ends with ERROR.
+     - ``resets``
+   * - R4
+     - Traffic read each map every cycle, so an AHB-Lite map write never found
+       a slot and ``hreadyout`` stayed low, or the two copies diverged.
+     - serious
+     - A map access holds both ports at the hash stage for one cycle and
+       writes both copies on one edge.
+     - ``maps``
+   * - R5
+     - An update to a set holding another valid line overwrote it, so that
+       line was never recalled. Pushing it instead could overflow the recall
+       queue while ``rcl_ready`` was low.
+     - serious
+     - The displaced entry is pushed with its own cause. Allocating requests
+       reserve a queue entry at the hash stage, and the mesh drains recalls
+       independently.
+     - ``backpressure``
+   * - R6
+     - The walker's read, push and invalidate were separate steps. A request
+       could merge a new owner between them and the invalidate erased it, or
+       reads in flight found the queue full and their entries were lost.
+     - serious
+     - Walker operations pass through the bank pipeline with the write slot
+       reserved at read + 3, and the walker reads only with a queue entry
+       reserved.
+     - bank-pipeline model, ``walks``
+   * - R7
+     - A cluster hovering at its threshold ended fallback every few cycles,
+       each end started a full walk, throughput fell below 1.6, and a single
+       pending record lost triggers.
+     - serious
+     - The walk waits for a 512-cycle dwell, each trigger has its own bit, and
+       the walker uses spare slots at most one cycle in two in each bank. The
+       throughput cost of a walk at that rate is listed under Open points in
+       the Design plan.
+     - ``walks``
+   * - R8
+     - A 20 um channel between a bank pair had to hold about 860 um2 of logic
+       in 840 um2, and a soft blockage at its mouth took more.
+     - serious
+     - The pair's logic fills the channel and a 30 um apron below it, the
+       mouths stay open, and blockages go only where global routing
+       overflows.
+     - placement run (density and congestion of the bank rows, placed timing
+       of the bank stages)
+   * - R9
+     - Banks stacked singly on the east edge needed 168 um of height at 10
+       banks in a core of about 137 um, and left 4 um at 8 banks.
+     - serious
+     - Banks go in facing pairs, and the floorplan script checks the height.
+       The margins derived in the Design plan find the north row too wide at
+       8 banks, which is listed there under Open points.
+     - floorplan check
+   * - R10
+     - A clock gate for each SRAM hung on a leaf put the SRAM clock pins at
+       about 385 ps, over the 350 ps limit and later than the bank's
+       registers.
+     - serious
+     - Each SRAM gate hangs at the end of its bank's trunk, for 315 ps with
+       the late derate.
+     - clock tree run, insertion and skew script
+   * - R11
+     - One feed point for each bump gave more than 2.4% drop at full load,
+       with the bank row drawing over 2 W/mm2.
+     - serious
+     - Each bump feeds every M9 strap of its net under a 20 um pad, M9 straps
+       of both nets run under every bump row, and M8 and M9 are widened over
+       the banks. The pad size is stated as an assumption for integration.
+     - sign-off ir, with the IR map
+   * - m1
+     - Near west-side sinks arrive about 200 ps before the far banks, against
+       80 ps of skew.
+     - minor
+     - The near branches are padded after the tree is built.
+     - clock tree run, insertion and skew script
+   * - m2
+     - Delay lines loading every cycle would be ungated and pull the gated
+       share to about 90%.
+     - minor
+     - The delay lines sit behind the egress gates and load only valid data.
+     - gated-share script, ``idle``
+   * - m3
+     - The update fields come from the map read and cannot travel on the
+       cycle-1 bus.
+     - minor
+     - They follow a cycle later on their own field, and the hash stage's
+       output register serves as the transport register.
+     - ``hazards``, ``latency``
+   * - m4
+     - Sizing the core from the repaired netlist would start below 54%.
+     - minor
+     - Starting utilization is defined on the synthesized netlist with scan
+       flops, plus the macros.
+     - floorplan check
+   * - m5
+     - The walker both took free slots and held ports.
+     - minor
+     - The walker takes free slots only. The second review's case 5 has since
+       let it hold the competing port for one cycle after 16 refusals.
+     - ``walks``
+   * - m6
+     - A held port that lost the next tie let a later lookup pass an earlier
+       update on the same set.
+     - minor
+     - A port held in the previous cycle wins the tie, and order on a set is
+       the grant order.
+     - ``hazards``
+   * - m7
+     - Setting the enable before the initialization walk ended let lookups
+       read uninitialized words.
+     - minor
+     - ``req_ready`` also waits for the end of the walk.
+     - ``resets``
+   * - m8
+     - A reset of ``clk`` alone drops all tracking and resets the mode.
+     - minor
+     - None in the block, because the reset is meant to clear the shadow. The
+       Integration notes require the system to flush tracked lines first, and
+       the occupancy counters saturate at zero.
+     - ``resets``
+   * - m9
+     - A request held at the hash stage across a mode switch would be counted
+       as an old-mode request.
+     - minor
+     - Mode and fallback flags bind as a request leaves the hash stage.
+     - ``walks``
+   * - m10
+     - A lookup that forwarded from an in-flight update could count the
+       stored word's error a second time, or report all clusters.
+     - minor
+     - A forwarding lookup takes no error flags from the SRAM word.
+     - ``ecc``
+   * - m11
+     - An ordinary allocation merging into an entry with a fallback tag could
+       clear the tag.
+     - minor
+     - A merge keeps the tag unless the request carries its own (case 4
+       below).
+     - ``walks``
+
+Second review
+-------------
+
+A second review of the plan found six cases in the recall and error rules.
+Each is now settled in the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 12 18
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Fallback sent a request away from a line still held in its home slice
+       without snooping the home cluster, so old data could be read.
+     - Every diverted request sets the home cluster's bit in its snoop
+       vector.
+     - ``hazards``
+     - Fixed in the specification. RTL and test in progress.
+   * - 2
+     - A line waiting in the recall queue was invisible to lookups, so a
+       request could read old data before the recall reached the cluster.
+     - Lookups are compared with queued and newly pushed recalls and take in
+       their owners. The mesh orders an accepted recall before later
+       decisions on that line.
+     - ``hazards``
+     - Fixed in the specification. RTL and test in progress.
+   * - 3
+     - A diverted allocation whose global slice fell in the requester's own
+       cluster was never tracked, so it was never recalled.
+     - Every diverted allocating request updates the shadow.
+     - ``walks``
+     - Fixed in the specification. RTL and test in progress.
+   * - 4
+     - A diverted allocation that merged into an existing entry kept the old
+       fallback tag, so the fallback walk skipped the line.
+     - A merge writes the request's fallback tag when it is valid.
+     - ``walks``
+     - Fixed in the specification. RTL and test in progress.
+   * - 5
+     - Steady traffic to one bank could refuse the walker every cycle and stop
+       a walk indefinitely.
+     - After 16 refused cycles the walker takes the bank's next read slot and
+       holds the competing port for one cycle. A walk then ends within
+       256 x 17 cycles plus recall back-pressure.
+     - ``walks``
+     - Fixed in the specification. RTL and test in progress.
+   * - 6
+     - A write after a double-bit error dropped the damaged entry, so a
+       detected error turned into stale data.
+     - A ``LOST`` bit, set by that write and kept by every write, makes misses
+       in the set report all four clusters until software clears it through
+       the diagnostic window after a flush.
+     - ``ecc``
+     - Fixed in the specification. RTL and test in progress.
