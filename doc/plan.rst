@@ -687,11 +687,11 @@ under 40 s together.
        first cycle after each reset ends
 
 Sign-off runs the installed sign-off command against the sign-off limits, in
-both modes at the slow and fast corners. The project's own scripts measure what the
-command does not: utilization and the floorplan rules, clock insertion and
-skew including the SRAM clock pins, the Vt mix, the clock-gated share, the two
-power ratios, a shift simulation through every chain, and a four-state
-simulation in which no control output is unknown after reset. The run table
+both modes at the slow and fast corners. The project's own scripts measure
+what the command does not: utilization and the floorplan rules, clock
+insertion and skew including the SRAM clock pins, the Vt mix, the clock-gated
+share, the two power ratios, a shift simulation through every chain, and a
+four-state simulation in which no control output is unknown after reset. The run table
 and the run records hold the figures as they are made.
 
 Open points
@@ -705,8 +705,9 @@ Open points
   the first floorplan run and reviewed like any other change to the
   architecture.
 - Walker pace. At the specification's full walk rate a walk that matches few
-  entries holds throughput near 0.95 requests a cycle for about 600 cycles. Pacing the walker
-  under load keeps 1.69 and stays inside the specification's bound.
+  entries holds throughput near 0.95 requests a cycle for about 600 cycles.
+  Pacing the walker under load keeps 1.69 and stays inside the
+  specification's bound.
 - Scan chains. At 10 banks the flop estimate needs 25 chains, one more than
   the Interface specification provides.
 - Latency. A transport register added after placement changes the
