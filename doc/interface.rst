@@ -257,7 +257,8 @@ copies, and software writes both at once through the map window. An entry is a
      - written as zero, read as zero
 
 An entry is *usable* when ``VALID`` is 1 and its parity holds. A parity failure
-increments ``MAP_ERRORS`` once for each request that reads it.
+increments ``MAP_ERRORS`` once for each request that reads the entry in SNC mode,
+whatever its ``VALID`` bit.
 
 Routing decision
 ----------------
@@ -277,8 +278,9 @@ home cluster is ``slice[4:3]``.
 - Else the *cluster hash* picks the slice. The candidates are
   ``SLICES & CLUSTER_SLICES[home]``, or ``CLUSTER_SLICES[home]`` alone when that
   is zero. Starting at bit ``fold_3(line)`` and moving upwards cyclically, the
-  first candidate bit ``k`` gives ``slice = 8*home + k``. When both masks are
-  zero, the global slice is used.
+  first candidate bit ``k`` gives ``slice = 8*home + k``. When
+  ``CLUSTER_SLICES[home]`` is zero there is no candidate, and the global slice is
+  used.
 
 The request *updates* the shadow when it allocates and either it is diverted or
 ``slice[4:3]`` differs from the requester's cluster. Other requests only look
@@ -367,15 +369,22 @@ An update then writes the set:
    * - invalid
      - the new line, owned by the requester's cluster, with the request's ``FB``
      - none
+   * - double error
+     - the new line as for an invalid entry, with ``LOST`` set
+     - none
+
+A new line's ``STATE`` is unique for a unique opcode and shared otherwise.
 
 A diverted request's ``FB`` is ``{1, home}``, any other request's is 0. Every
-write keeps ``LOST``, and a write that follows a double error sets it. A write
-whose entry would not change leaves the SRAM disabled.
+write keeps ``LOST``, and a write that follows a double error sets it. An entry
+that is written invalid is all zeros apart from ``LOST``. A write whose entry
+would not change leaves the SRAM disabled.
 
 Error counting: a single error increments ``SEC_COUNT`` and a double error
 ``DED_COUNT``, once for each request lookup or walker read that takes its entry
-from the SRAM word. A lookup that receives its entry by forwarding from an
-in-flight operation counts nothing. Diagnostic reads count nothing.
+from the SRAM word. A lookup forwards, and counts nothing, when a request or
+walker operation on its set had its read slot one or two cycles earlier.
+Diagnostic reads count nothing.
 
 Mode switch, fallback and recall walks
 --------------------------------------
@@ -400,7 +409,9 @@ set and clears them, and triggers that arrive during the walk wait for the next
 one. It reads every set of every bank once. A valid entry matches when the mode
 trigger is in the match set, or when its ``FB`` is valid and names a cluster in
 the match set. A matching entry is pushed as a recall (cause 0 when the mode
-trigger is in the match set, else 1) and written invalid, keeping ``LOST``.
+trigger is in the match set, else 1) and written invalid, keeping ``LOST``. A
+word with a double error is counted, pushes nothing and is written invalid with
+``LOST`` set. The order of a walk's recalls in the queue is free.
 
 *Walk rate.* The walker uses read slots that no port was granted, at most one
 every two cycles in each bank, and never holds a port, except that after 16
@@ -415,7 +426,7 @@ sixteenth entry: an allocating request then waits at the hash stage, and the
 walker pauses.
 
 *Initialization.* After ``rst_n`` is released, the router writes every set of
-every bank invalid, with ``LOST`` clear, in about 260 cycles, and then sets
+every bank invalid, with ``LOST`` clear, within 300 cycles, and then sets
 ``STATUS.INIT_DONE``.
 
 Throughput and latency
@@ -514,8 +525,9 @@ transfer completes. Reserved bits read as zero.
    * - 0x044
      - ``DIAG_CMD``
      - WO
-     - 
-     - write 1 reads the selected word into ``DIAG_RDATA``, write 2 writes it
+     - 0
+     - write 1 reads the selected word into ``DIAG_RDATA``, write 2 writes it;
+       other values do nothing, and reads return 0
    * - 0x048, 0x04C
      - ``DIAG_WDATA0``, ``DIAG_WDATA1``
      - RW
@@ -547,9 +559,12 @@ transfer completes. Reserved bits read as zero.
      - none
      - affinity entry ``i``
 
-A diagnostic command takes the bank's next free slot through the bank pipeline,
-so it is ordered with requests on that set, and its AHB-Lite transfer completes
-after the word has been read or written. A map access holds both request ports at
+A diagnostic command waits until the selected bank has no operation in flight,
+then takes its next free slot, so it is ordered with requests on that set. A
+diagnostic write stores the codeword as given, and a later lookup reads it with
+any injected error. The command's AHB-Lite transfer completes after the word has
+been read or written. A command that selects a bank of ``N`` or above gets an
+ERROR response. A map access holds both request ports at
 the hash stage for one cycle, writes both copies on the same edge (reads come from
 copy 0), and completes its transfer after that edge.
 
@@ -557,8 +572,10 @@ AHB-Lite responses
 ------------------
 
 - ``htrans`` IDLE or BUSY gets a zero-wait OKAY.
-- A transfer to an address not listed above, or with ``hsize`` other than 2,
-  gets an ERROR response. Writes to RO registers are ignored with OKAY.
+- ``hsel`` low is treated as IDLE.
+- A transfer to an address not listed above, to an address that is not word
+  aligned, or with ``hsize`` other than 2, gets an ERROR response. Writes to RO
+  registers are ignored with OKAY.
 - Register transfers cross to the ``clk`` domain and take wait states
   (``hreadyout`` low) until the ``clk`` side has answered.
 - Every ERROR response takes two cycles, as AHB-Lite requires.
