@@ -691,8 +691,8 @@ both modes at the slow and fast corners. The project's own scripts measure
 what the command does not: utilization and the floorplan rules, clock
 insertion and skew including the SRAM clock pins, the Vt mix, the clock-gated
 share, the two power ratios, a shift simulation through every chain, and a
-four-state simulation in which no control output is unknown after reset. The run table
-and the run records hold the figures as they are made.
+four-state simulation in which no control output is unknown after reset. The
+run table and the run records hold the figures as they are made.
 
 Open points
 -----------
