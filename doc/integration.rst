@@ -128,7 +128,7 @@ edge. It is released synchronously inside the block. ``hresetn`` resets the
 ``hclk`` domain and must be released in step with ``hclk``, as AHB-Lite
 requires.
 
-After ``rst_n`` is released, the block clears the shadow in about 260 cycles
+After ``rst_n`` is released, the block clears the shadow within 300 cycles
 and then sets ``STATUS.INIT_DONE``. The maps have no reset value, so software
 must write all 256 entries after power-up, and then the thresholds, cluster
 slice sets and ``CTRL.ENABLE``. The request ports stay not ready until then.

@@ -415,7 +415,8 @@ Triggers and walks.
 - The walk reads every set of every bank once. An entry matches when the mode
   trigger is in the match set, or when its fallback tag names a cluster in the
   match set. A match is pushed as a recall (cause 0 for a mode switch, else 1)
-  and written invalid, keeping ``LOST``.
+  and written invalid, keeping ``LOST``. A word with a double error is
+  counted, pushes nothing and is written invalid with ``LOST`` set.
 - A walker operation passes through the bank pipeline like an update. Its
   write slot is reserved at read + 3 when the read is granted, the merge stage
   decides the match, and the SRAM stays disabled when there is none. Requests
@@ -439,7 +440,7 @@ stage and the walker pauses before its next read, never between a read and
 its write, so nothing is lost.
 
 After ``rst_n`` is released, an initialization walk writes every set invalid
-with ``LOST`` clear in about 260 cycles. The request ports stay not ready until
+with ``LOST`` clear within 300 cycles. The request ports stay not ready until
 it has ended and software has set ``CTRL.ENABLE``.
 
 The message protocol (requests, updates, recalls, mode switch and fallback end)
