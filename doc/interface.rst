@@ -11,7 +11,7 @@ AHB-Lite slave on the fabric clock.
 
 This document gives everything that is visible at the ports and registers. It is
 the reference for the testbench and for the reference model. The plan
-(``plan.rst``) gives the pipeline and floorplan behind it.
+(the architecture plan) gives the pipeline and floorplan behind it.
 
 Terms
 -----
@@ -398,7 +398,7 @@ saturates at 0 and 255. Each cluster's sum is the sum of its eight counters.
 ``THRESHOLD[c]``. The flag follows the sum within two cycles.
 
 *Triggers.* A write to ``CTRL`` that changes ``MODE`` sets the mode trigger.
-When cluster ``c`` leaves fallback and then stays out of it for 512 cycles (the
+When cluster ``c`` leaves fallback and then stays out of it for 4096 cycles (the
 dwell), the trigger of cluster ``c`` is set. Re-entering fallback during the
 dwell cancels it.
 
@@ -414,10 +414,13 @@ word with a double error is counted, pushes nothing and is written invalid with
 ``LOST`` set. The order of a walk's recalls in the queue is free.
 
 *Walk rate.* The walker uses read slots that no port was granted, at most one
-every two cycles in each bank, and never holds a port, except that after 16
+every 16 cycles in each bank, and never holds a port, except that after 16
 consecutive refused cycles in one bank it takes that bank's next read slot and
-the competing port is held for one cycle. A walk therefore ends within
-``256 * 17`` cycles plus the time that ``rcl_ready`` is low.
+the competing port is held for one cycle. Every walker read also reserves a
+write slot, so the pace is kept low to leave the ports their throughput during a
+walk. A walk therefore ends within ``256 * 32`` cycles plus the time that
+``rcl_ready`` is low, and an unloaded walk takes about 4096 cycles, which is also
+the dwell.
 
 *Recall queue.* Sixteen entries, sent in push order. An allocating request
 reserves an entry when it leaves the hash stage and releases it if it displaced
