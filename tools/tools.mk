@@ -1,0 +1,126 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+TOOL_THREADS ?= 8
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Slow corner (SS, 0.63 V, 100 C) in every flavour that synthesis may pick
+SYNTH_FLAVOURS ?= LVT RVT SLVT
+SYNTH_LIBERTY := $(foreach flavour,$(SYNTH_FLAVOURS), \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBERTY := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+# DESIGN
+DESIGN_JSON ?= design.json
+
+# One key of design.json as words; a map gives NAME=VALUE, a list of clocks their ports.
+design_key = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+    value = [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else [value] if isinstance(value, str) else value; \
+    print(" ".join(item["port"] if isinstance(item, dict) else str(item) for item in value))' $(DESIGN_JSON) $(1))
+
+ifndef SYNTH_TOP
+SYNTH_TOP := $(call design_key,top)
+endif
+ifndef SYNTH_SOURCES
+SYNTH_SOURCES := $(call design_key,files)
+endif
+ifndef SYNTH_INCLUDES
+SYNTH_INCLUDES := $(call design_key,inc)
+endif
+ifndef SYNTH_DEFINES
+SYNTH_DEFINES := $(call design_key,defines)
+endif
+ifndef DESIGN_CLOCKS
+DESIGN_CLOCKS := $(call design_key,clocks)
+endif
+SYNTH_PARAMETERS ?=
+
+# SYNTHESIS
+SYNTH_DIR ?= build/$(SYNTH_TOP)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_LEAK_PRICE ?= 0.04
+
+SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) defines=$(SYNTH_DEFINES) parameters=$(SYNTH_PARAMETERS) \
+    flavours=$(SYNTH_FLAVOURS) leak_price=$(SYNTH_LEAK_PRICE)
+SYNTH_INPUTS = $(SYNTH_SOURCES) $(foreach folder,$(SYNTH_INCLUDES),$(wildcard $(folder)/*)) \
+    $(wildcard $(dir $(SYNTH_SDC))*.sdc) $(TOOLS_DIR)/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)
+
+.PHONY: synth eqcheck tools_always
+
+synth: $(SYNTH_NETLIST)
+
+# The checkout is laid anew each time while build/ stays, so the netlist depends on a hash of its inputs,
+# which is rewritten only when it changes.
+$(SYNTH_DIR)/inputs.sha256: tools_always
+	@test -n "$(strip $(SYNTH_SOURCES))" || { echo "synthesis: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version && echo '$(SYNTH_SETTINGS)' && sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages
+	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_THREADS='$(TOOL_THREADS)' \
+	SYNTH_LIBERTY='$(strip $(SYNTH_LIBERTY))' SYNTH_MACRO_LIBERTY='$(SYNTH_MACRO_LIBERTY)' \
+	SYNTH_SOURCES='$(SYNTH_SOURCES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
+	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cell_summary.txt
+
+# EQUIVALENCE
+# make eqcheck EQ_NETLIST=path proves any netlist of the top against the RTL, with the scan outputs taken off
+# both and scan_en held at 0. The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder behind build/ with its inputs in in/.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
+EQ_DIR ?= build/$(SYNTH_TOP)/eqcheck/$(EQ_NAME)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_REMOVED_PORTS ?= scan_out
+EQ_CONSTANTS ?= scan_en: 0
+EQ_IGNORED_CELLS ?=
+EQ_BUDGET_S ?= 3600
+
+comma := ,
+quoted_list = [$(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))]
+
+eqcheck: $(EQ_NETLIST)
+	@test -d $(EQ_HINTS) || { echo "eqcheck: no synthesis stages in $(EQ_HINTS)" >&2; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)) \
+	    $(addprefix -I ,$(SYNTH_INCLUDES)) $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	    $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --threads $(TOOL_THREADS) \
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	$(PYTHON) $(TOOLS_DIR)/remove_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)) \
+	    $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -rL $(EQ_HINTS) $(EQ_DIR)/in/stages
+	@# An x, undriven net or full or parallel case in the RTL lets any value of the netlist pass there.
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	    golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(EQ_DIR)/in/ref.findings"; fi; \
+	sed -e "s|@TOP@|$(SYNTH_TOP)|g" -e "s|@LIBERTY@|$(call quoted_list,$(strip $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(DESIGN_CLOCKS))|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    $(TOOLS_DIR)/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	$(if $(strip $(EQ_IGNORED_CELLS)),echo "ignored_cells: $(call quoted_list,$(EQ_IGNORED_CELLS))" >> $(EQ_DIR)/job.yaml)
+	real=$$(realpath $(EQ_DIR)) && cd $$real && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
+
+tools_always:
+
+# PLACE AND ROUTE
