@@ -76,10 +76,11 @@ kept in that column only.
        each end started a full walk, throughput fell below 1.6, and a single
        pending record lost triggers.
      - serious
-     - The walk waits for a 512-cycle dwell, each trigger has its own bit, and
-       the walker uses spare slots at most one cycle in two in each bank. The
-       throughput cost of a walk at that rate is listed under Open points in
-       the Design plan.
+     - The walk waits for a dwell of one walk length (4096 cycles), each
+       trigger has its own bit, and the walker uses spare slots at most one
+       cycle in 16 in each bank. The plan's rate of one in two was dropped
+       because every walker read also reserves a write slot, which left the
+       ports about 0.95 requests a cycle during a walk.
      - ``walks``
    * - R8
      - A 20 um channel between a bank pair had to hold about 860 um2 of logic

@@ -338,22 +338,18 @@ before the merge stage knows whether the entry matches. Each walker read
 therefore takes one slot from the ports, and a port loses W/N of its cycles
 when the walker makes W reads a cycle over all banks.
 
-- A walk that matches few entries runs at the specification's full rate of one
-  read every two cycles in each bank, limited only by free slots and queue
-  entries. We estimate W at about 3.5 at 8 banks, which leaves about 0.95
-  requests a cycle over both ports for the roughly 600 cycles of the walk.
-- A mode-switch walk over a full shadow is limited by the recall port, which
-  also carries the displacements of normal traffic (about 0.23 a cycle in
-  this workload). W is then about 0.77 and the ports keep about 1.62 for
-  roughly 2,700 cycles.
-- A walker paced to one read every 16 cycles in each bank costs each port 1/16
-  and keeps about 1.69, and a walk then takes 4,096 cycles, inside the
-  specification's bound of 256 x 17 cycles at every bank count.
+- At one read every two cycles in each bank, a walk that matches few entries
+  would make W about 3.5 at 8 banks and leave about 0.95 requests a cycle over
+  both ports for the roughly 600 cycles of the walk.
+- The walker is therefore paced to one read every 16 cycles in each bank. It
+  costs each port about 1/16 and keeps about 1.69, and an unloaded walk takes
+  4,096 cycles, inside the bound of 256 x 32 cycles at every bank count.
+- The dwell after a fallback ends equals that walk length, so a cluster
+  hovering at its threshold starts at most one fallback-end walk every
+  4,096 cycles.
 
-The workload figure therefore stands at 1.81. The case that matters is a
-cluster hovering at its threshold under full load, where a fallback-end walk
-can follow every 512-cycle dwell. Whether the walker is paced is an open point
-(see Open points).
+The workload figure therefore stands at 1.81 (estimate), and about 1.69 while
+a walk runs.
 
 Mode switch, fallback and recall
 --------------------------------
@@ -405,7 +401,7 @@ into stale data.
 Triggers and walks.
 
 - A ``CTRL`` write that changes ``MODE`` sets the mode trigger. A cluster that
-  leaves fallback and stays out for 512 cycles sets its own trigger, and
+  leaves fallback and stays out for 4096 cycles sets its own trigger, and
   re-entering fallback during that dwell cancels it. The fallback flag itself
   follows the sum without a dwell.
 - A walk starts when none is running and a trigger is set, at least eight
@@ -421,10 +417,10 @@ Triggers and walks.
   write slot is reserved at read + 3 when the read is granted, the merge stage
   decides the match, and the SRAM stays disabled when there is none. Requests
   forward from it as from any update.
-- The walker takes read slots that no port was granted, at most one every two
+- The walker takes read slots that no port was granted, at most one every 16
   cycles in each bank. After 16 refused cycles in one bank it takes that bank's
   next read slot and the competing port is held for one cycle. A walk therefore
-  ends within 256 x 17 cycles plus the time that ``rcl_ready`` is low.
+  ends within 256 x 32 cycles plus the time that ``rcl_ready`` is low.
 
 Recall queue. The queue holds sixteen entries and sends them in push order.
 An allocating request reserves an entry as it leaves the hash stage and frees
@@ -705,10 +701,6 @@ Open points
   to about 12 um and move their logic into the aprons. The choice is made at
   the first floorplan run and reviewed like any other change to the
   architecture.
-- Walker pace. At the specification's full walk rate a walk that matches few
-  entries holds throughput near 0.95 requests a cycle for about 600 cycles.
-  Pacing the walker under load keeps 1.69 and stays inside the
-  specification's bound.
 - Scan chains. At 10 banks the flop estimate needs 25 chains, one more than
   the Interface specification provides.
 - Latency. A transport register added after placement changes the

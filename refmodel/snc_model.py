@@ -10,7 +10,7 @@ CLUSTERS = 4
 SLICES = 32
 SETS = 256
 RECALL_DEPTH = 16
-DWELL_CYCLES = 512
+DWELL_CYCLES = 4096
 INIT_CYCLES = 260
 
 # A lookup granted up to this many cycles after an update of its set takes

@@ -11,6 +11,7 @@ from refmodel.snc_model import (
     CAUSE_FALLBACK,
     CAUSE_MODE,
     ERROR,
+    DWELL_CYCLES,
     IDLE,
     BUSY,
     OKAY,
@@ -337,7 +338,7 @@ def test_diverted_allocation_in_own_cluster_is_tracked_and_recalled(region_one):
 
     leave_fallback(model, 1)
     assert model.reg_read(reg.STATUS).rdata >> 16 & 0xF == 0b0010
-    model.advance(511)
+    model.advance(DWELL_CYCLES - 1)
     assert model.cluster_triggers == 0
     model.advance(1)
     assert model.cluster_triggers == 0b0010
@@ -356,7 +357,7 @@ def test_reentering_fallback_cancels_dwell(region_one):
     model.advance(600)
     assert model.cluster_triggers == 0
     leave_fallback(model, 2)
-    model.advance(512)
+    model.advance(DWELL_CYCLES)
     assert model.cluster_triggers == 0b0100
 
 
@@ -409,7 +410,7 @@ def seed_walk_entries(model):
 def set_cluster_trigger(model, cluster):
     enter_fallback(model, cluster)
     leave_fallback(model, cluster)
-    model.advance(512)
+    model.advance(DWELL_CYCLES)
 
 
 def test_cluster_walk_matches_fallback_tags():
