@@ -19,7 +19,7 @@ module snc_monitor (
   output logic         clock_enable
 );
 
-  localparam int DWELL_CYCLES = 512;
+  localparam int DWELL_CYCLES = 4096;
 
   logic [31:0] credit_q;
   logic [1:0]  fire_q;
@@ -109,7 +109,7 @@ module snc_monitor (
   for (genvar c = 0; c < 4; c++) begin : g_cluster
     logic [1:0]  up_count;    // at most two decisions a cycle
     logic [3:0]  down_count;
-    logic [8:0]  dwell_count;
+    logic [11:0] dwell_count;
 
     always_ff @(posedge gated_clk) begin
       if (rst) begin
@@ -154,13 +154,13 @@ module snc_monitor (
           dwell_running[c] <= 1'b0;
         end else if (fallback_seen[c]) begin
           dwell_running[c] <= 1'b1;
-          dwell_count <= 9'd1;
+          dwell_count <= 12'd1;
         end else if (dwell_running[c]) begin
-          if (dwell_count == 9'(DWELL_CYCLES - 1)) begin
+          if (dwell_count == 12'(DWELL_CYCLES - 1)) begin
             dwell_running[c] <= 1'b0;
             cluster_trigger[c] <= 1'b1;
           end else begin
-            dwell_count <= dwell_count + 9'd1;
+            dwell_count <= dwell_count + 12'd1;
           end
         end
       end
