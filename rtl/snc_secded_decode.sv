@@ -44,7 +44,6 @@ module snc_secded_decode (
   logic [56:0] stored_data;
   logic [6:0]  syndrome;
   logic [56:0] flip;
-  logic        check_bit_error;
 
   assign stored_data = codeword[56:0];
 
@@ -62,10 +61,10 @@ module snc_secded_decode (
     end
   end
 
-  assign check_bit_error = (syndrome != 7'd0) && ((syndrome & (syndrome - 7'd1)) == 7'd0);
-
+  // Every odd-weight syndrome is a data column or a check bit, so its parity
+  // alone tells a single error from a double one.
   assign data         = stored_data ^ flip;
-  assign single_error = (|flip) | check_bit_error;
+  assign single_error = ^syndrome;
   assign double_error = (syndrome != 7'd0) & ~single_error;
 
 endmodule
