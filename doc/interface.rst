@@ -395,7 +395,9 @@ send one in the same cycle) and decrements for each ``crd_valid`` bit. It
 saturates at 0 and 255. Each cluster's sum is the sum of its eight counters.
 
 *Fallback.* Cluster ``c`` is in fallback while its sum is greater than
-``THRESHOLD[c]``. The flag follows the sum within two cycles.
+``THRESHOLD[c]``. The flag changes at the third rising edge of ``clk`` after the
+edge that accepted the decision or sampled the credit (``OCCUPANCY`` follows at
+the first and ``CLUSTER_SUM`` at the second).
 
 *Triggers.* A write to ``CTRL`` that changes ``MODE`` sets the mode trigger.
 When cluster ``c`` leaves fallback and then stays out of it for 4096 cycles (the
@@ -612,6 +614,13 @@ Resets
   its answer is discarded.
 - Routing, configuration and the shadow are not affected.
 - A transfer in the first cycle after ``hresetn`` is released is accepted.
+- A transfer whose request had not reached the ``clk`` side when ``hresetn`` was
+  asserted is dropped there. Within about three ``clk`` cycles of its start
+  either outcome can occur.
+
+*Reset widths.* ``rst_n`` must be held low for at least four ``hclk`` cycles
+with both clocks running, and ``hresetn`` for at least four ``hclk`` cycles. At
+power-up the two resets must overlap by at least three ``hclk`` cycles.
 
 Requests that meet
 ------------------
