@@ -124,3 +124,8 @@ eqcheck: $(EQ_NETLIST)
 tools_always:
 
 # PLACE AND ROUTE
+# The layout stages of flow/ run in laypnr, one session a stage, at the flow's pinned thread count.
+# Its own commands, which the stages leave out, come from the hook that every stage sources after
+# reading the constraints.
+PNR_HOOK = $(TOOLS_DIR)/pnr_hooks.tcl
+pnr_run = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1)
