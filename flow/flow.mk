@@ -1,0 +1,117 @@
+include flow/settings.mk
+
+# INPUTS
+export DESIGN_NAME = snc_router
+export FLOW_NETLIST ?= build/snc_router/synth/synth.v
+export FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC_FILES = $(wildcard constraints/*.sdc)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEF = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(MAP_MACRO).lef
+export LIB_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
+                   $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(MAP_MACRO).lib
+
+export RESULTS_DIR = build/snc_router/pnr
+export REPORTS_DIR = build/snc_router/pnr/reports
+FLOW_LOGS = build/snc_router/pnr/logs
+export PNR_HOOK
+
+# STAGES
+# Each stage reads the checkpoint of the one before. A stage is redone when the content of its inputs
+# changes: the sums of its inputs are kept in a file that is only rewritten when they differ.
+FLOW_STAGES = 1_floorplan 2_pins 3_taps 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_place
+flow_script_1_floorplan = floorplan
+flow_script_2_pins = pins
+flow_script_3_taps = taps
+flow_script_4_grid = grid
+flow_script_5_scan_swap = scan_swap
+flow_script_6_global_place = global_place
+flow_script_7_scan_stitch = scan_stitch
+flow_script_8_place = place
+flow_input_2_pins = 1_floorplan
+flow_input_3_taps = 2_pins
+flow_input_4_grid = 3_taps
+flow_input_5_scan_swap = 4_grid
+flow_input_6_global_place = 5_scan_swap
+flow_input_7_scan_stitch = 6_global_place
+flow_input_8_place = 7_scan_stitch
+FLOW_COMMON = flow/setup.tcl flow/pin_plan.tcl flow/settings.mk flow/pin_order.tsv $(FLOW_SDC_FILES) $(PNR_HOOK)
+FLOW_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk)
+
+.PHONY: FORCE
+FORCE:
+
+define flow_stage
+$(RESULTS_DIR)/$(1).inputs: $(if $(2),$(RESULTS_DIR)/$(2).odb,$(FLOW_NETLIST)) flow/$(flow_script_$(1)).tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$$(call pnr_run,flow/$(flow_script_$(1)).tcl)'; \
+	   printf '%s\n' $$(foreach name,$$(FLOW_SETTINGS) FLOW_NETLIST FLOW_SDC PLATFORM_DIR,'$$(name)=$$($$(name))'); \
+	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def &: $(RESULTS_DIR)/$(1).inputs
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout stage $(1)"
+	@rm -f $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def
+	@FLOW_STAGE=$(1) FLOW_INPUT=$(2) $$(call pnr_run,flow/$(flow_script_$(1)).tcl) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	    || { rm -f $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def; tail -n 25 $(FLOW_LOGS)/$(1).log; \
+	         echo "layout stage $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@grep -h "done in" $(FLOW_LOGS)/$(1).log
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage),$(flow_input_$(stage)))))
+
+# TARGETS
+.PHONY: floorplan place-global place layout-picture check-floorplan test-check-floorplan test-floorplan-outline
+
+floorplan: $(RESULTS_DIR)/4_grid.odb
+
+# Through global placement and the scan chains stitched by location.
+place-global: $(RESULTS_DIR)/7_scan_stitch.odb
+
+place: $(RESULTS_DIR)/8_place.odb
+
+layout-picture: $(REPORTS_DIR)/8_place.png
+
+$(REPORTS_DIR)/8_place.png: $(RESULTS_DIR)/8_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$@ openroad -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_LOGS)/picture.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@test -s $@
+
+# CHECKS
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --pin-order flow/pin_order.tsv \
+    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+PYTHON ?= python3
+
+# The placed design is the legal one after detailed placement, since global placement still lets cells
+# overlap the halos.
+check-floorplan: $(RESULTS_DIR)/1_floorplan.def $(RESULTS_DIR)/8_place.def
+	$(FLOORPLAN_CHECK) --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(RESULTS_DIR)/8_place.def \
+	    --netlist $(RESULTS_DIR)/8_place.v
+
+# The check must fail on a layout with a flipped bank, a pin off its edge and chains over their length.
+test-check-floorplan: $(RESULTS_DIR)/1_floorplan.def $(RESULTS_DIR)/8_place.def
+	@mkdir -p build/snc_router/tests
+	sed -f tests/cases/floorplan_bad/placed.sed $(RESULTS_DIR)/8_place.def > build/snc_router/tests/bad_placed.def
+	sed -f tests/cases/floorplan_bad/settings.sed flow/settings.mk > build/snc_router/tests/bad_settings.mk
+	@if $(PYTHON) scripts/check_floorplan.py --settings build/snc_router/tests/bad_settings.mk --pin-order flow/pin_order.tsv \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --floorplan $(RESULTS_DIR)/1_floorplan.def \
+	    --placed build/snc_router/tests/bad_placed.def --netlist $(RESULTS_DIR)/8_place.v \
+	    > build/snc_router/tests/bad_floorplan.txt 2>&1; then \
+	    echo "check_floorplan passed a bad layout"; exit 1; fi
+	@while read -r expected; do \
+	    grep -qF -- "$$expected" build/snc_router/tests/bad_floorplan.txt \
+	    || { echo "check_floorplan did not report: $$expected"; cat build/snc_router/tests/bad_floorplan.txt; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check_floorplan fails the bad layout as expected"
+
+# The floorplan must stop on an outline too short for the east pairs.
+test-floorplan-outline: $(FLOW_NETLIST)
+	@mkdir -p build/snc_router/tests/outline
+	@if FLOW_STAGE=1_floorplan RESULTS_DIR=build/snc_router/tests/outline REPORTS_DIR=build/snc_router/tests/outline \
+	    CORE_UTILIZATION=75 $(call pnr_run,flow/floorplan.tcl) > build/snc_router/tests/outline/floorplan.log 2>&1; then \
+	    echo "floorplan accepted an outline too short for its banks"; exit 1; fi
+	@grep -h "outline too short" build/snc_router/tests/outline/floorplan.log
+	@echo "the floorplan stops on the short outline as expected"

@@ -1,0 +1,70 @@
+# FLOORPLAN
+# Cells with their scan flops plus the macros, over the core.
+export CORE_UTILIZATION = 54
+# Height over width, for a core 1.5 times as wide as it is tall.
+export CORE_ASPECT_RATIO = 0.666667
+export CORE_MARGIN = 1.08
+# Core width snaps to 8 sites, height to 2 rows.
+export CORE_SNAP_X = 0.432
+export CORE_SNAP_Y = 0.54
+
+export BANK_MACRO = fakeram_256x64
+export MAP_MACRO = fakeram7_256x32
+# Keep-out around every macro, x then y. No row is left in it.
+export MACRO_PLACE_HALO = 2.16 2.16
+export BANK_CHANNEL = 20
+export BANK_APRON = 30
+# Rows between the north bank row and the east pairs below it.
+export BANK_ROW_GAP = 8.64
+# North pairs for each bank count. The other pairs stack on the east edge.
+export BANK_NORTH_PAIRS = 6:2 8:3 10:3
+# Distance of the maps from the west edge, and the range allowed.
+export MAP_OFFSET = 25
+export MAP_OFFSET_RANGE = 25 35
+
+# PINS
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_ORDER = flow/pin_order.tsv
+export PIN_CORNER_MARGIN = 2.16
+# Empty pin places between two groups on one edge.
+export PIN_GROUP_GAP = 4
+
+# TAPS
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+# Taps alternate between rows, so a site can lie this far from the nearest tap of its own row.
+export TAP_DISTANCE = 25
+export TAP_REACH = 30
+
+# POWER GRID
+# Layer, width, spacing and pitch of each strap pair in um.
+export PDN_M5 = 0.12 0.072 5.4
+export PDN_M6 = 0.288 0.096 5.4
+export PDN_M7 = 0.544 0.48 10.8
+export PDN_M7_BANK = 0.544 0.48 5.4
+export PDN_M8 = 1.6 1.0 12.96
+export PDN_M8_BANK = 2.0 1.0 6.48
+# M9 straps run under the bump columns, four to a column, and a pair between columns.
+export PDN_M9_WIDTH = 2.4
+export PDN_M9_BANK_WIDTH = 3.2
+export PDN_M9_SPACING = 2.4
+export PDN_CUT_PITCH_M6_M7 = 0.078
+export PDN_CUT_PITCH_M8_M9 = 0.114
+export BUMP_PITCH = 50
+export BUMP_PAD = 20
+# Feed points along each strap under a pad, as offsets from the bump centre.
+export BUMP_POINTS = -8 0 8
+
+# SCAN
+export SCAN_MAX_LENGTH = 400
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export NUM_CORES = 8
