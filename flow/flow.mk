@@ -64,7 +64,7 @@ endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage),$(flow_input_$(stage)))))
 
 # TARGETS
-.PHONY: floorplan place-global place layout-picture check-floorplan test-check-floorplan test-floorplan-outline
+.PHONY: floorplan place-global place layout-picture check-floorplan test-check-floorplan test-flow-checks
 
 floorplan: $(RESULTS_DIR)/4_grid.odb
 
@@ -107,11 +107,23 @@ test-check-floorplan: $(RESULTS_DIR)/1_floorplan.def $(RESULTS_DIR)/8_place.def
 	done < tests/cases/floorplan_bad/expected.txt
 	@echo "check_floorplan fails the bad layout as expected"
 
-# The floorplan must stop on an outline too short for the east pairs.
-test-floorplan-outline: $(FLOW_NETLIST)
-	@mkdir -p build/snc_router/tests/outline
-	@if FLOW_STAGE=1_floorplan RESULTS_DIR=build/snc_router/tests/outline REPORTS_DIR=build/snc_router/tests/outline \
-	    CORE_UTILIZATION=75 $(call pnr_run,flow/floorplan.tcl) > build/snc_router/tests/outline/floorplan.log 2>&1; then \
-	    echo "floorplan accepted an outline too short for its banks"; exit 1; fi
-	@grep -h "outline too short" build/snc_router/tests/outline/floorplan.log
-	@echo "the floorplan stops on the short outline as expected"
+# Each stage check must stop the flow on a bad input: a constraint that names nothing, an unconstrained
+# endpoint, a map outside its offset range, an outline too short for the east pairs and an open supply pin.
+FLOW_TEST_DIR = build/snc_router/tests/flow
+
+test-flow-checks: $(FLOW_NETLIST) $(RESULTS_DIR)/5_scan_swap.odb
+	@mkdir -p $(FLOW_TEST_DIR)
+	@run() { \
+	    name=$$1; shift; \
+	    if env FLOW_STAGE=1_floorplan RESULTS_DIR=$(FLOW_TEST_DIR) REPORTS_DIR=$(FLOW_TEST_DIR) "$$@" \
+	        > $(FLOW_TEST_DIR)/$$name.log 2>&1; then echo "$$name: the flow went on"; return 1; fi; \
+	    expected=$$(grep "^$$name	" tests/cases/flow_bad/expected.txt | cut -f2); \
+	    grep -qF -- "$$expected" $(FLOW_TEST_DIR)/$$name.log \
+	        || { echo "$$name: no '$$expected' in $(FLOW_TEST_DIR)/$$name.log"; return 1; }; \
+	    echo "$$name: stopped on '$$expected'"; \
+	}; \
+	run unmatched FLOW_SDC=tests/cases/flow_bad/unmatched.sdc $(call pnr_run,flow/floorplan.tcl) && \
+	run unconstrained FLOW_SDC=tests/cases/flow_bad/unconstrained.sdc $(call pnr_run,flow/floorplan.tcl) && \
+	run map_offset MAP_OFFSET=20 $(call pnr_run,flow/floorplan.tcl) && \
+	run outline CORE_UTILIZATION=75 $(call pnr_run,flow/floorplan.tcl) && \
+	run open_supply FLOW_INPUT=5_scan_swap RESULTS_DIR=$(RESULTS_DIR) $(call pnr_run,tests/cases/flow_bad/open_supply.tcl)
