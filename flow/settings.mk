@@ -61,9 +61,13 @@ export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
 # PLACEMENT
+# Cells need about half the free rows. A target of 0.6 lets each bank's logic pack into its channel and
+# apron, next to the SRAM pins, rather than spread over the core.
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Soft blockages, each x0 y0 x1 y1 in um, only where global route has shown overflow.
+export PLACE_SOFT_BLOCKAGES =
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
