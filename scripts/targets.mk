@@ -1,0 +1,106 @@
+# TARGET SCRIPTS
+# Each target runs one script of scripts/ on the final layout and fails on a miss or on an input it cannot
+# read. The figures go to build/snc_router/targets/NAME.txt as well.
+SHELL := /bin/bash
+TARGETS_DIR = build/snc_router/targets
+TARGET_DEF ?= build/snc_router/final/final.def
+TARGET_NETLIST ?= build/snc_router/final/final.v
+TARGET_SPEF ?= build/snc_router/views/snc_router_slow.spef
+TARGET_FAST_SPEF ?= build/snc_router/views/snc_router_fast.spef
+TARGET_SDC ?= constraints/func.sdc
+SCAN_NETLIST ?= $(TARGET_NETLIST)
+SCAN_CHAINS ?= build/snc_router/pnr/7_scan_stitch.chains
+PYTHON ?= python3
+SIMULATE ?= tools/simulate.sh
+
+# KIT
+TARGET_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+TARGET_LEF = $(TARGET_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(TARGET_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(TARGET_PLATFORM)/lef/fakeram_256x64.lef $(TARGET_PLATFORM)/lef/fakeram7_256x32.lef
+TARGET_LIB_DIR = $(TARGET_PLATFORM)/lib/NLDM
+TARGET_MACRO_LIB = $(TARGET_LIB_DIR)/fakeram_256x64.lib $(TARGET_LIB_DIR)/fakeram7_256x32.lib
+TARGET_CELL_SOURCES = $(foreach group,AO INVBUF OA SIMPLE, \
+    $(TARGET_PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+    $(TARGET_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TARGET_PLATFORM)/verilog/stdcell/empty.v
+CELL_MODELS = $(TARGETS_DIR)/cells.v
+SRAM_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+GATE_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
+
+design_files = $(shell $(PYTHON) -c 'import functools, json, sys; \
+    print(" ".join(functools.reduce(lambda entry, key: entry[key], sys.argv[1:], json.load(open("design.json")))))' $(1))
+RTL_FILES = $(call design_files,files)
+RTL_INCLUDES = $(call design_files,inc)
+BENCH_FILES = $(call design_files,bench files)
+
+# With TARGET_SPEF empty, timing and power use placement estimates or no wires, for layouts not yet routed.
+clock_parasitics = $(if $(TARGET_SPEF),--spef $(TARGET_SPEF) $(if $(TARGET_FAST_SPEF),--spef fast=$(TARGET_FAST_SPEF)), \
+    --estimate --rc-script $(TARGET_PLATFORM)/setRC.tcl)
+power_parasitics = $(if $(TARGET_SPEF),--spef $(TARGET_SPEF),--no-spef)
+
+# Runs a script, keeps its output and passes on its exit status.
+run_target = mkdir -p $(TARGETS_DIR) && set -o pipefail && $(PYTHON) $(1) 2>&1 | tee $(TARGETS_DIR)/$(2).txt
+
+.PHONY: targets test-targets target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift \
+    target-four-state
+
+targets: target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift target-four-state
+
+$(CELL_MODELS): scripts/cell_models.py $(TARGET_CELL_SOURCES)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py --models $(TARGET_CELL_SOURCES) --output $@
+
+target-clock-tree:
+	@$(call run_target,scripts/clock_tree.py --def $(TARGET_DEF) $(clock_parasitics) --sdc $(TARGET_SDC) \
+	    --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) --macro-liberty $(TARGET_MACRO_LIB) \
+	    --work $(TARGETS_DIR)/clock_tree,clock_tree)
+
+target-vt-mix:
+	@$(call run_target,scripts/vt_mix.py --def $(TARGET_DEF) --lef $(TARGET_LEF),vt_mix)
+
+target-clock-gating:
+	@$(call run_target,scripts/clock_gating.py --def $(TARGET_DEF) --lef $(TARGET_LEF),clock_gating)
+
+target-power: $(CELL_MODELS)
+	@test -n "$(strip $(BENCH_FILES))" || { echo "power_ratios: design.json lists no bench files"; exit 1; }
+	@$(call run_target,scripts/power_ratios.py --netlist $(TARGET_NETLIST) $(power_parasitics) --sdc $(TARGET_SDC) \
+	    --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) --macro-liberty $(TARGET_MACRO_LIB) \
+	    --bench $(BENCH_FILES) --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/power,power)
+
+target-scan-shift: $(CELL_MODELS)
+	@$(call run_target,scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/scan_shift,scan_shift)
+
+target-four-state:
+	@$(call run_target,scripts/four_state.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
+	    --models $(wildcard tb/models/*.v) --simulator $(SIMULATE) --work $(TARGETS_DIR)/four_state,four_state)
+
+# BAD INPUTS
+# Every script must fail on its case in tests/cases and print the line in the case's expected.txt.
+TARGET_CASES = tests/cases
+TARGET_TESTS = $(TARGETS_DIR)/tests
+
+expect_failure = mkdir -p $(TARGET_TESTS) && \
+    if $(PYTHON) $(1) > $(TARGET_TESTS)/$(2).txt 2>&1; then echo "$(2): passed a bad input"; exit 1; fi && \
+    while read -r expected; do \
+        grep -qF -- "$$expected" $(TARGET_TESTS)/$(2).txt \
+        || { echo "$(2): no '$$expected' in $(TARGET_TESTS)/$(2).txt"; exit 1; }; \
+    done < $(TARGET_CASES)/$(2)_bad/expected.txt && \
+    echo "$(2): fails its bad input as expected"
+
+test-targets: $(CELL_MODELS)
+	@$(call expect_failure,scripts/vt_mix.py --def $(TARGET_CASES)/vt_mix_bad/layout.def --lef $(TARGET_LEF),vt_mix)
+	@$(call expect_failure,scripts/clock_gating.py --def $(TARGET_CASES)/clock_gating_bad/layout.def \
+	    --lef $(TARGET_LEF),clock_gating)
+	@$(call expect_failure,scripts/clock_tree.py --def $(TARGET_CASES)/clock_tree_bad/layout.def --estimate \
+	    --rc-script $(TARGET_PLATFORM)/setRC.tcl --sdc $(TARGET_CASES)/clock_tree_bad/clock.sdc --lef $(TARGET_LEF) \
+	    --liberty-dir $(TARGET_LIB_DIR) --work $(TARGET_TESTS)/clock_tree,clock_tree)
+	@$(call expect_failure,scripts/scan_shift.py --netlist $(TARGET_CASES)/scan_shift_bad/netlist.v \
+	    --chains $(TARGET_CASES)/scan_shift_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_shift,scan_shift)
+	@$(call expect_failure,scripts/four_state.py --rtl $(TARGET_CASES)/four_state_bad/snc_router.sv \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/four_state,four_state)
+	@$(call expect_failure,scripts/power_ratios.py --netlist $(TARGET_CASES)/power_bad/netlist.v --no-spef \
+	    --top power_case --sdc $(TARGET_CASES)/power_bad/clock.sdc --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) \
+	    --bench $(TARGET_CASES)/power_bad/bench.sv --bench-top power_case_tb --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/power,power)
