@@ -290,34 +290,37 @@ def main():
     except (OSError, ValueError) as error:
         check.abort(error)
 
-    def measure(test):
-        folder = Path(arguments.work) / test
-        folder.mkdir(parents=True, exist_ok=True)
-        vcd, start_ns, end_ns = simulate(arguments, test, folder)
-        window = folder / f"{test}.window.vcd"
-        unknown = window_vcd(vcd, window, pins, arguments.bench_top, arguments.dut, start_ns, end_ns)
-        vcd.unlink()
-        groups, share = power(arguments, test, window, folder)
-        return test, start_ns, end_ns, unknown, groups, share
-
+    # The simulations run one at a time, since each takes the thread limit, and the power sessions together.
     tests = (arguments.idle, arguments.quarter, arguments.full)
+    windows = {}
     try:
+        for test in tests:
+            folder = Path(arguments.work) / test
+            folder.mkdir(parents=True, exist_ok=True)
+            vcd, start_ns, end_ns = simulate(arguments, test, folder)
+            window = folder / f"{test}.window.vcd"
+            unknown = window_vcd(vcd, window, pins, arguments.bench_top, arguments.dut, start_ns, end_ns)
+            vcd.unlink()
+            if unknown:
+                check.abort(f"{test}: {len(unknown)} nets of the netlist are not in the dump, "
+                            f"such as {sorted(unknown)[0]}")
+            windows[test] = (window, start_ns, end_ns)
         with ThreadPoolExecutor(max_workers=len(tests)) as pool:
-            results = {result[0]: result[1:] for result in pool.map(measure, tests)}
+            reports = dict(zip(tests, pool.map(
+                lambda test: power(arguments, test, windows[test][0], Path(arguments.work) / test), tests)))
     except (OSError, ValueError, RuntimeError) as error:
         check.abort(error)
 
     standard = {}
     for test in tests:
-        start_ns, end_ns, unknown, groups, share = results[test]
-        if unknown:
-            check.abort(f"{test}: {len(unknown)} nets of the netlist are not in the dump, such as {sorted(unknown)[0]}")
+        _, start_ns, end_ns = windows[test]
+        groups, share = reports[test]
         if share < MIN_ANNOTATED_PCT:
             check.abort(f"{test}: only {share:.1f}% of the pins have activity from the dump")
         standard[test] = groups["Total"] - groups["Macro"] - groups["Pad"]
         print(f"{test:9} {start_ns:9.1f} to {end_ns:9.1f} ns: standard cells {1e3 * standard[test]:8.3f} mW "
-              f"(clock {1e3 * groups['Clock']:.3f}, macros {1e3 * groups['Macro']:.3f} left out), "
-              f"{share:.1f}% of pins annotated")
+              f"(clock network {1e3 * groups['Clock']:.3f} mW), SRAMs {1e3 * groups['Macro']:.3f} mW "
+              f"left out, {share:.1f}% of pins annotated")
         check.figure(f"power_{test}_mw", 1e3 * standard[test])
     if standard[arguments.full] <= 0:
         check.abort("full-load power is not positive")
