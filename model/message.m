@@ -6,12 +6,13 @@ const
   LINE_COUNT: 2;                  -- both lines map to the one modelled set
   PORT_COUNT: 2;
   DECISION_DEPTH: 1;              -- per port, also the decision credit
-  REQUEST_CREDITS: 2;
+  REQUEST_CREDITS: 1;
   WALKER_CREDITS: 1;
-  QUEUE_DEPTH: 3;                 -- REQUEST_CREDITS + WALKER_CREDITS
+  QUEUE_DEPTH: 2;                 -- REQUEST_CREDITS + WALKER_CREDITS
 
 -- RULE SWITCHES
   HOME_SNOOP: true;               -- diverted request always snoops its home cluster
+  DIVERTED_UPDATE: true;          -- diverted allocation updates wherever its slice is
   QUEUE_SNOOP: true;              -- lookups OR in the owners of matching queued recalls
   TRACK_OTHER_MODE: true;         -- also update when the other mode places the line outside
   RECALL_AFTER_DECISIONS: true;   -- a recall waits for the decisions merged before its push
@@ -127,7 +128,7 @@ function updates(request: request_t): boolean;
 var other: cluster_t;
 begin
   if request.op = LOOKUP then return false; end;
-  if request.diverted then return true; end;
+  if request.diverted & DIVERTED_UPDATE then return true; end;
   if target_of(request) != request.cluster then return true; end;
   if request.flat then other := home_of(request.line); else other := global_of(request.line); end;
   return TRACK_OTHER_MODE & other != request.cluster;
@@ -140,11 +141,6 @@ begin
     if q != p then return q; end;
   end;
   error "one port only";
-end;
-
-function any_mask(mask: mask_t): boolean;
-begin
-  return exists c: cluster_t do mask[c] end;
 end;
 
 procedure clear_mask(var mask: mask_t);
@@ -318,7 +314,7 @@ ruleset p: port_t; c: cluster_t; l: line_t; o: op_t do
     request.flat := flat;
     request.diverted := o != LOOKUP & !flat & in_fallback(home_of(l));
 
-    decision.cluster := request.cluster;
+    if o != LOOKUP then decision.cluster := c; else undefine decision.cluster; end;
     decision.line := request.line;
     decision.op := request.op;
     decision.target := target_of(request);
