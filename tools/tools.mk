@@ -129,3 +129,7 @@ tools_always:
 # reading the constraints.
 PNR_HOOK = $(TOOLS_DIR)/pnr_hooks.tcl
 pnr_run = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1)
+
+# CLOCK TREE AND ROUTING
+# The stages from the clock tree on take the router's own commands and options from this hook, by proc.
+export ROUTE_HOOK = $(TOOLS_DIR)/route_hooks.tcl
