@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [setting ROUTE_HOOK]
 load_checkpoint
 read_corners
 
@@ -134,10 +135,7 @@ dict for {port gates} $unit_gates {
 # TREE
 # The SRAM gates are leaves, so that each SRAM clock pin sits at the level of its bank's leaf buffers.
 set_wire_rc -clock -layer [setting CTS_WIRE_LAYER]
-if {[llength $sram_gates]} {
-    set_cts_config -leaf_gates [lmap gate $sram_gates {$gate getName}]
-}
-clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -apply_ndr none
+build_clock_tree [setting CTS_MAX_SKEW] [lmap gate $sram_gates {$gate getName}]
 
 # TRUNKS
 # A trunk net drives only cells of the tree: buffers, inverters and gates.
@@ -185,14 +183,14 @@ foreach net $trunks {
         lappend routed [$net getName]
     }
 }
-set_net_routing -layers [setting CTS_TRUNK_LAYERS] $routed
+keep_nets_on_layers $routed [setting CTS_TRUNK_LAYERS]
 puts "[llength $trunks] trunk nets on [setting CTS_TRUNK_LAYERS], [llength $leaves] leaf nets"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints
-set_extraction_rules_file [setting PLATFORM_DIR]/rcx_patterns.rules
+estimate_by_rules [setting PLATFORM_DIR]/rcx_patterns.rules
 estimate_parasitics -placement
 
 # REPAIR

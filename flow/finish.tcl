@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [setting ROUTE_HOOK]
 
 set ::clock_tree_built 1
 load_checkpoint
 read_corners
-set_extraction_rules_file [setting PLATFORM_DIR]/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,11 +34,7 @@ if {$gap > 0.001} {
 
 # CHECKS
 check_constraints_after_tree
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $reports/$stage.drc.rpt
-set file [open $reports/$stage.drc.rpt]
-set route_markers [regexp -all {violation type:} [read $file]]
-close $file
+lassign [route_faults $reports/$stage.drc.rpt] route_markers wiring_faults
 set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
 
 # RESULTS
@@ -53,7 +49,7 @@ write_checkpoint
 
 # PARASITICS AND FINAL TIMING
 # The kit has one set of extraction rules. The file is read back for each corner on its own.
-extract_parasitics -exact
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
 write_spef $final/final.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $final/final.spef

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [setting ROUTE_HOOK]
 
 # The tree is built, so the port budgets take their reference pins when the constraints are read.
 set ::clock_tree_built 1
 load_checkpoint
 read_corners
-set_extraction_rules_file [setting PLATFORM_DIR]/rcx_patterns.rules
+estimate_by_rules [setting PLATFORM_DIR]/rcx_patterns.rules
 
 # GLOBAL ROUTE
 # Overflow stops the stage, with the congestion report left beside the log.
@@ -35,19 +36,12 @@ if {$worst < -[setting ROUTE_START_SETUP_MISS]} {
 detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin [setting SETUP_MARGIN] -hold_margin [setting HOLD_MARGIN]
-
-# Rings of wire that the router leaves are opened, with any marker that the repair left.
-finish_route
+repair_routed [setting SETUP_MARGIN] [setting HOLD_MARGIN]
 
 check_placement -verbose
 check_supplies
 check_constraints_after_tree
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $reports/$stage.drc.rpt
-set file [open $reports/$stage.drc.rpt]
-set route_markers [regexp -all {violation type:} [read $file]]
-close $file
+lassign [route_faults $reports/$stage.drc.rpt] route_markers wiring_faults
 set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
 set report [open $reports/$stage.rpt w]
 report_line $report route_markers $route_markers wiring_faults $wiring_faults antenna_violations $antennas
@@ -56,6 +50,10 @@ close $report
 # Extraction drops the router's patches, so the checkpoint is written first.
 write_checkpoint
 
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $results/$stage.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $results/$stage.spef
+}
 clock_report $reports/$stage.clock.rpt
 timing_report $reports/$stage

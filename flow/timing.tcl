@@ -1,7 +1,7 @@
 # The fast corner is read beside the slow one, and each gets a scene of its own. The fast RVT library of
 # the simple cells gives the XOR cells a non-unate arc beside the conditional ones of the slow library.
-# The timer passes that arc by (STA-1122) when it first times the fast corner, which is done here so
-# that the notes do not land in a later report.
+# The timer warns that it passes that arc by when it first times the fast corner, which is done here so
+# that the warnings do not land in a later report.
 proc read_corners {} {
     foreach lib [setting FAST_LIB_FILES] {
         if {$lib ni [setting LIB_FILES]} {

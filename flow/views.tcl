@@ -15,8 +15,7 @@ if {$corner eq ""} {
     # TIMING MODEL OF ONE CORNER
     # The session holds this corner's libraries alone, and constraints without driving cells, which the
     # model would otherwise count into every arc.
-    set_extraction_rules_file [setting PLATFORM_DIR]/rcx_patterns.rules
-    extract_parasitics -exact
+    extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
     write_spef $views/snc_router_$corner.spef
     read_spef $views/snc_router_$corner.spef
     write_timing_model -library_name snc_router_$corner $views/snc_router_$corner.lib
