@@ -1,0 +1,93 @@
+include flow/finish_settings.mk
+
+# FOLDERS
+FINAL_DIR = build/snc_router/final
+VIEWS_DIR = build/snc_router/views
+PYTHON_EXE ?= python3
+
+# STAGES
+# The same rule as the stages up to placement: each stage reads the checkpoint before it and is redone when
+# the sums of its inputs change.
+FINISH_STAGES = 9_cts 10_route 11_finish
+finish_script_9_cts = cts
+finish_script_10_route = route
+finish_script_11_finish = finish
+finish_input_9_cts = 8_place
+finish_input_10_route = 9_cts
+finish_input_11_finish = 10_route
+FINISH_COMMON = flow/setup.tcl flow/timing.tcl flow/settings.mk flow/finish_settings.mk $(FLOW_SDC_FILES) $(PNR_HOOK) \
+    $(ROUTE_HOOK)
+FINISH_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk flow/finish_settings.mk)
+
+define finish_stage
+$(RESULTS_DIR)/$(1).inputs: $(RESULTS_DIR)/$(2).odb flow/$(finish_script_$(1)).tcl $(FINISH_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$$(call pnr_run,flow/$(finish_script_$(1)).tcl)'; \
+	   printf '%s\n' $$(foreach name,$$(FINISH_SETTINGS) PLATFORM_DIR,'$$(name)=$$($$(name))'); \
+	   sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def &: $(RESULTS_DIR)/$(1).inputs
+	@mkdir -p $(FLOW_LOGS) $(FINAL_DIR)
+	@echo "layout stage $(1)"
+	@rm -f $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def
+	@FLOW_SDC=$(FINISH_SDC) FINAL_DIR=$(FINAL_DIR) FLOW_STAGE=$(1) FLOW_INPUT=$(2) \
+	    $$(call pnr_run,flow/$(finish_script_$(1)).tcl) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	    || { rm -f $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def; tail -n 25 $(FLOW_LOGS)/$(1).log; \
+	         echo "layout stage $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@grep -h "done in" $(FLOW_LOGS)/$(1).log
+endef
+$(foreach stage,$(FINISH_STAGES),$(eval $(call finish_stage,$(stage),$(finish_input_$(stage)))))
+
+# The final database, DEF, netlist and parasitics are written by the last stage beside its checkpoint.
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.v &: $(RESULTS_DIR)/11_finish.odb
+	@test -s $(FINAL_DIR)/final.def && test -s $(FINAL_DIR)/final.odb && test -s $(FINAL_DIR)/final.v
+
+# LAYOUT
+GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def flow/gds.py $(GDS_CELLS) $(GDS_LAYER_MAP)
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(GDS_LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	    --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_LOGS)/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@tail -n 3 $(FLOW_LOGS)/gds.log
+
+# VIEWS
+# Each Liberty model is written in a session that holds only its own corner, since a session with both
+# gives the fast model the slow clock-to-output times. Those sessions read a copy of the constraints
+# without set_driving_cell.
+VIEW_CORNERS = slow fast
+view_libs_slow = $(LIB_FILES)
+view_libs_fast = $(FAST_LIB_FILES)
+VIEW_FILES = $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v $(VIEWS_DIR)/snc_router.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib $(VIEWS_DIR)/snc_router_$(corner).spef)
+VIEW_INPUTS = $(RESULTS_DIR)/11_finish.odb flow/views.tcl $(FINISH_COMMON)
+
+$(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(VIEWS_DIR)/snc_router_%.lib $(VIEWS_DIR)/snc_router_%.spef &: $(VIEW_INPUTS) $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC))
+	@mkdir -p $(FLOW_LOGS)
+	LIB_FILES='$(view_libs_$*)' FLOW_SDC=$(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_CORNER=$* FLOW_STAGE=views_$* FLOW_INPUT=11_finish $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v $(VIEWS_DIR)/snc_router.sdc &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= FLOW_STAGE=views FLOW_INPUT=11_finish \
+	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views.log; exit 1; }
+
+# TARGETS
+.PHONY: cts route final gds views
+
+cts: $(RESULTS_DIR)/9_cts.odb
+
+route: $(RESULTS_DIR)/10_route.odb
+
+final: $(FINAL_DIR)/final.def
+
+gds: $(FINAL_DIR)/final.gds
+
+views: $(VIEW_FILES) $(FINAL_DIR)/final.gds
