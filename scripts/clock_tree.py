@@ -139,7 +139,10 @@ def main():
         unclocked = [name for name, arrival in sinks.items() if arrival is None]
         if unclocked:
             check.miss(f"{corner}: {len(unclocked)} sinks get no clock arrival, such as {unclocked[0]}")
+        # Skew is the spread of the late arrivals. Early against late would add the derates' spread of
+        # 10%, which the setup and hold checks already carry.
         arrivals = {name: arrival[0] for name, arrival in sinks.items() if arrival is not None}
+        early = min(arrival[1] for arrival in sinks.values() if arrival is not None)
         latest = max(arrivals, key=arrivals.get)
         earliest = min(arrivals, key=arrivals.get)
         insertion = arrivals[latest]
@@ -149,6 +152,7 @@ def main():
               f"earliest {arrivals[earliest]:.1f} ps at {earliest}")
         if macros:
             print(f"{corner}: SRAM clock pins from {min(macros):.1f} to {max(macros):.1f} ps")
+        print(f"{corner}: earliest early arrival {early:.1f} ps, {insertion - early:.1f} ps below the latest late one")
         check.figure(f"clock_insertion_ps_{corner}", insertion)
         check.figure(f"clock_skew_ps_{corner}", skew)
         if corner == "slow" and insertion > arguments.max_insertion_ps:
