@@ -26,11 +26,27 @@ proc port_position {bterm} {
 }
 
 # CLOCK GATES
-# An SRAM gate drives a macro clock pin. A unit gate hangs directly on the net of a clock port.
+# An SRAM gate drives a macro clock pin. A unit gate hangs on the net of a clock port, directly or behind
+# buffers and inverters.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [$block findBTerm [get_full_name $source]]
+    }
+}
+set root_nets {}
+foreach port $clock_ports {
+    set pending [list [$port getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        dict set root_nets $net $port
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [output_net $inst]
+            }
+        }
     }
 }
 set sram_gates {}
@@ -50,10 +66,9 @@ foreach inst [$block getInsts] {
         lappend sram_gates $inst
         continue
     }
-    foreach port $clock_ports {
-        if {[[$inst findITerm CLK] getNet] eq [$port getNet]} {
-            dict lappend unit_gates $port $inst
-        }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[dict exists $root_nets $clock_net]} {
+        dict lappend unit_gates [dict get $root_nets $clock_net] $inst
     }
 }
 puts "[llength $sram_gates] SRAM clock gates, [llength [concat {*}[dict values $unit_gates]]] unit clock gates"
