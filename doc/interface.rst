@@ -282,9 +282,11 @@ home cluster is ``slice[4:3]``.
   ``CLUSTER_SLICES[home]`` is zero there is no candidate, and the global slice is
   used.
 
-The request *updates* the shadow when it allocates and either it is diverted or
-``slice[4:3]`` differs from the requester's cluster. Other requests only look
-the shadow up.
+The request *updates* the shadow when it allocates and it is diverted, or when
+the slice that either routing would give it lies outside the requester's
+cluster: the global slice, or the cluster-hash slice when the entry is usable.
+Checking both keeps a line tracked across a later mode switch that would move it
+out of the requester's cluster. Other requests only look the shadow up.
 
 Shadow entry
 ------------
@@ -338,8 +340,8 @@ Shadow operation
 Each request looks up its set. The snoop vector of its decision is the OR of:
 
 - ``OWNERS`` of the entry when the lookup hits,
-- ``4'b1111`` when the word had a double error, or when the lookup misses in a set
-  whose ``LOST`` bit is set,
+- ``4'b1111`` when the word had a double error, or when the set's ``LOST`` bit is
+  set, on a hit as on a miss,
 - the bit of the home cluster when the request is diverted,
 - ``rcl_owners`` of every recall for the same line that is in the recall queue
   when the decision is made, including one pushed by an earlier operation on the
@@ -451,6 +453,10 @@ Throughput and latency
   seven cycles after its request left the hash stage, so the order in time of two
   decisions on one set is their grant order.
 - Decisions leave each port in the order in which its requests were accepted.
+- A decision waits until every decision on the same line that is older in grant
+  order and queued at the other port has been accepted.
+- A recall waits until every decision on its line that was queued before the
+  recall was pushed has been accepted.
 - The sustained workload (uniform addresses, one update in eight, ``dec_ready``
   and ``rcl_ready`` high) must average at least 1.6 requests per cycle over both
   ports.
