@@ -156,7 +156,7 @@ build_clock_tree [setting CTS_MAX_SKEW] [lmap gate $sram_gates {$gate getName}]
 # A trunk net drives only cells of the tree: buffers, inverters and gates.
 proc tree_cell {inst} {
     set master [[$inst getMaster] getName]
-    return [expr {[clock_gate $inst] || [regexp {^(BUF|INV|HB|CKINV)} $master]}]
+    return [expr {[clock_gate $inst] || [regexp {^(BUF|INV|HB)} $master]}]
 }
 set trunk_layers [string map {- :} [setting CTS_TRUNK_LAYERS]]
 create_ndr -name CLOCK_TRUNK -width [list $trunk_layers [setting CTS_TRUNK_WIDTH]] \
@@ -173,7 +173,7 @@ while {[llength $pending]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[tree_cell $inst] && ![[$inst getMaster] isBlock]} {
+        if {[tree_cell $inst]} {
             set next [output_net $inst]
             if {$next ne "NULL"} {
                 lappend pending $next
