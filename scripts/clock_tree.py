@@ -33,7 +33,9 @@ foreach cell [get_cells *] {{
 }}
 puts "SINKS [dict size $sinks]"
 dict for {{name pin}} $sinks {{
-    puts "SINK $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts "SINK $name [expr {{$late eq {{}} ? {{none}} : $late}}] [expr {{$early eq {{}} ? {{none}} : $early}}]"
 }}
 puts "END"
 """
@@ -52,7 +54,8 @@ def liberty_files(directory, corner, macro_liberty):
 
 def run_corner(arguments, corner, spef, folder):
     libraries = liberty_files(arguments.liberty_dir, corner, arguments.macro_liberty)
-    missing = [path for path in libraries + arguments.lef + [arguments.layout, arguments.sdc] if not os.path.exists(path)]
+    inputs = libraries + arguments.lef + [arguments.layout, arguments.sdc] + ([spef] if spef else [])
+    missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
         return corner, None, f"missing {missing[0]}"
     if spef:
