@@ -1,6 +1,4 @@
-# TARGET SCRIPTS
-# Each target runs one script of scripts/ on the final layout and fails on a miss or on an input it cannot
-# read. The figures go to build/snc_router/targets/NAME.txt as well.
+# INPUTS
 SHELL := /bin/bash
 TARGETS_DIR = build/snc_router/targets
 TARGET_DEF ?= build/snc_router/final/final.def
@@ -38,7 +36,8 @@ clock_parasitics = $(if $(TARGET_SPEF),--spef $(TARGET_SPEF) $(if $(TARGET_FAST_
     --estimate --rc-script $(TARGET_PLATFORM)/setRC.tcl)
 power_parasitics = $(if $(TARGET_SPEF),--spef $(TARGET_SPEF),--no-spef)
 
-# Runs a script, keeps its output and passes on its exit status.
+# TARGETS
+# Each output is also kept in build/snc_router/targets/NAME.txt.
 run_target = mkdir -p $(TARGETS_DIR) && set -o pipefail && $(PYTHON) $(1) 2>&1 | tee $(TARGETS_DIR)/$(2).txt
 
 .PHONY: targets test-targets target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift \
