@@ -62,7 +62,7 @@ module snc_map_unit
   logic [2:0]  pick;
   logic        found;
   logic        global_route;
-  logic [1:0]  slice_cluster;
+  logic        outside;
   logic        update;
 
   // MAP SRAM
@@ -116,8 +116,13 @@ module snc_map_unit
   assign route_slice = global_route ? lookup_global_slice : {home, pick};
   assign route_chgrp = flat ? lookup_start : entry_chgrp;
   assign route_snoop = diverted ? (4'b0001 << home) : 4'b0000;
-  assign slice_cluster = global_route ? lookup_global_slice[4:3] : home;
-  assign update = lookup_allocates & (diverted | (slice_cluster != lookup_cluster));
+
+  // TRACKING
+  // Both routings are checked, so a line stays tracked across a mode switch
+  // that would move it out of the requester's cluster.
+  assign outside = (lookup_global_slice[4:3] != lookup_cluster)
+                 | (usable & found & (home != lookup_cluster));
+  assign update = lookup_allocates & (diverted | outside);
 
   // UPDATE FIELDS
   // Registered here and sent to the bank one cycle behind the lookup.
@@ -127,7 +132,7 @@ module snc_map_unit
       map_error <= 1'b0;
     end else begin
       update_valid <= lookup_valid & update;
-      map_error <= lookup_valid & ~parity_ok;
+      map_error <= lookup_valid & ~lookup_flat & ~parity_ok;
     end
   end
 
