@@ -36,6 +36,17 @@ module snc_egress
 
   output logic                    decision_fire,
   output logic [4:0]              decision_slice,
+  output logic [3:0]              queued_next,
+
+  output logic [8:0]              queue_valid,
+  output logic [9*LINE_WIDTH-1:0] queue_lines,
+  output logic [8:0]              queue_pop,
+  input  logic [8:0]              other_valid,
+  input  logic [9*LINE_WIDTH-1:0] other_lines,
+  input  logic [8:0]              other_pop,
+  input  logic                    other_out_valid,
+  input  logic [LINE_WIDTH-1:0]   other_out_line,
+  input  logic                    other_fire,
 
   output logic                    clock_enable
 );
@@ -60,6 +71,13 @@ module snc_egress
 
   logic             out_valid;
   logic [WIDTH-1:0] out_word;
+
+  logic [3:0]       queued;
+  logic [LINE_WIDTH-1:0] join_line;
+  logic [ARRAY_DEPTH:0]  join_blockers;
+  logic [ARRAY_DEPTH:0]  blockers [ARRAY_DEPTH];
+  logic                  head_blocked;
+  logic [WIDTH-1:0]      head_word;
 
   // CREDITS
   // One credit for each request from its grant until its decision is taken,
@@ -99,8 +117,49 @@ module snc_egress
   assign join_word = {join_slice, join_chgrp, join_snoop | return_snoop | recall_owners,
                       join_addr, join_core, join_opcode};
 
+  // OTHER PORT ORDER
+  // A decision waits for every older decision on its line that is queued at the
+  // other port. Each entry keeps a mask of those entries, with the top bit for
+  // the other port's output register, and the mask follows them as they leave.
+  assign join_line = join_addr[ADDR_WIDTH-1:6];
+
+  always_comb begin
+    for (int i = 0; i < ARRAY_DEPTH; i++) begin
+      join_blockers[i] = other_valid[i] & (other_lines[LINE_WIDTH*i +: LINE_WIDTH] == join_line);
+    end
+    join_blockers[ARRAY_DEPTH] = other_out_valid & (other_out_line == join_line);
+  end
+
+  function automatic logic [ARRAY_DEPTH:0] follow(input logic [ARRAY_DEPTH:0] mask);
+    logic [ARRAY_DEPTH:0] next;
+    next[ARRAY_DEPTH] = (|(mask[ARRAY_DEPTH-1:0] & other_pop)) | (mask[ARRAY_DEPTH] & ~other_fire);
+    next[ARRAY_DEPTH-1:0] = mask[ARRAY_DEPTH-1:0] & ~other_pop;
+    return next;
+  endfunction
+
+  for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_blockers
+    always_ff @(posedge gated_clk) begin
+      if (join_valid && write_pointer == 4'(i)) begin
+        blockers[i] <= follow(join_blockers);
+      end else begin
+        blockers[i] <= follow(blockers[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    head_blocked = 1'b0;
+    head_word = '0;
+    for (int i = 0; i < ARRAY_DEPTH; i++) begin
+      if (read_pointer == 4'(i)) begin
+        head_blocked = |blockers[i];
+        head_word = array_word[i];
+      end
+    end
+  end
+
   // DECISION QUEUE
-  assign array_pop = (array_count != 4'd0) & (~out_valid | dec_ready);
+  assign array_pop = (array_count != 4'd0) & ~head_blocked & (~out_valid | dec_ready);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -124,6 +183,30 @@ module snc_egress
         array_word[i] <= join_word;
       end
     end
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        queue_valid[i] <= 1'b0;
+      end else if (join_valid && write_pointer == 4'(i)) begin
+        queue_valid[i] <= 1'b1;
+      end else if (queue_pop[i]) begin
+        queue_valid[i] <= 1'b0;
+      end
+    end
+
+    assign queue_pop[i] = array_pop & (read_pointer == 4'(i));
+    assign queue_lines[LINE_WIDTH*i +: LINE_WIDTH] = array_word[i][15 +: LINE_WIDTH];
+  end
+
+  // Decisions joined and not yet accepted, which a new recall waits for
+  assign queued_next = queued + {3'd0, join_valid} - {3'd0, decision_fire};
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      queued <= 4'd0;
+    end else begin
+      queued <= queued_next;
+    end
   end
 
   // OUTPUT REGISTER
@@ -139,7 +222,7 @@ module snc_egress
 
   always_ff @(posedge gated_clk) begin
     if (array_pop) begin
-      out_word <= array_word[read_pointer];
+      out_word <= head_word;
     end
   end
 
