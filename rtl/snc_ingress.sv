@@ -23,6 +23,7 @@ module snc_ingress
   input  logic [3:0]            fallback,
 
   output logic                  slot_request,
+  output logic                  slot_request_next,
   output logic [3:0]            slot_bank,
   output logic                  slot_allocates,
   input  logic                  slot_grant,
@@ -126,6 +127,7 @@ module snc_ingress
   assign allocates = cfg_alloc_mask[hash_opcode];
 
   assign slot_request = hash_valid;
+  assign slot_request_next = hash_valid_next;
   assign slot_bank = bank_index;
   assign slot_allocates = allocates;
 

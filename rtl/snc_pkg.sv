@@ -24,6 +24,14 @@ package snc_pkg;
   localparam logic [1:0] CAUSE_FALLBACK = 2'd1;
   localparam logic [1:0] CAUSE_DISPLACEMENT = 2'd2;
 
+  // BANK OPERATIONS
+  localparam logic [2:0] KIND_PORT0 = 3'd0;
+  localparam logic [2:0] KIND_PORT1 = 3'd1;
+  localparam logic [2:0] KIND_WALK = 3'd2;
+  localparam logic [2:0] KIND_DIAG_READ = 3'd3;
+  localparam logic [2:0] KIND_DIAG_WRITE = 3'd4;
+  localparam logic [2:0] KIND_INIT = 3'd5;
+
   // FOLD HASHES
   function automatic logic [2:0] fold3(input logic [LINE_WIDTH-1:0] line);
     logic [47:0] padded;
