@@ -1,6 +1,27 @@
 {
   "top": "snc_router",
-  "files": [],
+  "files": [
+    "rtl/snc_pkg.sv",
+    "rtl/snc_clock_gate.sv",
+    "rtl/snc_sync2.sv",
+    "rtl/snc_reset_sync.sv",
+    "rtl/snc_sram_256x64.sv",
+    "rtl/snc_sram_256x32.sv",
+    "rtl/snc_secded_encode.sv",
+    "rtl/snc_secded_decode.sv",
+    "rtl/snc_ingress.sv",
+    "rtl/snc_map_unit.sv",
+    "rtl/snc_delay_line.sv",
+    "rtl/snc_egress.sv",
+    "rtl/snc_sched.sv",
+    "rtl/snc_shadow_bank.sv",
+    "rtl/snc_recall.sv",
+    "rtl/snc_monitor.sv",
+    "rtl/snc_config.sv",
+    "rtl/snc_ahb_slave.sv",
+    "rtl/snc_bridge.sv",
+    "rtl/snc_router.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
