@@ -6,10 +6,12 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTEST_PYTHON ?= /usr/bin/python3
 
 include tools/tools.mk
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include flow/finish.mk
+include scripts/targets.mk
+include model/model.mk
 
-.PHONY: help ci refmodel-test function early signoff
+.PHONY: help ci refmodel-test function early eqcheck-placed signoff
 
 help:
 	@echo "make ci          the checks that run on every landing (.ci/run)"
@@ -28,3 +30,24 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps in every mode and corner on the placed design.
+early: $(RESULTS_DIR)/8_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early
+
+# EQUIVALENCE OF THE PLACED NETLIST
+eqcheck-placed: $(RESULTS_DIR)/8_place.def
+	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
+
+# CI
+# Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
+# placement with its stage checks, the floorplan and scan check and its bad case, equivalence of the
+# placed netlist with the RTL, and the early sign-off of the placed design.
+ci:
+	$(MAKE) refmodel-test
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) eqcheck-placed
+	$(MAKE) early
