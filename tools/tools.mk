@@ -51,12 +51,13 @@ SYNTH_PARAMETERS ?=
 SYNTH_DIR ?= build/$(SYNTH_TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SCRIPT ?= $(TOOLS_DIR)/synth.tcl
 SYNTH_LEAK_PRICE ?= 0.04
 
 SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) defines=$(SYNTH_DEFINES) parameters=$(SYNTH_PARAMETERS) \
     flavours=$(SYNTH_FLAVOURS) leak_price=$(SYNTH_LEAK_PRICE)
 SYNTH_INPUTS = $(SYNTH_SOURCES) $(foreach folder,$(SYNTH_INCLUDES),$(wildcard $(folder)/*)) \
-    $(wildcard $(dir $(SYNTH_SDC))*.sdc) $(TOOLS_DIR)/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)
+    $(wildcard $(dir $(SYNTH_SDC))*.sdc) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)
 
 .PHONY: synth eqcheck tools_always
 
@@ -77,7 +78,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_SOURCES='$(SYNTH_SOURCES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
 	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
 	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_summary.txt
 
@@ -92,6 +93,7 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_REMOVED_PORTS ?= scan_out
 EQ_CONSTANTS ?= scan_en: 0
 EQ_IGNORED_CELLS ?=
+EQ_GOLDEN_X ?= free
 EQ_BUDGET_S ?= 3600
 
 comma := ,
@@ -109,13 +111,12 @@ eqcheck: $(EQ_NETLIST)
 	$(PYTHON) $(TOOLS_DIR)/remove_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)) \
 	    $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -rL $(EQ_HINTS) $(EQ_DIR)/in/stages
-	@# An x, undriven net or full or parallel case in the RTL lets any value of the netlist pass there.
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
-	    golden_x=dont_care; echo "eqcheck: the RTL leaves values open, see $(EQ_DIR)/in/ref.findings"; fi; \
+	@grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings \
+	    && echo "eqcheck: the RTL leaves values open (see $(EQ_DIR)/in/ref.findings); EQ_GOLDEN_X=dont_care lets any value pass there" \
+	    || true
 	sed -e "s|@TOP@|$(SYNTH_TOP)|g" -e "s|@LIBERTY@|$(call quoted_list,$(strip $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)))|" \
 	    -e "s|@CLOCKS@|$(call quoted_list,$(DESIGN_CLOCKS))|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
-	    -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
 	    $(TOOLS_DIR)/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	$(if $(strip $(EQ_IGNORED_CELLS)),echo "ignored_cells: $(call quoted_list,$(EQ_IGNORED_CELLS))" >> $(EQ_DIR)/job.yaml)
 	real=$$(realpath $(EQ_DIR)) && cd $$real && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
