@@ -53,9 +53,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_SCRIPT ?= $(TOOLS_DIR)/synth.tcl
 SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_EFFORT ?= high
 
 SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) defines=$(SYNTH_DEFINES) parameters=$(SYNTH_PARAMETERS) \
-    flavours=$(SYNTH_FLAVOURS) leak_price=$(SYNTH_LEAK_PRICE)
+    flavours=$(SYNTH_FLAVOURS) leak_price=$(SYNTH_LEAK_PRICE) effort=$(SYNTH_EFFORT)
 SYNTH_INPUTS = $(SYNTH_SOURCES) $(foreach folder,$(SYNTH_INCLUDES),$(wildcard $(folder)/*)) \
     $(wildcard $(dir $(SYNTH_SDC))*.sdc) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)
 
@@ -77,7 +78,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_LIBERTY='$(strip $(SYNTH_LIBERTY))' SYNTH_MACRO_LIBERTY='$(SYNTH_MACRO_LIBERTY)' \
 	SYNTH_SOURCES='$(SYNTH_SOURCES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
 	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
-	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_summary.txt
