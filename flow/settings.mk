@@ -12,7 +12,9 @@ export BANK_MACRO = fakeram_256x64
 export MAP_MACRO = fakeram7_256x32
 # Keep-out around every macro, x then y. No row is left in it.
 export MACRO_PLACE_HALO = 2.16 2.16
-export BANK_CHANNEL = 20
+# The channel is 19 um, not 20, so that the maps and three north pairs fit a core of 54% with about
+# 3 um to spare. The apron below each pair takes the logic that the channel loses.
+export BANK_CHANNEL = 19
 export BANK_APRON = 30
 # Rows between the north bank row and the east pairs below it.
 export BANK_ROW_GAP = 8.64
