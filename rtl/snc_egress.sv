@@ -35,6 +35,7 @@ module snc_egress
   output logic [3:0]              dec_opcode,
 
   output logic                    decision_fire,
+  output logic                    decision_fire_q,
   output logic [4:0]              decision_slice,
   output logic [3:0]              queued_next,
 
@@ -93,7 +94,7 @@ module snc_egress
     end else begin
       used <= used_next;
       credit_available <= used_next != 4'(CREDITS);
-      enable_q <= used_next != 4'd0;
+      enable_q <= (used_next != 4'd0) | decision_fire;
     end
   end
 
@@ -198,14 +199,18 @@ module snc_egress
     assign queue_lines[LINE_WIDTH*i +: LINE_WIDTH] = array_word[i][15 +: LINE_WIDTH];
   end
 
-  // Decisions joined and not yet accepted, which a new recall waits for
-  assign queued_next = queued + {3'd0, join_valid} - {3'd0, decision_fire};
+  // Decisions joined and not yet accepted, which a new recall waits for. The
+  // accepts are counted a cycle late, to keep dec_ready off the count, so a
+  // recall may leave a cycle after the last decision it waits for.
+  assign queued_next = queued + {3'd0, join_valid} - {3'd0, decision_fire_q};
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       queued <= 4'd0;
+      decision_fire_q <= 1'b0;
     end else begin
       queued <= queued_next;
+      decision_fire_q <= decision_fire;
     end
   end
 

@@ -12,6 +12,7 @@ module snc_recall
   input  logic                          mode_trigger,
   input  logic [3:0]                    cluster_trigger,
   output logic                          walk_active,
+  output logic                          walk_start,
   output logic                          pending_mode,
   output logic [3:0]                    pending_cluster,
 
@@ -65,7 +66,6 @@ module snc_recall
   // TRIGGERS
   logic                    trigger_any;
   logic [3:0]              quiet;
-  logic                    walk_start;
   logic                    enable_q;
 
   // WALKER

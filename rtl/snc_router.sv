@@ -133,6 +133,7 @@ module snc_router
   logic [255:0] occupancy;
   logic [43:0]  cluster_sum;
   logic [1:0]   decision_fire;
+  logic [1:0]   decision_fire_q;
   logic [4:0]   decision_slice [2];
 
   // BRIDGE
@@ -209,6 +210,7 @@ module snc_router
   logic [7:0]              maint_set;
   logic [CODE_WIDTH-1:0]   maint_codeword;
   logic                    walk_active;
+  logic                    walk_start;
   logic                    walk_mode;
   logic [3:0]              walk_clusters;
   logic                    pending_mode;
@@ -497,6 +499,7 @@ module snc_router
     .dec_core          (dec0_core),
     .dec_opcode        (dec0_opcode),
     .decision_fire     (decision_fire[0]),
+    .decision_fire_q   (decision_fire_q[0]),
     .decision_slice    (decision_slice[0]),
     .queued_next       (decisions_queued[0]),
     .queue_valid       (queue_valid[0]),
@@ -537,6 +540,7 @@ module snc_router
     .dec_core          (dec1_core),
     .dec_opcode        (dec1_opcode),
     .decision_fire     (decision_fire[1]),
+    .decision_fire_q   (decision_fire_q[1]),
     .decision_slice    (decision_slice[1]),
     .queued_next       (decisions_queued[1]),
     .queue_valid       (queue_valid[1]),
@@ -568,6 +572,7 @@ module snc_router
     .update_bank0      (update_bank[0]),
     .update_bank1      (update_bank[1]),
     .walk_active       (walk_active),
+    .walk_start        (walk_start),
     .walker_want       (walker_want),
     .walker_force      (walker_force),
     .walker_set        (walker_set),
@@ -656,6 +661,7 @@ module snc_router
     .mode_trigger      (mode_trigger),
     .cluster_trigger   (cluster_trigger),
     .walk_active       (walk_active),
+    .walk_start        (walk_start),
     .pending_mode      (pending_mode),
     .pending_cluster   (pending_cluster),
     .walker_want       (walker_want),
@@ -677,7 +683,7 @@ module snc_router
     .bank_ded          (bank_ded),
     .sec_increment     (sec_increment),
     .ded_increment     (ded_increment),
-    .decision_fire     (decision_fire),
+    .decision_fire     (decision_fire_q),
     .decisions_queued0 (decisions_queued[0]),
     .decisions_queued1 (decisions_queued[1]),
     .join_line0        (join_addr[0][ADDR_WIDTH-1:6]),

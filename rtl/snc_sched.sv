@@ -22,6 +22,7 @@ module snc_sched
   input  logic [3:0]                 update_bank1,
 
   input  logic                       walk_active,
+  input  logic                       walk_start,
   input  logic [SHADOW_BANKS-1:0]    walker_want,
   input  logic [SHADOW_BANKS-1:0]    walker_force,
   input  logic [7:0]                 walker_set,
@@ -352,12 +353,13 @@ module snc_sched
 
   // UNIT CLOCK ENABLE
   // The current slot requests keep the gate open one more cycle, so the held
-  // flags clear after a port goes idle.
+  // flags clear after a port goes idle. The start of a walk opens it before the
+  // walker's first slot request.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
     end else begin
-      enable_q <= (|slot_request_next) | (|slot_request) | init_active | walk_active
+      enable_q <= (|slot_request_next) | (|slot_request) | init_active | walk_start | walk_active
                 | map_request | diag_request | (map_state != MAP_IDLE) | (diag_state != DIAG_IDLE)
                 | (|banks_now) | (|granted1) | (|granted2) | (|granted3) | (|granted4) | (|granted5);
     end

@@ -83,6 +83,8 @@ module snc_shadow_bank
   logic [6:0]             s3_check;
   logic                   s3_single;
   logic                   s3_double;
+  logic                   s3_forward_write;
+  logic                   s3_forward_last;
 
   // WRITE STAGE AND LAST WRITTEN ENTRY
   logic                   s4_valid;
@@ -96,8 +98,6 @@ module snc_shadow_bank
   logic                   s4_sec;
   logic                   s4_ded;
   logic                   s4_diag;
-  logic                   s5_valid;
-  logic [SET_WIDTH-1:0]   s5_set;
   logic [ENTRY_WIDTH-1:0] s5_entry;
 
   // SRAM
@@ -233,17 +233,22 @@ module snc_shadow_bank
       s3_check <= sram_rdata[CODE_WIDTH-1:ENTRY_WIDTH];
       s3_single <= single_error;
       s3_double <= double_error;
+      s3_forward_write <= s3_valid & ((s3_kind == KIND_PORT0) | (s3_kind == KIND_PORT1) | (s3_kind == KIND_WALK))
+                        & (s3_set == s2_set);
+      s3_forward_last <= s4_valid & s4_forward & (s4_set == s2_set);
     end
   end
 
   // FORWARDING
   // An operation whose read slot was one or two cycles earlier has not reached
   // the SRAM yet, so its entry is taken from the write stage or from the entry
-  // written on the last edge. A forwarded lookup counts no error.
+  // written on the last edge. The set compares are made a cycle early, against
+  // the operations then in the merge and write stages. A forwarded lookup
+  // counts no error.
   assign s3_port = (s3_kind == KIND_PORT0) | (s3_kind == KIND_PORT1);
   assign s3_walk = s3_kind == KIND_WALK;
-  assign forward_write = s4_valid & s4_forward & (s4_set == s3_set);
-  assign forward_last = s5_valid & (s5_set == s3_set);
+  assign forward_write = s3_forward_write;
+  assign forward_last = s3_forward_last;
   assign forwarded = forward_write | forward_last;
   assign unreadable = ~forwarded & s3_double;
 
@@ -299,10 +304,8 @@ module snc_shadow_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
-      s5_valid <= s4_valid & s4_forward;
     end
   end
 
@@ -334,7 +337,6 @@ module snc_shadow_bank
 
   always_ff @(posedge clk) begin
     if (s4_valid & s4_forward) begin
-      s5_set <= s4_set;
       s5_entry <= s4_entry;
     end
   end
