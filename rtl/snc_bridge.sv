@@ -37,6 +37,7 @@ module snc_bridge (
   logic        held_write;
   logic [31:0] held_wdata;
 
+  logic        hclk_reset_q;
   logic        request_seen;
   logic        hclk_reset_seen;
   logic        acknowledge_toggle;
@@ -98,10 +99,16 @@ module snc_bridge (
   assign response_rdata = held_rdata;
 
   // CLK SIDE SYNCHRONIZERS
+  // hresetn arrives with the AHB-Lite input budget, so it is registered on
+  // hclk first and the crossing starts at a flop.
+  always_ff @(posedge hclk) begin
+    hclk_reset_q <= hclk_rst;
+  end
+
   snc_sync2 #(.WIDTH(2)) u_sync_clk (
     .clk      (clk),
     .rst      (1'b0),
-    .async_in ({request_toggle, hclk_rst}),
+    .async_in ({request_toggle, hclk_reset_q}),
     .sync_out ({request_seen, hclk_reset_seen})
   );
 
