@@ -1,0 +1,1349 @@
+`timescale 1ns/1ps
+
+package snc_tb_pkg;
+
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_CTRL           = 12'h004;
+  localparam logic [11:0] REG_STATUS         = 12'h008;
+  localparam logic [11:0] REG_ALLOC_MASK     = 12'h00c;
+  localparam logic [11:0] REG_UNIQUE_MASK    = 12'h010;
+  localparam logic [11:0] REG_CLUSTER_SLICES = 12'h014;
+  localparam logic [11:0] REG_THRESHOLD      = 12'h020;
+  localparam logic [11:0] REG_SEC_COUNT      = 12'h030;
+  localparam logic [11:0] REG_DED_COUNT      = 12'h034;
+  localparam logic [11:0] REG_MAP_ERRORS     = 12'h038;
+  localparam logic [11:0] REG_DIAG_SEL       = 12'h040;
+  localparam logic [11:0] REG_DIAG_CMD       = 12'h044;
+  localparam logic [11:0] REG_DIAG_WDATA0    = 12'h048;
+  localparam logic [11:0] REG_DIAG_WDATA1    = 12'h04c;
+  localparam logic [11:0] REG_DIAG_FLIP0     = 12'h050;
+  localparam logic [11:0] REG_DIAG_FLIP1     = 12'h054;
+  localparam logic [11:0] REG_DIAG_RDATA0    = 12'h058;
+  localparam logic [11:0] REG_DIAG_RDATA1    = 12'h05c;
+  localparam logic [11:0] REG_OCCUPANCY      = 12'h100;
+  localparam logic [11:0] REG_CLUSTER_SUM    = 12'h180;
+  localparam logic [11:0] REG_MAP            = 12'h400;
+
+  // SHADOW ENTRY
+  typedef struct packed {
+    logic [8:0]  spare;
+    logic        lost;
+    logic [2:0]  fb;
+    logic [1:0]  state;
+    logic [3:0]  owners;
+    logic [37:0] tag;
+  } entry_t;
+
+  typedef struct packed {
+    logic [45:0] line;
+    logic [3:0]  owners;
+    logic [1:0]  cause;
+  } recall_t;
+
+  typedef struct {
+    logic [4:0] slice;
+    logic [2:0] chgrp;
+    bit         diverted;
+    logic [1:0] home;
+    bit         update;
+    logic [2:0] fb;
+    bit         map_error;
+    bit         map_error_may;
+    int         mode_choice;  // -1 when the mode was not in doubt, else 0 old and 1 new
+    int         map_choice;
+  } route_t;
+
+  // ADDRESS HASHES
+  function automatic int unsigned fold(logic [45:0] line, int width);
+    int unsigned result;
+    result = 0;
+    for (int low = 0; low < 46; low += width) begin
+      int unsigned group;
+      group = 0;
+      for (int b = 0; b < width; b++)
+        if (low + b < 46 && line[low + b])
+          group |= (1 << b);
+      result ^= group;
+    end
+    return result;
+  endfunction
+
+  function automatic int bank_of(logic [45:0] line, int banks);
+    return int'(fold(line, 6)) % banks;
+  endfunction
+
+  function automatic int map_index(logic [51:0] addr, logic [1:0] granule);
+    logic [51:0] shifted;
+    shifted = addr >> (30 + 2 * granule);
+    return int'(shifted[7:0]);
+  endfunction
+
+  // Moves a line into the wanted bank by changing line bits 41:36, which lie in the tag
+  // and in one fold group of their own.
+  function automatic logic [45:0] line_in_bank(logic [45:0] line, int bank, int banks);
+    int unsigned current;
+    int unsigned wanted;
+    current = fold(line, 6);
+    wanted = bank + banks * $urandom_range((63 - bank) / banks, 0);
+    line[41:36] = line[41:36] ^ 6'(current ^ wanted);
+    return line;
+  endfunction
+
+  // SEC-DED CODE
+  logic [6:0] code_column [57];
+
+  function automatic void init_code();
+    int count3;
+    int count5;
+    count3 = 0;
+    count5 = 0;
+    for (int value = 0; value < 128; value++) begin
+      logic [6:0] pattern;
+      pattern = 7'(value);
+      if ($countones(pattern) == 3) begin
+        code_column[count3] = pattern;
+        count3++;
+      end
+    end
+    for (int value = 0; value < 128; value++) begin
+      logic [6:0] pattern;
+      pattern = 7'(value);
+      if ($countones(pattern) == 5) begin
+        code_column[35 + count5] = pattern;
+        count5++;
+      end
+    end
+    code_column[56] = 7'h7f;
+  endfunction
+
+  function automatic logic [6:0] check_bits(logic [56:0] data);
+    logic [6:0] check;
+    check = '0;
+    for (int i = 0; i < 57; i++)
+      if (data[i])
+        check ^= code_column[i];
+    return check;
+  endfunction
+
+  function automatic logic [63:0] encode(logic [56:0] data);
+    return {check_bits(data), data};
+  endfunction
+
+  // error: 0 clean, 1 corrected, 2 double
+  function automatic logic [56:0] decode(logic [63:0] word, output int error);
+    logic [6:0]  syndrome;
+    logic [56:0] data;
+    data = word[56:0];
+    syndrome = word[63:57] ^ check_bits(data);
+    error = 0;
+    if (syndrome != 0) begin
+      error = 2;
+      if ($countones(syndrome) == 1)
+        error = 1;
+      for (int i = 0; i < 57; i++)
+        if (code_column[i] == syndrome) begin
+          data[i] = ~data[i];
+          error = 1;
+        end
+    end
+    return data;
+  endfunction
+
+  // AFFINITY MAP
+  function automatic logic [31:0] map_stored(logic [31:0] written, bit parity_flip);
+    logic [31:0] word;
+    word = '0;
+    word[13:0] = written[13:0];
+    word[14] = (^written[13:0]) ^ parity_flip;
+    return word;
+  endfunction
+
+  function automatic logic [31:0] map_entry(int home, int chgrp, int slices, bit valid);
+    logic [31:0] word;
+    word = '0;
+    word[1:0] = 2'(home);
+    word[4:2] = 3'(chgrp);
+    word[12:5] = 8'(slices);
+    word[13] = valid;
+    return word;
+  endfunction
+
+  // ROUTING DECISION
+  function automatic route_t route_request(logic [45:0] line, logic [4:0] core, logic [3:0] opcode,
+                                           bit mode, logic [31:0] entry, logic [3:0] fallback,
+                                           logic [15:0] alloc_mask, logic [31:0] cluster_slices);
+    route_t r;
+    bit parity_good;
+    bit usable;
+    bit allocates;
+    logic [4:0] global_slice;
+    logic [7:0] candidates;
+    int start;
+
+    parity_good = (^entry[14:0]) == 1'b0;
+    usable = entry[13] && parity_good;
+    allocates = alloc_mask[opcode];
+    global_slice = 5'(fold(line, 5));
+    r.diverted = 0;
+    r.fb = '0;
+    r.mode_choice = -1;
+    r.map_choice = -1;
+    r.map_error = !mode && !parity_good;
+    r.map_error_may = 0;
+
+    if (mode || !usable) begin
+      r.slice = global_slice;
+      r.chgrp = 3'(fold(line, 3));
+      r.home = r.slice[4:3];
+    end else begin
+      r.home = entry[1:0];
+      r.chgrp = entry[4:2];
+      if (allocates && fallback[r.home]) begin
+        r.diverted = 1;
+        r.slice = global_slice;
+        r.fb = {1'b1, r.home};
+      end else begin
+        candidates = entry[12:5] & cluster_slices[8 * r.home +: 8];
+        if (candidates == 0)
+          candidates = cluster_slices[8 * r.home +: 8];
+        r.slice = global_slice;
+        if (candidates != 0) begin
+          start = int'(fold(line, 3));
+          for (int step = 0; step < 8; step++)
+            if (candidates[(start + step) % 8]) begin
+              r.slice = {r.home, 3'((start + step) % 8)};
+              break;
+            end
+        end
+      end
+    end
+    r.update = allocates && (r.diverted || r.slice[4:3] != core[4:3]);
+    return r;
+  endfunction
+
+  // TRANSACTIONS
+  class Request;
+    int          port;
+    logic [51:0] addr;
+    logic [4:0]  core;
+    logic [3:0]  opcode;
+    longint      t_accept;
+    longint      t_hash;
+    logic [3:0]  can_over;
+    logic [3:0]  can_under;
+  endclass
+
+  class Decision;
+    logic [4:0]  slice;
+    logic [2:0]  chgrp;
+    logic [3:0]  snoop;
+    logic [51:0] addr;
+    logic [4:0]  core;
+    logic [3:0]  opcode;
+    longint      t_first;
+  endclass
+
+  class SeenRecall;
+    int          set_id;
+    int          index;
+    logic [45:0] line;
+    logic [3:0]  owners;
+    logic [1:0]  cause;
+    longint      t_seen;
+    longint      t_accept;
+  endclass
+
+  // One possible content of a shadow set, with the recalls it has pushed since the last drain
+  // and the number of walks that have passed it.
+  class Hyp;
+    logic [63:0] word;
+    bit          known;
+    int          walks_done;
+    recall_t     recalls[$];
+
+    function Hyp copy();
+      Hyp other;
+      other = new;
+      other.word = word;
+      other.known = known;
+      other.walks_done = walks_done;
+      other.recalls = recalls;
+      return other;
+    endfunction
+
+    function bit same(Hyp other);
+      if (word != other.word || known != other.known || walks_done != other.walks_done)
+        return 0;
+      if (recalls.size() != other.recalls.size())
+        return 0;
+      foreach (recalls[i])
+        if (recalls[i] != other.recalls[i])
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
+  typedef Hyp hyp_queue_t[$];
+
+  class SetModel;
+    Hyp        hyps[$];
+    SeenRecall seen[$];
+    longint    last_op;
+  endclass
+
+  class Change;
+    bit          is_map;
+    int          index;
+    logic [31:0] value;
+    longint      lo;
+    longint      hi;
+  endclass
+
+  typedef struct {
+    bit         mode;
+    logic [3:0] clusters;
+    bit         started;
+    longint     t_earliest;
+    longint     t_latest;
+    longint     end_by;
+  } walk_t;
+
+  // ROUTER MODEL
+  class RouterModel;
+    int     banks;
+    longint now;
+    realtime time_ns;
+    int     errors;
+    int     error_limit;
+    int     decisions_checked;
+    int     ambiguous_routes;
+    int     updates_seen;
+
+    // configuration as the router holds it
+    bit          mode;
+    bit          mode_written;
+    logic [1:0]  granule;
+    bit          parity_flip;
+    logic [15:0] alloc_mask;
+    logic [15:0] unique_mask;
+    logic [31:0] cluster_slices;
+    logic [10:0] threshold [4];
+    logic [31:0] map [256];
+    bit          map_known [256];
+    logic [11:0] diag_sel;
+    logic [63:0] diag_wdata;
+    logic [63:0] diag_flip;
+    logic [63:0] diag_rdata;
+    bit          diag_rdata_known;
+    Change       changes[$];
+
+    // occupancy and fallback
+    int         occupancy [32];
+    bit         over_now [4];
+    logic [3:0] over_hist [64];
+    longint     dwell_start [4];
+    longint     dwell_end [4];
+    localparam int DWELL = 4096;
+    bit         fallback_quiet;
+
+    // counters
+    int sec_min, sec_max, ded_min, ded_max, map_errors_min, map_errors_max;
+
+    // requests and decisions
+    Request  pending0[$];
+    Request  pending1[$];
+    Request  at_hash [2];
+    Decision decided0[$];
+    Decision decided1[$];
+    longint  last_accept_dec [2];
+    int      max_outstanding [2];
+    longint  latency_max;
+    longint  latency_min;
+    bit      check_latency;
+
+    // shadow sets, walks and recalls
+    SetModel   sets[];
+    walk_t     walks[$];
+    int        walk_base;
+    SeenRecall unmatched[$];
+    int        recalls_seen;
+    int        walk_recalls_seen;
+    int        displacements_seen;
+
+    function new();
+      error_limit = 25;
+      errors = 0;
+      banks = 8;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR at %0.3f ns (cycle %0d): %s", time_ns, now, text);
+      if (errors == error_limit)
+        $display("ERROR further errors are counted but not printed");
+    endfunction
+
+    function int set_id(logic [45:0] line);
+      return bank_of(line, banks) * 256 + int'(line[7:0]);
+    endfunction
+
+    function Hyp init_hyp();
+      Hyp h;
+      h = new;
+      h.word = encode('0);
+      h.known = 1;
+      h.walks_done = walk_base;
+      return h;
+    endfunction
+
+    // RESET
+    function void reset_clk_domain();
+      mode = 0;
+      mode_written = 0;
+      granule = 0;
+      parity_flip = 0;
+      alloc_mask = 16'h001f;
+      unique_mask = 16'h001c;
+      cluster_slices = 32'hffff_ffff;
+      for (int c = 0; c < 4; c++) begin
+        threshold[c] = 11'h7ff;
+        over_now[c] = 0;
+        dwell_start[c] = -1;
+        dwell_end[c] = -100;
+      end
+      foreach (over_hist[i])
+        over_hist[i] = '0;
+      diag_sel = '0;
+      diag_wdata = '0;
+      diag_flip = '0;
+      diag_rdata = '0;
+      diag_rdata_known = 1;
+      changes.delete();
+      for (int s = 0; s < 32; s++)
+        occupancy[s] = 0;
+      sec_min = 0; sec_max = 0;
+      ded_min = 0; ded_max = 0;
+      map_errors_min = 0; map_errors_max = 0;
+      pending0.delete();
+      pending1.delete();
+      decided0.delete();
+      decided1.delete();
+      at_hash[0] = null;
+      at_hash[1] = null;
+      last_accept_dec[0] = -100;
+      last_accept_dec[1] = -100;
+      walks.delete();
+      walk_base = 0;
+      unmatched.delete();
+      sets = new[banks * 256];
+      foreach (sets[i]) begin
+        sets[i] = new;
+        sets[i].hyps.push_back(init_hyp());
+        sets[i].last_op = -100;
+      end
+    endfunction
+
+    function void power_up(int bank_count);
+      banks = bank_count;
+      foreach (map_known[i])
+        map_known[i] = 0;
+      latency_max = 0;
+      latency_min = NEVER;
+      reset_clk_domain();
+    endfunction
+
+    // PORT EVENTS
+    function void hash_leave(int port);
+      Request r;
+      r = at_hash[port];
+      if (r == null)
+        return;
+      r.t_hash = now;
+      r.can_over = over_hist[(now - 4) % 64];
+      r.can_under = ~over_hist[(now - 4) % 64];
+      at_hash[port] = null;
+    endfunction
+
+    function void accept(int port, logic [51:0] addr, logic [4:0] core, logic [3:0] opcode);
+      Request r;
+      r = new;
+      r.port = port;
+      r.addr = addr;
+      r.core = core;
+      r.opcode = opcode;
+      r.t_accept = now;
+      r.t_hash = -1;
+      if (at_hash[port] != null)
+        fail($sformatf("port %0d accepted a request while its hash stage still held one", port));
+      at_hash[port] = r;
+      if (port == 0)
+        pending0.push_back(r);
+      else
+        pending1.push_back(r);
+    endfunction
+
+    function void bank_conflict_check();
+      Request a;
+      Request b;
+      if (pending0.size() == 0 || pending1.size() == 0)
+        return;
+      a = pending0[$];
+      b = pending1[$];
+      if (a.t_hash == now && b.t_hash == now &&
+          bank_of(a.addr[51:6], banks) == bank_of(b.addr[51:6], banks))
+        fail($sformatf("both ports left the hash stage for bank %0d in one cycle (0x%h, 0x%h)",
+                       bank_of(a.addr[51:6], banks), a.addr, b.addr));
+    endfunction
+
+    function void decision_seen(int port, Decision d);
+      Request r;
+      int index;
+      int outstanding;
+      if (port == 0) begin
+        index = decided0.size();
+        outstanding = pending0.size();
+      end else begin
+        index = decided1.size();
+        outstanding = pending1.size();
+      end
+      if (index >= outstanding) begin
+        fail($sformatf("port %0d decision for 0x%h has no outstanding request", port, d.addr));
+        return;
+      end
+      r = (port == 0) ? pending0[index] : pending1[index];
+      if (r.t_hash < 0)
+        fail($sformatf("port %0d decision for 0x%h appeared before its request left the hash stage", port, d.addr));
+      else if (d.t_first < r.t_hash + 8)
+        fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage, expected 7",
+                       port, d.addr, d.t_first - 1 - r.t_hash));
+      else if (last_accept_dec[port] <= r.t_hash + 7 && d.t_first != r.t_hash + 8)
+        fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage with the port free, expected 7",
+                       port, d.addr, d.t_first - 1 - r.t_hash));
+      if (check_latency) begin
+        if (d.t_first - 1 - r.t_accept > latency_max)
+          latency_max = d.t_first - 1 - r.t_accept;
+        if (d.t_first - 1 - r.t_accept < latency_min)
+          latency_min = d.t_first - 1 - r.t_accept;
+      end
+      if (port == 0)
+        decided0.push_back(d);
+      else
+        decided1.push_back(d);
+    endfunction
+
+    function void decision_accepted(int port, logic [4:0] slice);
+      last_accept_dec[port] = now;
+    endfunction
+
+    function int outstanding(int port);
+      return (port == 0) ? pending0.size() : pending1.size();
+    endfunction
+
+    // OCCUPANCY AND FALLBACK
+    function void occupancy_step(bit [1:0] fired, logic [4:0] slice0, logic [4:0] slice1, logic [31:0] credits);
+      logic [3:0] over;
+      for (int s = 0; s < 32; s++) begin
+        int change;
+        change = 0;
+        if (fired[0] && slice0 == s) change++;
+        if (fired[1] && slice1 == s) change++;
+        if (credits[s]) change--;
+        occupancy[s] += change;
+        if (occupancy[s] < 0) occupancy[s] = 0;
+        if (occupancy[s] > 255) occupancy[s] = 255;
+      end
+      for (int c = 0; c < 4; c++) begin
+        over[c] = cluster_sum(c) > threshold[c];
+        if (over[c] && !over_now[c] && dwell_start[c] >= 0)
+          dwell_start[c] = -1;
+        if (over[c] && !over_now[c] && dwell_end[c] > now - 12) begin
+          fail($sformatf("cluster %0d re-entered fallback at the end of its dwell, which the bench cannot judge", c));
+          dwell_end[c] = -100;
+        end
+        if (!over[c] && over_now[c])
+          dwell_start[c] = now;
+        if (!over[c] && dwell_start[c] >= 0 && now - dwell_start[c] == DWELL - 8) begin
+          add_trigger(0, 4'(1 << c), now, now + 24);
+          dwell_start[c] = -1;
+          dwell_end[c] = now;
+        end
+        over_now[c] = over[c];
+      end
+      over_hist[now % 64] = over;
+    endfunction
+
+    function int cluster_sum(int c);
+      int sum;
+      sum = 0;
+      for (int k = 0; k < 8; k++)
+        sum += occupancy[8 * c + k];
+      return sum;
+    endfunction
+
+    function logic [3:0] fallback_flags();
+      logic [3:0] flags;
+      for (int c = 0; c < 4; c++)
+        flags[c] = over_now[c];
+      return flags;
+    endfunction
+
+    function logic [3:0] dwell_flags();
+      logic [3:0] flags;
+      for (int c = 0; c < 4; c++)
+        flags[c] = dwell_start[c] >= 0;
+      return flags;
+    endfunction
+
+    // WALKS
+    function void add_trigger(bit trigger_mode, logic [3:0] clusters, longint earliest, longint latest);
+      if (walks.size() > 0 && !walks[$].started) begin
+        walks[$].mode |= trigger_mode;
+        walks[$].clusters |= clusters;
+        walks[$].t_latest = latest;
+      end else begin
+        walk_t w;
+        w.mode = trigger_mode;
+        w.clusters = clusters;
+        w.started = 0;
+        w.t_earliest = earliest;
+        w.t_latest = latest;
+        w.end_by = -1;
+        walks.push_back(w);
+      end
+    endfunction
+
+    function void status_seen(logic [31:0] status, longint lo, longint hi);
+      bit active;
+      int last_started;
+      active = status[1];
+      last_started = -1;
+      foreach (walks[k]) begin
+        if (walks[k].end_by >= 0) begin
+          last_started = k;
+          continue;
+        end
+        if (lo < walks[k].t_latest)
+          break;
+        if (!walks[k].started) begin
+          if ((walks[k].mode && status[12]) || (walks[k].clusters & status[11:8]) != 0)
+            break;
+          walks[k].started = 1;
+        end
+        if (last_started >= 0 && walks[last_started].end_by < 0)
+          walks[last_started].end_by = hi;
+        last_started = k;
+      end
+      if (!active && last_started >= 0 && walks[last_started].end_by < 0)
+        walks[last_started].end_by = hi;
+    endfunction
+
+    function bit walks_open();
+      return walks.size() > 0;
+    endfunction
+
+    function bit walk_matches(walk_t w, entry_t e);
+      if (e.state == 0)
+        return 0;
+      return w.mode || (e.fb[2] && w.clusters[e.fb[1:0]]);
+    endfunction
+
+    // Applies the walk layers up to count (absolute) to a hypothesis. Returns 0 when a recall
+    // it pushes contradicts the recalls seen for the set.
+    function bit apply_walks(Hyp h, int set_number, SetModel s, int count);
+      while (h.walks_done < count) begin
+        walk_t w;
+        logic [56:0] data;
+        entry_t e;
+        int error;
+        w = walks[h.walks_done - walk_base];
+        data = decode(h.word, error);
+        e = entry_t'(data);
+        if (error == 1)
+          sec_max++;
+        if (error == 2) begin
+          entry_t cleared;
+          ded_max++;
+          cleared = '0;
+          cleared.lost = 1'b1;
+          h.word = encode(57'(cleared));
+        end else if (walk_matches(w, e)) begin
+          recall_t r;
+          entry_t cleared;
+          r.line = {e.tag, 8'(set_number % 256)};
+          r.owners = e.owners;
+          r.cause = w.mode ? 2'd0 : 2'd1;
+          if (!push_recall(h, s, r))
+            return 0;
+          cleared = '0;
+          cleared.lost = e.lost;
+          h.word = encode(57'(cleared));
+        end
+        h.walks_done++;
+      end
+      return 1;
+    endfunction
+
+    function bit push_recall(Hyp h, SetModel s, recall_t r);
+      int index;
+      index = h.recalls.size();
+      h.recalls.push_back(r);
+      if (index < s.seen.size()) begin
+        SeenRecall seen;
+        seen = s.seen[index];
+        if (seen.line != r.line || seen.owners != r.owners || seen.cause != r.cause)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // CONFIGURATION
+    function void fold_changes(longint h);
+      while (changes.size() > 0 && changes[0].hi < h) begin
+        if (changes[0].is_map) begin
+          map[changes[0].index] = changes[0].value;
+          map_known[changes[0].index] = 1;
+        end else
+          mode = changes[0].value[0];
+        void'(changes.pop_front());
+      end
+    endfunction
+
+    function void relevant_changes(bit is_map, int index, ref Change list[$]);
+      foreach (changes[k])
+        if (changes[k].is_map == is_map && (!is_map || changes[k].index == index))
+          list.push_back(changes[k]);
+    endfunction
+
+    // A request showed that exactly the first count of the pending writes of one kind had
+    // taken effect when it left the hash stage.
+    function void narrow(bit is_map, int index, longint h, int count);
+      Change list[$];
+      relevant_changes(is_map, index, list);
+      foreach (list[k]) begin
+        if (k < count && list[k].hi > h - 1)
+          list[k].hi = h - 1;
+        if (k >= count && list[k].lo < h)
+          list[k].lo = h;
+        if (list[k].lo > list[k].hi)
+          fail($sformatf("%s seen old and new out of order around cycle %0d",
+                         is_map ? $sformatf("map entry %0d", index) : "mode", h));
+      end
+    endfunction
+
+    function void register_written(logic [11:0] addr, logic [31:0] data, longint lo, longint hi);
+      Change c;
+      case (addr)
+        REG_CTRL: begin
+          if (data[1] != mode_written) begin
+            c = new;
+            c.is_map = 0;
+            c.value = {31'b0, data[1]};
+            c.lo = lo;
+            c.hi = hi;
+            changes.push_back(c);
+            add_trigger(1, 4'b0, lo, hi + 1);
+            mode_written = data[1];
+          end
+          granule = data[3:2];
+          parity_flip = data[4];
+        end
+        REG_ALLOC_MASK: alloc_mask = data[15:0];
+        REG_UNIQUE_MASK: unique_mask = data[15:0];
+        REG_CLUSTER_SLICES: cluster_slices = data;
+        REG_THRESHOLD, REG_THRESHOLD + 4, REG_THRESHOLD + 8, REG_THRESHOLD + 12:
+          threshold[(addr - REG_THRESHOLD) / 4] = data[10:0];
+        REG_SEC_COUNT: begin sec_min = 0; sec_max = 0; end
+        REG_DED_COUNT: begin ded_min = 0; ded_max = 0; end
+        REG_MAP_ERRORS: begin map_errors_min = 0; map_errors_max = 0; end
+        REG_DIAG_SEL: diag_sel = data[11:0];
+        REG_DIAG_WDATA0: diag_wdata[31:0] = data;
+        REG_DIAG_WDATA1: diag_wdata[63:32] = {7'b0, data[24:0]};
+        REG_DIAG_FLIP0: diag_flip[31:0] = data;
+        REG_DIAG_FLIP1: diag_flip[63:32] = data;
+        REG_DIAG_CMD: diagnostic(data, hi);
+        default:
+          if (addr >= REG_MAP) begin
+            c = new;
+            c.is_map = 1;
+            c.index = (addr - REG_MAP) / 4;
+            c.value = map_stored(data, parity_flip);
+            c.lo = lo;
+            c.hi = hi;
+            changes.push_back(c);
+          end
+      endcase
+    endfunction
+
+    function void diagnostic(logic [31:0] command, longint when);
+      int bank;
+      int id;
+      SetModel s;
+      bank = diag_sel[11:8];
+      if (bank >= banks)
+        return;
+      id = bank * 256 + diag_sel[7:0];
+      s = sets[id];
+      if (command == 1) begin
+        diag_rdata = s.hyps[0].word;
+        diag_rdata_known = 1;
+        foreach (s.hyps[i])
+          if (!s.hyps[i].known || s.hyps[i].word != diag_rdata)
+            diag_rdata_known = 0;
+      end else if (command == 2) begin
+        foreach (s.hyps[i]) begin
+          s.hyps[i].word = encode(diag_wdata[56:0]) ^ diag_flip;
+          s.hyps[i].known = 1;
+        end
+        dedupe(s);
+      end
+    endfunction
+
+    function logic [31:0] map_word(int index);
+      logic [31:0] value;
+      value = map[index];
+      foreach (changes[k])
+        if (changes[k].is_map && changes[k].index == index)
+          value = changes[k].value;
+      return value;
+    endfunction
+
+    // REQUEST PROCESSING
+    function longint head_hash(int port);
+      Request r;
+      if (port == 0 && pending0.size() == 0) return NEVER;
+      if (port == 1 && pending1.size() == 0) return NEVER;
+      r = (port == 0) ? pending0[0] : pending1[0];
+      return (r.t_hash < 0) ? now : r.t_hash;
+    endfunction
+
+    function longint watermark();
+      longint w;
+      w = now - 1;
+      if (head_hash(0) - 1 < w) w = head_hash(0) - 1;
+      if (head_hash(1) - 1 < w) w = head_hash(1) - 1;
+      return w;
+    endfunction
+
+    function void step();
+      forever begin
+        longint h0;
+        longint h1;
+        int port;
+        Request r;
+        Decision d;
+        h0 = head_hash(0);
+        h1 = head_hash(1);
+        port = (h0 <= h1) ? 0 : 1;
+        if ((port == 0 ? h0 : h1) == NEVER)
+          break;
+        r = (port == 0) ? pending0[0] : pending1[0];
+        if (r.t_hash < 0)
+          break;
+        if (port == 0 && decided0.size() == 0) break;
+        if (port == 1 && decided1.size() == 0) break;
+        if (port == 0) begin
+          void'(pending0.pop_front());
+          d = decided0.pop_front();
+        end else begin
+          void'(pending1.pop_front());
+          d = decided1.pop_front();
+        end
+        process(r, d);
+      end
+      match_recalls();
+      finish_walks();
+    endfunction
+
+    function logic [3:0] late_owners_may(Request r, logic [45:0] line, int id);
+      Request others[$];
+      others = pending0;
+      foreach (pending1[i])
+        others.push_back(pending1[i]);
+      foreach (others[i]) begin
+        Request o;
+        o = others[i];
+        if (o.t_hash < 0 || o.t_hash <= r.t_hash || o.t_hash > r.t_hash + 3)
+          continue;
+        if (set_id(o.addr[51:6]) == id && o.addr[51:6] != line && alloc_mask[o.opcode])
+          return 4'hf;
+      end
+      if (walks.size() > 0)
+        return 4'hf;
+      return 4'h0;
+    endfunction
+
+    function void process(Request r, Decision d);
+      logic [45:0] line;
+      int          id;
+      int          index;
+      SetModel     s;
+      route_t      options[$];
+      route_t      fitting[$];
+      Hyp          next[$];
+      bit          option_used[$];
+      logic [3:0]  late_may;
+      bit          any_error1;
+      bit          all_error1;
+      bit          any_error2;
+      bit          all_error2;
+      int          forwarded;
+      bit          any_snoop;
+
+      decisions_checked++;
+      any_snoop = 0;
+      if (d.addr != r.addr || d.core != r.core || d.opcode != r.opcode) begin
+        fail($sformatf("port %0d decision out of order or lost: expected addr 0x%h core %0d opcode %0d, seen addr 0x%h core %0d opcode %0d",
+                       r.port, r.addr, r.core, r.opcode, d.addr, d.core, d.opcode));
+        return;
+      end
+
+      fold_changes(r.t_hash);
+      line = r.addr[51:6];
+      id = set_id(line);
+      s = sets[id];
+
+      // routing candidates
+      begin
+        bit mode_options [$];
+        int mode_tags [$];
+        logic [31:0] entry_options [$];
+        int entry_tags [$];
+        Change list[$];
+        index = map_index(r.addr, granule);
+        mode_options.push_back(mode);
+        mode_tags.push_back(0);
+        relevant_changes(0, 0, list);
+        foreach (list[k])
+          if (list[k].lo < r.t_hash) begin
+            mode_options.push_back(list[k].value[0]);
+            mode_tags.push_back(k + 1);
+          end
+        entry_options.push_back(map[index]);
+        entry_tags.push_back(0);
+        list.delete();
+        relevant_changes(1, index, list);
+        foreach (list[k])
+          if (list[k].lo < r.t_hash) begin
+            entry_options.push_back(list[k].value);
+            entry_tags.push_back(k + 1);
+          end
+        foreach (mode_options[m])
+          foreach (entry_options[e]) begin
+            logic [3:0] fallback;
+            route_t option;
+            if (!mode_options[m] && !map_known[index] && entry_tags[e] == 0)
+              fail($sformatf("request 0x%h reads map entry %0d, which the bench never wrote", r.addr, index));
+            for (int variant = 0; variant < 2; variant++) begin
+              fallback = variant ? r.can_over : ~r.can_under;
+              option = route_request(line, r.core, r.opcode, mode_options[m], entry_options[e],
+                                     fallback, alloc_mask, cluster_slices);
+              option.mode_choice = mode_tags[m];
+              option.map_choice = entry_tags[e];
+              options.push_back(option);
+            end
+          end
+      end
+
+      foreach (options[i])
+        if (options[i].slice == d.slice && options[i].chgrp == d.chgrp)
+          fitting.push_back(options[i]);
+      if (fitting.size() == 0) begin
+        fail($sformatf("port %0d addr 0x%h core %0d opcode %0d: slice %0d chgrp %0d, expected slice %0d chgrp %0d",
+                       r.port, r.addr, r.core, r.opcode, d.slice, d.chgrp, options[0].slice, options[0].chgrp));
+        fitting.push_back(options[0]);
+        any_snoop = 1;
+      end
+      foreach (fitting[i])
+        option_used.push_back(0);
+
+      // shadow lookup and update in every possible state of the set
+      late_may = late_owners_may(r, line, id);
+      any_error1 = 0; all_error1 = 1; any_error2 = 0; all_error2 = 1;
+      foreach (s.hyps[i]) begin
+        int last_walk;
+        last_walk = s.hyps[i].walks_done;
+        foreach (walks[k])
+          if (walk_base + k >= s.hyps[i].walks_done && walks[k].t_earliest <= r.t_hash + 3)
+            last_walk = walk_base + k + 1;
+        for (int count = s.hyps[i].walks_done; count <= last_walk; count++) begin
+          Hyp prior;
+          logic [56:0] data;
+          entry_t e;
+          int error;
+          prior = s.hyps[i].copy();
+          if (!apply_walks(prior, id, s, count))
+            continue;
+          data = decode(prior.word, error);
+          e = entry_t'(data);
+          foreach (fitting[j]) begin
+            logic [3:0] must;
+            logic [3:0] may;
+            bit hit;
+            Hyp after[$];
+            hit = error != 2 && e.state != 0 && e.tag == line[45:8];
+            must = '0;
+            may = '0;
+            if (error == 2)
+              must = 4'hf;
+            else if (hit)
+              must = e.owners;
+            else if (e.lost)
+              must = 4'hf;
+            if (fitting[j].diverted)
+              must[fitting[j].home] = 1'b1;
+            foreach (prior.recalls[k])
+              if (prior.recalls[k].line == line) begin
+                if (k >= s.seen.size() || s.seen[k].t_accept >= r.t_hash + 7)
+                  must |= prior.recalls[k].owners;
+                else if (s.seen[k].t_accept >= r.t_hash)
+                  may |= prior.recalls[k].owners;
+              end
+            after = apply_request(prior, e, error, hit, r, fitting[j], id, s);
+            foreach (after[a]) begin
+              logic [3:0] late;
+              logic [56:0] later_data;
+              entry_t later;
+              int later_error;
+              later_data = decode(after[a].word, later_error);
+              later = entry_t'(later_data);
+              late = (later.state != 0 && later.tag == line[45:8]) ? (later.owners & late_may) : 4'h0;
+              if (!any_snoop && ((d.snoop & must) != must || (d.snoop & ~(must | may | late)) != 0))
+                continue;
+              next.push_back(after[a]);
+              option_used[j] = 1;
+              if (error == 1) any_error1 = 1; else all_error1 = 0;
+              if (error == 2) any_error2 = 1; else all_error2 = 0;
+            end
+          end
+        end
+      end
+
+      if (next.size() == 0) begin
+        logic [56:0] data;
+        entry_t e;
+        int error;
+        data = decode(s.hyps[0].word, error);
+        e = entry_t'(data);
+        fail($sformatf("port %0d addr 0x%h core %0d opcode %0d: snoop %b, set %0d of bank %0d holds %s tag 0x%h owners %b lost %0d%s",
+                       r.port, r.addr, r.core, r.opcode, d.snoop, id % 256, id / 256,
+                       e.state == 0 ? "invalid" : "valid", e.tag, e.owners, e.lost,
+                       fitting[0].diverted ? $sformatf(", diverted from home %0d", fitting[0].home) : ""));
+        foreach (s.hyps[i]) begin
+          Hyp h;
+          h = s.hyps[i].copy();
+          data = decode(h.word, error);
+          e = entry_t'(data);
+          begin
+            Hyp after[$];
+            after = apply_request(h, e, error, error != 2 && e.state != 0 && e.tag == line[45:8], r, fitting[0], id, s);
+            foreach (after[a])
+              next.push_back(after[a]);
+          end
+        end
+        option_used[0] = 1;
+      end
+
+      s.hyps = next;
+      dedupe(s);
+      if (s.hyps.size() > 48) begin
+        fail($sformatf("set %0d of bank %0d has %0d possible states", id % 256, id / 256, s.hyps.size()));
+        while (s.hyps.size() > 48)
+          void'(s.hyps.pop_back());
+      end
+
+      // error counters
+      forwarded = (r.t_hash - s.last_op <= 2) ? 2 : (walks.size() > 0) ? 1 : 0;
+      if (any_error1 && forwarded < 2) begin
+        sec_max++;
+        if (all_error1 && forwarded == 0) sec_min++;
+      end
+      if (any_error2 && forwarded < 2) begin
+        ded_max++;
+        if (all_error2 && forwarded == 0) ded_min++;
+      end
+      s.last_op = r.t_hash;
+
+      // map errors and change windows
+      begin
+        bit all_error;
+        bit any_error;
+        bit any_error_may;
+        int mode_choice;
+        int map_choice;
+        bit updates;
+        all_error = 1; any_error = 0; any_error_may = 0;
+        mode_choice = -2; map_choice = -2;
+        updates = 0;
+        foreach (fitting[j]) begin
+          if (!option_used[j])
+            continue;
+          if (fitting[j].map_error) any_error = 1; else all_error = 0;
+          if (fitting[j].map_error_may) any_error_may = 1;
+          if (fitting[j].update) updates = 1;
+          if (mode_choice == -2) mode_choice = fitting[j].mode_choice;
+          else if (mode_choice != fitting[j].mode_choice) mode_choice = -1;
+          if (map_choice == -2) map_choice = fitting[j].map_choice;
+          else if (map_choice != fitting[j].map_choice) map_choice = -1;
+        end
+        if (any_error || any_error_may) map_errors_max++;
+        if (any_error && all_error) map_errors_min++;
+        if (mode_choice >= 0) narrow(0, 0, r.t_hash, mode_choice);
+        if (map_choice >= 0) narrow(1, index, r.t_hash, map_choice);
+        if (mode_choice == -1 || map_choice == -1) ambiguous_routes++;
+        if (updates) updates_seen++;
+      end
+    endfunction
+
+    function Hyp apply_one(Hyp prior, entry_t updated, bit keep_word);
+      Hyp h;
+      h = prior.copy();
+      if (!keep_word) begin
+        h.word = encode(57'(updated));
+        h.known = 1;
+      end
+      return h;
+    endfunction
+
+    function hyp_queue_t apply_request(Hyp prior, entry_t e, int error, bit hit, Request r,
+                                       route_t option, int id, SetModel s);
+      hyp_queue_t result;
+      logic [3:0] cluster_bit;
+      bit unique_op;
+      entry_t updated;
+
+      if (!option.update) begin
+        result.push_back(prior.copy());
+        return result;
+      end
+      cluster_bit = 4'(1 << r.core[4:3]);
+      unique_op = unique_mask[r.opcode];
+      updated = '0;
+      updated.tag = r.addr[51:14];
+      updated.owners = cluster_bit;
+      updated.state = unique_op ? 2'd2 : 2'd1;
+      updated.fb = option.fb;
+      updated.lost = e.lost;
+
+      if (error == 2) begin
+        updated.lost = 1'b1;
+        result.push_back(apply_one(prior, updated, 0));
+        return result;
+      end
+
+      if (hit) begin
+        updated = e;
+        updated.spare = '0;
+        updated.owners = unique_op ? cluster_bit : (e.owners | cluster_bit);
+        updated.state = ($countones(updated.owners) == 1 && unique_op) ? 2'd2 : 2'd1;
+        if (option.diverted)
+          updated.fb = option.fb;
+        result.push_back(apply_one(prior, updated, updated == e));
+        return result;
+      end
+
+      if (e.state != 0) begin
+        Hyp h;
+        recall_t displaced;
+        displaced.line = {e.tag, line_set(id)};
+        displaced.owners = e.owners;
+        displaced.cause = 2'd2;
+        h = apply_one(prior, updated, 0);
+        if (push_recall(h, s, displaced))
+          result.push_back(h);
+        return result;
+      end
+
+      result.push_back(apply_one(prior, updated, 0));
+      return result;
+    endfunction
+
+    function logic [7:0] line_set(int id);
+      return 8'(id % 256);
+    endfunction
+
+    function void dedupe(SetModel s);
+      Hyp kept[$];
+      foreach (s.hyps[i]) begin
+        bit found;
+        found = 0;
+        foreach (kept[k])
+          if (kept[k].same(s.hyps[i])) begin
+            found = 1;
+            break;
+          end
+        if (!found)
+          kept.push_back(s.hyps[i]);
+      end
+      s.hyps = kept;
+    endfunction
+
+    // RECALLS
+    function void recall_seen(SeenRecall seen);
+      SetModel s;
+      seen.set_id = set_id(seen.line);
+      s = sets[seen.set_id];
+      seen.index = s.seen.size();
+      s.seen.push_back(seen);
+      unmatched.push_back(seen);
+      recalls_seen++;
+      if (seen.cause == 2)
+        displacements_seen++;
+      else
+        walk_recalls_seen++;
+    endfunction
+
+    function void match_recalls();
+      longint w;
+      w = watermark();
+      while (unmatched.size() > 0 && unmatched[0].t_seen <= w) begin
+        SeenRecall seen;
+        SetModel s;
+        Hyp kept[$];
+        seen = unmatched.pop_front();
+        s = sets[seen.set_id];
+        foreach (s.hyps[i]) begin
+          Hyp h;
+          h = s.hyps[i];
+          if (seen.index < h.recalls.size()) begin
+            if (h.recalls[seen.index].line == seen.line && h.recalls[seen.index].owners == seen.owners &&
+                h.recalls[seen.index].cause == seen.cause)
+              kept.push_back(h);
+          end else if (seen.index == h.recalls.size()) begin
+            int last;
+            last = h.walks_done;
+            foreach (walks[k])
+              if (walks[k].t_earliest <= seen.t_seen)
+                last = walk_base + k + 1;
+            for (int count = h.walks_done + 1; count <= last; count++) begin
+              Hyp walked;
+              walked = h.copy();
+              if (!apply_walks(walked, seen.set_id, s, count))
+                break;
+              if (walked.recalls.size() > seen.index) begin
+                kept.push_back(walked);
+                for (int k = 0; k < count - walk_base; k++)
+                  walks[k].started = 1;
+                break;
+              end
+            end
+          end
+        end
+        if (kept.size() == 0) begin
+          fail($sformatf("recall of line 0x%h owners %b cause %0d was not expected (set %0d of bank %0d)",
+                         seen.line, seen.owners, seen.cause, seen.set_id % 256, seen.set_id / 256));
+          continue;
+        end
+        s.hyps = kept;
+        dedupe(s);
+      end
+    endfunction
+
+    function void finish_walks();
+      longint w;
+      w = watermark();
+      while (walks.size() > 0 && walks[0].end_by >= 0 && walks[0].end_by <= w && unmatched.size() == 0) begin
+        foreach (sets[id]) begin
+          SetModel s;
+          Hyp kept[$];
+          s = sets[id];
+          foreach (s.hyps[i]) begin
+            Hyp h;
+            h = s.hyps[i];
+            if (h.walks_done <= walk_base) begin
+              h = h.copy();
+              if (!apply_walks(h, id, s, walk_base + 1))
+                continue;
+            end
+            kept.push_back(h);
+          end
+          if (kept.size() == 0) begin
+            fail($sformatf("walk end leaves no consistent state for set %0d of bank %0d", id % 256, id / 256));
+            continue;
+          end
+          s.hyps = kept;
+          dedupe(s);
+        end
+        void'(walks.pop_front());
+        walk_base++;
+      end
+    endfunction
+
+    // Called when every request has been decided and the recall port has been idle: every
+    // recall that some state still expects must have been seen by now.
+    function void drain();
+      match_recalls();
+      finish_walks();
+      if (unmatched.size() != 0)
+        return;
+      foreach (sets[id]) begin
+        SetModel s;
+        Hyp kept[$];
+        s = sets[id];
+        if (s.seen.size() == 0 && s.hyps.size() == 1 && s.hyps[0].recalls.size() == 0)
+          continue;
+        foreach (s.hyps[i])
+          if (s.hyps[i].recalls.size() == s.seen.size())
+            kept.push_back(s.hyps[i]);
+        if (kept.size() == 0) begin
+          recall_t r;
+          r = s.hyps[0].recalls[s.hyps[0].recalls.size() - 1];
+          fail($sformatf("recall of line 0x%h owners %b cause %0d never appeared (set %0d of bank %0d)",
+                         r.line, r.owners, r.cause, id % 256, id / 256));
+          kept.push_back(s.hyps[0]);
+        end
+        foreach (kept[i])
+          kept[i].recalls.delete();
+        s.seen.delete();
+        s.hyps = kept;
+        dedupe(s);
+      end
+    endfunction
+
+    // LOOKUPS FOR TESTS
+    function bit entry_of(logic [45:0] line, output entry_t e);
+      SetModel s;
+      logic [56:0] data;
+      int error;
+      s = sets[set_id(line)];
+      data = decode(s.hyps[0].word, error);
+      e = entry_t'(data);
+      return s.hyps.size() == 1;
+    endfunction
+
+    function void valid_lines(ref logic [45:0] lines[$], input int limit);
+      foreach (sets[id]) begin
+        logic [56:0] data;
+        entry_t e;
+        int error;
+        if (sets[id].hyps.size() != 1)
+          continue;
+        data = decode(sets[id].hyps[0].word, error);
+        e = entry_t'(data);
+        if (e.state != 0 && error == 0)
+          lines.push_back({e.tag, 8'(id % 256)});
+        if (lines.size() >= limit)
+          return;
+      end
+    endfunction
+
+    function int tracked_count();
+      int count;
+      count = 0;
+      foreach (sets[id]) begin
+        logic [56:0] data;
+        entry_t e;
+        int error;
+        data = decode(sets[id].hyps[0].word, error);
+        e = entry_t'(data);
+        if (e.state != 0)
+          count++;
+      end
+      return count;
+    endfunction
+  endclass
+
+endpackage
