@@ -156,7 +156,7 @@ AHB-Lite slave (``hclk``): ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
 ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
 ``hready`` in, and ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out.
 
-Test: ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out.
+Test: ``scan_en``, ``test_mode``, ``scan_in[25:0]`` in, ``scan_out[25:0]`` out.
 In functional operation ``scan_en`` and ``test_mode`` are 0. In the RTL the scan
 outputs are tied low; the scan chains are stitched by the layout flow.
 

@@ -637,13 +637,12 @@ above the bumps, so the chip's budget has to leave this block its 3%.
 Test
 ----
 
-We estimate about 8,550 flops at 8 banks (see Units and memories), of which
-about 110 are on ``hclk``. At 400 flops a chain the ``clk`` flops need 22
-chains and the ``hclk`` flops one chain of their own, 23 in all. The Interface
-specification fixes 24 chains, so 8 banks leaves one spare, and 23 ``clk``
-chains could hold up to 9,200 flops. At 10 banks the estimate grows by 900
-flops to about 9,340 on ``clk``, which would need a 25th chain. The chains are
-stitched by the layout flow from the ASAP7 SDFH scan flops, whose scan path
+We estimated about 8,550 flops at 8 banks (see Units and memories). The first
+full synthesis (run ``first-synthesis``) gave 9,275 flops, of which 97 are on
+``hclk``. At 400 flops a chain the ``clk`` flops need 24 chains and the ``hclk``
+flops one chain of their own. The specification therefore has 26 chains, which
+leaves one spare ``clk`` chain for the flops that repair and later changes
+add. The chains are stitched by the layout flow from the ASAP7 SDFH scan flops, whose scan path
 inverts. The reset synchronizer flops are not scanned.
 
 Verification and sign-off

@@ -3,7 +3,7 @@ module snc_router
   import snc_pkg::*;
 #(
   parameter int SHADOW_BANKS = 8,
-  localparam int SCAN_CHAINS = 24
+  localparam int SCAN_CHAINS = 26
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
