@@ -42,12 +42,12 @@ eqcheck-placed: $(RESULTS_DIR)/8_place.def
 
 # CI
 # Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
-# placement with its stage checks, the floorplan and scan check and its bad case, equivalence of the
+# placement, the floorplan and scan check and the stage checks with their bad cases, equivalence of the
 # placed netlist with the RTL, and the early sign-off of the placed design.
 ci:
 	$(MAKE) refmodel-test
 	$(MAKE) function
 	$(MAKE) place
-	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-floorplan test-check-floorplan test-flow-checks
 	$(MAKE) eqcheck-placed
 	$(MAKE) early
