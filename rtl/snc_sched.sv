@@ -167,9 +167,10 @@ module snc_sched
 
   // DIAGNOSTIC SLOT
   // The bank must have had no grant for three cycles, so no write of an
-  // earlier operation lands after the diagnostic access.
-  assign diag_grant = (diag_state == DIAG_WAIT) & ~init_active
-                    & ~(|(diag_select & (granted1 | granted2 | granted3 | port_banks | forced)));
+  // earlier operation lands after the diagnostic access. A forced walker read
+  // goes first, because both use the maintenance bus.
+  assign diag_grant = (diag_state == DIAG_WAIT) & ~init_active & ~forced_any
+                    & ~(|(diag_select & (granted1 | granted2 | granted3 | port_banks)));
   assign diag_banks = {SHADOW_BANKS{diag_grant}} & diag_select;
 
   // WALKER SLOTS
