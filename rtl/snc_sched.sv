@@ -107,7 +107,6 @@ module snc_sched
   logic [1:0]              eligible;
   logic                    prefer1;
   logic                    bank_tie;
-  logic [1:0]              after_bank;
   logic                    credit_tie;
   logic [1:0]              takes;
   logic                    walker_credit;
@@ -145,23 +144,24 @@ module snc_sched
   assign forced_any = |forced;
 
   // PORT GRANTS
+  // A port that cannot be granted for its own reasons (decision credit, queue
+  // entry, map access, reserved write, forced walker slot) takes no part in a tie.
+  assign port_free = recall_free - {4'd0, forced_any};
   assign eligible[0] = slot_request[0] & decision_credit[0] & ~map_slot & ~init_active
+                     & (~slot_allocates[0] | (port_free != 5'd0))
                      & ~(|(reserved2 & select0)) & ~(|(forced & select0));
   assign eligible[1] = slot_request[1] & decision_credit[1] & ~map_slot & ~init_active
+                     & (~slot_allocates[1] | (port_free != 5'd0))
                      & ~(|(reserved2 & select1)) & ~(|(forced & select1));
 
   // A port held in the previous cycle wins a tie, otherwise the last loser wins.
+  // The same rule gives the last free queue entry to one of two allocating ports,
+  // but only a bank tie moves the loser.
   assign prefer1 = (held_q[1] & ~held_q[0]) | (~(held_q[0] ^ held_q[1]) & tie_loser);
   assign bank_tie = eligible[0] & eligible[1] & (slot_bank0 == slot_bank1);
-  assign after_bank[0] = eligible[0] & ~(bank_tie & prefer1);
-  assign after_bank[1] = eligible[1] & ~(bank_tie & ~prefer1);
-
-  assign port_free = recall_free - {4'd0, forced_any};
-  assign credit_tie = after_bank[0] & after_bank[1] & (&slot_allocates) & (port_free == 5'd1);
-  assign slot_grant[0] = after_bank[0]
-                       & (~slot_allocates[0] | ((port_free != 5'd0) & ~(credit_tie & prefer1)));
-  assign slot_grant[1] = after_bank[1]
-                       & (~slot_allocates[1] | ((port_free != 5'd0) & ~(credit_tie & ~prefer1)));
+  assign credit_tie = eligible[0] & eligible[1] & ~bank_tie & (&slot_allocates) & (port_free == 5'd1);
+  assign slot_grant[0] = eligible[0] & ~((bank_tie | credit_tie) & prefer1);
+  assign slot_grant[1] = eligible[1] & ~((bank_tie | credit_tie) & ~prefer1);
 
   assign port_banks = ({SHADOW_BANKS{slot_grant[0]}} & select0) | ({SHADOW_BANKS{slot_grant[1]}} & select1);
 
@@ -228,7 +228,7 @@ module snc_sched
       granted5 <= granted4;
       bank_enable_q <= banks_now | granted1 | granted2 | granted3 | granted4 | granted5;
       held_q <= slot_request & ~slot_grant;
-      if (bank_tie | credit_tie) begin
+      if (bank_tie) begin
         tie_loser <= ~prefer1;
       end
     end
