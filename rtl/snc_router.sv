@@ -250,21 +250,33 @@ module snc_router
   assign hclk_rst = ~hresetn;
 
   // UNIT CLOCK GATES
-  for (genvar p = 0; p < 2; p++) begin : g_port_gate
-    snc_clock_gate u_cg_ingress (
-      .clk         (clk),
-      .enable      (ingress_enable[p]),
-      .test_enable (scan_en),
-      .gated_clk   (ingress_clk[p])
-    );
+  snc_clock_gate u_cg_ingress0 (
+    .clk         (clk),
+    .enable      (ingress_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (ingress_clk[0])
+  );
 
-    snc_clock_gate u_cg_egress (
-      .clk         (clk),
-      .enable      (egress_enable[p]),
-      .test_enable (scan_en),
-      .gated_clk   (egress_clk[p])
-    );
-  end
+  snc_clock_gate u_cg_ingress1 (
+    .clk         (clk),
+    .enable      (ingress_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (ingress_clk[1])
+  );
+
+  snc_clock_gate u_cg_egress0 (
+    .clk         (clk),
+    .enable      (egress_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (egress_clk[0])
+  );
+
+  snc_clock_gate u_cg_egress1 (
+    .clk         (clk),
+    .enable      (egress_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (egress_clk[1])
+  );
 
   snc_clock_gate u_cg_sched (
     .clk         (clk),
