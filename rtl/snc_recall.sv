@@ -145,8 +145,8 @@ module snc_recall
 
   // WALKER
   // Each bank reads the current set once, at most one read in 16 cycles, and
-  // only with a free queue entry. After 16 refused cycles the bank's next slot
-  // is forced.
+  // only with a free queue entry. After 16 consecutive refused cycles the
+  // bank's next slot is forced. A cycle without a request breaks the run.
   for (genvar b = 0; b < SHADOW_BANKS; b++) begin : g_walker
     assign walker_want[b] = walk_reading & ~bank_done[b] & (pace[b] == 4'd0) & (recall_free != 5'd0);
     assign walker_force[b] = walker_want[b] & (refused[b] == 5'(REFUSALS));
@@ -162,7 +162,9 @@ module snc_recall
         if (pace[b] != 4'd0) begin
           pace[b] <= pace[b] - 4'd1;
         end
-        if (walker_want[b] && refused[b] != 5'(REFUSALS)) begin
+        if (!walker_want[b]) begin
+          refused[b] <= 5'd0;
+        end else if (refused[b] != 5'(REFUSALS)) begin
           refused[b] <= refused[b] + 5'd1;
         end
       end
