@@ -194,6 +194,8 @@ set chains [lsort -real -command {apply {{a b} {
 }}} $chains]
 
 # STITCH
+# Each chain enters and leaves through an AND with scan_en, so that in functional mode the scan ports
+# see constants and their budgets bind only in shift. The gates do not invert.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set new_nets 0
 proc output_net {inst} {
@@ -205,7 +207,15 @@ proc output_net {inst} {
     return [$iterm getNet]
 }
 
+proc place_beside {inst flop} {
+    set box [$flop getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
 set tie_nets {}
+set gate_enables {}
+set gate_master [$db findMaster [setting SCAN_GATE]]
 set buffer_master [$db findMaster [setting SCAN_ENABLE_BUFFER]]
 set records [open $results/$stage.chains w]
 puts $records "chain\tposition\tdomain\tflop"
@@ -214,11 +224,18 @@ foreach chain $chains {
     lassign $chain domain order
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $port_net
     }
+    set head [odb::dbInst_create $block $gate_master "scan_in_gate_$index"]
+    [$head findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_gated_$index"]
+    [$head findITerm Y] connect $previous
+    place_beside $head [lindex $order 0]
+    lappend gate_enables [concat [list [$head findITerm B]] [location $head]]
+
     set position 0
     foreach flop $order {
         [$flop findITerm SI] connect $previous
@@ -226,7 +243,14 @@ foreach chain $chains {
         puts $records "$index\t[incr position]\t$domain\t[$flop getName]"
     }
 
-    # The port buffer of scan_out now takes the last QN in place of the constant. Without such a
+    set tail [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$tail findITerm A] connect $previous
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$tail findITerm Y] connect $gated
+    place_beside $tail [lindex $order end]
+    lappend gate_enables [concat [list [$tail findITerm B]] [location $tail]]
+
+    # The port buffer of scan_out now takes the gate in place of the constant. Without such a
     # buffer, one is made.
     set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set driver [driver_of $port_net]
@@ -234,15 +258,16 @@ foreach chain $chains {
         set input [[$driver getInst] findITerm A]
         dict set tie_nets [$input getNet] 1
         $input disconnect
-        $input connect $previous
+        $input connect $gated
     } else {
         if {$driver ne ""} {
             dict set tie_nets $port_net 1
             $driver disconnect
         }
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-        [$buffer findITerm A] connect $previous
+        [$buffer findITerm A] connect $gated
         [$buffer findITerm Y] connect $port_net
+        place_beside $buffer $tail
     }
     incr index
 }
@@ -274,7 +299,7 @@ dict for {net _} $tie_nets {
 # Scan enable reaches every scan flop through a tree of buffers: leaves serve nearby flops, and each
 # level above serves nearby buffers, until the port drives few enough.
 set fanout [setting SCAN_ENABLE_FANOUT]
-set sinks {}
+set sinks $gate_enables
 dict for {domain flops} $domains {
     foreach flop $flops {
         lassign $flop inst x y

@@ -59,6 +59,8 @@ export BUMP_POINTS = -8 0 8
 
 # SCAN
 export SCAN_MAX_LENGTH = 400
+# Gate with scan_en at both ends of every chain
+export SCAN_GATE = AND2x2_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 

@@ -405,23 +405,27 @@ class Netlist:
         return False
 
     def next_in_chain(self, net):
-        """The scan flops and scan outputs that a net reaches through buffers."""
+        """The scan flops and scan outputs that a net reaches through buffers and scan_en gates, and
+        whether the way passed such a gate."""
         found = []
-        queue = [net]
+        queue = [(net, False)]
         seen = set()
         while queue:
-            net = queue.pop()
+            net, gated = queue.pop()
             if net in seen:
                 continue
             seen.add(net)
             if re.match(r"^scan_out\[\d+\]$", net):
-                found.append(("port", net))
+                found.append(("port", net, gated))
             for name, pin in self.loads[net]:
                 master = self.master(name)
                 if pin == "SI" and master.startswith("SDF"):
-                    found.append(("flop", name))
+                    found.append(("flop", name, gated))
                 elif master.startswith(("BUF", "HB")) and pin == "A":
-                    queue.append(self.pin(name, "Y"))
+                    queue.append((self.pin(name, "Y"), gated))
+                elif master.startswith("AND2") and pin in ("A", "B"):
+                    if self.clock_port(self.pin(name, "B" if pin == "A" else "A")) == "scan_en":
+                        queue.append((self.pin(name, "Y"), True))
         return found
 
 
@@ -443,7 +447,9 @@ def check_chains(settings, netlist_path, failures):
             if len(found) != 1:
                 failures.add("chains", f"chain {index} forks or stops after {len(order)} flops ({found[:3]})")
                 break
-            kind, target = found[0]
+            kind, target, gated = found[0]
+            if not gated and (not order or kind == "port"):
+                failures.add("chains", f"chain {index} has no scan_en gate at its {'tail' if order else 'head'}")
             if kind == "port":
                 end = target
                 break
