@@ -115,7 +115,7 @@ set map_width [um [$map_master getWidth]]
 set map_height [um [$map_master getHeight]]
 set channel [setting BANK_CHANNEL]
 
-# Pairs stand back to back along the north edge, flush with the north-east corner, and stack down
+# Pairs stand side by side along the north edge, flush with the north-east corner, and stack down
 # the east edge below it. Each pair is MY then R0, so both banks face their shared channel. Places are
 # worked out from the east edge westwards, so that snapping never closes a gap.
 proc pair_places {right y} {
@@ -126,14 +126,15 @@ proc pair_places {right y} {
 
 set north_y [snap_y [expr {$core_y1 - $bank_height}]]
 set gap [setting BANK_ROW_GAP]
+set pair_gap [setting BANK_PAIR_GAP]
 set pair_places {}
 set right $core_x1
 for {set pair 0} {$pair < $north_pairs} {incr pair} {
     set place [pair_places $right $north_y]
     set pair_places [linsert $pair_places 0 $place]
-    set right [lindex $place 0]
+    set north_x [lindex $place 0]
+    set right [expr {$north_x - $pair_gap}]
 }
-set north_x $right
 for {set row 1} {$row <= $east_pairs} {incr row} {
     lappend pair_places [pair_places $core_x1 [snap_y [expr {$north_y - $row * ($bank_height + $gap)}]]]
 }

@@ -220,6 +220,13 @@ def check_macros(settings, sizes, layout, core, failures):
     north = [box for _, box in banks.values() if abs(box[4] - core[3]) < 0.1]
     if not north:
         failures.add("macros", "no bank lies along the north edge")
+    pair_gap = float(settings["BANK_PAIR_GAP"])
+    north_pairs = sorted(pair for pair in range(len(banks) // 2)
+                         if 2 * pair + 1 in banks and abs(banks[2 * pair][1][4] - core[3]) < 0.1)
+    for first, second in zip(north_pairs, north_pairs[1:]):
+        gap = banks[2 * second][1][1] - banks[2 * first + 1][1][3]
+        if gap < pair_gap - 1e-3:
+            failures.add("macros", f"bank pairs {first} and {second} stand {gap:.3f} um apart, under {pair_gap} um")
 
     low, high = (float(value) for value in settings["MAP_OFFSET_RANGE"].split())
     if sorted(maps) != [0, 1]:
