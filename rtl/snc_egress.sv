@@ -42,6 +42,7 @@ module snc_egress
   output logic [8:0]              queue_valid,
   output logic [9*LINE_WIDTH-1:0] queue_lines,
   output logic [8:0]              queue_pop,
+  output logic [3:0]              queue_head,
   input  logic [8:0]              other_valid,
   input  logic [9*LINE_WIDTH-1:0] other_lines,
   input  logic [8:0]              other_pop,
@@ -198,6 +199,8 @@ module snc_egress
     assign queue_pop[i] = array_pop & (read_pointer == 4'(i));
     assign queue_lines[LINE_WIDTH*i +: LINE_WIDTH] = array_word[i][15 +: LINE_WIDTH];
   end
+
+  assign queue_head = read_pointer;
 
   // Decisions joined and not yet accepted, which a new recall waits for. The
   // accepts are counted a cycle late, to keep dec_ready off the count, so a

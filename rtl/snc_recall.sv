@@ -41,6 +41,16 @@ module snc_recall
   input  logic [1:0]                    decision_fire,
   input  logic [3:0]                    decisions_queued0,
   input  logic [3:0]                    decisions_queued1,
+  input  logic [8:0]                    decision_valid0,
+  input  logic [9*LINE_WIDTH-1:0]       decision_lines0,
+  input  logic [3:0]                    decision_head0,
+  input  logic                          decision_out_valid0,
+  input  logic [LINE_WIDTH-1:0]         decision_out_line0,
+  input  logic [8:0]                    decision_valid1,
+  input  logic [9*LINE_WIDTH-1:0]       decision_lines1,
+  input  logic [3:0]                    decision_head1,
+  input  logic                          decision_out_valid1,
+  input  logic [LINE_WIDTH-1:0]         decision_out_line1,
 
   input  logic [LINE_WIDTH-1:0]         join_line0,
   input  logic [LINE_WIDTH-1:0]         join_line1,
@@ -112,6 +122,10 @@ module snc_recall
   logic                    pop;
   logic                    out_valid;
   logic [LINE_WIDTH-1:0]   out_line;
+  logic [3:0]              out_wait0;
+  logic [3:0]              out_wait1;
+  logic                    blocked0;
+  logic                    blocked1;
   logic                    sent;
 
   // WALK TRIGGERS
@@ -247,8 +261,8 @@ module snc_recall
     end
   end
 
-  // A recall also waits for every decision queued before it, on either port,
-  // counted down as decisions are accepted.
+  // A recall counts the decisions queued before it on each port, and counts
+  // them down as they are accepted.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       lane_valid <= '0;
@@ -277,7 +291,7 @@ module snc_recall
   assign release_now[0] = port_history[0][4] & ~gather_valid[0];
   assign release_now[1] = port_history[1][4] & ~gather_valid[1];
   assign release_now[2] = walker_history[4] & ~gather_valid[2];
-  assign sent = out_valid & rcl_ready;
+  assign sent = rcl_valid & rcl_ready;
 
   assign used_next = used + 5'(takes[0]) + 5'(takes[1]) + 5'(walker_take)
                    - 5'(release_now[0]) - 5'(release_now[1]) - 5'(release_now[2]) - 5'(sent);
@@ -302,8 +316,7 @@ module snc_recall
   assign slot1 = tail + 4'(lane_valid[0]);
   assign slot2 = slot1 + 4'(lane_valid[1]);
   assign inserted = 2'(lane_valid[0]) + 2'(lane_valid[1]) + 2'(lane_valid[2]);
-  assign pop = entry_valid[head] & (entry_wait0[head] == 4'd0) & (entry_wait1[head] == 4'd0)
-             & (~out_valid | rcl_ready);
+  assign pop = entry_valid[head] & (~out_valid | sent);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [LANES-1:0] write;
@@ -367,7 +380,7 @@ module snc_recall
       out_valid <= 1'b0;
     end else if (pop) begin
       out_valid <= 1'b1;
-    end else if (rcl_ready) begin
+    end else if (sent) begin
       out_valid <= 1'b0;
     end
   end
@@ -377,11 +390,43 @@ module snc_recall
       out_line <= entry_line[head];
       rcl_owners <= entry_owners[head];
       rcl_cause <= entry_cause[head];
+      out_wait0 <= count_down(entry_wait0[head], decision_fire[0]);
+      out_wait1 <= count_down(entry_wait1[head], decision_fire[1]);
+    end else begin
+      out_wait0 <= count_down(out_wait0, decision_fire[0]);
+      out_wait1 <= count_down(out_wait1, decision_fire[1]);
     end
   end
 
+  // DECISIONS BEFORE THE RECALL
+  // The recall at the port waits while one of the decisions queued before its
+  // push, the first out_wait of its port in queue order, is on the same line.
+  // The output register of the decision port is first in that order.
+  function automatic logic blocked_by(input logic [3:0]              wait_count,
+                                      input logic [8:0]              valid,
+                                      input logic [9*LINE_WIDTH-1:0] lines,
+                                      input logic [3:0]              queue_head,
+                                      input logic                    port_valid,
+                                      input logic [LINE_WIDTH-1:0]   port_line,
+                                      input logic [LINE_WIDTH-1:0]   line);
+    logic [3:0] position;
+    logic       blocked;
+    blocked = port_valid & (port_line == line) & (wait_count != 4'd0);
+    for (int i = 0; i < 9; i++) begin
+      position = (4'(i) >= queue_head) ? 4'(i) - queue_head : 4'(i) + 4'd9 - queue_head;
+      position = position + 4'(port_valid);
+      blocked = blocked | (valid[i] & (lines[LINE_WIDTH*i +: LINE_WIDTH] == line) & (position < wait_count));
+    end
+    return blocked;
+  endfunction
+
+  assign blocked0 = blocked_by(out_wait0, decision_valid0, decision_lines0, decision_head0,
+                               decision_out_valid0, decision_out_line0, out_line);
+  assign blocked1 = blocked_by(out_wait1, decision_valid1, decision_lines1, decision_head1,
+                               decision_out_valid1, decision_out_line1, out_line);
+
   // The valid is cut at once by the asynchronously asserted reset.
-  assign rcl_valid = out_valid & ~rst;
+  assign rcl_valid = out_valid & ~blocked0 & ~blocked1 & ~rst;
   assign rcl_addr = {out_line, 6'd0};
 
   // QUEUED RECALL COMPARE

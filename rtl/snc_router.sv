@@ -202,6 +202,7 @@ module snc_router
   logic [8:0]             queue_valid [2];
   logic [9*LINE_WIDTH-1:0] queue_lines [2];
   logic [8:0]             queue_pop [2];
+  logic [3:0]             queue_head [2];
 
   // MAINTENANCE BUS AND WALKER
   logic                    maint_valid;
@@ -517,6 +518,7 @@ module snc_router
     .queue_valid       (queue_valid[0]),
     .queue_lines       (queue_lines[0]),
     .queue_pop         (queue_pop[0]),
+    .queue_head        (queue_head[0]),
     .other_valid       (queue_valid[1]),
     .other_lines       (queue_lines[1]),
     .other_pop         (queue_pop[1]),
@@ -558,6 +560,7 @@ module snc_router
     .queue_valid       (queue_valid[1]),
     .queue_lines       (queue_lines[1]),
     .queue_pop         (queue_pop[1]),
+    .queue_head        (queue_head[1]),
     .other_valid       (queue_valid[0]),
     .other_lines       (queue_lines[0]),
     .other_pop         (queue_pop[0]),
@@ -698,6 +701,16 @@ module snc_router
     .decision_fire     (decision_fire_q),
     .decisions_queued0 (decisions_queued[0]),
     .decisions_queued1 (decisions_queued[1]),
+    .decision_valid0     (queue_valid[0]),
+    .decision_lines0     (queue_lines[0]),
+    .decision_head0      (queue_head[0]),
+    .decision_out_valid0 (dec0_valid),
+    .decision_out_line0  (dec0_addr[ADDR_WIDTH-1:6]),
+    .decision_valid1     (queue_valid[1]),
+    .decision_lines1     (queue_lines[1]),
+    .decision_head1      (queue_head[1]),
+    .decision_out_valid1 (dec1_valid),
+    .decision_out_line1  (dec1_addr[ADDR_WIDTH-1:6]),
     .join_line0        (join_addr[0][ADDR_WIDTH-1:6]),
     .join_line1        (join_addr[1][ADDR_WIDTH-1:6]),
     .join_owners0      (join_owners[0]),
