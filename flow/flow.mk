@@ -44,8 +44,11 @@ FLOW_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/setting
 .PHONY: FORCE
 FORCE:
 
+flow_extra_4_grid = $(wildcard $(POWER_SOURCES))
+
 define flow_stage
-$(RESULTS_DIR)/$(1).inputs: $(if $(2),$(RESULTS_DIR)/$(2).odb,$(FLOW_NETLIST)) flow/$(flow_script_$(1)).tcl $(FLOW_COMMON) FORCE
+$(RESULTS_DIR)/$(1).inputs: $(if $(2),$(RESULTS_DIR)/$(2).odb,$(FLOW_NETLIST)) flow/$(flow_script_$(1)).tcl $(FLOW_COMMON) \
+    $(flow_extra_$(1)) FORCE
 	@mkdir -p $$(@D)
 	@{ echo '$$(call pnr_run,flow/$(flow_script_$(1)).tcl)'; \
 	   printf '%s\n' $$(foreach name,$$(FLOW_SETTINGS) FLOW_NETLIST FLOW_SDC PLATFORM_DIR,'$$(name)=$$($$(name))'); \

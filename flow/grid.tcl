@@ -155,12 +155,29 @@ foreach bump $bumps {
         error "bump $net at ($x $y) covers $covered M9 straps of its net"
     }
 }
-set file [open $results/$stage.bumps.toml w]
+set sources $results/$stage.bumps.toml
+set file [open $sources w]
+puts $file "# Written by flow/grid.tcl from the bump array of the power grid."
 puts $file "\[power\]"
 foreach net {VDD VSS} {
     puts $file "sources.$net = \[\n    [join [dict get $points $net] ",\n    "],\n\]"
 }
 close $file
+
+# Sign-off reads the feed points from a committed copy, which must match the grid just built.
+set committed [setting POWER_SOURCES]
+set file [open $sources]
+set written [read $file]
+close $file
+set kept ""
+if {[file exists $committed]} {
+    set file [open $committed]
+    set kept [read $file]
+    close $file
+}
+if {$kept ne $written} {
+    error "$committed differs from the feed points of this grid in $sources; copy that file over it if the grid change is meant"
+}
 
 set report [open $reports/$stage.rpt w]
 report_line $report bumps [llength $bumps] columns $columns rows $rows pitch_um $bump_pitch

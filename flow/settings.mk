@@ -60,6 +60,8 @@ export BUMP_PITCH = 50
 export BUMP_PAD = 20
 # Feed points along each strap under a pad, as offsets from the bump centre.
 export BUMP_POINTS = -8 0 8
+# Feed points for sign-off, as the grid stage writes them
+export POWER_SOURCES = signoff/snc_router.power.toml
 
 # SCAN
 export SCAN_MAX_LENGTH = 400

@@ -1,4 +1,4 @@
-include = "signoff/snc_router.limits.toml"
+include = ["signoff/snc_router.limits.toml", "signoff/snc_router.power.toml"]
 design = "design.json"
 patience = 3
 
