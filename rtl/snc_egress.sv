@@ -8,6 +8,7 @@ module snc_egress
   input  logic                    clk,
   input  logic                    gated_clk,
   input  logic                    rst,
+  input  logic                    port_enable,
 
   input  logic                    slot_grant,
   output logic                    credit_available,
@@ -43,6 +44,7 @@ module snc_egress
   output logic [9*LINE_WIDTH-1:0] queue_lines,
   output logic [8:0]              queue_pop,
   output logic [3:0]              queue_head,
+  output logic                    queue_out_valid,
   input  logic [8:0]              other_valid,
   input  logic [9*LINE_WIDTH-1:0] other_lines,
   input  logic [8:0]              other_pop,
@@ -201,6 +203,7 @@ module snc_egress
   end
 
   assign queue_head = read_pointer;
+  assign queue_out_valid = out_valid;
 
   // Decisions joined and not yet accepted, which a new recall waits for. The
   // accepts are counted a cycle late, to keep dec_ready off the count, so a
@@ -234,8 +237,8 @@ module snc_egress
     end
   end
 
-  // The valid is cut at once by the asynchronously asserted reset.
-  assign dec_valid = out_valid & ~rst;
+  // The valid falls at once with rst_n.
+  assign dec_valid = out_valid & port_enable;
   assign {dec_slice, dec_chgrp, dec_snoop, dec_addr, dec_core, dec_opcode} = out_word;
   assign decision_slice = dec_slice;
 

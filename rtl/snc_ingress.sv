@@ -7,6 +7,7 @@ module snc_ingress
   input  logic                  clk,
   input  logic                  gated_clk,
   input  logic                  rst,
+  input  logic                  port_enable,
 
   input  logic                  req_valid,
   output logic                  req_ready,
@@ -73,9 +74,9 @@ module snc_ingress
   assign hash_valid_next = hash_load | (hash_valid & ~advance);
   assign skid_valid_next = (skid_valid & ~advance) | (accept & hash_valid & ~advance);
 
-  // The ready register is cleared at once by the reset, which is asserted
-  // asynchronously, so no request is taken while the core is in reset.
-  assign req_ready = ready_q & ~rst;
+  // The port enable falls at once with rst_n, so no request is taken while the
+  // core is in reset.
+  assign req_ready = ready_q & port_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin

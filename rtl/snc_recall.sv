@@ -7,6 +7,7 @@ module snc_recall
   input  logic                          clk,
   input  logic                          gated_clk,
   input  logic                          rst,
+  input  logic                          port_enable,
 
   input  logic                          init_done,
   input  logic                          mode_trigger,
@@ -23,6 +24,7 @@ module snc_recall
   output logic                          walk_mode,
   output logic [3:0]                    walk_clusters,
 
+  input  logic [1:0]                    slot_request,
   input  logic [1:0]                    slot_request_next,
   input  logic [1:0]                    slot_grant,
   input  logic [1:0]                    slot_allocates,
@@ -425,8 +427,8 @@ module snc_recall
   assign blocked1 = blocked_by(out_wait1, decision_valid1, decision_lines1, decision_head1,
                                decision_out_valid1, decision_out_line1, out_line);
 
-  // The valid is cut at once by the asynchronously asserted reset.
-  assign rcl_valid = out_valid & ~blocked0 & ~blocked1 & ~rst;
+  // The valid falls at once with rst_n.
+  assign rcl_valid = out_valid & ~blocked0 & ~blocked1 & port_enable;
   assign rcl_addr = {out_line, 6'd0};
 
   // QUEUED RECALL COMPARE
@@ -446,11 +448,13 @@ module snc_recall
   end
 
   // UNIT CLOCK ENABLE
+  // A request at the hash stage may take an entry, and the count of entries in
+  // use keeps the gate open until the last one is released.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
     end else begin
-      enable_q <= (used_next != 5'd0) | (|slot_request_next) | walk_active | walk_start
+      enable_q <= (used != 5'd0) | (|slot_request_next) | (|slot_request) | walk_active | walk_start
                 | pending_mode | (|pending_cluster);
     end
   end

@@ -77,6 +77,7 @@ module snc_router
 
   // RESETS
   logic rst_sync_n;
+  logic port_enable;
   logic rst;
   logic hclk_rst;
 
@@ -203,6 +204,7 @@ module snc_router
   logic [9*LINE_WIDTH-1:0] queue_lines [2];
   logic [8:0]             queue_pop [2];
   logic [3:0]             queue_head [2];
+  logic [1:0]             queue_out_valid;
 
   // MAINTENANCE BUS AND WALKER
   logic                    maint_valid;
@@ -248,6 +250,15 @@ module snc_router
   );
 
   assign rst = ~rst_sync_n;
+
+  // A second synchronizer drives only the handshake outputs, so they fall with
+  // rst_n through a short path rather than through the reset tree.
+  snc_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_enable)
+  );
   assign hclk_rst = ~hresetn;
 
   // UNIT CLOCK GATES
@@ -326,6 +337,7 @@ module snc_router
     .clk                 (clk),
     .gated_clk           (ingress_clk[0]),
     .rst                 (rst),
+    .port_enable         (port_enable),
     .req_valid           (req0_valid),
     .req_ready           (req0_ready),
     .req_addr            (req0_addr),
@@ -362,6 +374,7 @@ module snc_router
     .clk                 (clk),
     .gated_clk           (ingress_clk[1]),
     .rst                 (rst),
+    .port_enable         (port_enable),
     .req_valid           (req1_valid),
     .req_ready           (req1_ready),
     .req_addr            (req1_addr),
@@ -490,6 +503,7 @@ module snc_router
     .clk               (clk),
     .gated_clk         (egress_clk[0]),
     .rst               (rst),
+    .port_enable       (port_enable),
     .slot_grant        (slot_grant[0]),
     .credit_available  (decision_credit[0]),
     .join_valid        (join_valid[0]),
@@ -519,10 +533,11 @@ module snc_router
     .queue_lines       (queue_lines[0]),
     .queue_pop         (queue_pop[0]),
     .queue_head        (queue_head[0]),
+    .queue_out_valid   (queue_out_valid[0]),
     .other_valid       (queue_valid[1]),
     .other_lines       (queue_lines[1]),
     .other_pop         (queue_pop[1]),
-    .other_out_valid   (dec1_valid),
+    .other_out_valid   (queue_out_valid[1]),
     .other_out_line    (dec1_addr[ADDR_WIDTH-1:6]),
     .other_fire        (decision_fire[1]),
     .clock_enable      (egress_enable[0])
@@ -532,6 +547,7 @@ module snc_router
     .clk               (clk),
     .gated_clk         (egress_clk[1]),
     .rst               (rst),
+    .port_enable       (port_enable),
     .slot_grant        (slot_grant[1]),
     .credit_available  (decision_credit[1]),
     .join_valid        (join_valid[1]),
@@ -561,10 +577,11 @@ module snc_router
     .queue_lines       (queue_lines[1]),
     .queue_pop         (queue_pop[1]),
     .queue_head        (queue_head[1]),
+    .queue_out_valid   (queue_out_valid[1]),
     .other_valid       (queue_valid[0]),
     .other_lines       (queue_lines[0]),
     .other_pop         (queue_pop[0]),
-    .other_out_valid   (dec0_valid),
+    .other_out_valid   (queue_out_valid[0]),
     .other_out_line    (dec0_addr[ADDR_WIDTH-1:6]),
     .other_fire        (decision_fire[0]),
     .clock_enable      (egress_enable[1])
@@ -672,6 +689,7 @@ module snc_router
     .clk               (clk),
     .gated_clk         (recall_clk),
     .rst               (rst),
+    .port_enable       (port_enable),
     .init_done         (init_done),
     .mode_trigger      (mode_trigger),
     .cluster_trigger   (cluster_trigger),
@@ -685,6 +703,7 @@ module snc_router
     .walker_grant      (walker_grant),
     .walk_mode         (walk_mode),
     .walk_clusters     (walk_clusters),
+    .slot_request      (slot_request),
     .slot_request_next (slot_request_next),
     .slot_grant        (slot_grant),
     .slot_allocates    (slot_allocates),
@@ -704,12 +723,12 @@ module snc_router
     .decision_valid0     (queue_valid[0]),
     .decision_lines0     (queue_lines[0]),
     .decision_head0      (queue_head[0]),
-    .decision_out_valid0 (dec0_valid),
+    .decision_out_valid0 (queue_out_valid[0]),
     .decision_out_line0  (dec0_addr[ADDR_WIDTH-1:6]),
     .decision_valid1     (queue_valid[1]),
     .decision_lines1     (queue_lines[1]),
     .decision_head1      (queue_head[1]),
-    .decision_out_valid1 (dec1_valid),
+    .decision_out_valid1 (queue_out_valid[1]),
     .decision_out_line1  (dec1_addr[ADDR_WIDTH-1:6]),
     .join_line0        (join_addr[0][ADDR_WIDTH-1:6]),
     .join_line1        (join_addr[1][ADDR_WIDTH-1:6]),

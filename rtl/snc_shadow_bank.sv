@@ -92,7 +92,7 @@ module snc_shadow_bank
   logic                   s4_write;
   logic [SET_WIDTH-1:0]   s4_set;
   logic [ENTRY_WIDTH-1:0] s4_entry;
-  logic [CODE_WIDTH-1:0]  s4_codeword;
+  logic [6:0]             s4_check;
   logic                   s4_port;
   logic                   s4_push;
   logic                   s4_sec;
@@ -161,6 +161,12 @@ module snc_shadow_bank
     end
   end
 
+  // The merged entry is encoded in the write stage, on its way to the SRAM.
+  snc_secded_encode u_encode (
+    .data     (s4_entry),
+    .codeword (encoded)
+  );
+
   // SRAM ACCESS
   // The scheduler never grants a read slot on the edge of a reserved write, so
   // the write-back and the operation in the read stage never meet.
@@ -169,7 +175,7 @@ module snc_shadow_bank
   assign sram_ce = s1_valid | write_back;
   assign sram_we = write_back | (s1_valid & ~s1_read);
   assign sram_addr = write_back ? s4_set : s1_set;
-  assign sram_wdata = write_back ? s4_codeword : ((s1_kind == KIND_INIT) ? '0 : maint_codeword);
+  assign sram_wdata = write_back ? encoded : ((s1_kind == KIND_INIT) ? '0 : maint_codeword);
 
   snc_sram_256x64 u_sram (
     .clk     (clk),
@@ -281,7 +287,9 @@ module snc_shadow_bank
   assign walk_match = view_valid & (walk_mode | (view_fb[2] & walk_clusters[view_fb[1:0]]));
 
   always_comb begin
-    if (s3_port & s3_update) begin
+    if (s3_kind == KIND_DIAG_READ) begin
+      next_entry = s3_data;
+    end else if (s3_port & s3_update) begin
       next_entry = updated;
     end else if (s3_walk & walk_match) begin
       next_entry = cleared;
@@ -294,11 +302,6 @@ module snc_shadow_bank
   // double error, which must be replaced.
   assign next_write = ((s3_port & s3_update) | s3_walk) & ((next_entry != view) | unreadable);
   assign next_push = (s3_port & s3_update & view_valid & ~hit) | (s3_walk & walk_match);
-
-  snc_secded_encode u_encode (
-    .data     (next_entry),
-    .codeword (encoded)
-  );
 
   // WRITE STAGE
   always_ff @(posedge clk) begin
@@ -315,7 +318,7 @@ module snc_shadow_bank
       s4_write <= next_write;
       s4_set <= s3_set;
       s4_entry <= next_entry;
-      s4_codeword <= (s3_kind == KIND_DIAG_READ) ? {s3_check, s3_data} : encoded;
+      s4_check <= s3_check;
       op_source <= s3_kind[1:0];
       s4_port <= s3_port;
       result_snoop <= (hit ? view_owners : 4'd0) | {4{view_lost}};
@@ -341,6 +344,7 @@ module snc_shadow_bank
     end
   end
 
-  assign diag_word = s4_codeword;
+  // A diagnostic read leaves the raw word in the write-stage entry.
+  assign diag_word = {s4_check, s4_entry};
 
 endmodule
