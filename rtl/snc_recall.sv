@@ -91,6 +91,9 @@ module snc_recall
   // RESERVATIONS
   logic [4:0]              used;
   logic [4:0]              used_next;
+  logic [4:0]              used_base;
+  logic [4:0]              free_base;
+  logic [1:0]              take_count;
   logic [1:0]              takes;
   logic                    walker_take;
   logic [4:0]              port_history [2];
@@ -128,6 +131,7 @@ module snc_recall
   logic [3:0]              out_wait1;
   logic                    blocked0;
   logic                    blocked1;
+  logic                    released;
   logic                    sent;
 
   // WALK TRIGGERS
@@ -295,8 +299,11 @@ module snc_recall
   assign release_now[2] = walker_history[4] & ~gather_valid[2];
   assign sent = rcl_valid & rcl_ready;
 
-  assign used_next = used + 5'(takes[0]) + 5'(takes[1]) + 5'(walker_take)
-                   - 5'(release_now[0]) - 5'(release_now[1]) - 5'(release_now[2]) - 5'(sent);
+  // The grants arrive late in the cycle, so they are added last.
+  assign used_base = used - 5'(release_now[0]) - 5'(release_now[1]) - 5'(release_now[2]) - 5'(sent);
+  assign free_base = 5'(ENTRIES) - used_base;
+  assign take_count = 2'(takes[0]) + 2'(takes[1]) + 2'(walker_take);
+  assign used_next = used_base + 5'(take_count);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -307,7 +314,7 @@ module snc_recall
       walker_history <= 5'd0;
     end else begin
       used <= used_next;
-      recall_free <= 5'(ENTRIES) - used_next;
+      recall_free <= free_base - 5'(take_count);
       port_history[0] <= {port_history[0][3:0], takes[0]};
       port_history[1] <= {port_history[1][3:0], takes[1]};
       walker_history <= {walker_history[3:0], walker_take};
@@ -427,8 +434,18 @@ module snc_recall
   assign blocked1 = blocked_by(out_wait1, decision_valid1, decision_lines1, decision_head1,
                                decision_out_valid1, decision_out_line1, out_line);
 
+  // The order check is registered, so the port is driven from registers. A
+  // recall once released stays valid until it is taken.
+  always_ff @(posedge gated_clk) begin
+    if (rst | pop | sent) begin
+      released <= 1'b0;
+    end else if (out_valid & ~blocked0 & ~blocked1) begin
+      released <= 1'b1;
+    end
+  end
+
   // The valid falls at once with rst_n.
-  assign rcl_valid = out_valid & ~blocked0 & ~blocked1 & port_enable;
+  assign rcl_valid = released & port_enable;
   assign rcl_addr = {out_line, 6'd0};
 
   // QUEUED RECALL COMPARE

@@ -129,6 +129,7 @@ module snc_shadow_bank
   logic [ENTRY_WIDTH-1:0] cleared;
   logic                   walk_match;
   logic [ENTRY_WIDTH-1:0] next_entry;
+  logic                   unchanged;
   logic                   next_write;
   logic                   next_push;
   logic [CODE_WIDTH-1:0]  encoded;
@@ -299,8 +300,12 @@ module snc_shadow_bank
   end
 
   // An entry that would not change is not written, except over a word with a
-  // double error, which must be replaced.
-  assign next_write = ((s3_port & s3_update) | s3_walk) & ((next_entry != view) | unreadable);
+  // double error, which must be replaced. An update changes the entry unless
+  // it hits and leaves owners, state, tag and spare bits as they are.
+  assign unchanged = hit & (merged_owners == view_owners) & (merged_fb == view_fb)
+                   & (view[STATE_LSB +: 2] == (s3_unique ? STATE_UNIQUE : STATE_SHARED))
+                   & ~(|view[ENTRY_WIDTH-1:LOST_BIT+1]);
+  assign next_write = (s3_walk & (walk_match | unreadable)) | (s3_port & s3_update & ~unchanged);
   assign next_push = (s3_port & s3_update & view_valid & ~hit) | (s3_walk & walk_match);
 
   // WRITE STAGE
