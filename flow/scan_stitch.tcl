@@ -296,10 +296,16 @@ dict for {net _} $tie_nets {
 }
 
 # SCAN ENABLE TREE
-# Scan enable reaches every scan flop through a tree of buffers: leaves serve nearby flops, and each
-# level above serves nearby buffers, until the port drives few enough.
+# Scan enable reaches every scan flop, chain gate, clock gate and SRAM enable through a tree of
+# buffers: leaves serve nearby pins, and each level above serves nearby buffers, until the port drives
+# few enough.
 set fanout [setting SCAN_ENABLE_FANOUT]
 set sinks $gate_enables
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks [concat [list $iterm] [location [$iterm getInst]]]
+    }
+}
 dict for {domain flops} $domains {
     foreach flop $flops {
         lassign $flop inst x y
