@@ -30,7 +30,7 @@ for setting in "$@"; do
     tag=$tag-$name-$value
 done
 
-rumur --deadlock-detection stuck --colour off "$source" --output "$work/$tag.c" || exit 2
+rumur --deadlock-detection stuttering --pack-state off --colour off "$source" --output "$work/$tag.c" || exit 2
 cc -std=gnu11 -O2 -mcx16 -o "$work/$tag" "$work/$tag.c" -lpthread || exit 2
 
 log=$work/$tag.log

@@ -15,7 +15,7 @@ const
   DIVERTED_UPDATE: true;          -- diverted allocation updates wherever its slice is
   QUEUE_SNOOP: true;              -- lookups OR in the owners of matching queued recalls
   TRACK_OTHER_MODE: true;         -- also update when the other mode places the line outside
-  RECALL_AFTER_DECISIONS: true;   -- a recall waits for the decisions merged before its push
+  RECALL_AFTER_DECISIONS: true;   -- a recall waits for older decisions on its line
   DECISIONS_IN_ORDER: true;       -- a decision waits for older ones on its line at the other port
   LOST_SNOOPS_HITS: true;         -- a set marked lost reports every cluster on hits too
   SINGLE_ERROR: true;             -- one double-bit error may hit the shadow entry
@@ -161,10 +161,15 @@ begin
   queue[queue_count].owners := owners;
   queue[queue_count].cause := cause;
   for p: port_t do
+    queue[queue_count].wait[p] := 0;
     if RECALL_AFTER_DECISIONS then
-      queue[queue_count].wait[p] := decision_count[p];
-    else
-      queue[queue_count].wait[p] := 0;
+      for i: 0..DECISION_DEPTH-1 do
+        if i < decision_count[p] then
+          if decisions[p][i].line = line then
+            queue[queue_count].wait[p] := queue[queue_count].wait[p] + 1;
+          end;
+        end;
+      end;
     end;
   end;
   queue_count := queue_count + 1;
@@ -400,7 +405,9 @@ ruleset p: port_t do
     pop_decision(p);
     for i: 0..QUEUE_DEPTH-1 do
       if i < queue_count then
-        if queue[i].wait[p] > 0 then queue[i].wait[p] := queue[i].wait[p] - 1; end;
+        if queue[i].line = decision.line & queue[i].wait[p] > 0 then
+          queue[i].wait[p] := queue[i].wait[p] - 1;
+        end;
       end;
     end;
     for i: 0..DECISION_DEPTH-1 do
@@ -502,7 +509,11 @@ rule "walker visits the set"
 var match: boolean;
 begin
   match := false;
-  if !corrupt & shadow.valid then
+  if corrupt then
+    lost := true;
+    corrupt := false;
+    invalidate_shadow();
+  elsif shadow.valid then
     match := pending_mode
            | (shadow.fallback & home_of(shadow.line) < FALLBACK_COUNT & pending_cluster[home_of(shadow.line)]);
   end;
@@ -547,8 +558,8 @@ invariant "credits conserved"
   & walker_credits + walker_credits_held() = WALKER_CREDITS;
 
 -- DEADLOCK
--- Requests, switches and errors stop once draining is set. The checker is run with
--- stuck-state detection, so any state that cannot reach idle from there is reported.
+-- Requests, switches and errors stop once draining is set. The checker reports any
+-- state from there on in which no rule can change anything.
 function idle(): boolean;
 begin
   return queue_count = 0 & !pending_mode
@@ -563,8 +574,9 @@ begin
   draining := true;
 end;
 
-rule "drained"
+rule "traffic resumes"
   draining & idle()
 ==>
 begin
+  draining := false;
 end;
