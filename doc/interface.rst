@@ -422,7 +422,7 @@ every 16 cycles in each bank, and never holds a port, except that after 16
 consecutive refused cycles in one bank it takes that bank's next read slot and
 the competing port is held for one cycle. Every walker read also reserves a
 write slot, so the pace is kept low to leave the ports their throughput during a
-walk. A walk therefore ends within ``256 * 32`` cycles plus the time that
+walk. A walk therefore ends within ``256 * (32 + N)`` cycles plus the time that
 ``rcl_ready`` is low, and an unloaded walk takes about 4096 cycles, which is also
 the dwell.
 
@@ -439,9 +439,15 @@ every bank invalid, with ``LOST`` clear, within 300 cycles, and then sets
 Throughput and latency
 ----------------------
 
-- ``req{p}_ready`` is high when ``CTRL.ENABLE`` and ``STATUS.INIT_DONE`` are set,
-  the router is out of reset, and the port is not held. Each port accepts up to
-  one request per cycle.
+- ``req{p}_ready`` is driven from a register. It is high when ``CTRL.ENABLE``
+  and ``STATUS.INIT_DONE`` are set, the router is out of reset, and the port's
+  skid register will be empty. A request accepted while the request ahead of it
+  is held at the hash stage waits in the skid register, and ``req{p}_ready`` is
+  low from the next cycle until the skid register empties. Each port accepts up
+  to one request per cycle.
+- The cycle in which a request leaves the hash stage is therefore not visible at
+  the request port. With ``dec{p}_ready`` high it is seven cycles before its
+  decision leaves.
 - A port is held at the hash stage when its bank's read slot goes to the other
   port, to a reserved write or to the walker, when its decision queue (ten
   entries) has no room for another request, when it allocates and the recall
@@ -570,8 +576,10 @@ transfer completes. Reserved bits read as zero.
      - none
      - affinity entry ``i``
 
-A diagnostic command waits until the selected bank has no operation in flight,
-then takes its next free slot, so it is ordered with requests on that set. A
+A diagnostic command waits until the selected bank has had no grant for three
+cycles, then takes its next free slot, so it is ordered with requests on that
+set. Steady traffic to the bank can delay it without bound, so software issues
+diagnostic commands with the traffic to that bank stopped. A
 diagnostic write stores the codeword as given, and a later lookup reads it with
 any injected error. The command's AHB-Lite transfer completes after the word has
 been read or written. A command that selects a bank of ``N`` or above gets an
