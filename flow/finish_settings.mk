@@ -12,12 +12,13 @@ export CTS_ROOT_GATE_REACH = 15
 export CTS_MAX_SKEW = 50
 # Leaf nets are estimated on M5, whose resistance is about a third of the platform's clock wire value.
 export CTS_WIRE_LAYER = M5
-# Every clock net above the leaf level is routed on M6 and M7 under a wide rule. The layers' width table
-# has no double width, so the trunks take its next width, 0.16 um, with the spacing that the table asks
-# of wide metal, which is over twice the least spacing.
+# Every clock net above the leaf level is routed on M6 and M7 at the least width and double spacing.
+# Sign-off extracts a net of a non-default rule at the layer's own width, so a wider trunk is timed there
+# with three times the resistance that the flow gives it, and the skew between the bank trunks moved by
+# 12 ps between the two.
 export CTS_TRUNK_LAYERS = M6-M7
-export CTS_TRUNK_WIDTH = 0.16
-export CTS_TRUNK_SPACING = 0.072
+export CTS_TRUNK_WIDTH = 0.032
+export CTS_TRUNK_SPACING = 0.064
 # Ports left out when the registers at ports are held to the mean clock arrival
 export TEST_PORTS = scan_en test_mode scan_in* scan_out*
 
