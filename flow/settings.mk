@@ -13,13 +13,13 @@ export MAP_MACRO = fakeram7_256x32
 # Keep-out around every macro, x then y. No row is left in it.
 export MACRO_PLACE_HALO = 2.16 2.16
 # The channel is 19 um, not 20, so that the maps and three north pairs with the gaps between them fit
-# a core of 54% with about 1.6 um to spare. The apron below each pair takes the logic that the channel
-# loses.
+# a core of 54%. The apron below each pair takes the logic that the channel loses.
 export BANK_CHANNEL = 19
 export BANK_APRON = 30
 # Space between neighbouring north pairs. The SRAM obstructions on M1 to M4 run to the macro edge, and
-# two of them closer than the wide-metal spacing of M4 (0.072 um) are a spacing fault. This is ten sites.
-export BANK_PAIR_GAP = 0.54
+# two of them closer than the wide-metal spacing of M4 (0.072 um) are a spacing fault. Two sites clear
+# it and cost the north row least.
+export BANK_PAIR_GAP = 0.108
 # Rows between the north bank row and the east pairs below it.
 export BANK_ROW_GAP = 8.64
 # North pairs for each bank count. The other pairs stack on the east edge.
