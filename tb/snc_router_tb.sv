@@ -470,1313 +470,1468 @@ module snc_router_tb;
   end
 
   // AHB-LITE MASTER
-  bit     ahb_error_seen;
-  int     ahb_transfers;
+  // One always block runs every transfer, and tasks only queue a command and wait for it, so
+  // that the master exists once rather than at every call site. It works on the falling edge
+  // of hclk: it drives for the next rising edge and samples what the slave shows for it.
+  localparam int AHB_TRANSFER   = 0;
+  localparam int AHB_IDLE_CHECK = 1;      // htrans and hsel as given, expect a zero-wait OKAY
+  localparam int AHB_RELEASE    = 2;      // release hresetn and start a transfer on the same edge
 
-  // The master works on the falling edge of hclk: it drives for the next rising edge and
-  // samples what the slave shows for it. Verilator resumes a task after an edge in its own
-  // evaluation pass, so same-edge drives from tasks would race the slave.
+  typedef struct {
+    int          kind;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    bit          select;
+  } ahb_command_t;
+
+  ahb_command_t ahb_commands[$];
+  ahb_command_t ahb_current;
+  int           ahb_state;
+  int           ahb_issued;
+  int           ahb_done;
+  int           ahb_waits;
+  bit           ahb_first_error;
+  logic [31:0]  ahb_rdata;
+  bit           ahb_error;
+  longint       ahb_lo;
+  longint       ahb_hi;
+  int           ahb_transfers;
+
+  always @(negedge hclk) begin
+    case (ahb_state)
+      0: if (ahb_commands.size() > 0) begin
+        ahb_current = ahb_commands.pop_front();
+        if (ahb_current.kind == AHB_RELEASE)
+          hresetn = 1'b1;
+        hsel = (ahb_current.kind == AHB_IDLE_CHECK) ? ahb_current.select : 1'b1;
+        htrans = (ahb_current.kind == AHB_IDLE_CHECK) ? ahb_current.trans : 2'b10;
+        haddr = ahb_current.address;
+        hwrite = ahb_current.write;
+        hsize = ahb_current.size;
+        hburst = 3'b000;
+        hprot = 4'b0011;
+        ahb_lo = cycle - 1;
+        ahb_state = 1;
+      end
+      1: begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = ahb_current.write ? ahb_current.wdata : 32'h0;
+        ahb_first_error = 0;
+        ahb_waits = 0;
+        ahb_state = 2;
+      end
+      default: ;
+    endcase
+    if (ahb_state == 2) begin
+      bit finished;
+      finished = 0;
+      if (ahb_current.kind == AHB_IDLE_CHECK) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("htrans %0d with hsel %0d did not get a zero-wait OKAY", ahb_current.trans, ahb_current.select));
+        ahb_error = 0;
+        finished = 1;
+      end else if (hresetn !== 1'b1) begin
+        ahb_error = 1;
+        finished = 1;
+      end else if (hreadyout === 1'b1) begin
+        if (hresp === 1'b1 && !ahb_first_error)
+          fail($sformatf("AHB ERROR to 0x%h took one cycle", ahb_current.address));
+        if (hresp === 1'b0 && ahb_first_error)
+          fail($sformatf("AHB ERROR to 0x%h ended with OKAY", ahb_current.address));
+        ahb_error = hresp === 1'b1;
+        ahb_rdata = hrdata;
+        if (!ahb_error && !ahb_current.write && $isunknown(hrdata))
+          fail($sformatf("AHB read of 0x%h returned unknown bits", ahb_current.address));
+        finished = 1;
+      end else begin
+        if (hreadyout !== 1'b0 || hresp === 1'bx)
+          fail($sformatf("AHB hreadyout or hresp unknown during transfer to 0x%h", ahb_current.address));
+        if (ahb_first_error)
+          fail($sformatf("AHB ERROR to 0x%h not completed in its second cycle", ahb_current.address));
+        if (hresp === 1'b1)
+          ahb_first_error = 1;
+        ahb_waits++;
+        if (ahb_waits > 4000) begin
+          fail($sformatf("AHB transfer to 0x%h never completed", ahb_current.address));
+          ahb_error = 1;
+          finished = 1;
+        end
+      end
+      if (finished) begin
+        ahb_hi = cycle + 2;
+        ahb_transfers++;
+        ahb_done++;
+        ahb_state = 0;
+      end
+    end
+  end
+
+  task automatic ahb_command(input ahb_command_t command);
+    int ticket;
+    ticket = ahb_issued;
+    ahb_issued++;
+    ahb_commands.push_back(command);
+    wait (ahb_done > ticket);
+  endtask
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error,
-                            output longint lo, output longint hi, input bit aligned = 0);
-    bit first_error;
-    int waits;
-    if (!aligned)
-      @(negedge hclk);
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = address;
-    hwrite = write;
-    hsize = size;
-    hburst = 3'b000;
-    hprot = 4'b0011;
-    lo = cycle - 1;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwdata = write ? wdata : 32'h0;
-    first_error = 0;
-    waits = 0;
-    error = 0;
-    rdata = '0;
-    forever begin
-      if (hresetn !== 1'b1) begin
-        error = 1;
-        break;
-      end
-      if (hreadyout === 1'b1) begin
-        if (hresp === 1'b1 && !first_error)
-          fail($sformatf("AHB ERROR to 0x%h took one cycle", address));
-        if (hresp === 1'b0 && first_error)
-          fail($sformatf("AHB ERROR to 0x%h ended with OKAY", address));
-        error = hresp === 1'b1;
-        rdata = hrdata;
-        if (!error && !write && $isunknown(hrdata))
-          fail($sformatf("AHB read of 0x%h returned unknown bits", address));
-        break;
-      end
-      if (hreadyout !== 1'b0 || hresp === 1'bx)
-        fail($sformatf("AHB hreadyout or hresp unknown during transfer to 0x%h", address));
-      if (first_error)
-        fail($sformatf("AHB ERROR to 0x%h not completed in its second cycle", address));
-      if (hresp === 1'b1)
-        first_error = 1;
-      waits++;
-      if (waits > 4000) begin
-        fail($sformatf("AHB transfer to 0x%h never completed", address));
-        error = 1;
-        break;
-      end
-      @(negedge hclk);
-    end
-    hi = cycle + 2;
-    ahb_transfers++;
+                            output longint lo, output longint hi, input int kind = AHB_TRANSFER);
+    ahb_command_t command;
+    command.kind = kind;
+    command.write = write;
+    command.address = address;
+    command.wdata = wdata;
+    command.size = size;
+    command.trans = 2'b10;
+    command.select = 1'b1;
+    ahb_command(command);
+    rdata = ahb_rdata;
+    error = ahb_error;
+    lo = ahb_lo;
+    hi = ahb_hi;
   endtask
-
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
-    logic [31:0] rdata;
-    bit error;
-    longint lo;
-    longint hi;
-    Change started;
-    started = begin_write(address, data);
-    ahb_access(1, address, data, 3'd2, rdata, error, lo, hi);
-    end_write(address, data, started, lo, hi, error);
-    if (error != expect_error)
-      fail($sformatf("AHB write of 0x%h to 0x%h: %s, expected %s", data, address,
-                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-  endtask
-
-  // Mode and map writes open a window in the model when their address phase starts, because
-  // the router applies them at some edge before the transfer completes.
-  function automatic Change begin_write(logic [11:0] address, logic [31:0] data);
-    Change c;
-    c = null;
-    if (address == REG_CTRL) begin
-      if (data[0])
-        enable_maybe = 1;
-      if (data[1] != model.mode_written) begin
-        c = new;
-        c.is_map = 0;
-        c.value = {31'b0, data[1]};
-        c.lo = cycle - 1;
-        c.hi = NEVER;
-        model.changes.push_back(c);
-        model.add_trigger(1, 4'b0, cycle - 1, NEVER);
-        model.mode_written = data[1];
-      end
-    end else if (address >= REG_MAP && address < REG_MAP + 12'h400) begin
-      c = new;
-      c.is_map = 1;
-      c.index = (address - REG_MAP) / 4;
-      c.value = map_stored(data, model.parity_flip);
-      c.lo = cycle - 1;
-      c.hi = NEVER;
-      model.changes.push_back(c);
-    end
-    return c;
-  endfunction
-
-  function automatic void end_write(logic [11:0] address, logic [31:0] data, Change started,
-                                    longint lo, longint hi, bit error);
-    if (started != null && error)
-      foreach (model.changes[k])
-        if (model.changes[k] == started) begin
-          model.changes.delete(k);
-          break;
-        end
-    if (started != null) begin
-      if (started.hi > hi)
-        started.hi = hi;
-      foreach (model.walks[k])
-        if (model.walks[k].mode && model.walks[k].t_latest == NEVER)
-          model.walks[k].t_latest = hi + 1;
-    end
-    if (error)
-      return;
-    if (address == REG_CTRL) begin
-      enable_maybe = data[0];
-      model.granule = data[3:2];
-      model.parity_flip = data[4];
-    end else if (address < REG_MAP)
-      model.register_written(address, data, lo, hi);
-  endfunction
-
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
-    bit error;
-    longint lo;
-    longint hi;
-    ahb_access(0, address, 32'h0, 3'd2, data, error, lo, hi);
-    if (error != expect_error)
-      fail($sformatf("AHB read of 0x%h: %s, expected %s", address, error ? "ERROR" : "OKAY",
-                     expect_error ? "ERROR" : "OKAY"));
-    if (!error && address == REG_STATUS)
-      model.status_seen(data, lo, hi);
-  endtask
-
-  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string what = "");
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== expected)
-      fail($sformatf("register 0x%h%s reads 0x%h, expected 0x%h", address, what, data, expected));
-  endtask
-
-  task automatic reg_check_range(input logic [11:0] address, input int low, input int high, input string name);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (int'(data) < low || int'(data) > high)
-      fail($sformatf("%s reads %0d, expected %0d%s", name, data, low, low == high ? "" : $sformatf(" to %0d", high)));
-  endtask
-
-  task automatic ahb_idle_check(input logic [1:0] kind);
-    @(negedge hclk);
-    hsel = 1'b1;
-    htrans = kind;
-    haddr = REG_CTRL;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
-      fail($sformatf("htrans %0d did not get a zero-wait OKAY", kind));
-  endtask
-
-  // A write with hsel low is treated as IDLE: zero-wait OKAY and no effect.
-  task automatic ahb_deselected_check();
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b10;
-    haddr = REG_THRESHOLD + 12'd4;
-    hwrite = 1'b1;
-    hsize = 3'd2;
-    @(negedge hclk);
-    htrans = 2'b00;
-    hwdata = 32'h0000_0123;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
-      fail("a transfer with hsel low did not get a zero-wait OKAY");
-    @(negedge hclk);
-  endtask
-
-  // TEST HELPERS
-  task automatic cycles(input int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic stop_traffic();
-    gen_rate[0] = 0;
-    gen_rate[1] = 0;
-    gen_pool.delete();
-    gen_pool_share = 0;
-  endtask
-
-  // Waits until every offered request has been decided and handed over and the recall port
-  // has been quiet for a while.
-  task automatic wait_quiet(input int limit = 20000);
-    int waited;
-    waited = 0;
-    while (waited < limit) begin
-      @(posedge clk);
-      waited++;
-      if (script0.size() == 0 && script1.size() == 0 && !have_next[0] && !have_next[1] &&
-          !req_valid[0] && !req_valid[1] && model.outstanding(0) == 0 && model.outstanding(1) == 0 &&
-          accepted_total[0] == handed_over[0] && accepted_total[1] == handed_over[1] &&
-          cycle - last_recall_cycle > 24 && !rcl_valid)
-        break;
-    end
-    if (waited >= limit)
-      fail($sformatf("router did not go quiet: %0d and %0d requests outstanding", model.outstanding(0), model.outstanding(1)));
-  endtask
-
-  task automatic poll_status(output logic [31:0] status);
-    reg_read(REG_STATUS, status);
-  endtask
-
-  // Polls STATUS until no walk runs and no trigger waits, and returns the cycles it took.
-  task automatic wait_walks(input int limit, output longint took);
-    logic [31:0] status;
-    longint start;
-    start = cycle;
-    forever begin
-      poll_status(status);
-      if (!status[1] && status[12:8] == 0 && !model.walks_open())
-        break;
-      if (cycle - start > limit) begin
-        fail($sformatf("walk still running after %0d cycles (STATUS 0x%h)", limit, status));
-        break;
-      end
-      cycles(40);
-    end
-    took = cycle - start;
-  endtask
-
-  task automatic settle();
-    int saved_ready;
-    stop_traffic();
-    saved_ready = rcl_ready_share;
-    rcl_ready_share = 1000;
-    dec_ready_share[0] = 1000;
-    dec_ready_share[1] = 1000;
-    wait_quiet();
-    cycles(16);
-    model.step();
-    model.drain();
-    rcl_ready_share = saved_ready;
-  endtask
-
-  task automatic check_counters();
-    reg_check_range(REG_SEC_COUNT, model.sec_min, model.sec_max, "SEC_COUNT");
-    reg_check_range(REG_DED_COUNT, model.ded_min, model.ded_max, "DED_COUNT");
-    reg_check_range(REG_MAP_ERRORS, model.map_errors_min, model.map_errors_max, "MAP_ERRORS");
-  endtask
-
-  task automatic check_occupancy();
-    for (int c = 0; c < 4; c++)
-      reg_check(REG_CLUSTER_SUM + 12'(4 * c), 32'(model.cluster_sum(c)), $sformatf(" (CLUSTER_SUM[%0d])", c));
-    for (int k = 0; k < 4; k++) begin
-      int s;
-      s = $urandom_range(31);
-      reg_check(REG_OCCUPANCY + 12'(4 * s), 32'(model.occupancy[s]), $sformatf(" (OCCUPANCY[%0d])", s));
-    end
-  endtask
-
-  task automatic check_status_flags();
-    logic [31:0] status;
-    poll_status(status);
-    if (status[0] !== 1'b1)
-      fail("STATUS.INIT_DONE clear");
-    if (status[7:4] !== model.fallback_flags())
-      fail($sformatf("STATUS fallback flags %b, expected %b", status[7:4], model.fallback_flags()));
-    if (status[19:16] !== model.dwell_flags())
-      fail($sformatf("STATUS dwell flags %b, expected %b", status[19:16], model.dwell_flags()));
-  endtask
-
-  function automatic logic [31:0] random_map_entry();
-    int slices;
-    slices = $urandom_range(15) == 0 ? 0 : $urandom_range(255);
-    return map_entry($urandom_range(3), $urandom_range(7), slices, $urandom_range(7) != 0);
-  endfunction
 
   localparam int MAP_RANDOM = 0;
   localparam int MAP_BY_INDEX = 1;
   localparam int MAP_FLAT = 2;             // every entry invalid, so SNC mode routes by the global hash
-
-  task automatic load_maps(input int policy);
-    for (int i = 0; i < 256; i++) begin
-      logic [31:0] entry;
-      case (policy)
-        MAP_RANDOM: entry = random_map_entry();
-        MAP_BY_INDEX: entry = map_entry(i % 4, i % 8, 255, 1);
-        default: entry = map_entry($urandom_range(3), $urandom_range(7), $urandom_range(255), 0);
-      endcase
-      reg_write(REG_MAP + 12'(4 * i), entry);
-    end
-  endtask
-
   longint released_at;
 
-  task automatic wait_init();
-    logic [31:0] status;
-    forever begin
-      poll_status(status);
-      if (status[0] === 1'b1)
-        break;
-      if (cycle - released_at > 340) begin
-        fail($sformatf("STATUS.INIT_DONE still clear %0d cycles after rst_n was released", cycle - released_at));
-        break;
-      end
-    end
-  endtask
+  // TEST PROGRAM
+  // The tests are methods of a class so that the simulator builds each once instead of
+  // expanding every helper at every call.
+  class TestProgram;
 
-  task automatic read_id();
-    logic [31:0] id;
-    reg_read(REG_ID, id);
-    if (id[31:8] !== 24'h534e01 || id[7:0] < 6 || id[7:0] > 10)
-      fail($sformatf("ID reads 0x%h", id));
-    else if (id[7:0] != model.banks)
-      model.power_up(int'(id[7:0]));
-  endtask
-
-  task automatic clear_port_state();
-    dec_waiting[0] = 0;
-    dec_waiting[1] = 0;
-    rcl_waiting = 0;
-    enable_maybe = 0;
-    held_before[0] = 0;
-    held_before[1] = 0;
-    last_tie_loser = -1;
-    accepted_total[0] = handed_over[0];
-    accepted_total[1] = handed_over[1];
-  endtask
-
-  task automatic start_router(input bit flat, input int policy);
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    cycles(8);
-    judge = 1;
-    repeat (10) @(negedge hclk);
-    hresetn = 1'b1;
-    release_clk_reset();
-    cycles(2);
-    wait_init();
-    read_id();
-    load_maps(policy);
-    reg_write(REG_CTRL, {30'b0, flat, 1'b1});
-    if (flat) begin
-      longint took;
-      wait_walks(256 * 32 + 200, took);
-    end
-  endtask
-
-  // Asserts rst_n between clock edges, as an asynchronous reset arrives, and checks that the
-  // port handshakes drop at once.
-  task automatic clk_reset_pulse(input int length);
-    assert_clk_reset();
-    cycles(length);
-    release_clk_reset();
-  endtask
-
-  task automatic release_clk_reset();
-    @(posedge clk);
-    #(period_ns * 0.3);
-    rst_n = 1'b1;
-    released_at = cycle;
-  endtask
-
-  task automatic assert_clk_reset();
-    @(posedge clk);
-    #(period_ns * (0.2 + 0.6 * $urandom_range(100) / 100.0));
-    rst_n = 1'b0;
-    #(period_ns * 0.05);
-    if (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || dec_valid[0] !== 1'b0 || dec_valid[1] !== 1'b0 || rcl_valid !== 1'b0)
-      fail($sformatf("ports not idle right after rst_n fell: ready %b%b dec_valid %b%b rcl_valid %b",
-                     req_ready[0], req_ready[1], dec_valid[0], dec_valid[1], rcl_valid));
-    model.now = cycle;
-    model.reset_clk_domain();
-    clear_port_state();
-  endtask
-
-  task automatic finish_run();
-    longint took;
-    settle();
-    if (model.walks_open())
-      wait_walks(20000, took);
-    settle();
-    check_counters();
-    if (model.walks_open())
-      fail("a walk the model expects never ran");
-    $display("decisions checked %0d, recalls %0d (walk %0d, displacement %0d), AHB transfers %0d",
-             model.decisions_checked, model.recalls_seen, model.walk_recalls_seen, model.displacements_seen, ahb_transfers);
-    if (model.errors == 0 && model.decisions_checked == 0 && test != "idle")
-      fail("no decision was checked");
-    if (model.errors > 0)
-      $display("BENCH FAIL %s: %0d errors", test, model.errors);
-    else
-      $display("BENCH PASS");
-    $finish;
-  endtask
-
-  // WORKLOAD
-  task automatic measure(input int warmup, input int window, input string figure, output real rate);
-    longint start_count;
-    realtime start_ns;
-    cycles(warmup);
-    start_count = accepted_total[0] + accepted_total[1];
-    start_ns = $realtime;
-    cycles(window);
-    rate = real'(accepted_total[0] + accepted_total[1] - start_count) / window;
-    $display("FIGURE steady_start_ns %0.1f", start_ns);
-    $display("FIGURE steady_end_ns %0.1f", $realtime);
-    $display("FIGURE %s %0.3f", figure, rate);
-  endtask
-
-  task automatic test_workload();
-    real rate;
-    int updates_before;
-    int decided_before;
-    start_router(0, MAP_RANDOM);
-    credit_mask = '1;
-    credit_share = 120;
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 167;
-    gen_unique = 400;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    updates_before = model.updates_seen;
-    decided_before = model.decisions_checked;
-    measure(500, 3000, "requests_per_cycle", rate);
-    $display("FIGURE update_share %0.3f", real'(model.updates_seen - updates_before) /
-             real'(model.decisions_checked - decided_before + 1));
-    if (rate < 1.6)
-      fail($sformatf("sustained workload reached %0.3f requests per cycle, below 1.6", rate));
-    finish_run();
-  endtask
-
-  task automatic test_idle();
-    start_router(0, MAP_RANDOM);
-    cycles(200);
-    $display("FIGURE steady_start_ns %0.1f", $realtime);
-    cycles(2000);
-    $display("FIGURE steady_end_ns %0.1f", $realtime);
-    reg_check(REG_CTRL, 32'h1);
-    check_occupancy();
-    finish_run();
-  endtask
-
-  task automatic test_quarter();
-    real rate;
-    start_router(0, MAP_RANDOM);
-    credit_mask = '1;
-    credit_share = 60;
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 167;
-    gen_unique = 400;
-    gen_rate[0] = 500;
-    measure(300, 3000, "quarter_requests_per_cycle", rate);
-    if (rate < 0.45 || rate > 0.55)
-      fail($sformatf("quarter load ran at %0.3f requests per cycle", rate));
-    finish_run();
-  endtask
-
-  // LATENCY
-  task automatic test_latency();
-    int bank;
-    int gaps [5] = '{1, 2, 3, 12, 60};
-    start_router(0, MAP_RANDOM);
-    model.check_latency = 1;
-    bank = 0;
-    foreach (gaps[g])
-      for (int round = 0; round < 6; round++) begin
-        stimulus_t s;
-        int port;
-        port = round % 3;
-        s = (round % 2 == 0) ? flat_update_of(line_at(bank, $urandom_range(255)), -1, round % 4 == 0)
-                             : lookup_of(line_at(bank, $urandom_range(255)));
-        s.gap = gaps[g];
-        s.core = 5'($urandom);
-        bank = (bank + 1) % model.banks;
-        if (port == 2) begin
-          stimulus_t other;
-          other = lookup_of(line_at(bank, $urandom_range(255)));
-          bank = (bank + 1) % model.banks;
-          offer(0, s);
-          other.gap = gaps[g];
-          offer(1, other);
-        end else
-          offer(port, s);
-        wait (script0.size() == 0 && script1.size() == 0);
-      end
-    wait_quiet();
-    model.check_latency = 0;
-    $display("FIGURE uncontended_latency_cycles %0d", model.latency_max);
-    if (model.latency_max != 8 || model.latency_min != 8)
-      fail($sformatf("uncontended latency from %0d to %0d cycles, the specification gives 8",
-                     model.latency_min, model.latency_max));
-
-    // a lone credit after the burst, and the first configuration access after a long idle
-    cycles(300);
-    for (int k = 0; k < 4; k++) begin
-      int slice;
-      slice = -1;
-      for (int s = 0; s < 32; s++)
-        if (model.occupancy[s] > 0 && slice < 0 && $urandom_range(3) == 0)
-          slice = s;
-      if (slice < 0)
-        break;
-      reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " before a lone credit");
-      cycles(100 + $urandom_range(100));
-      credit_pulse[slice] = 1'b1;
-      cycles(100);
-      reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " after a lone credit");
-    end
-    cycles(500);
-    reg_write(REG_THRESHOLD + 12'd12, 32'h0000_0600);
-    reg_check(REG_THRESHOLD + 12'd12, 32'h0000_0600);
-    check_occupancy();
-    finish_run();
-  endtask
-
-  // HAZARDS
-  task automatic test_hazards();
-    logic [45:0] lines[$];
-    int bank;
-    int set_index;
-    start_router(0, MAP_FLAT);
-
-    // one set, back to back on one port, then on both
-    bank = $urandom_range(model.banks - 1);
-    set_index = $urandom_range(255);
-    for (int k = 0; k < 4; k++)
-      lines.push_back(line_at(bank, set_index));
-    for (int k = 0; k < 300; k++) begin
-      logic [45:0] line;
-      stimulus_t s;
-      line = lines[$urandom_range(3)];
-      s = ($urandom_range(2) == 0) ? lookup_of(line) : flat_update_of(line, -1, $urandom_range(3) == 0);
-      offer(k < 150 ? 0 : $urandom_range(1), s);
-    end
-    wait_quiet();
-
-    // forwarding: an update and a lookup of its line on the other port one cycle later
-    for (int k = 0; k < 40; k++) begin
-      logic [45:0] line;
-      stimulus_t first;
-      stimulus_t second;
-      int port;
-      line = line_at($urandom_range(model.banks - 1), $urandom_range(255));
-      port = $urandom_range(1);
-      first = flat_update_of(line, -1, $urandom_range(1));
-      first.gap = 4;
-      second = lookup_of(line);
-      second.gap = 5;
-      offer(port, first);
-      offer(1 - port, second);
-      wait (script0.size() == 0 && script1.size() == 0);
-    end
-    wait_quiet();
-
-    // both ports on one bank every cycle, lookups only, so that only the tie holds a port
-    tie_check = 1;
-    last_tie_loser = -1;
-    gen_kind = GEN_BANK;
-    gen_bank = $urandom_range(model.banks - 1);
-    gen_alloc = 0;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(300);
-    stop_traffic();
-    wait_quiet();
-    tie_check = 0;
-    if (ties_checked < 200)
-      fail($sformatf("only %0d ties were seen", ties_checked));
-
-    // both ports on one set in one cycle, updates on both
-    for (int k = 0; k < 60; k++) begin
-      logic [45:0] line;
-      line = line_at(bank, set_index);
-      offer(0, flat_update_of(($urandom_range(1) ? line : lines[0]), -1, 0));
-      offer(1, flat_update_of(lines[$urandom_range(3)], -1, $urandom_range(1)));
-    end
-    wait_quiet();
-
-    finish_run();
-  endtask
-
-  // MAPS
-  task automatic test_maps();
-    int regions [4];
-    logic [31:0] data;
-    start_router(0, MAP_RANDOM);
-
-    // registers and responses
-    reg_check(REG_CTRL, 32'h1);
-    reg_check(REG_ALLOC_MASK, 32'h001f);
-    reg_check(REG_UNIQUE_MASK, 32'h001c);
-    reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff);
-    for (int c = 0; c < 4; c++)
-      reg_check(REG_THRESHOLD + 12'(4 * c), 32'h7ff);
-    reg_check(REG_DIAG_SEL, 32'h0);
-    reg_write(REG_ID, 32'h0);
-    reg_write(REG_STATUS, 32'hffff_ffff);
-    reg_write(REG_OCCUPANCY, 32'hff);
-    reg_read(REG_ID, data);
-    if (data[31:8] !== 24'h534e01)
-      fail("ID changed by a write");
-    reg_write(REG_THRESHOLD + 12'd8, 32'hffff_ffff);
-    reg_check(REG_THRESHOLD + 12'd8, 32'h7ff, " (reserved bits)");
-    reg_write(REG_ALLOC_MASK, 32'hffff_001f);
-    reg_check(REG_ALLOC_MASK, 32'h001f, " (reserved bits)");
-    reg_write(REG_DIAG_SEL, 32'hffff_f3a5);
-    reg_check(REG_DIAG_SEL, 32'h0000_03a5, " (reserved bits)");
-    begin
-      logic [11:0] holes [8] = '{12'h018, 12'h01c, 12'h03c, 12'h060, 12'h0fc, 12'h200, 12'h300, 12'h1c0};
-      foreach (holes[i]) begin
-        reg_read(holes[i], data, 1);
-        reg_write(holes[i], 32'h1, 1);
-      end
-    end
-    begin
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+      logic [31:0] rdata;
       bit error;
       longint lo;
       longint hi;
-      ahb_access(0, REG_CTRL, 0, 3'd0, data, error, lo, hi);
-      if (!error) fail("byte read of CTRL did not get ERROR");
-      ahb_access(1, REG_THRESHOLD, 32'h11, 3'd1, data, error, lo, hi);
-      if (!error) fail("halfword write of THRESHOLD[0] did not get ERROR");
-      ahb_access(0, REG_MAP, 0, 3'd3, data, error, lo, hi);
-      if (!error) fail("doubleword read of MAP[0] did not get ERROR");
-      reg_check(REG_THRESHOLD, 32'h7ff, " after a halfword write");
-    end
-    ahb_idle_check(2'b00);
-    ahb_idle_check(2'b01);
-    ahb_deselected_check();
-    reg_check(REG_THRESHOLD + 12'd4, 32'h7ff, " after a deselected write");
-    begin
+      Change started;
+      started = begin_write(address, data);
+      ahb_access(1, address, data, 3'd2, rdata, error, lo, hi);
+      end_write(address, data, started, lo, hi, error);
+      if (error != expect_error)
+        fail($sformatf("AHB write of 0x%h to 0x%h: %s, expected %s", data, address,
+                       error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    endtask
+
+    // Mode and map writes open a window in the model when their address phase starts, because
+    // the router applies them at some edge before the transfer completes.
+    function automatic Change begin_write(logic [11:0] address, logic [31:0] data);
+      Change c;
+      c = null;
+      if (address == REG_CTRL) begin
+        if (data[0])
+          enable_maybe = 1;
+        if (data[1] != model.mode_written) begin
+          c = new;
+          c.is_map = 0;
+          c.value = {31'b0, data[1]};
+          c.lo = cycle - 1;
+          c.hi = NEVER;
+          model.changes.push_back(c);
+          model.add_trigger(1, 4'b0, cycle - 1, NEVER);
+          model.mode_written = data[1];
+        end
+      end else if (address >= REG_MAP && address < REG_MAP + 12'h400) begin
+        c = new;
+        c.is_map = 1;
+        c.index = (address - REG_MAP) / 4;
+        c.value = map_stored(data, model.parity_flip);
+        c.lo = cycle - 1;
+        c.hi = NEVER;
+        model.changes.push_back(c);
+      end
+      return c;
+    endfunction
+
+    function automatic void end_write(logic [11:0] address, logic [31:0] data, Change started,
+                                      longint lo, longint hi, bit error);
+      if (started != null && error)
+        foreach (model.changes[k])
+          if (model.changes[k] == started) begin
+            model.changes.delete(k);
+            break;
+          end
+      if (started != null) begin
+        if (started.hi > hi)
+          started.hi = hi;
+        foreach (model.walks[k])
+          if (model.walks[k].mode && model.walks[k].t_latest == NEVER)
+            model.walks[k].t_latest = hi + 1;
+      end
+      if (error)
+        return;
+      if (address == REG_CTRL) begin
+        enable_maybe = data[0];
+        model.granule = data[3:2];
+        model.parity_flip = data[4];
+      end else if (address < REG_MAP)
+        model.register_written(address, data, lo, hi);
+    endfunction
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
       bit error;
       longint lo;
       longint hi;
-      ahb_access(0, REG_CTRL + 12'd2, 0, 3'd2, data, error, lo, hi);
-      if (!error) fail("unaligned read of CTRL did not get ERROR");
-      ahb_access(1, REG_THRESHOLD + 12'd1, 32'h22, 3'd2, data, error, lo, hi);
-      if (!error) fail("unaligned write to THRESHOLD[0] did not get ERROR");
-      reg_check(REG_THRESHOLD, 32'h7ff, " after an unaligned write");
-    end
+      ahb_access(0, address, 32'h0, 3'd2, data, error, lo, hi);
+      if (error != expect_error)
+        fail($sformatf("AHB read of 0x%h: %s, expected %s", address, error ? "ERROR" : "OKAY",
+                       expect_error ? "ERROR" : "OKAY"));
+      if (!error && address == REG_STATUS)
+        model.status_seen(data, lo, hi);
+    endtask
 
-    // the router computes parity and clears reserved bits
-    reg_write(REG_MAP + 12'd20, 32'hffff_0000 | map_entry(2, 5, 8'h3c, 1) | 32'h4000);
-    reg_check(REG_MAP + 12'd20, map_stored(map_entry(2, 5, 8'h3c, 1), 0), " (MAP[5])");
+    task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string what = "");
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected)
+        fail($sformatf("register 0x%h%s reads 0x%h, expected 0x%h", address, what, data, expected));
+    endtask
 
-    // map writes and reads under load on both ports
-    for (int k = 0; k < 4; k++)
-      regions[k] = 16 + 37 * k;
-    gen_kind = GEN_REGIONS;
-    gen_regions.delete();
-    for (int k = 0; k < 3; k++)
-      gen_regions.push_back(regions[k]);
-    gen_alloc = 250;
-    gen_unique = 300;
-    credit_mask = '1;
-    credit_share = 150;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(100);
-    for (int k = 0; k < 12; k++) begin
-      int index;
-      logic [31:0] entry;
-      logic [31:0] old_entry;
-      index = regions[k % 3];
-      old_entry = model.map_word(index);
-      entry = map_entry((old_entry[1:0] + 1 + $urandom_range(2)) % 4, (old_entry[4:2] + 1) % 8,
-                        $urandom_range(255), k % 5 != 4);
-      reg_write(REG_MAP + 12'(4 * index), entry);
-      if (k % 4 == 3)
-        reg_write(REG_MAP + 12'(4 * index), map_entry($urandom_range(3), (entry[4:2] + 1) % 8, 255, 1));
-      cycles($urandom_range(30));
-      reg_check(REG_MAP + 12'(4 * index), model.map_word(index), $sformatf(" (MAP[%0d] under load)", index));
-    end
-    stop_traffic();
-    wait_quiet();
+    task automatic reg_check_range(input logic [11:0] address, input int low, input int high, input string name);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("%s reads %0d, expected %0d%s", name, data, low, low == high ? "" : $sformatf(" to %0d", high)));
+    endtask
 
-    // parity failure: such an entry is routed flat and counted once for each request
-    reg_write(REG_CTRL, 32'h11);
-    reg_write(REG_MAP + 12'(4 * regions[3]), map_entry(1, 6, 8'h0f, 1));
-    reg_write(REG_CTRL, 32'h01);
-    reg_check(REG_MAP + 12'(4 * regions[3]), map_stored(map_entry(1, 6, 8'h0f, 1), 1), " (flipped parity)");
-    gen_regions.delete();
-    gen_regions.push_back(regions[3]);
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(200);
-    stop_traffic();
-    wait_quiet();
-    check_counters();
-    if (model.map_errors_min < 300)
-      fail($sformatf("only %0d requests read the entry with bad parity", model.map_errors_min));
-    reg_write(REG_MAP_ERRORS, 32'h0);
-    reg_check(REG_MAP_ERRORS, 32'h0, " after a write");
-    reg_write(REG_MAP + 12'(4 * regions[3]), map_entry(1, 6, 8'h0f, 1));
-    gen_rate[0] = 1000;
-    cycles(100);
-    stop_traffic();
-    wait_quiet();
-    reg_check(REG_MAP_ERRORS, 32'h0, " after the entry was rewritten");
+    task automatic ahb_idle_check(input logic [1:0] kind, input bit select = 1'b1);
+      ahb_command_t command;
+      command.kind = AHB_IDLE_CHECK;
+      command.write = !select;
+      command.address = select ? REG_CTRL : REG_THRESHOLD + 12'd4;
+      command.wdata = 32'h0000_0123;
+      command.size = 3'd2;
+      command.trans = kind;
+      command.select = select;
+      ahb_command(command);
+    endtask
 
-    // cluster slice masks with empty clusters and every granule
-    reg_write(REG_CLUSTER_SLICES, 32'h00_5a_81_00);
-    gen_kind = GEN_UNIFORM;
-    for (int g = 0; g < 4; g++) begin
-      reg_write(REG_CTRL, 32'(1 | (g << 2)));
-      gen_rate[0] = 1000;
-      gen_rate[1] = 700;
-      cycles(250);
-      stop_traffic();
-      wait_quiet();
-    end
-    reg_write(REG_CLUSTER_SLICES, 32'hffff_ffff);
-    reg_write(REG_CTRL, 32'h1);
-    finish_run();
-  endtask
+    // TEST HELPERS
+    task automatic cycles(input int count);
+      repeat (count) @(posedge clk);
+    endtask
 
-  // WALKS
-  task automatic fill_shadow(input int duration, input int alloc);
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = alloc;
-    gen_unique = 300;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(duration);
-    stop_traffic();
-    wait_quiet();
-  endtask
+    task automatic stop_traffic();
+      gen_rate[0] = 0;
+      gen_rate[1] = 0;
+      gen_pool.delete();
+      gen_pool_share = 0;
+    endtask
 
-  // Lines the shadow holds, and lines that would displace them, for requests that race a walk.
-  task automatic racing_pool(input int limit);
-    logic [45:0] held[$];
-    model.valid_lines(held, limit);
-    gen_pool.delete();
-    foreach (held[i]) begin
-      logic [45:0] other;
-      gen_pool.push_back(held[i]);
-      other = line_at(model.set_id(held[i]) / 256, int'(held[i][7:0]));
-      gen_pool.push_back(other);
-    end
-  endtask
-
-  // Waits while the dwell of a cluster that has left fallback runs.
-  task automatic wait_dwell(input int cluster);
-    longint start;
-    start = cycle;
-    while (model.dwell_start[cluster] >= 0 && cycle - start < 6000)
-      cycles(4);
-  endtask
-
-  task automatic wait_walk_start();
-    logic [31:0] status;
-    longint start;
-    start = cycle;
-    forever begin
-      poll_status(status);
-      if (status[1])
-        break;
-      if (cycle - start > 200) begin
-        fail($sformatf("no walk started within 200 cycles (STATUS 0x%h)", status));
-        break;
+    // Waits until every offered request has been decided and handed over and the recall port
+    // has been quiet for a while.
+    task automatic wait_quiet(input int limit = 20000);
+      int waited;
+      waited = 0;
+      while (waited < limit) begin
+        @(posedge clk);
+        waited++;
+        if (script0.size() == 0 && script1.size() == 0 && !have_next[0] && !have_next[1] &&
+            !req_valid[0] && !req_valid[1] && model.outstanding(0) == 0 && model.outstanding(1) == 0 &&
+            accepted_total[0] == handed_over[0] && accepted_total[1] == handed_over[1] &&
+            cycle - last_recall_cycle > 24 && !rcl_valid)
+          break;
       end
-    end
-  endtask
+      if (waited >= limit)
+        fail($sformatf("router did not go quiet: %0d and %0d requests outstanding", model.outstanding(0), model.outstanding(1)));
+    endtask
 
-  task automatic test_walks();
-    longint took;
-    logic [31:0] status;
-    int recalls_before;
-    start_router(0, MAP_RANDOM);
-    credit_mask = '1;
-    credit_share = 150;
-    fill_shadow(1200, 500);
-    $display("shadow holds %0d lines before the first mode switch", model.tracked_count());
+    task automatic poll_status(output logic [31:0] status);
+      reg_read(REG_STATUS, status);
+    endtask
 
-    // mode switch with updates racing the walker and rcl_ready toggling
-    racing_pool(300);
-    gen_pool_share = 450;
-    gen_alloc = 400;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    rcl_ready_share = 500;
-    cycles(50);
-    recalls_before = model.walk_recalls_seen;
-    reg_write(REG_CTRL, 32'h3);
-    wait_walks(256 * 32 + 6000, took);
-    $display("mode switch walk under load took %0d cycles", took);
-    cycles(100);
-    settle();
-    if (model.walk_recalls_seen - recalls_before < 200)
-      fail($sformatf("the mode switch walk recalled only %0d lines", model.walk_recalls_seen - recalls_before));
-    check_counters();
-
-    // clusters 0 and 3 leave fallback while a mode switch walk runs, and the next walk takes both
-    fill_shadow(800, 500);
-    reg_write(REG_THRESHOLD + 12'd0, 32'd60);
-    reg_write(REG_THRESHOLD + 12'd12, 32'd60);
-    credit_mask = 32'h00ff_ff00;
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 300;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    while (!(model.over_now[0] && model.over_now[3]))
-      cycles(10);
-    rcl_ready_share = 1000;
-    reg_write(REG_CTRL, 32'h1);
-    wait_walk_start();
-    cycles(800);
-    credit_mask = 32'hffff_ffff;
-    credits_to(0, 20);
-    credits_to(3, 20);
-    while (model.over_now[0] || model.over_now[3])
-      cycles(2);
-    // holding recalls back stretches the mode walk past the dwell
-    gen_alloc = 0;
-    rcl_ready_share = 0;
-    cycles(2500);
-    rcl_ready_share = 1000;
-    wait_dwell(0);
-    wait_dwell(3);
-    cycles(40);
-    poll_status(status);
-    if (status[11:8] !== 4'b1001 || status[1] !== 1'b1)
-      fail($sformatf("STATUS 0x%h: expected a running walk with the triggers of clusters 0 and 3 waiting", status));
-    gen_alloc = 200;
-    wait_walks(256 * 64, took);
-    $display("the mode switch walk and the walk of clusters 0 and 3 ended %0d cycles later", took);
-    settle();
-
-    // a walker refused by steady one-bank traffic takes a slot after 16 refusals
-    fill_shadow(400, 500);
-    gen_kind = GEN_BANK;
-    gen_bank = $urandom_range(model.banks - 1);
-    gen_alloc = 0;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(20);
-    reg_write(REG_CTRL, 32'h3);
-    begin
+    // Polls STATUS until no walk runs and no trigger waits, and returns the cycles it took.
+    task automatic wait_walks(input int limit, output longint took);
+      logic [31:0] status;
       longint start;
       start = cycle;
       forever begin
-        cycles(250);
         poll_status(status);
-        if (!status[1] && status[12:8] == 0)
+        if (!status[1] && status[12:8] == 0 && !model.walks_open())
           break;
-        if (cycle - start > 256 * 32 + 300) begin
-          fail($sformatf("walker starved by one-bank traffic: still running after %0d cycles", cycle - start));
+        if (cycle - start > limit) begin
+          fail($sformatf("walk still running after %0d cycles (STATUS 0x%h)", limit, status));
+          break;
+        end
+        cycles(40);
+      end
+      took = cycle - start;
+    endtask
+
+    task automatic settle();
+      int saved_ready;
+      stop_traffic();
+      saved_ready = rcl_ready_share;
+      rcl_ready_share = 1000;
+      dec_ready_share[0] = 1000;
+      dec_ready_share[1] = 1000;
+      wait_quiet();
+      cycles(16);
+      model.step();
+      model.drain();
+      rcl_ready_share = saved_ready;
+    endtask
+
+    task automatic check_counters();
+      reg_check_range(REG_SEC_COUNT, model.sec_min, model.sec_max, "SEC_COUNT");
+      reg_check_range(REG_DED_COUNT, model.ded_min, model.ded_max, "DED_COUNT");
+      reg_check_range(REG_MAP_ERRORS, model.map_errors_min, model.map_errors_max, "MAP_ERRORS");
+    endtask
+
+    task automatic check_occupancy();
+      for (int c = 0; c < 4; c++)
+        reg_check(REG_CLUSTER_SUM + 12'(4 * c), 32'(model.cluster_sum(c)), $sformatf(" (CLUSTER_SUM[%0d])", c));
+      for (int k = 0; k < 4; k++) begin
+        int s;
+        s = $urandom_range(31);
+        reg_check(REG_OCCUPANCY + 12'(4 * s), 32'(model.occupancy[s]), $sformatf(" (OCCUPANCY[%0d])", s));
+      end
+    endtask
+
+    task automatic check_status_flags();
+      logic [31:0] status;
+      poll_status(status);
+      if (status[0] !== 1'b1)
+        fail("STATUS.INIT_DONE clear");
+      if (status[7:4] !== model.fallback_flags())
+        fail($sformatf("STATUS fallback flags %b, expected %b", status[7:4], model.fallback_flags()));
+      if (status[19:16] !== model.dwell_flags())
+        fail($sformatf("STATUS dwell flags %b, expected %b", status[19:16], model.dwell_flags()));
+    endtask
+
+    function automatic logic [31:0] random_map_entry();
+      int slices;
+      slices = $urandom_range(15) == 0 ? 0 : $urandom_range(255);
+      return map_entry($urandom_range(3), $urandom_range(7), slices, $urandom_range(7) != 0);
+    endfunction
+
+
+    task automatic load_maps(input int policy);
+      for (int i = 0; i < 256; i++) begin
+        logic [31:0] entry;
+        case (policy)
+          MAP_RANDOM: entry = random_map_entry();
+          MAP_BY_INDEX: entry = map_entry(i % 4, i % 8, 255, 1);
+          default: entry = map_entry($urandom_range(3), $urandom_range(7), $urandom_range(255), 0);
+        endcase
+        reg_write(REG_MAP + 12'(4 * i), entry);
+      end
+    endtask
+
+
+    // The hclk side may answer ERROR until it has seen the release of rst_n, for up to three
+    // hclk cycles.
+    task automatic wait_init();
+      logic [31:0] status;
+      bit error;
+      longint lo;
+      longint hi;
+      forever begin
+        ahb_access(0, REG_STATUS, 32'h0, 3'd2, status, error, lo, hi);
+        if (error && lo > released_at + 10)
+          fail("STATUS read got ERROR after the release of rst_n had crossed");
+        if (!error)
+          model.status_seen(status, lo, hi);
+        if (!error && status[0] === 1'b1)
+          break;
+        if (cycle - released_at > 340) begin
+          fail($sformatf("STATUS.INIT_DONE still clear %0d cycles after rst_n was released", cycle - released_at));
           break;
         end
       end
-      took = cycle - start;
-    end
-    $display("walk against one-bank traffic took %0d cycles", took);
-    stop_traffic();
-    wait_walks(1000, took);
-    finish_run();
-  endtask
+    endtask
 
-  // FALLBACK
-  task automatic credits_to(input int cluster, input int target);
-    hover_target[cluster] = target;
-  endtask
+    task automatic read_id();
+      logic [31:0] id;
+      reg_read(REG_ID, id);
+      if (id[31:8] !== 24'h534e01 || id[7:0] < 6 || id[7:0] > 10)
+        fail($sformatf("ID reads 0x%h", id));
+      else if (id[7:0] != model.banks)
+        model.power_up(int'(id[7:0]));
+    endtask
 
-  task automatic test_fallback();
-    longint took;
-    logic [31:0] status;
-    int regions_of [4][$];
-    real rate;
-    int recalls_before;
-    longint toggles_before;
+    task automatic clear_port_state();
+      dec_waiting[0] = 0;
+      dec_waiting[1] = 0;
+      rcl_waiting = 0;
+      enable_maybe = 0;
+      held_before[0] = 0;
+      held_before[1] = 0;
+      last_tie_loser = -1;
+      accepted_total[0] = handed_over[0];
+      accepted_total[1] = handed_over[1];
+    endtask
 
-    start_router(0, MAP_BY_INDEX);
-    for (int i = 0; i < 256; i++)
-      regions_of[i % 4].push_back(i);
-    credit_share = 150;
-    credit_mask = 32'hffff_00ff;
-
-    // lines tracked before fallback, then diverted allocations that merge into them
-    reg_write(REG_THRESHOLD + 12'd4, 32'd60);
-    gen_kind = GEN_REGIONS;
-    gen_regions = regions_of[1];
-    gen_alloc = 500;
-    gen_unique = 300;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(30);
-    stop_traffic();
-    wait_quiet();
-    racing_pool(100);
-    gen_pool_share = 300;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    while (!model.over_now[1])
-      cycles(10);
-    cycles(400);
-    stop_traffic();
-    wait_quiet();
-    cycles(8);
-    check_status_flags();
-    check_occupancy();
-
-    // cluster 1 leaves fallback under full load while cluster 2 hovers at its threshold
-    reg_write(REG_THRESHOLD + 12'd8, 32'd100);
-    credit_mask = 32'hff00_ffff;
-    credits_to(1, 0);
-    credits_to(2, 100);
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 167;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    while (model.over_now[1])
+    task automatic start_router(input bit flat, input int policy);
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      cycles(8);
+      judge = 1;
+      repeat (10) @(negedge hclk);
+      hresetn = 1'b1;
+      release_clk_reset();
       cycles(2);
-    recalls_before = model.walk_recalls_seen;
-    toggles_before = fallback_toggles;
-    measure(200, 3000, "hover_requests_per_cycle", rate);
-    if (rate < 1.6)
-      fail($sformatf("throughput with a hovering cluster %0.3f, below 1.6", rate));
-    if (fallback_toggles - toggles_before < 20)
-      fail($sformatf("fallback changed only %0d times while hovering", fallback_toggles - toggles_before));
-    poll_status(status);
-    if (status[1] || model.walk_recalls_seen != recalls_before)
-      fail("a walk started while a cluster hovered at its threshold");
-    if (status[17] !== 1'b1)
-      fail($sformatf("STATUS 0x%h: cluster 1 dwell not running", status));
-
-    // cluster 2 stays in fallback from here on, and cluster 1's walk runs under full load
-    credits_to(2, 2040);
-    wait_dwell(1);
-    forever begin
-      poll_status(status);
-      if (status[1])
-        break;
-      cycles(20);
-    end
-    begin
-      longint start_count;
-      start_count = accepted_total[0] + accepted_total[1];
-      cycles(3000);
-      rate = real'(accepted_total[0] + accepted_total[1] - start_count) / 3000.0;
-      $display("FIGURE walk_requests_per_cycle %0.3f", rate);
-      if (rate < 1.6)
-        fail($sformatf("throughput during a fallback walk %0.3f, below 1.6", rate));
-    end
-    wait_walks(256 * 32, took);
-    stop_traffic();
-    settle();
-    check_status_flags();
-    finish_run();
-  endtask
-
-  // BACK-PRESSURE
-  task automatic test_backpressure();
-    start_router(0, MAP_FLAT);
-    // displacement with rcl_ready low: every update displaces, so allocation stops at the
-    // sixteenth recall. The held request is placed in a bank that the lookups on the other port
-    // avoid, because the tie rule does not say whether a port held for a recall entry still
-    // takes the bank's slot.
-    begin
-      logic [45:0] pool[$];
-      longint port0_before;
-      longint port1_before;
-      int displaced_before;
-      int pool_bank;
-      int held_bank;
-      pool_bank = $urandom_range(model.banks - 1);
-      held_bank = (pool_bank + 1) % model.banks;
-      for (int k = 0; k < 6; k++) begin
-        int si;
-        si = $urandom_range(255);
-        for (int t = 0; t < 5; t++)
-          pool.push_back(line_at(pool_bank, si));
+      wait_init();
+      read_id();
+      load_maps(policy);
+      reg_write(REG_CTRL, {30'b0, flat, 1'b1});
+      if (flat) begin
+        longint took;
+        wait_walks(256 * 32 + 200, took);
       end
-      for (int k = 0; k < 6; k++)
-        offer(0, flat_update_of(pool[5 * k], -1, 0));
+    endtask
+
+    // Asserts rst_n between clock edges, as an asynchronous reset arrives, and checks that the
+    // port handshakes drop at once.
+    task automatic clk_reset_pulse(input int length);
+      assert_clk_reset();
+      cycles(length);
+      release_clk_reset();
+    endtask
+
+    task automatic release_clk_reset();
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      released_at = cycle;
+    endtask
+
+    task automatic assert_clk_reset();
+      @(posedge clk);
+      #(period_ns * (0.2 + 0.6 * $urandom_range(100) / 100.0));
+      rst_n = 1'b0;
+      #(period_ns * 0.05);
+      if (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || dec_valid[0] !== 1'b0 || dec_valid[1] !== 1'b0 || rcl_valid !== 1'b0)
+        fail($sformatf("ports not idle right after rst_n fell: ready %b%b dec_valid %b%b rcl_valid %b",
+                       req_ready[0], req_ready[1], dec_valid[0], dec_valid[1], rcl_valid));
+      model.now = cycle;
+      model.reset_clk_domain();
+      clear_port_state();
+    endtask
+
+    task automatic finish_run();
+      longint took;
       settle();
-      rcl_ready_share = 0;
-      cycles(4);
-      port0_before = accepted_total[0];
-      port1_before = handed_over[1];
-      displaced_before = model.displacements_seen;
-      for (int k = 6; k < 22; k++)
-        offer(0, flat_update_of(pool[(k % 6) * 5 + (k / 6) % 5], -1, $urandom_range(1)));
-      for (int k = 0; k < 8; k++)
-        offer(0, flat_update_of(line_at(held_bank, $urandom_range(255)), -1, 0));
-      for (int k = 0; k < 400; k++) begin
+      if (model.walks_open())
+        wait_walks(20000, took);
+      settle();
+      check_counters();
+      if (model.walks_open())
+        fail("a walk the model expects never ran");
+      $display("decisions checked %0d, recalls %0d (walk %0d, displacement %0d), AHB transfers %0d",
+               model.decisions_checked, model.recalls_seen, model.walk_recalls_seen, model.displacements_seen, ahb_transfers);
+      if (model.errors == 0 && model.decisions_checked == 0 && test != "idle")
+        fail("no decision was checked");
+      if (model.errors > 0)
+        $display("BENCH FAIL %s: %0d errors", test, model.errors);
+      else
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // WORKLOAD
+    task automatic measure(input int warmup, input int window, input string figure, output real rate);
+      longint start_count;
+      realtime start_ns;
+      cycles(warmup);
+      start_count = accepted_total[0] + accepted_total[1];
+      start_ns = $realtime;
+      cycles(window);
+      rate = real'(accepted_total[0] + accepted_total[1] - start_count) / window;
+      $display("FIGURE steady_start_ns %0.1f", start_ns);
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      $display("FIGURE %s %0.3f", figure, rate);
+    endtask
+
+    task automatic test_workload();
+      real rate;
+      int updates_before;
+      int decided_before;
+      start_router(0, MAP_RANDOM);
+      credit_mask = '1;
+      credit_share = 120;
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 133;
+      gen_unique = 400;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      updates_before = model.updates_seen;
+      decided_before = model.decisions_checked;
+      measure(500, 3000, "requests_per_cycle", rate);
+      $display("FIGURE update_share %0.3f", real'(model.updates_seen - updates_before) /
+               real'(model.decisions_checked - decided_before + 1));
+      if (rate < 1.6)
+        fail($sformatf("sustained workload reached %0.3f requests per cycle, below 1.6", rate));
+      finish_run();
+    endtask
+
+    task automatic test_idle();
+      start_router(0, MAP_RANDOM);
+      cycles(200);
+      $display("FIGURE steady_start_ns %0.1f", $realtime);
+      cycles(2000);
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      reg_check(REG_CTRL, 32'h1);
+      check_occupancy();
+      finish_run();
+    endtask
+
+    task automatic test_quarter();
+      real rate;
+      start_router(0, MAP_RANDOM);
+      credit_mask = '1;
+      credit_share = 60;
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 133;
+      gen_unique = 400;
+      gen_rate[0] = 500;
+      measure(300, 3000, "quarter_requests_per_cycle", rate);
+      if (rate < 0.45 || rate > 0.55)
+        fail($sformatf("quarter load ran at %0.3f requests per cycle", rate));
+      finish_run();
+    endtask
+
+    // LATENCY
+    task automatic test_latency();
+      int bank;
+      int gaps [5] = '{1, 2, 3, 12, 60};
+      start_router(0, MAP_RANDOM);
+      model.check_latency = 1;
+      bank = 0;
+      foreach (gaps[g])
+        for (int round = 0; round < 6; round++) begin
+          stimulus_t s;
+          int port;
+          port = round % 3;
+          s = (round % 2 == 0) ? flat_update_of(line_at(bank, $urandom_range(255)), -1, round % 4 == 0)
+                               : lookup_of(line_at(bank, $urandom_range(255)));
+          s.gap = gaps[g];
+          s.core = 5'($urandom);
+          bank = (bank + 1) % model.banks;
+          if (port == 2) begin
+            stimulus_t other;
+            other = lookup_of(line_at(bank, $urandom_range(255)));
+            bank = (bank + 1) % model.banks;
+            offer(0, s);
+            other.gap = gaps[g];
+            offer(1, other);
+          end else
+            offer(port, s);
+          wait (script0.size() == 0 && script1.size() == 0);
+        end
+      wait_quiet();
+      model.check_latency = 0;
+      $display("FIGURE uncontended_latency_cycles %0d", model.latency_max);
+      if (model.latency_max != 8 || model.latency_min != 8)
+        fail($sformatf("uncontended latency from %0d to %0d cycles, the specification gives 8",
+                       model.latency_min, model.latency_max));
+
+      // a lone credit after the burst, and the first configuration access after a long idle
+      cycles(300);
+      for (int k = 0; k < 4; k++) begin
+        int slice;
+        slice = -1;
+        for (int s = 0; s < 32; s++)
+          if (model.occupancy[s] > 0 && slice < 0 && $urandom_range(3) == 0)
+            slice = s;
+        if (slice < 0)
+          break;
+        reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " before a lone credit");
+        cycles(100 + $urandom_range(100));
+        credit_pulse[slice] = 1'b1;
+        cycles(100);
+        reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " after a lone credit");
+      end
+      cycles(500);
+      reg_write(REG_THRESHOLD + 12'd12, 32'h0000_0600);
+      reg_check(REG_THRESHOLD + 12'd12, 32'h0000_0600);
+      check_occupancy();
+      finish_run();
+    endtask
+
+    // HAZARDS
+    task automatic test_hazards();
+      logic [45:0] lines[$];
+      int bank;
+      int set_index;
+      start_router(0, MAP_FLAT);
+
+      // one set, back to back on one port, then on both
+      bank = $urandom_range(model.banks - 1);
+      set_index = $urandom_range(255);
+      for (int k = 0; k < 4; k++)
+        lines.push_back(line_at(bank, set_index));
+      for (int k = 0; k < 300; k++) begin
         logic [45:0] line;
-        line = random_line();
-        if (bank_of(line, model.banks) == held_bank)
-          line = line_in_bank(line, pool_bank, model.banks);
-        offer(1, lookup_of(($urandom_range(3) == 0) ? pool[$urandom_range(pool.size() - 1)] : line));
+        stimulus_t s;
+        line = lines[$urandom_range(3)];
+        s = ($urandom_range(2) == 0) ? lookup_of(line) : flat_update_of(line, -1, $urandom_range(3) == 0);
+        offer(k < 150 ? 0 : $urandom_range(1), s);
       end
-      cycles(450);
-      if (accepted_total[0] - port0_before != 17)
-        fail($sformatf("port 0 accepted %0d displacing updates with rcl_ready low, expected 16 and one held",
-                       accepted_total[0] - port0_before));
-      if (handed_over[1] - port1_before < 300)
-        fail($sformatf("port 1 decided only %0d lookups while recalls were blocked", handed_over[1] - port1_before));
+      wait_quiet();
+
+      // forwarding: an update and a lookup of its line on the other port one cycle later
+      for (int k = 0; k < 40; k++) begin
+        logic [45:0] line;
+        stimulus_t first;
+        stimulus_t second;
+        int port;
+        line = line_at($urandom_range(model.banks - 1), $urandom_range(255));
+        port = $urandom_range(1);
+        first = flat_update_of(line, -1, $urandom_range(1));
+        first.gap = 4;
+        second = lookup_of(line);
+        second.gap = 5;
+        offer(port, first);
+        offer(1 - port, second);
+        wait (script0.size() == 0 && script1.size() == 0);
+      end
+      wait_quiet();
+
+      // both ports on one bank every cycle, lookups only, so that only the tie holds a port
+      tie_check = 1;
+      last_tie_loser = -1;
+      gen_kind = GEN_BANK;
+      gen_bank = $urandom_range(model.banks - 1);
+      gen_alloc = 0;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(300);
+      stop_traffic();
+      wait_quiet();
+      tie_check = 0;
+      if (ties_checked < 200)
+        fail($sformatf("only %0d ties were seen", ties_checked));
+
+      // both ports on one set in one cycle, updates on both
+      for (int k = 0; k < 60; k++) begin
+        logic [45:0] line;
+        line = line_at(bank, set_index);
+        offer(0, flat_update_of(($urandom_range(1) ? line : lines[0]), -1, 0));
+        offer(1, flat_update_of(lines[$urandom_range(3)], -1, $urandom_range(1)));
+      end
+      wait_quiet();
+
+      finish_run();
+    endtask
+
+    // MAPS
+    task automatic test_maps();
+      int regions [4];
+      logic [31:0] data;
+      start_router(0, MAP_RANDOM);
+
+      // registers and responses
+      reg_check(REG_CTRL, 32'h1);
+      reg_check(REG_ALLOC_MASK, 32'h001f);
+      reg_check(REG_UNIQUE_MASK, 32'h001c);
+      reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff);
+      for (int c = 0; c < 4; c++)
+        reg_check(REG_THRESHOLD + 12'(4 * c), 32'h7ff);
+      reg_check(REG_DIAG_SEL, 32'h0);
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      reg_write(REG_OCCUPANCY, 32'hff);
+      reg_read(REG_ID, data);
+      if (data[31:8] !== 24'h534e01)
+        fail("ID changed by a write");
+      reg_write(REG_THRESHOLD + 12'd8, 32'hffff_ffff);
+      reg_check(REG_THRESHOLD + 12'd8, 32'h7ff, " (reserved bits)");
+      reg_write(REG_ALLOC_MASK, 32'hffff_001f);
+      reg_check(REG_ALLOC_MASK, 32'h001f, " (reserved bits)");
+      reg_write(REG_DIAG_SEL, 32'hffff_f3a5);
+      reg_check(REG_DIAG_SEL, 32'h0000_03a5, " (reserved bits)");
+      begin
+        logic [11:0] holes [8] = '{12'h018, 12'h01c, 12'h03c, 12'h060, 12'h0fc, 12'h200, 12'h300, 12'h1c0};
+        foreach (holes[i]) begin
+          reg_read(holes[i], data, 1);
+          reg_write(holes[i], 32'h1, 1);
+        end
+      end
+      begin
+        bit error;
+        longint lo;
+        longint hi;
+        ahb_access(0, REG_CTRL, 0, 3'd0, data, error, lo, hi);
+        if (!error) fail("byte read of CTRL did not get ERROR");
+        ahb_access(1, REG_THRESHOLD, 32'h11, 3'd1, data, error, lo, hi);
+        if (!error) fail("halfword write of THRESHOLD[0] did not get ERROR");
+        ahb_access(0, REG_MAP, 0, 3'd3, data, error, lo, hi);
+        if (!error) fail("doubleword read of MAP[0] did not get ERROR");
+        reg_check(REG_THRESHOLD, 32'h7ff, " after a halfword write");
+      end
+      ahb_idle_check(2'b00);
+      ahb_idle_check(2'b01);
+      ahb_idle_check(2'b10, 1'b0);
+      reg_check(REG_THRESHOLD + 12'd4, 32'h7ff, " after a deselected write");
+      begin
+        bit error;
+        longint lo;
+        longint hi;
+        ahb_access(0, REG_CTRL + 12'd2, 0, 3'd2, data, error, lo, hi);
+        if (!error) fail("unaligned read of CTRL did not get ERROR");
+        ahb_access(1, REG_THRESHOLD + 12'd1, 32'h22, 3'd2, data, error, lo, hi);
+        if (!error) fail("unaligned write to THRESHOLD[0] did not get ERROR");
+        reg_check(REG_THRESHOLD, 32'h7ff, " after an unaligned write");
+      end
+
+      // the router computes parity and clears reserved bits
+      reg_write(REG_MAP + 12'd20, 32'hffff_0000 | map_entry(2, 5, 8'h3c, 1) | 32'h4000);
+      reg_check(REG_MAP + 12'd20, map_stored(map_entry(2, 5, 8'h3c, 1), 0), " (MAP[5])");
+
+      // map writes and reads under load on both ports
+      for (int k = 0; k < 4; k++)
+        regions[k] = 16 + 37 * k;
+      gen_kind = GEN_REGIONS;
+      gen_regions.delete();
+      for (int k = 0; k < 3; k++)
+        gen_regions.push_back(regions[k]);
+      gen_alloc = 250;
+      gen_unique = 300;
+      credit_mask = '1;
+      credit_share = 150;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(100);
+      for (int k = 0; k < 12; k++) begin
+        int index;
+        logic [31:0] entry;
+        logic [31:0] old_entry;
+        index = regions[k % 3];
+        old_entry = model.map_word(index);
+        entry = map_entry((old_entry[1:0] + 1 + $urandom_range(2)) % 4, (old_entry[4:2] + 1) % 8,
+                          $urandom_range(255), k % 5 != 4);
+        reg_write(REG_MAP + 12'(4 * index), entry);
+        if (k % 4 == 3)
+          reg_write(REG_MAP + 12'(4 * index), map_entry($urandom_range(3), (entry[4:2] + 1) % 8, 255, 1));
+        cycles($urandom_range(30));
+        reg_check(REG_MAP + 12'(4 * index), model.map_word(index), $sformatf(" (MAP[%0d] under load)", index));
+      end
+      stop_traffic();
+      wait_quiet();
+
+      // parity failure: such an entry is routed flat and counted once for each request
+      reg_write(REG_CTRL, 32'h11);
+      reg_write(REG_MAP + 12'(4 * regions[3]), map_entry(1, 6, 8'h0f, 1));
+      reg_write(REG_CTRL, 32'h01);
+      reg_check(REG_MAP + 12'(4 * regions[3]), map_stored(map_entry(1, 6, 8'h0f, 1), 1), " (flipped parity)");
+      gen_regions.delete();
+      gen_regions.push_back(regions[3]);
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(200);
+      stop_traffic();
+      wait_quiet();
+      check_counters();
+      if (model.map_errors_min < 300)
+        fail($sformatf("only %0d requests read the entry with bad parity", model.map_errors_min));
+      reg_write(REG_MAP_ERRORS, 32'h0);
+      reg_check(REG_MAP_ERRORS, 32'h0, " after a write");
+      reg_write(REG_MAP + 12'(4 * regions[3]), map_entry(1, 6, 8'h0f, 1));
+      gen_rate[0] = 1000;
+      cycles(100);
+      stop_traffic();
+      wait_quiet();
+      reg_check(REG_MAP_ERRORS, 32'h0, " after the entry was rewritten");
+
+      // cluster slice masks with empty clusters and every granule
+      reg_write(REG_CLUSTER_SLICES, 32'h00_5a_81_00);
+      gen_kind = GEN_UNIFORM;
+      for (int g = 0; g < 4; g++) begin
+        reg_write(REG_CTRL, 32'(1 | (g << 2)));
+        gen_rate[0] = 1000;
+        gen_rate[1] = 700;
+        cycles(250);
+        stop_traffic();
+        wait_quiet();
+      end
+      reg_write(REG_CLUSTER_SLICES, 32'hffff_ffff);
+      reg_write(REG_CTRL, 32'h1);
+      finish_run();
+    endtask
+
+    // WALKS
+    task automatic fill_shadow(input int duration, input int alloc);
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = alloc;
+      gen_unique = 300;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(duration);
+      stop_traffic();
+      wait_quiet();
+    endtask
+
+    // Lines the shadow holds, and lines that would displace them, for requests that race a walk.
+    task automatic racing_pool(input int limit);
+      logic [45:0] held[$];
+      model.valid_lines(held, limit);
+      gen_pool.delete();
+      foreach (held[i]) begin
+        logic [45:0] other;
+        gen_pool.push_back(held[i]);
+        other = line_at(model.set_id(held[i]) / 256, int'(held[i][7:0]));
+        gen_pool.push_back(other);
+      end
+    endtask
+
+    // Waits while the dwell of a cluster that has left fallback runs.
+    task automatic wait_dwell(input int cluster);
+      longint start;
+      start = cycle;
+      while (model.dwell_start[cluster] >= 0 && cycle - start < 6000)
+        cycles(4);
+    endtask
+
+    task automatic wait_walk_start();
+      logic [31:0] status;
+      longint start;
+      start = cycle;
+      forever begin
+        poll_status(status);
+        if (status[1])
+          break;
+        if (cycle - start > 200) begin
+          fail($sformatf("no walk started within 200 cycles (STATUS 0x%h)", status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic test_walks();
+      longint took;
+      logic [31:0] status;
+      int recalls_before;
+      start_router(0, MAP_RANDOM);
+      credit_mask = '1;
+      credit_share = 150;
+      fill_shadow(1200, 500);
+      $display("shadow holds %0d lines before the first mode switch", model.tracked_count());
+
+      // mode switch with updates racing the walker and rcl_ready toggling
+      racing_pool(300);
+      gen_pool_share = 450;
+      gen_alloc = 400;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      rcl_ready_share = 500;
+      cycles(50);
+      recalls_before = model.walk_recalls_seen;
+      reg_write(REG_CTRL, 32'h3);
+      wait_walks(256 * 32 + 6000, took);
+      $display("mode switch walk under load took %0d cycles", took);
+      cycles(100);
+      settle();
+      if (model.walk_recalls_seen - recalls_before < 200)
+        fail($sformatf("the mode switch walk recalled only %0d lines", model.walk_recalls_seen - recalls_before));
+      check_counters();
+
+      // clusters 0 and 3 leave fallback while a mode switch walk runs, and the next walk takes both
+      fill_shadow(800, 500);
+      reg_write(REG_THRESHOLD + 12'd0, 32'd60);
+      reg_write(REG_THRESHOLD + 12'd12, 32'd60);
+      credit_mask = 32'h00ff_ff00;
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 300;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      while (!(model.over_now[0] && model.over_now[3]))
+        cycles(10);
       rcl_ready_share = 1000;
+      reg_write(REG_CTRL, 32'h1);
+      wait_walk_start();
+      cycles(800);
+      credit_mask = 32'hffff_ffff;
+      credits_to(0, 20);
+      credits_to(3, 20);
+      while (model.over_now[0] || model.over_now[3])
+        cycles(2);
+      // holding recalls back stretches the mode walk past the dwell
+      gen_alloc = 0;
+      rcl_ready_share = 0;
+      cycles(2500);
+      rcl_ready_share = 1000;
+      wait_dwell(0);
+      wait_dwell(3);
+      cycles(40);
+      poll_status(status);
+      if (status[11:8] !== 4'b1001 || status[1] !== 1'b1)
+        fail($sformatf("STATUS 0x%h: expected a running walk with the triggers of clusters 0 and 3 waiting", status));
+      gen_alloc = 200;
+      wait_walks(256 * 64, took);
+      $display("the mode switch walk and the walk of clusters 0 and 3 ended %0d cycles later", took);
+      settle();
+
+      // a walker refused by steady one-bank traffic takes a slot after 16 refusals
+      fill_shadow(400, 500);
+      gen_kind = GEN_BANK;
+      gen_bank = $urandom_range(model.banks - 1);
+      gen_alloc = 0;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(20);
+      reg_write(REG_CTRL, 32'h3);
+      begin
+        longint start;
+        start = cycle;
+        forever begin
+          cycles(250);
+          poll_status(status);
+          if (!status[1] && status[12:8] == 0)
+            break;
+          if (cycle - start > 256 * 32 + 300) begin
+            fail($sformatf("walker starved by one-bank traffic: still running after %0d cycles", cycle - start));
+            break;
+          end
+        end
+        took = cycle - start;
+      end
+      $display("walk against one-bank traffic took %0d cycles", took);
+      stop_traffic();
+      wait_walks(1000, took);
+      finish_run();
+    endtask
+
+    // FALLBACK
+    task automatic credits_to(input int cluster, input int target);
+      hover_target[cluster] = target;
+    endtask
+
+    task automatic test_fallback();
+      longint took;
+      logic [31:0] status;
+      int regions_of [4][$];
+      real rate;
+      int recalls_before;
+      longint toggles_before;
+
+      start_router(0, MAP_BY_INDEX);
+      for (int i = 0; i < 256; i++)
+        regions_of[i % 4].push_back(i);
+      credit_share = 150;
+      credit_mask = 32'hffff_00ff;
+
+      // lines tracked before fallback, then diverted allocations that merge into them
+      reg_write(REG_THRESHOLD + 12'd4, 32'd60);
+      gen_kind = GEN_REGIONS;
+      gen_regions = regions_of[1];
+      gen_alloc = 500;
+      gen_unique = 300;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(30);
+      stop_traffic();
       wait_quiet();
-      model.step();
-      model.drain();
-      if (model.displacements_seen - displaced_before < 16)
-        fail($sformatf("only %0d displacement recalls", model.displacements_seen - displaced_before));
-    end
-
-    credit_mask = '1;
-    credit_share = 150;
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 200;
-    gen_unique = 300;
-    rcl_ready_share = 700;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    dec_ready_share[0] = 0;
-    dec_ready_share[1] = 500;
-    outstanding_max[0] = 0;
-    cycles(300);
-    if (outstanding_max[0] != 11)
-      fail($sformatf("port 0 held %0d requests with dec0_ready low, expected ten in its queue and one at the hash stage",
-                     outstanding_max[0]));
-    dec_ready_share[0] = 1000;
-    dec_ready_share[1] = 0;
-    outstanding_max[1] = 0;
-    cycles(200);
-    if (outstanding_max[1] != 11)
-      fail($sformatf("port 1 held %0d requests with dec1_ready low", outstanding_max[1]));
-    for (int phase = 0; phase < 8; phase++) begin
-      dec_ready_share[0] = $urandom_range(1000);
-      dec_ready_share[1] = $urandom_range(1000);
-      rcl_ready_share = $urandom_range(200, 1000);
-      cycles(250);
-    end
-    finish_run();
-  endtask
-
-  // ECC
-  task automatic diag_write(input logic [45:0] line, input entry_t e, input logic [63:0] flip);
-    reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
-    reg_write(REG_DIAG_WDATA0, e[31:0]);
-    reg_write(REG_DIAG_WDATA1, {7'b0, e[56:32]});
-    reg_write(REG_DIAG_FLIP0, flip[31:0]);
-    reg_write(REG_DIAG_FLIP1, flip[63:32]);
-    reg_write(REG_DIAG_CMD, 32'd2);
-  endtask
-
-  task automatic diag_read_check(input logic [45:0] line);
-    logic [31:0] low;
-    logic [31:0] high;
-    reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
-    reg_write(REG_DIAG_CMD, 32'd1);
-    reg_read(REG_DIAG_RDATA0, low);
-    reg_read(REG_DIAG_RDATA1, high);
-    if (model.diag_rdata_known && {high, low} !== model.diag_rdata)
-      fail($sformatf("diagnostic read of line 0x%h gives 0x%h, expected 0x%h", line, {high, low}, model.diag_rdata));
-  endtask
-
-  // A line in the bank and set whose global slice lies in none of the clusters given.
-  function automatic logic [45:0] line_apart(int bank, int set_index, logic [3:0] clusters);
-    logic [45:0] line;
-    logic [4:0] slice;
-    for (int tries = 0; tries < 1000; tries++) begin
-      line = line_at(bank, set_index);
-      slice = 5'(fold(line, 5));
-      if (!clusters[slice[4:3]])
-        break;
-    end
-    return line;
-  endfunction
-
-  function automatic entry_t tracked(logic [45:0] line, logic [3:0] owners, logic [1:0] state);
-    entry_t e;
-    e = '0;
-    e.tag = line[45:8];
-    e.owners = owners;
-    e.state = state;
-    return e;
-  endfunction
-
-  task automatic one_request(input int port, input stimulus_t s);
-    offer(port, s);
-    wait_quiet();
-    cycles(12);
-  endtask
-
-  task automatic test_ecc();
-    logic [45:0] a;
-    logic [45:0] b;
-    logic [45:0] c;
-    logic [31:0] data;
-    int bank;
-    start_router(0, MAP_FLAT);
-    bank = $urandom_range(model.banks - 1);
-
-    // single error in a data bit: corrected, counted for each lookup, cleared by a write
-    a = line_apart(bank, 17, 4'b0010);
-    diag_write(a, tracked(a, 4'b0100, 2'd1), 64'h8);
-    diag_read_check(a);
-    reg_check(REG_SEC_COUNT, 0, " after a diagnostic read");
-    one_request(0, lookup_of(a));
-    one_request(1, lookup_of(a));
-    reg_check(REG_SEC_COUNT, 2, " after two lookups");
-    one_request(0, flat_update_of(a, 1, 0));
-    one_request(1, lookup_of(a));
-    reg_check(REG_SEC_COUNT, 3, " after an update rewrote the word");
-    diag_read_check(a);
-
-    // single error in a check bit, and a forwarded lookup that counts nothing
-    b = line_apart(bank, 90, 4'b0100);
-    diag_write(b, tracked(b, 4'b0001, 2'd1), 64'h1 << 60);
-    cycles(20);
-    begin
-      stimulus_t first;
-      stimulus_t second;
-      first = flat_update_of(b, 2, 0);
-      second = lookup_of(b);
-      offer(0, first);
-      offer(0, second);
+      racing_pool(100);
+      gen_pool_share = 300;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      while (!model.over_now[1])
+        cycles(10);
+      cycles(400);
+      stop_traffic();
       wait_quiet();
-    end
-    reg_check(REG_SEC_COUNT, 4, " after an update and a forwarded lookup");
-    reg_write(REG_SEC_COUNT, 32'h1234);
-    reg_check(REG_SEC_COUNT, 0, " after a write");
+      cycles(8);
+      check_status_flags();
+      check_occupancy();
 
-    // double error: all clusters snooped, then the next write marks the set LOST
-    c = line_at(bank, 201);
-    diag_write(c, tracked(c, 4'b0010, 2'd1), 64'h0002_0008);
-    one_request(0, lookup_of(c));
-    one_request(1, lookup_of(line_at(bank, 201)));
-    reg_check(REG_DED_COUNT, 2, " after two lookups");
-    one_request(0, flat_update_of(line_at(bank, 201), 3, 0));
-    reg_check(REG_DED_COUNT, 3, " after the update");
-    one_request(1, lookup_of(line_at(bank, 201)));
-    one_request(0, lookup_of(line_at(bank, 201)));
-    reg_check(REG_DED_COUNT, 3, " after lookups of the rewritten word");
-    diag_write(c, '0, 64'h0);
-    one_request(1, lookup_of(line_at(bank, 201)));
-    one_request(0, flat_update_of(line_at(bank, 201), 1, 1));
-    reg_check(REG_DED_COUNT, 3, " after the diagnostic write");
+      // cluster 1 leaves fallback under full load while cluster 2 hovers at its threshold
+      reg_write(REG_THRESHOLD + 12'd8, 32'd100);
+      credit_mask = 32'hff00_ffff;
+      credits_to(1, 0);
+      credits_to(2, 100);
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 133;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      while (model.over_now[1])
+        cycles(2);
+      recalls_before = model.walk_recalls_seen;
+      toggles_before = fallback_toggles;
+      measure(200, 3000, "hover_requests_per_cycle", rate);
+      if (rate < 1.6)
+        fail($sformatf("throughput with a hovering cluster %0.3f, below 1.6", rate));
+      if (fallback_toggles - toggles_before < 20)
+        fail($sformatf("fallback changed only %0d times while hovering", fallback_toggles - toggles_before));
+      poll_status(status);
+      if (status[1] || model.walk_recalls_seen != recalls_before)
+        fail("a walk started while a cluster hovered at its threshold");
+      if (status[17] !== 1'b1)
+        fail($sformatf("STATUS 0x%h: cluster 1 dwell not running", status));
 
-    // double error in two check bits of an invalid entry
-    c = line_at((bank + 1) % model.banks, 5);
-    diag_write(c, '0, 64'h3 << 57);
-    one_request(0, lookup_of(c));
-    one_request(0, flat_update_of(c, 0, 0));
-    one_request(1, lookup_of(line_at((bank + 1) % model.banks, 5)));
-    reg_check(REG_DED_COUNT, 5, " after a check-bit double error");
-
-    // state 3 reads as shared
-    a = line_apart((bank + 2) % model.banks, 77, 4'b0001);
-    diag_write(a, tracked(a, 4'b1000, 2'd3), 64'h0);
-    one_request(0, lookup_of(a));
-    one_request(1, flat_update_of(a, 0, 1));
-    one_request(0, lookup_of(a));
-    diag_read_check(a);
-
-    // command register rules
-    reg_check(REG_DIAG_CMD, 32'h0, " (DIAG_CMD reads as zero)");
-    diag_read_check(a);
-    reg_write(REG_DIAG_CMD, 32'd3);
-    reg_write(REG_DIAG_CMD, 32'd0);
-    diag_read_check(a);
-    reg_write(REG_DIAG_SEL, {20'b0, 4'(model.banks), 8'd3});
-    reg_write(REG_DIAG_CMD, 32'd1, 1);
-    reg_write(REG_DIAG_CMD, 32'd2, 1);
-    reg_write(REG_DIAG_SEL, {20'b0, 4'd15, 8'd3});
-    reg_write(REG_DIAG_CMD, 32'd1, 1);
-
-    // traffic over the injected sets and elsewhere, then the counters once more
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 300;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(600);
-    stop_traffic();
-    wait_quiet();
-    reg_write(REG_DED_COUNT, 32'h0);
-    finish_run();
-  endtask
-
-  // RESETS
-  task automatic test_resets();
-    logic [31:0] data;
-    logic [31:0] saved_map [8];
-    bit error;
-    longint lo;
-    longint hi;
-    start_router(0, MAP_RANDOM);
-    credit_mask = '1;
-    credit_share = 150;
-    gen_kind = GEN_UNIFORM;
-    gen_alloc = 300;
-    gen_unique = 300;
-    dec_ready_share[0] = 800;
-    dec_ready_share[1] = 800;
-    rcl_ready_share = 700;
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(400);
-    for (int k = 0; k < 8; k++)
-      saved_map[k] = model.map_word(k * 32);
-
-    // rst_n alone during traffic and during an AHB transfer that waits for its answer
-    fork
-      begin
-        ahb_access(1, REG_THRESHOLD + 12'd4, 32'h155, 3'd2, data, error, lo, hi);
-        if (!error)
-          fail("a transfer waiting during rst_n completed with OKAY");
+      // cluster 2 stays in fallback from here on, and cluster 1's walk runs under full load
+      credits_to(2, 2040);
+      wait_dwell(1);
+      forever begin
+        poll_status(status);
+        if (status[1])
+          break;
+        cycles(20);
       end
       begin
-        @(posedge hclk);
-        @(posedge hclk);
-        assert_clk_reset();
+        longint start_count;
+        start_count = accepted_total[0] + accepted_total[1];
+        cycles(3000);
+        rate = real'(accepted_total[0] + accepted_total[1] - start_count) / 3000.0;
+        $display("FIGURE walk_requests_per_cycle %0.3f", rate);
+        if (rate < 1.6)
+          fail($sformatf("throughput during a fallback walk %0.3f, below 1.6", rate));
       end
-    join
-    reg_read(REG_CTRL, data, 1);
-    cycles(10);
-    release_clk_reset();
+      wait_walks(256 * 32, took);
+      stop_traffic();
+      settle();
+      check_status_flags();
+      finish_run();
+    endtask
 
-    // an access in the first hclk cycle after the release is either refused or applied
-    ahb_access(1, REG_THRESHOLD, 32'h0ab, 3'd2, data, error, lo, hi);
-    cycles(12);
-    reg_check(REG_THRESHOLD, error ? 32'h7ff : 32'h0ab, " after a write in the first cycle after rst_n");
-    if (!error)
-      model.threshold[0] = 11'h0ab;
-    reg_check(REG_CTRL, 32'h0);
-    reg_check(REG_ALLOC_MASK, 32'h001f);
-    reg_check(REG_UNIQUE_MASK, 32'h001c);
-    reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff);
-    reg_check(REG_THRESHOLD + 12'd4, 32'h7ff);
-    reg_check(REG_DIAG_SEL, 32'h0);
-    check_counters();
-    check_occupancy();
-    for (int k = 0; k < 8; k++)
-      reg_check(REG_MAP + 12'(128 * k), saved_map[k], $sformatf(" (MAP[%0d] kept through rst_n)", 32 * k));
-    wait_init();
-    cycles(50);
-    reg_write(REG_THRESHOLD, 32'h7ff);
-    reg_write(REG_CTRL, 32'h1);
-    cycles(500);
+    // BACK-PRESSURE
+    task automatic test_backpressure();
+      start_router(0, MAP_FLAT);
+      // displacement with rcl_ready low: every update displaces, so allocation stops at the
+      // sixteenth recall. The held request is placed in a bank that the lookups on the other port
+      // avoid, because the tie rule does not say whether a port held for a recall entry still
+      // takes the bank's slot.
+      begin
+        logic [45:0] pool[$];
+        longint port0_before;
+        longint port1_before;
+        int displaced_before;
+        int pool_bank;
+        int held_bank;
+        pool_bank = $urandom_range(model.banks - 1);
+        held_bank = (pool_bank + 1) % model.banks;
+        for (int k = 0; k < 6; k++) begin
+          int si;
+          si = $urandom_range(255);
+          for (int t = 0; t < 5; t++)
+            pool.push_back(line_at(pool_bank, si));
+        end
+        for (int k = 0; k < 6; k++)
+          offer(0, flat_update_of(pool[5 * k], -1, 0));
+        settle();
+        rcl_ready_share = 0;
+        cycles(4);
+        port0_before = accepted_total[0];
+        port1_before = handed_over[1];
+        displaced_before = model.displacements_seen;
+        for (int k = 6; k < 22; k++)
+          offer(0, flat_update_of(pool[(k % 6) * 5 + (k / 6) % 5], -1, $urandom_range(1)));
+        for (int k = 0; k < 8; k++)
+          offer(0, flat_update_of(line_at(held_bank, $urandom_range(255)), -1, 0));
+        for (int k = 0; k < 400; k++) begin
+          logic [45:0] line;
+          line = random_line();
+          if (bank_of(line, model.banks) == held_bank)
+            line = line_in_bank(line, pool_bank, model.banks);
+          offer(1, lookup_of(($urandom_range(3) == 0) ? pool[$urandom_range(pool.size() - 1)] : line));
+        end
+        cycles(450);
+        if (accepted_total[0] - port0_before != 17)
+          fail($sformatf("port 0 accepted %0d displacing updates with rcl_ready low, expected 16 and one held",
+                         accepted_total[0] - port0_before));
+        if (handed_over[1] - port1_before < 300)
+          fail($sformatf("port 1 decided only %0d lookups while recalls were blocked", handed_over[1] - port1_before));
+        rcl_ready_share = 1000;
+        wait_quiet();
+        model.step();
+        model.drain();
+        if (model.displacements_seen - displaced_before < 16)
+          fail($sformatf("only %0d displacement recalls", model.displacements_seen - displaced_before));
+      end
 
-    // hresetn alone during traffic and during a transfer
-    fork
-      begin
-        ahb_access(1, REG_THRESHOLD + 12'd8, 32'h7fe, 3'd2, data, error, lo, hi);
+      credit_mask = '1;
+      credit_share = 150;
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 200;
+      gen_unique = 300;
+      rcl_ready_share = 700;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      dec_ready_share[0] = 0;
+      dec_ready_share[1] = 500;
+      outstanding_max[0] = 0;
+      cycles(300);
+      if (outstanding_max[0] != 11)
+        fail($sformatf("port 0 held %0d requests with dec0_ready low, expected ten in its queue and one at the hash stage",
+                       outstanding_max[0]));
+      dec_ready_share[0] = 1000;
+      dec_ready_share[1] = 0;
+      outstanding_max[1] = 0;
+      cycles(200);
+      if (outstanding_max[1] != 11)
+        fail($sformatf("port 1 held %0d requests with dec1_ready low", outstanding_max[1]));
+      for (int phase = 0; phase < 8; phase++) begin
+        dec_ready_share[0] = $urandom_range(1000);
+        dec_ready_share[1] = $urandom_range(1000);
+        rcl_ready_share = $urandom_range(200, 1000);
+        cycles(250);
       end
-      begin
-        @(negedge hclk);
-        @(negedge hclk);
-        hresetn = 1'b0;
+      finish_run();
+    endtask
+
+    // MODELS
+    // A line whose own routing keeps it in the requester's cluster while the other routing
+    // would not. Returns a request from that cluster, or an empty address when none was found.
+    function automatic stimulus_t tracked_by_other_routing(bit flat, int region);
+      stimulus_t s;
+      logic [31:0] entry;
+      logic [4:0] hashed;
+      logic [4:0] global_slice;
+      entry = model.map_word(region);
+      s.addr = '0;
+      for (int tries = 0; tries < 2000; tries++) begin
+        logic [51:0] addr;
+        addr = {20'($urandom), $urandom};
+        addr[37:30] = 8'(region);
+        global_slice = 5'(fold(addr[51:6], 5));
+        hashed = cluster_hash_slice(addr[51:6], entry[1:0], entry[12:5], model.cluster_slices);
+        if ((flat ? global_slice[4:3] : hashed[4:3]) != (flat ? hashed[4:3] : global_slice[4:3])) begin
+          s.addr = addr;
+          s.core = {flat ? global_slice[4:3] : hashed[4:3], 3'($urandom)};
+          s.opcode = pick_opcode(1, 0);
+          s.gap = 2;
+          break;
+        end
       end
-    join
-    @(negedge hclk);
-    for (int k = 0; k < 5; k++) begin
+      return s;
+    endfunction
+
+    task automatic test_models();
+      longint took;
+      logic [45:0] line;
+      logic [45:0] lines[$];
+      int bank;
+      int set_index;
+      start_router(0, MAP_BY_INDEX);
+      bank = $urandom_range(model.banks - 1);
+      set_index = $urandom_range(255);
+
+      // either routing decides tracking: lines kept in the requester's cluster by the current
+      // routing are tracked when the other routing would send them away, and the next mode
+      // switch recalls them
+      for (int flat = 0; flat < 2; flat++) begin
+        for (int k = 0; k < 12; k++) begin
+          stimulus_t s;
+          s = tracked_by_other_routing(flat, 4 * k + 1 + k % 3);
+          if (s.addr == 0)
+            continue;
+          lines.push_back(s.addr[51:6]);
+          offer(k % 2, s);
+        end
+        wait_quiet();
+        foreach (lines[i])
+          offer(i % 2, lookup_of(lines[i]));
+        wait_quiet();
+        reg_write(REG_CTRL, flat ? 32'h1 : 32'h3);
+        wait_walks(256 * 32 + 200, took);
+        settle();
+        lines.delete();
+      end
+
+    // line order across ports: while dec0_ready is low, the younger decision on the same line
+        // at port 1 and the recall of that line wait for port 0's decision
+        for (int round = 0; round < 3; round++) begin
+          logic [45:0] line;
+          longint handed_before;
+          int recalls_before;
+          line = line_at(bank, (set_index + round) % 256);
+          settle();
+          dec_ready_share[0] = 0;
+          offer(0, flat_update_of(line, -1, 0));
+          cycles(20);
+          handed_before = handed_over[1];
+          recalls_before = model.recalls_seen;
+          offer(1, lookup_of(line));
+          offer(1, flat_update_of(line_at(bank, (set_index + round) % 256), -1, 0));
+          cycles(60);
+          if (handed_over[1] != handed_before || model.recalls_seen != recalls_before)
+            fail("a decision or recall on a line left while an older decision on it waited at the other port");
+          dec_ready_share[0] = 1000;
+          wait_quiet();
+        end
+
+  
+      // a set marked LOST reports every cluster on a hit as on a miss
+      line = line_at(bank, (set_index + 7) % 256);
+      diag_write(line, '0, 64'h0000_0024);
+      one_request(0, flat_update_of(line, -1, 0));
+      one_request(1, lookup_of(line));
+      one_request(0, lookup_of(line_at(bank, (set_index + 7) % 256)));
+      diag_write(line, '0, 64'h0);
+      one_request(1, lookup_of(line));
+      finish_run();
+    endtask
+
+    // ECC
+    task automatic diag_write(input logic [45:0] line, input entry_t e, input logic [63:0] flip);
+      reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
+      reg_write(REG_DIAG_WDATA0, e[31:0]);
+      reg_write(REG_DIAG_WDATA1, {7'b0, e[56:32]});
+      reg_write(REG_DIAG_FLIP0, flip[31:0]);
+      reg_write(REG_DIAG_FLIP1, flip[63:32]);
+      reg_write(REG_DIAG_CMD, 32'd2);
+    endtask
+
+    task automatic diag_read_check(input logic [45:0] line);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
+      reg_write(REG_DIAG_CMD, 32'd1);
+      reg_read(REG_DIAG_RDATA0, low);
+      reg_read(REG_DIAG_RDATA1, high);
+      if (model.diag_rdata_known && {high, low} !== model.diag_rdata)
+        fail($sformatf("diagnostic read of line 0x%h gives 0x%h, expected 0x%h", line, {high, low}, model.diag_rdata));
+    endtask
+
+    // A line in the bank and set whose global slice lies in none of the clusters given.
+    function automatic logic [45:0] line_apart(int bank, int set_index, logic [3:0] clusters);
+      logic [45:0] line;
+      logic [4:0] slice;
+      for (int tries = 0; tries < 1000; tries++) begin
+        line = line_at(bank, set_index);
+        slice = 5'(fold(line, 5));
+        if (!clusters[slice[4:3]])
+          break;
+      end
+      return line;
+    endfunction
+
+    function automatic entry_t tracked(logic [45:0] line, logic [3:0] owners, logic [1:0] state);
+      entry_t e;
+      e = '0;
+      e.tag = line[45:8];
+      e.owners = owners;
+      e.state = state;
+      return e;
+    endfunction
+
+    task automatic one_request(input int port, input stimulus_t s);
+      offer(port, s);
+      wait_quiet();
+      cycles(12);
+    endtask
+
+    task automatic test_ecc();
+      logic [45:0] a;
+      logic [45:0] b;
+      logic [45:0] c;
+      logic [31:0] data;
+      int bank;
+      start_router(0, MAP_FLAT);
+      bank = $urandom_range(model.banks - 1);
+
+      // single error in a data bit: corrected, counted for each lookup, cleared by a write
+      a = line_apart(bank, 17, 4'b0010);
+      diag_write(a, tracked(a, 4'b0100, 2'd1), 64'h8);
+      diag_read_check(a);
+      reg_check(REG_SEC_COUNT, 0, " after a diagnostic read");
+      one_request(0, lookup_of(a));
+      one_request(1, lookup_of(a));
+      reg_check(REG_SEC_COUNT, 2, " after two lookups");
+      one_request(0, flat_update_of(a, 1, 0));
+      one_request(1, lookup_of(a));
+      reg_check(REG_SEC_COUNT, 3, " after an update rewrote the word");
+      diag_read_check(a);
+
+      // single error in a check bit, and a forwarded lookup that counts nothing
+      b = line_apart(bank, 90, 4'b0100);
+      diag_write(b, tracked(b, 4'b0001, 2'd1), 64'h1 << 60);
+      cycles(20);
+      begin
+        stimulus_t first;
+        stimulus_t second;
+        first = flat_update_of(b, 2, 0);
+        second = lookup_of(b);
+        offer(0, first);
+        offer(0, second);
+        wait_quiet();
+      end
+      reg_check(REG_SEC_COUNT, 4, " after an update and a forwarded lookup");
+      reg_write(REG_SEC_COUNT, 32'h1234);
+      reg_check(REG_SEC_COUNT, 0, " after a write");
+
+      // double error: all clusters snooped, then the next write marks the set LOST
+      c = line_at(bank, 201);
+      diag_write(c, tracked(c, 4'b0010, 2'd1), 64'h0002_0008);
+      one_request(0, lookup_of(c));
+      one_request(1, lookup_of(line_at(bank, 201)));
+      reg_check(REG_DED_COUNT, 2, " after two lookups");
+      one_request(0, flat_update_of(line_at(bank, 201), 3, 0));
+      reg_check(REG_DED_COUNT, 3, " after the update");
+      one_request(1, lookup_of(line_at(bank, 201)));
+      one_request(0, lookup_of(line_at(bank, 201)));
+      reg_check(REG_DED_COUNT, 3, " after lookups of the rewritten word");
+      diag_write(c, '0, 64'h0);
+      one_request(1, lookup_of(line_at(bank, 201)));
+      one_request(0, flat_update_of(line_at(bank, 201), 1, 1));
+      reg_check(REG_DED_COUNT, 3, " after the diagnostic write");
+
+      // double error in two check bits of an invalid entry
+      c = line_at((bank + 1) % model.banks, 5);
+      diag_write(c, '0, 64'h3 << 57);
+      one_request(0, lookup_of(c));
+      one_request(0, flat_update_of(c, 0, 0));
+      one_request(1, lookup_of(line_at((bank + 1) % model.banks, 5)));
+      reg_check(REG_DED_COUNT, 5, " after a check-bit double error");
+
+      // state 3 reads as shared
+      a = line_apart((bank + 2) % model.banks, 77, 4'b0001);
+      diag_write(a, tracked(a, 4'b1000, 2'd3), 64'h0);
+      one_request(0, lookup_of(a));
+      one_request(1, flat_update_of(a, 0, 1));
+      one_request(0, lookup_of(a));
+      diag_read_check(a);
+
+      // command register rules
+      reg_check(REG_DIAG_CMD, 32'h0, " (DIAG_CMD reads as zero)");
+      diag_read_check(a);
+      reg_write(REG_DIAG_CMD, 32'd3);
+      reg_write(REG_DIAG_CMD, 32'd0);
+      diag_read_check(a);
+      reg_write(REG_DIAG_SEL, {20'b0, 4'(model.banks), 8'd3});
+      reg_write(REG_DIAG_CMD, 32'd1, 1);
+      reg_write(REG_DIAG_CMD, 32'd2, 1);
+      reg_write(REG_DIAG_SEL, {20'b0, 4'd15, 8'd3});
+      reg_write(REG_DIAG_CMD, 32'd1, 1);
+
+      // traffic over the injected sets and elsewhere, then the counters once more
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 300;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(600);
+      stop_traffic();
+      wait_quiet();
+      reg_write(REG_DED_COUNT, 32'h0);
+      finish_run();
+    endtask
+
+    // RESETS
+    task automatic test_resets();
+      logic [31:0] data;
+      logic [31:0] saved_map [8];
+      bit error;
+      longint lo;
+      longint hi;
+      start_router(0, MAP_RANDOM);
+      credit_mask = '1;
+      credit_share = 150;
+      gen_kind = GEN_UNIFORM;
+      gen_alloc = 300;
+      gen_unique = 300;
+      dec_ready_share[0] = 800;
+      dec_ready_share[1] = 800;
+      rcl_ready_share = 700;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(400);
+      for (int k = 0; k < 8; k++)
+        saved_map[k] = model.map_word(k * 32);
+
+      // rst_n alone during traffic and during an AHB transfer that waits for its answer
+      fork
+        begin
+          ahb_access(1, REG_THRESHOLD + 12'd4, 32'h155, 3'd2, data, error, lo, hi);
+          if (!error)
+            fail("a transfer waiting during rst_n completed with OKAY");
+        end
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          assert_clk_reset();
+        end
+      join
+      reg_read(REG_CTRL, data, 1);
+      cycles(10);
+      release_clk_reset();
+
+      // an access in the first hclk cycle after the release is either refused or applied
+      ahb_access(1, REG_THRESHOLD, 32'h0ab, 3'd2, data, error, lo, hi);
+      cycles(12);
+      reg_check(REG_THRESHOLD, error ? 32'h7ff : 32'h0ab, " after a write in the first cycle after rst_n");
+      if (!error)
+        model.threshold[0] = 11'h0ab;
+      reg_check(REG_CTRL, 32'h0);
+      reg_check(REG_ALLOC_MASK, 32'h001f);
+      reg_check(REG_UNIQUE_MASK, 32'h001c);
+      reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff);
+      reg_check(REG_THRESHOLD + 12'd4, 32'h7ff);
+      reg_check(REG_DIAG_SEL, 32'h0);
+      check_counters();
+      check_occupancy();
+      for (int k = 0; k < 8; k++)
+        reg_check(REG_MAP + 12'(128 * k), saved_map[k], $sformatf(" (MAP[%0d] kept through rst_n)", 32 * k));
+      wait_init();
+      cycles(50);
+      reg_write(REG_THRESHOLD, 32'h7ff);
+      reg_write(REG_CTRL, 32'h1);
+      cycles(500);
+
+      // hresetn alone during traffic and during a transfer
+      fork
+        begin
+          ahb_access(1, REG_THRESHOLD + 12'd8, 32'h7fe, 3'd2, data, error, lo, hi);
+        end
+        begin
+          @(negedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b0;
+        end
+      join
       @(negedge hclk);
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
-        fail("AHB outputs not idle during hresetn");
-    end
-    hresetn = 1'b1;
-    ahb_access(0, REG_CTRL, 32'h0, 3'd2, data, error, lo, hi, 1);
-    if (error || data !== 32'h1)
-      fail($sformatf("read in the first cycle after hresetn: %s 0x%h", error ? "ERROR" : "OKAY", data));
-    reg_read(REG_THRESHOLD + 12'd8, data);
-    if (data !== 32'h7ff && data !== 32'h7fe)
-      fail($sformatf("THRESHOLD[2] reads 0x%h after a write cut by hresetn", data));
-    model.threshold[2] = data[10:0];
-    cycles(300);
+      for (int k = 0; k < 5; k++) begin
+        @(negedge hclk);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail("AHB outputs not idle during hresetn");
+      end
+      ahb_access(0, REG_CTRL, 32'h0, 3'd2, data, error, lo, hi, AHB_RELEASE);
+      if (error || data !== 32'h1)
+        fail($sformatf("read in the first cycle after hresetn: %s 0x%h", error ? "ERROR" : "OKAY", data));
+      reg_read(REG_THRESHOLD + 12'd8, data);
+      if (data !== 32'h7ff && data !== 32'h7fe)
+        fail($sformatf("THRESHOLD[2] reads 0x%h after a write cut by hresetn", data));
+      model.threshold[2] = data[10:0];
+      cycles(300);
 
-    // rst_n alone while idle, with every unit gate closed
-    stop_traffic();
-    wait_quiet();
-    reg_write(REG_CTRL, 32'h3);
-    reg_write(REG_CLUSTER_SLICES, 32'h0f0f_0f0f);
-    reg_write(REG_ALLOC_MASK, 32'h0003);
-    cycles(400);
-    clk_reset_pulse(16);
-    cycles(20);
-    reg_check(REG_CTRL, 32'h0, " after rst_n in idle");
-    reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff, " after rst_n in idle");
-    reg_check(REG_ALLOC_MASK, 32'h001f, " after rst_n in idle");
-    wait_init();
-    reg_write(REG_CTRL, 32'h1);
+      // rst_n alone while idle, with every unit gate closed
+      stop_traffic();
+      wait_quiet();
+      reg_write(REG_CTRL, 32'h3);
+      reg_write(REG_CLUSTER_SLICES, 32'h0f0f_0f0f);
+      reg_write(REG_ALLOC_MASK, 32'h0003);
+      cycles(400);
+      clk_reset_pulse(16);
+      cycles(20);
+      reg_check(REG_CTRL, 32'h0, " after rst_n in idle");
+      reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff, " after rst_n in idle");
+      reg_check(REG_ALLOC_MASK, 32'h001f, " after rst_n in idle");
+      wait_init();
+      reg_write(REG_CTRL, 32'h1);
 
-    // hresetn alone while idle leaves the configuration as it was
-    reg_write(REG_THRESHOLD + 12'd12, 32'h345);
-    cycles(100);
-    @(negedge hclk);
-    hresetn = 1'b0;
-    repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
-    reg_check(REG_THRESHOLD + 12'd12, 32'h345, " after hresetn");
-    reg_check(REG_CTRL, 32'h1, " after hresetn");
-    gen_rate[0] = 1000;
-    gen_rate[1] = 1000;
-    cycles(400);
-    finish_run();
-  endtask
+      // hresetn alone while idle leaves the configuration as it was
+      reg_write(REG_THRESHOLD + 12'd12, 32'h345);
+      cycles(100);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (4) @(negedge hclk);
+      hresetn = 1'b1;
+      reg_check(REG_THRESHOLD + 12'd12, 32'h345, " after hresetn");
+      reg_check(REG_CTRL, 32'h1, " after hresetn");
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(400);
+      finish_run();
+    endtask
+  endclass
+
+  TestProgram tests;
 
   // WATCHDOG AND RUN SELECTION
   initial begin
@@ -1792,6 +1947,7 @@ module snc_router_tb;
   initial begin
     init_code();
     model = new;
+    void'($value$plusargs("error_limit=%d", model.error_limit));
     model.power_up(8);
     cycle = 0;
     judge = 0;
@@ -1846,18 +2002,20 @@ module snc_router_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    tests = new;
     case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "idle":         test_idle();
-      "quarter":      test_quarter();
-      "hazards":      test_hazards();
-      "maps":         test_maps();
-      "walks":        test_walks();
-      "fallback":     test_fallback();
-      "backpressure": test_backpressure();
-      "ecc":          test_ecc();
-      "resets":       test_resets();
+      "workload":     tests.test_workload();
+      "latency":      tests.test_latency();
+      "idle":         tests.test_idle();
+      "quarter":      tests.test_quarter();
+      "hazards":      tests.test_hazards();
+      "maps":         tests.test_maps();
+      "walks":        tests.test_walks();
+      "fallback":     tests.test_fallback();
+      "backpressure": tests.test_backpressure();
+      "ecc":          tests.test_ecc();
+      "resets":       tests.test_resets();
+      "models":       tests.test_models();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;

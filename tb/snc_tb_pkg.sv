@@ -172,6 +172,22 @@ package snc_tb_pkg;
   endfunction
 
   // ROUTING DECISION
+  function automatic logic [4:0] cluster_hash_slice(logic [45:0] line, logic [1:0] home, logic [7:0] slices,
+                                                   logic [31:0] cluster_slices);
+    logic [7:0] candidates;
+    int start;
+    candidates = slices & cluster_slices[8 * home +: 8];
+    if (candidates == 0)
+      candidates = cluster_slices[8 * home +: 8];
+    if (candidates == 0)
+      return 5'(fold(line, 5));
+    start = int'(fold(line, 3));
+    for (int step = 0; step < 8; step++)
+      if (candidates[(start + step) % 8])
+        return {home, 3'((start + step) % 8)};
+    return 5'(fold(line, 5));
+  endfunction
+
   function automatic route_t route_request(logic [45:0] line, logic [4:0] core, logic [3:0] opcode,
                                            bit mode, logic [31:0] entry, logic [3:0] fallback,
                                            logic [15:0] alloc_mask, logic [31:0] cluster_slices);
@@ -180,8 +196,7 @@ package snc_tb_pkg;
     bit usable;
     bit allocates;
     logic [4:0] global_slice;
-    logic [7:0] candidates;
-    int start;
+    logic [4:0] hashed_slice;
 
     parity_good = (^entry[14:0]) == 1'b0;
     usable = entry[13] && parity_good;
@@ -205,22 +220,11 @@ package snc_tb_pkg;
         r.diverted = 1;
         r.slice = global_slice;
         r.fb = {1'b1, r.home};
-      end else begin
-        candidates = entry[12:5] & cluster_slices[8 * r.home +: 8];
-        if (candidates == 0)
-          candidates = cluster_slices[8 * r.home +: 8];
-        r.slice = global_slice;
-        if (candidates != 0) begin
-          start = int'(fold(line, 3));
-          for (int step = 0; step < 8; step++)
-            if (candidates[(start + step) % 8]) begin
-              r.slice = {r.home, 3'((start + step) % 8)};
-              break;
-            end
-        end
-      end
+      end else
+        r.slice = cluster_hash_slice(line, r.home, entry[12:5], cluster_slices);
     end
-    r.update = allocates && (r.diverted || r.slice[4:3] != core[4:3]);
+    hashed_slice = usable ? cluster_hash_slice(line, entry[1:0], entry[12:5], cluster_slices) : global_slice;
+    r.update = allocates && (r.diverted || global_slice[4:3] != core[4:3] || hashed_slice[4:3] != core[4:3]);
     return r;
   endfunction
 
@@ -232,6 +236,8 @@ package snc_tb_pkg;
     logic [3:0]  opcode;
     longint      t_accept;
     longint      t_hash;
+    longint      t_dec_first;
+    longint      t_dec_accept;
     logic [3:0]  can_over;
     logic [3:0]  can_under;
   endclass
@@ -263,6 +269,7 @@ package snc_tb_pkg;
     bit          known;
     int          walks_done;
     recall_t     recalls[$];
+    longint      producers[$];   // hash-stage cycle of the request that pushed each recall, -1 for a walk
 
     function Hyp copy();
       Hyp other;
@@ -271,6 +278,7 @@ package snc_tb_pkg;
       other.known = known;
       other.walks_done = walks_done;
       other.recalls = recalls;
+      other.producers = producers;
       return other;
     endfunction
 
@@ -358,6 +366,9 @@ package snc_tb_pkg;
     Request  at_hash [2];
     Decision decided0[$];
     Decision decided1[$];
+    Request  shown0[$];
+    Request  shown1[$];
+    Request  by_line[logic [45:0]][$];
     longint  last_accept_dec [2];
     int      max_outstanding [2];
     longint  latency_max;
@@ -432,6 +443,9 @@ package snc_tb_pkg;
       pending1.delete();
       decided0.delete();
       decided1.delete();
+      shown0.delete();
+      shown1.delete();
+      by_line.delete();
       at_hash[0] = null;
       at_hash[1] = null;
       last_accept_dec[0] = -100;
@@ -477,6 +491,9 @@ package snc_tb_pkg;
       r.opcode = opcode;
       r.t_accept = now;
       r.t_hash = -1;
+      r.t_dec_first = NEVER;
+      r.t_dec_accept = NEVER;
+      by_line[addr[51:6]].push_back(r);
       if (at_hash[port] != null)
         fail($sformatf("port %0d accepted a request while its hash stage still held one", port));
       at_hash[port] = r;
@@ -486,6 +503,7 @@ package snc_tb_pkg;
         pending1.push_back(r);
     endfunction
 
+    // Called after both ports' hash_leave in a cycle.
     function void bank_conflict_check();
       Request a;
       Request b;
@@ -515,14 +533,38 @@ package snc_tb_pkg;
         return;
       end
       r = (port == 0) ? pending0[index] : pending1[index];
+      r.t_dec_first = d.t_first;
+      if (port == 0)
+        shown0.push_back(r);
+      else
+        shown1.push_back(r);
       if (r.t_hash < 0)
         fail($sformatf("port %0d decision for 0x%h appeared before its request left the hash stage", port, d.addr));
-      else if (d.t_first < r.t_hash + 8)
-        fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage, expected 7",
-                       port, d.addr, d.t_first - 1 - r.t_hash));
-      else if (last_accept_dec[port] <= r.t_hash + 7 && d.t_first != r.t_hash + 8)
-        fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage with the port free, expected 7",
-                       port, d.addr, d.t_first - 1 - r.t_hash));
+      else begin
+        longint waited;
+        waited = -1;
+        foreach (by_line[r.addr[51:6]][k]) begin
+          Request older;
+          older = by_line[r.addr[51:6]][k];
+          if (older.port == port || older.t_hash < 0 || older.t_hash >= r.t_hash)
+            continue;
+          if (older.t_dec_accept >= d.t_first)
+            fail($sformatf("port %0d decision for line 0x%h left before the older decision at port %0d was accepted",
+                           port, r.addr[51:6], older.port));
+          else if (older.t_dec_accept > waited)
+            waited = older.t_dec_accept;
+        end
+        if (d.t_first < r.t_hash + 8)
+          fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage, expected 7",
+                         port, d.addr, d.t_first - 1 - r.t_hash));
+        else if (last_accept_dec[port] <= r.t_hash + 7 && waited < r.t_hash + 7 && d.t_first != r.t_hash + 8) begin
+          fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage with the port free, expected 7",
+                         port, d.addr, d.t_first - 1 - r.t_hash));
+          // From here on the request is ordered by when its decision says it was granted, so
+          // that one late grant does not turn into wrong ordering in the checks that follow.
+          regrant(r, d.t_first - 8);
+        end
+      end
       if (check_latency) begin
         if (d.t_first - 1 - r.t_accept > latency_max)
           latency_max = d.t_first - 1 - r.t_accept;
@@ -535,8 +577,37 @@ package snc_tb_pkg;
         decided1.push_back(d);
     endfunction
 
+    function void regrant(Request r, longint granted);
+      r.t_hash = granted;
+      if (now - (granted - 4) < 60) begin
+        r.can_over = over_hist[(granted - 4) % 64];
+        r.can_under = ~over_hist[(granted - 4) % 64];
+      end
+    endfunction
+
     function void decision_accepted(int port, logic [4:0] slice);
+      Request r;
       last_accept_dec[port] = now;
+      if (port == 0 && shown0.size() > 0) r = shown0.pop_front();
+      else if (port == 1 && shown1.size() > 0) r = shown1.pop_front();
+      else return;
+      r.t_dec_accept = now;
+    endfunction
+
+    // A recall pushed by a request must wait for every decision on its line that was queued
+    // before the push, which is certain for requests granted four cycles or more before it.
+    function void recall_order_check(SeenRecall seen, longint producer);
+      if (producer < 0 || !by_line.exists(seen.line))
+        return;
+      foreach (by_line[seen.line][k]) begin
+        Request older;
+        older = by_line[seen.line][k];
+        if (older.t_hash < 0 || older.t_hash > producer - 4)
+          continue;
+        if (older.t_dec_accept >= seen.t_seen)
+          fail($sformatf("recall of line 0x%h sent before the older decision at port %0d was accepted",
+                         seen.line, older.port));
+      end
     endfunction
 
     function int outstanding(int port);
@@ -676,7 +747,7 @@ package snc_tb_pkg;
           r.line = {e.tag, 8'(set_number % 256)};
           r.owners = e.owners;
           r.cause = w.mode ? 2'd0 : 2'd1;
-          if (!push_recall(h, s, r))
+          if (!push_recall(h, s, r, -1))
             return 0;
           cleared = '0;
           cleared.lost = e.lost;
@@ -687,10 +758,11 @@ package snc_tb_pkg;
       return 1;
     endfunction
 
-    function bit push_recall(Hyp h, SetModel s, recall_t r);
+    function bit push_recall(Hyp h, SetModel s, recall_t r, longint producer);
       int index;
       index = h.recalls.size();
       h.recalls.push_back(r);
+      h.producers.push_back(producer);
       if (index < s.seen.size()) begin
         SeenRecall seen;
         seen = s.seen[index];
@@ -987,12 +1059,10 @@ package snc_tb_pkg;
             hit = error != 2 && e.state != 0 && e.tag == line[45:8];
             must = '0;
             may = '0;
-            if (error == 2)
+            if (error == 2 || e.lost)
               must = 4'hf;
             else if (hit)
               must = e.owners;
-            else if (e.lost)
-              must = 4'hf;
             if (fitting[j].diverted)
               must[fitting[j].home] = 1'b1;
             foreach (prior.recalls[k])
@@ -1028,9 +1098,9 @@ package snc_tb_pkg;
         int error;
         data = decode(s.hyps[0].word, error);
         e = entry_t'(data);
-        fail($sformatf("port %0d addr 0x%h core %0d opcode %0d: snoop %b, set %0d of bank %0d holds %s tag 0x%h owners %b lost %0d%s",
+        fail($sformatf("port %0d addr 0x%h core %0d opcode %0d: snoop %b, set %0d of bank %0d holds %0s tag 0x%h owners %b lost %0d%s",
                        r.port, r.addr, r.core, r.opcode, d.snoop, id % 256, id / 256,
-                       e.state == 0 ? "invalid" : "valid", e.tag, e.owners, e.lost,
+                       e.state == 0 ? "an invalid entry," : "a valid entry,", e.tag, e.owners, e.lost,
                        fitting[0].diverted ? $sformatf(", diverted from home %0d", fitting[0].home) : ""));
         foreach (s.hyps[i]) begin
           Hyp h;
@@ -1045,6 +1115,8 @@ package snc_tb_pkg;
           end
         end
         option_used[0] = 1;
+        if (next.size() == 0)
+          next.push_back(s.hyps[0].copy());
       end
 
       s.hyps = next;
@@ -1152,7 +1224,7 @@ package snc_tb_pkg;
         displaced.owners = e.owners;
         displaced.cause = 2'd2;
         h = apply_one(prior, updated, 0);
-        if (push_recall(h, s, displaced))
+        if (push_recall(h, s, displaced, r.t_hash))
           result.push_back(h);
         return result;
       end
@@ -1237,6 +1309,14 @@ package snc_tb_pkg;
                          seen.line, seen.owners, seen.cause, seen.set_id % 256, seen.set_id / 256));
           continue;
         end
+        begin
+          longint producer;
+          producer = kept[0].producers[seen.index];
+          foreach (kept[i])
+            if (kept[i].producers[seen.index] != producer)
+              producer = -1;
+          recall_order_check(seen, producer);
+        end
         s.hyps = kept;
         dedupe(s);
       end
@@ -1295,8 +1375,10 @@ package snc_tb_pkg;
                          r.line, r.owners, r.cause, id % 256, id / 256));
           kept.push_back(s.hyps[0]);
         end
-        foreach (kept[i])
+        foreach (kept[i]) begin
           kept[i].recalls.delete();
+          kept[i].producers.delete();
+        end
         s.seen.delete();
         s.hyps = kept;
         dedupe(s);
