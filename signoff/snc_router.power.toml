@@ -1,78 +1,78 @@
 # Written by flow/grid.tcl from the bump array of the power grid.
 [power]
 sources.VDD = [
-    ["M9", 25.248, 7.610],
-    ["M9", 25.248, 15.610],
-    ["M9", 25.248, 23.610],
-    ["M9", 15.648, 7.610],
-    ["M9", 15.648, 15.610],
-    ["M9", 15.648, 23.610],
-    ["M9", 25.248, 107.610],
-    ["M9", 25.248, 115.610],
-    ["M9", 25.248, 123.610],
-    ["M9", 15.648, 107.610],
-    ["M9", 15.648, 115.610],
-    ["M9", 15.648, 123.610],
-    ["M9", 75.648, 57.610],
-    ["M9", 75.648, 65.610],
-    ["M9", 75.648, 73.610],
-    ["M9", 64.448, 57.610],
-    ["M9", 64.448, 65.610],
-    ["M9", 64.448, 73.610],
-    ["M9", 125.648, 7.610],
-    ["M9", 125.648, 15.610],
-    ["M9", 125.648, 23.610],
-    ["M9", 114.448, 7.610],
-    ["M9", 114.448, 15.610],
-    ["M9", 114.448, 23.610],
-    ["M9", 125.648, 107.610],
-    ["M9", 125.648, 115.610],
-    ["M9", 125.648, 123.610],
-    ["M9", 114.448, 107.610],
-    ["M9", 114.448, 115.610],
-    ["M9", 114.448, 123.610],
-    ["M9", 175.648, 57.610],
-    ["M9", 175.648, 65.610],
-    ["M9", 175.648, 73.610],
-    ["M9", 164.448, 57.610],
-    ["M9", 164.448, 65.610],
-    ["M9", 164.448, 73.610],
+    ["M9", 24.384, 7.070],
+    ["M9", 24.384, 15.070],
+    ["M9", 24.384, 23.070],
+    ["M9", 14.784, 7.070],
+    ["M9", 14.784, 15.070],
+    ["M9", 14.784, 23.070],
+    ["M9", 24.384, 107.070],
+    ["M9", 24.384, 115.070],
+    ["M9", 24.384, 123.070],
+    ["M9", 14.784, 107.070],
+    ["M9", 14.784, 115.070],
+    ["M9", 14.784, 123.070],
+    ["M9", 74.784, 57.070],
+    ["M9", 74.784, 65.070],
+    ["M9", 74.784, 73.070],
+    ["M9", 63.584, 57.070],
+    ["M9", 63.584, 65.070],
+    ["M9", 63.584, 73.070],
+    ["M9", 124.784, 7.070],
+    ["M9", 124.784, 15.070],
+    ["M9", 124.784, 23.070],
+    ["M9", 113.584, 7.070],
+    ["M9", 113.584, 15.070],
+    ["M9", 113.584, 23.070],
+    ["M9", 124.784, 107.070],
+    ["M9", 124.784, 115.070],
+    ["M9", 124.784, 123.070],
+    ["M9", 113.584, 107.070],
+    ["M9", 113.584, 115.070],
+    ["M9", 113.584, 123.070],
+    ["M9", 174.784, 57.070],
+    ["M9", 174.784, 65.070],
+    ["M9", 174.784, 73.070],
+    ["M9", 163.584, 57.070],
+    ["M9", 163.584, 65.070],
+    ["M9", 163.584, 73.070],
 ]
 sources.VSS = [
-    ["M9", 30.048, 57.610],
-    ["M9", 30.048, 65.610],
-    ["M9", 30.048, 73.610],
-    ["M9", 20.448, 57.610],
-    ["M9", 20.448, 65.610],
-    ["M9", 20.448, 73.610],
-    ["M9", 81.248, 7.610],
-    ["M9", 81.248, 15.610],
-    ["M9", 81.248, 23.610],
-    ["M9", 70.048, 7.610],
-    ["M9", 70.048, 15.610],
-    ["M9", 70.048, 23.610],
-    ["M9", 81.248, 107.610],
-    ["M9", 81.248, 115.610],
-    ["M9", 81.248, 123.610],
-    ["M9", 70.048, 107.610],
-    ["M9", 70.048, 115.610],
-    ["M9", 70.048, 123.610],
-    ["M9", 131.248, 57.610],
-    ["M9", 131.248, 65.610],
-    ["M9", 131.248, 73.610],
-    ["M9", 120.048, 57.610],
-    ["M9", 120.048, 65.610],
-    ["M9", 120.048, 73.610],
-    ["M9", 181.248, 7.610],
-    ["M9", 181.248, 15.610],
-    ["M9", 181.248, 23.610],
-    ["M9", 170.048, 7.610],
-    ["M9", 170.048, 15.610],
-    ["M9", 170.048, 23.610],
-    ["M9", 181.248, 107.610],
-    ["M9", 181.248, 115.610],
-    ["M9", 181.248, 123.610],
-    ["M9", 170.048, 107.610],
-    ["M9", 170.048, 115.610],
-    ["M9", 170.048, 123.610],
+    ["M9", 29.184, 57.070],
+    ["M9", 29.184, 65.070],
+    ["M9", 29.184, 73.070],
+    ["M9", 19.584, 57.070],
+    ["M9", 19.584, 65.070],
+    ["M9", 19.584, 73.070],
+    ["M9", 80.384, 7.070],
+    ["M9", 80.384, 15.070],
+    ["M9", 80.384, 23.070],
+    ["M9", 69.184, 7.070],
+    ["M9", 69.184, 15.070],
+    ["M9", 69.184, 23.070],
+    ["M9", 80.384, 107.070],
+    ["M9", 80.384, 115.070],
+    ["M9", 80.384, 123.070],
+    ["M9", 69.184, 107.070],
+    ["M9", 69.184, 115.070],
+    ["M9", 69.184, 123.070],
+    ["M9", 130.384, 57.070],
+    ["M9", 130.384, 65.070],
+    ["M9", 130.384, 73.070],
+    ["M9", 119.184, 57.070],
+    ["M9", 119.184, 65.070],
+    ["M9", 119.184, 73.070],
+    ["M9", 180.384, 7.070],
+    ["M9", 180.384, 15.070],
+    ["M9", 180.384, 23.070],
+    ["M9", 169.184, 7.070],
+    ["M9", 169.184, 15.070],
+    ["M9", 169.184, 23.070],
+    ["M9", 180.384, 107.070],
+    ["M9", 180.384, 115.070],
+    ["M9", 180.384, 123.070],
+    ["M9", 169.184, 107.070],
+    ["M9", 169.184, 115.070],
+    ["M9", 169.184, 123.070],
 ]
