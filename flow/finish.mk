@@ -79,8 +79,21 @@ $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v $(VIEWS_DIR)/snc_router.sd
 	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= FLOW_STAGE=views FLOW_INPUT=11_finish \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views.log; exit 1; }
 
+# PICTURE
+# The picture in doc/ is kept small by cutting it to 16 colours.
+DOC_PICTURE = doc/layout.png
+
+$(REPORTS_DIR)/final.png: $(FINAL_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$@ openroad -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_LOGS)/final_picture.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/final_picture.log; exit 1; }
+	@test -s $@
+
+doc-picture: $(REPORTS_DIR)/final.png
+	convert $< -colors 16 PNG8:$(DOC_PICTURE)
+	@ls -l $(DOC_PICTURE)
+
 # TARGETS
-.PHONY: cts route final gds views
+.PHONY: cts route final gds views doc-picture
 
 cts: $(RESULTS_DIR)/9_cts.odb
 
