@@ -46,7 +46,7 @@ module snc_router_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
-  logic [23:0] scan_out;
+  logic [25:0] scan_out;
 
   assign hready = hreadyout;
 
@@ -101,7 +101,7 @@ module snc_router_tb;
     .hrdata       (hrdata),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (24'b0),
+    .scan_in      (26'b0),
     .scan_out     (scan_out)
   );
 
@@ -146,6 +146,7 @@ module snc_router_tb;
   logic [45:0] gen_pool[$];
   int          gen_pool_share;          // permille of requests taken from the pool
   int          gen_core_cluster;        // -1 for any core
+  bit          gen_split_banks;         // port 0 on even banks, port 1 on odd ones
   bit          have_next [2];
   stimulus_t   next_stimulus [2];
   int          idle_left [2];
@@ -158,10 +159,7 @@ module snc_router_tb;
   logic [31:0] credit_pulse;
 
   bit          enable_maybe;
-  bit          tie_check;
   int          ties_checked;
-  int          last_tie_loser;
-  bit          held_before [2];
 
   longint      accepted_total [2];
   longint      handed_over [2];
@@ -170,6 +168,7 @@ module snc_router_tb;
 
   // port monitor state
   bit          dec_waiting [2];
+  bit          dec_valid_before [2];
   Decision     dec_current [2];
   bit          rcl_waiting;
   SeenRecall   rcl_current;
@@ -196,7 +195,9 @@ module snc_router_tb;
     return {14'($urandom), $urandom};
   endfunction
 
-  function automatic stimulus_t generate_request();
+  // With decision back-pressure the grant cycle is known only as a range, so the runs that use
+  // it keep the two ports on different banks, where the grant order between them never matters.
+  function automatic stimulus_t generate_request(int port);
     stimulus_t s;
     logic [45:0] line;
     logic [51:0] addr;
@@ -211,6 +212,8 @@ module snc_router_tb;
     line = addr[51:6];
     if (gen_kind == GEN_BANK)
       line = line_in_bank(line, gen_bank, model.banks);
+    if (gen_split_banks)
+      line = line_in_bank(line, 2 * $urandom_range((model.banks - 1 - port) / 2) + port, model.banks);
     if (gen_pool.size() > 0 && $urandom_range(999) < gen_pool_share)
       line = gen_pool[$urandom_range(gen_pool.size() - 1)];
     s.addr = {line, addr[5:0]};
@@ -271,7 +274,7 @@ module snc_router_tb;
       return 1;
     end
     if (gen_rate[port] > 0) begin
-      s = generate_request();
+      s = generate_request(port);
       while ($urandom_range(999) >= gen_rate[port] && s.gap < 1000)
         s.gap++;
       return 1;
@@ -305,29 +308,7 @@ module snc_router_tb;
 
     if (judge && rst_n === 1'b1) begin
       // requests
-      if (tie_check && model.at_hash[0] != null && model.at_hash[1] != null &&
-          bank_of(model.at_hash[0].addr[51:6], model.banks) == bank_of(model.at_hash[1].addr[51:6], model.banks)) begin
-        int winner;
-        winner = -1;
-        if (held_before[0] != held_before[1])
-          winner = held_before[0] ? 0 : 1;
-        else if (last_tie_loser >= 0)
-          winner = last_tie_loser;
-        if (req_ready[0] === req_ready[1])
-          fail($sformatf("tie for bank %0d: ready %b %b, expected exactly one port to proceed",
-                         bank_of(model.at_hash[0].addr[51:6], model.banks), req_ready[0], req_ready[1]));
-        else begin
-          if (winner >= 0 && req_ready[winner] !== 1'b1)
-            fail($sformatf("tie for bank %0d: port %0d proceeded, expected port %0d", bank_of(model.at_hash[0].addr[51:6], model.banks),
-                           1 - winner, winner));
-          last_tie_loser = req_ready[0] ? 1 : 0;
-          ties_checked++;
-        end
-      end
       for (int p = 0; p < 2; p++) begin
-        held_before[p] = model.at_hash[p] != null && req_ready[p] !== 1'b1;
-        if (req_ready[p] === 1'b1)
-          model.hash_leave(p);
         if (req_ready[p] === 1'b1 && !enable_maybe)
           fail($sformatf("req%0d_ready high while CTRL.ENABLE is clear", p));
         if (req_valid[p] && req_ready[p] === 1'b1) begin
@@ -337,7 +318,6 @@ module snc_router_tb;
         end else if (req_ready[p] !== 1'b1 && req_ready[p] !== 1'b0)
           fail($sformatf("req%0d_ready is unknown", p));
       end
-      model.bank_conflict_check();
 
       // decisions
       for (int p = 0; p < 2; p++) begin
@@ -361,7 +341,7 @@ module snc_router_tb;
             if ($isunknown({d.slice, d.chgrp, d.snoop, d.addr, d.core, d.opcode}))
               fail($sformatf("dec%0d payload has unknown bits", p));
             dec_current[p] = d;
-            model.decision_seen(p, d);
+            model.decision_seen(p, d, !dec_valid_before[p]);
           end
           if (dec_ready[p]) begin
             fired[p] = 1;
@@ -380,6 +360,7 @@ module snc_router_tb;
         end
         if (accepted_total[p] - handed_over[p] > outstanding_max[p])
           outstanding_max[p] = int'(accepted_total[p] - handed_over[p]);
+        dec_valid_before[p] = dec_valid[p] === 1'b1;
       end
 
       // recalls
@@ -653,11 +634,9 @@ module snc_router_tb;
     function automatic void end_write(logic [11:0] address, logic [31:0] data, Change started,
                                       longint lo, longint hi, bit error);
       if (started != null && error)
-        foreach (model.changes[k])
-          if (model.changes[k] == started) begin
+        for (int k = model.changes.size() - 1; k >= 0; k--)
+          if (model.changes[k] == started)
             model.changes.delete(k);
-            break;
-          end
       if (started != null) begin
         if (started.hi > hi)
           started.hi = hi;
@@ -725,21 +704,25 @@ module snc_router_tb;
       gen_pool_share = 0;
     endtask
 
+    // Loops in these tasks that wait on a clock end by a flag, not by break, because Verilator
+    // 5.046 loses a class task's automatic variables when such a loop is left by break.
+
     // Waits until every offered request has been decided and handed over and the recall port
     // has been quiet for a while.
     task automatic wait_quiet(input int limit = 20000);
       int waited;
+      bit quiet;
       waited = 0;
-      while (waited < limit) begin
+      quiet = 0;
+      while (!quiet && waited < limit) begin
         @(posedge clk);
         waited++;
-        if (script0.size() == 0 && script1.size() == 0 && !have_next[0] && !have_next[1] &&
-            !req_valid[0] && !req_valid[1] && model.outstanding(0) == 0 && model.outstanding(1) == 0 &&
-            accepted_total[0] == handed_over[0] && accepted_total[1] == handed_over[1] &&
-            cycle - last_recall_cycle > 24 && !rcl_valid)
-          break;
+        quiet = script0.size() == 0 && script1.size() == 0 && !have_next[0] && !have_next[1] &&
+                !req_valid[0] && !req_valid[1] && model.outstanding(0) == 0 && model.outstanding(1) == 0 &&
+                accepted_total[0] == handed_over[0] && accepted_total[1] == handed_over[1] &&
+                cycle - last_recall_cycle > 24 && !rcl_valid;
       end
-      if (waited >= limit)
+      if (!quiet)
         fail($sformatf("router did not go quiet: %0d and %0d requests outstanding", model.outstanding(0), model.outstanding(1)));
     endtask
 
@@ -751,16 +734,18 @@ module snc_router_tb;
     task automatic wait_walks(input int limit, output longint took);
       logic [31:0] status;
       longint start;
+      bit finished;
       start = cycle;
-      forever begin
+      finished = 0;
+      while (!finished) begin
         poll_status(status);
         if (!status[1] && status[12:8] == 0 && !model.walks_open())
-          break;
-        if (cycle - start > limit) begin
+          finished = 1;
+        else if (cycle - start > limit) begin
           fail($sformatf("walk still running after %0d cycles (STATUS 0x%h)", limit, status));
-          break;
-        end
-        cycles(40);
+          finished = 1;
+        end else
+          cycles(40);
       end
       took = cycle - start;
     endtask
@@ -833,17 +818,19 @@ module snc_router_tb;
       bit error;
       longint lo;
       longint hi;
-      forever begin
+      bit finished;
+      finished = 0;
+      while (!finished) begin
         ahb_access(0, REG_STATUS, 32'h0, 3'd2, status, error, lo, hi);
         if (error && lo > released_at + 10)
           fail("STATUS read got ERROR after the release of rst_n had crossed");
         if (!error)
           model.status_seen(status, lo, hi);
         if (!error && status[0] === 1'b1)
-          break;
-        if (cycle - released_at > 340) begin
+          finished = 1;
+        else if (cycle - released_at > 340) begin
           fail($sformatf("STATUS.INIT_DONE still clear %0d cycles after rst_n was released", cycle - released_at));
-          break;
+          finished = 1;
         end
       end
     endtask
@@ -862,9 +849,8 @@ module snc_router_tb;
       dec_waiting[1] = 0;
       rcl_waiting = 0;
       enable_maybe = 0;
-      held_before[0] = 0;
-      held_before[1] = 0;
-      last_tie_loser = -1;
+      dec_valid_before[0] = 0;
+      dec_valid_before[1] = 0;
       accepted_total[0] = handed_over[0];
       accepted_total[1] = handed_over[1];
     endtask
@@ -1041,13 +1027,13 @@ module snc_router_tb;
         for (int s = 0; s < 32; s++)
           if (model.occupancy[s] > 0 && slice < 0 && $urandom_range(3) == 0)
             slice = s;
-        if (slice < 0)
-          break;
-        reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " before a lone credit");
-        cycles(100 + $urandom_range(100));
-        credit_pulse[slice] = 1'b1;
-        cycles(100);
-        reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " after a lone credit");
+        if (slice >= 0) begin
+          reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " before a lone credit");
+          cycles(100 + $urandom_range(100));
+          credit_pulse[slice] = 1'b1;
+          cycles(100);
+          reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(model.occupancy[slice]), " after a lone credit");
+        end
       end
       cycles(500);
       reg_write(REG_THRESHOLD + 12'd12, 32'h0000_0600);
@@ -1096,8 +1082,8 @@ module snc_router_tb;
       wait_quiet();
 
       // both ports on one bank every cycle, lookups only, so that only the tie holds a port
-      tie_check = 1;
-      last_tie_loser = -1;
+      model.log_grants = 1;
+      model.granted_log.delete();
       gen_kind = GEN_BANK;
       gen_bank = $urandom_range(model.banks - 1);
       gen_alloc = 0;
@@ -1106,7 +1092,8 @@ module snc_router_tb;
       cycles(300);
       stop_traffic();
       wait_quiet();
-      tie_check = 0;
+      model.log_grants = 0;
+      ties_checked = model.check_ties();
       if (ties_checked < 200)
         fail($sformatf("only %0d ties were seen", ties_checked));
 
@@ -1293,14 +1280,16 @@ module snc_router_tb;
     task automatic wait_walk_start();
       logic [31:0] status;
       longint start;
+      bit finished;
       start = cycle;
-      forever begin
+      finished = 0;
+      while (!finished) begin
         poll_status(status);
         if (status[1])
-          break;
-        if (cycle - start > 200) begin
+          finished = 1;
+        else if (cycle - start > 200) begin
           fail($sformatf("no walk started within 200 cycles (STATUS 0x%h)", status));
-          break;
+          finished = 1;
         end
       end
     endtask
@@ -1325,7 +1314,7 @@ module snc_router_tb;
       cycles(50);
       recalls_before = model.walk_recalls_seen;
       reg_write(REG_CTRL, 32'h3);
-      wait_walks(256 * 32 + 6000, took);
+      wait_walks(256 * (32 + model.banks) + 6000, took);
       $display("mode switch walk under load took %0d cycles", took);
       cycles(100);
       settle();
@@ -1380,15 +1369,17 @@ module snc_router_tb;
       reg_write(REG_CTRL, 32'h3);
       begin
         longint start;
+        bit finished;
         start = cycle;
-        forever begin
+        finished = 0;
+        while (!finished) begin
           cycles(250);
           poll_status(status);
           if (!status[1] && status[12:8] == 0)
-            break;
-          if (cycle - start > 256 * 32 + 300) begin
+            finished = 1;
+          else if (cycle - start > 256 * (32 + model.banks) + 300) begin
             fail($sformatf("walker starved by one-bank traffic: still running after %0d cycles", cycle - start));
-            break;
+            finished = 1;
           end
         end
         took = cycle - start;
@@ -1469,11 +1460,10 @@ module snc_router_tb;
       // cluster 2 stays in fallback from here on, and cluster 1's walk runs under full load
       credits_to(2, 2040);
       wait_dwell(1);
-      forever begin
-        poll_status(status);
-        if (status[1])
-          break;
+      poll_status(status);
+      while (!status[1]) begin
         cycles(20);
+        poll_status(status);
       end
       begin
         longint start_count;
@@ -1533,8 +1523,8 @@ module snc_router_tb;
           offer(1, lookup_of(($urandom_range(3) == 0) ? pool[$urandom_range(pool.size() - 1)] : line));
         end
         cycles(450);
-        if (accepted_total[0] - port0_before != 17)
-          fail($sformatf("port 0 accepted %0d displacing updates with rcl_ready low, expected 16 and one held",
+        if (accepted_total[0] - port0_before != 18)
+          fail($sformatf("port 0 accepted %0d allocating requests with rcl_ready low, expected 16, one held and one in the skid register",
                          accepted_total[0] - port0_before));
         if (handed_over[1] - port1_before < 300)
           fail($sformatf("port 1 decided only %0d lookups while recalls were blocked", handed_over[1] - port1_before));
@@ -1549,6 +1539,7 @@ module snc_router_tb;
       credit_mask = '1;
       credit_share = 150;
       gen_kind = GEN_UNIFORM;
+      gen_split_banks = 1;
       gen_alloc = 200;
       gen_unique = 300;
       rcl_ready_share = 700;
@@ -1558,14 +1549,14 @@ module snc_router_tb;
       dec_ready_share[1] = 500;
       outstanding_max[0] = 0;
       cycles(300);
-      if (outstanding_max[0] != 11)
-        fail($sformatf("port 0 held %0d requests with dec0_ready low, expected ten in its queue and one at the hash stage",
+      if (outstanding_max[0] != 12)
+        fail($sformatf("port 0 held %0d requests with dec0_ready low, expected ten in its queue, one at the hash stage and one in the skid register",
                        outstanding_max[0]));
       dec_ready_share[0] = 1000;
       dec_ready_share[1] = 0;
       outstanding_max[1] = 0;
       cycles(200);
-      if (outstanding_max[1] != 11)
+      if (outstanding_max[1] != 12)
         fail($sformatf("port 1 held %0d requests with dec1_ready low", outstanding_max[1]));
       for (int phase = 0; phase < 8; phase++) begin
         dec_ready_share[0] = $urandom_range(1000);
@@ -1824,6 +1815,7 @@ module snc_router_tb;
       credit_mask = '1;
       credit_share = 150;
       gen_kind = GEN_UNIFORM;
+      gen_split_banks = 1;
       gen_alloc = 300;
       gen_unique = 300;
       dec_ready_share[0] = 800;
@@ -1967,7 +1959,7 @@ module snc_router_tb;
       handed_over[p] = 0;
       outstanding_max[p] = 0;
       dec_waiting[p] = 0;
-      held_before[p] = 0;
+      dec_valid_before[p] = 0;
     end
     crd_valid = '0;
     rcl_ready = 1'b1;
@@ -1983,10 +1975,9 @@ module snc_router_tb;
     gen_bank = 0;
     gen_pool_share = 0;
     gen_core_cluster = -1;
+    gen_split_banks = 0;
     enable_maybe = 0;
-    tie_check = 0;
     ties_checked = 0;
-    last_tie_loser = -1;
     fallback_toggles = 0;
     rcl_waiting = 0;
     last_recall_cycle = 0;

@@ -235,7 +235,10 @@ package snc_tb_pkg;
     logic [4:0]  core;
     logic [3:0]  opcode;
     longint      t_accept;
-    longint      t_hash;
+    longint      t_hash;         // latest possible grant, the order in which the model processes
+    longint      h_lo;
+    longint      h_hi;
+    bit          exact;
     longint      t_dec_first;
     longint      t_dec_accept;
     logic [3:0]  can_over;
@@ -300,6 +303,7 @@ package snc_tb_pkg;
     Hyp        hyps[$];
     SeenRecall seen[$];
     longint    last_op;
+    bit        last_op_exact;
   endclass
 
   class Change;
@@ -363,7 +367,10 @@ package snc_tb_pkg;
     // requests and decisions
     Request  pending0[$];
     Request  pending1[$];
-    Request  at_hash [2];
+    Request  last_decided [2];
+    Request  last_processed;
+    bit      log_grants;
+    Request  granted_log[$];
     Decision decided0[$];
     Decision decided1[$];
     Request  shown0[$];
@@ -446,8 +453,10 @@ package snc_tb_pkg;
       shown0.delete();
       shown1.delete();
       by_line.delete();
-      at_hash[0] = null;
-      at_hash[1] = null;
+      last_decided[0] = null;
+      last_decided[1] = null;
+      last_processed = null;
+      granted_log.delete();
       last_accept_dec[0] = -100;
       last_accept_dec[1] = -100;
       walks.delete();
@@ -471,17 +480,10 @@ package snc_tb_pkg;
     endfunction
 
     // PORT EVENTS
-    function void hash_leave(int port);
-      Request r;
-      r = at_hash[port];
-      if (r == null)
-        return;
-      r.t_hash = now;
-      r.can_over = over_hist[(now - 4) % 64];
-      r.can_under = ~over_hist[(now - 4) % 64];
-      at_hash[port] = null;
-    endfunction
-
+    // The cycle in which a request leaves the hash stage (its grant) is not visible at the
+    // request port. It lies in [h_lo, h_hi]: after the edge that accepted it and after the grant
+    // ahead of it, and no later than seven cycles before its decision appears. A decision that
+    // appears while its port showed nothing in the cycle before gives the grant exactly.
     function void accept(int port, logic [51:0] addr, logic [4:0] core, logic [3:0] opcode);
       Request r;
       r = new;
@@ -490,37 +492,26 @@ package snc_tb_pkg;
       r.core = core;
       r.opcode = opcode;
       r.t_accept = now;
+      r.h_lo = now + 1;
+      r.h_hi = NEVER;
       r.t_hash = -1;
+      r.exact = 0;
       r.t_dec_first = NEVER;
       r.t_dec_accept = NEVER;
       by_line[addr[51:6]].push_back(r);
-      if (at_hash[port] != null)
-        fail($sformatf("port %0d accepted a request while its hash stage still held one", port));
-      at_hash[port] = r;
       if (port == 0)
         pending0.push_back(r);
       else
         pending1.push_back(r);
     endfunction
 
-    // Called after both ports' hash_leave in a cycle.
-    function void bank_conflict_check();
-      Request a;
-      Request b;
-      if (pending0.size() == 0 || pending1.size() == 0)
-        return;
-      a = pending0[$];
-      b = pending1[$];
-      if (a.t_hash == now && b.t_hash == now &&
-          bank_of(a.addr[51:6], banks) == bank_of(b.addr[51:6], banks))
-        fail($sformatf("both ports left the hash stage for bank %0d in one cycle (0x%h, 0x%h)",
-                       bank_of(a.addr[51:6], banks), a.addr, b.addr));
-    endfunction
-
-    function void decision_seen(int port, Decision d);
+    function void decision_seen(int port, Decision d, bit port_was_idle);
       Request r;
+      Request ahead;
+      Request same_line[$];
       int index;
       int outstanding;
+      bit waited;
       if (port == 0) begin
         index = decided0.size();
         outstanding = pending0.size();
@@ -538,33 +529,55 @@ package snc_tb_pkg;
         shown0.push_back(r);
       else
         shown1.push_back(r);
-      if (r.t_hash < 0)
-        fail($sformatf("port %0d decision for 0x%h appeared before its request left the hash stage", port, d.addr));
-      else begin
-        longint waited;
-        waited = -1;
-        foreach (by_line[r.addr[51:6]][k]) begin
-          Request older;
-          older = by_line[r.addr[51:6]][k];
-          if (older.port == port || older.t_hash < 0 || older.t_hash >= r.t_hash)
-            continue;
-          if (older.t_dec_accept >= d.t_first)
-            fail($sformatf("port %0d decision for line 0x%h left before the older decision at port %0d was accepted",
-                           port, r.addr[51:6], older.port));
-          else if (older.t_dec_accept > waited)
-            waited = older.t_dec_accept;
-        end
-        if (d.t_first < r.t_hash + 8)
-          fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage, expected 7",
-                         port, d.addr, d.t_first - 1 - r.t_hash));
-        else if (last_accept_dec[port] <= r.t_hash + 7 && waited < r.t_hash + 7 && d.t_first != r.t_hash + 8) begin
-          fail($sformatf("port %0d decision for 0x%h valid %0d cycles after the hash stage with the port free, expected 7",
-                         port, d.addr, d.t_first - 1 - r.t_hash));
-          // From here on the request is ordered by when its decision says it was granted, so
-          // that one late grant does not turn into wrong ordering in the checks that follow.
-          regrant(r, d.t_first - 8);
-        end
+
+      // grant range
+      ahead = last_decided[port];
+      if (ahead != null && ahead.h_lo + 1 > r.h_lo)
+        r.h_lo = ahead.h_lo + 1;
+      r.h_hi = d.t_first - 8;
+      if (r.h_hi < r.t_accept + 1)
+        fail($sformatf("port %0d decision for 0x%h valid %0d cycles after its acceptance, at least 8 expected",
+                       port, d.addr, d.t_first - 1 - r.t_accept));
+      else if (r.h_hi < r.h_lo)
+        fail($sformatf("port %0d decision for 0x%h came less than a cycle after the decision ahead of it allows",
+                       port, d.addr));
+      if (r.h_hi < r.h_lo)
+        r.h_lo = r.h_hi;
+
+      // line order across ports, for older requests whose grant is certainly earlier; a
+      // decision that appears at the edge where such a decision left may have waited for it
+      waited = 0;
+      same_line = by_line[r.addr[51:6]];
+      foreach (same_line[k]) begin
+        Request older;
+        older = same_line[k];
+        if (older.port == port || older.h_hi == NEVER || older.t_accept > r.t_accept)
+          continue;
+        if (older.t_dec_accept == d.t_first - 1)
+          waited = 1;
+        if (older.h_hi < r.h_lo && older.t_dec_accept >= d.t_first)
+          fail($sformatf("port %0d decision for line 0x%h left before the older decision at port %0d was accepted",
+                         port, r.addr[51:6], older.port));
       end
+      if (port_was_idle && !waited)
+        r.h_lo = r.h_hi;
+      r.exact = r.h_lo == r.h_hi;
+      r.t_hash = r.h_hi;
+      r.can_over = '0;
+      r.can_under = '0;
+      if (r.h_hi - r.h_lo <= 40 && now - (r.h_lo - 4) < 60)
+        for (longint h = r.h_lo; h <= r.h_hi; h++) begin
+          r.can_over |= over_hist[(h - 4) % 64];
+          r.can_under |= ~over_hist[(h - 4) % 64];
+        end
+      else begin
+        r.can_over = '1;
+        r.can_under = '1;
+      end
+      if (r.exact)
+        skid_check(port, index);
+      last_decided[port] = r;
+
       if (check_latency) begin
         if (d.t_first - 1 - r.t_accept > latency_max)
           latency_max = d.t_first - 1 - r.t_accept;
@@ -577,12 +590,22 @@ package snc_tb_pkg;
         decided1.push_back(d);
     endfunction
 
-    function void regrant(Request r, longint granted);
-      r.t_hash = granted;
-      if (now - (granted - 4) < 60) begin
-        r.can_over = over_hist[(granted - 4) % 64];
-        r.can_under = ~over_hist[(granted - 4) % 64];
-      end
+    // A request accepted while the request ahead of it is still at the hash stage waits in the
+    // skid register, and the port must take nothing more before the edge on which that request
+    // moves on (ready is registered, so it may rise for that edge).
+    function void skid_check(int port, int index);
+      Request held;
+      Request waiting;
+      Request next;
+      int size;
+      size = (port == 0) ? pending0.size() : pending1.size();
+      if (index + 2 >= size)
+        return;
+      held = (port == 0) ? pending0[index] : pending1[index];
+      waiting = (port == 0) ? pending0[index + 1] : pending1[index + 1];
+      next = (port == 0) ? pending0[index + 2] : pending1[index + 2];
+      if (waiting.t_accept < held.h_hi && next.t_accept < held.h_hi)
+        fail($sformatf("port %0d accepted 0x%h while 0x%h waited in its skid register", port, next.addr, waiting.addr));
     endfunction
 
     function void decision_accepted(int port, logic [4:0] slice);
@@ -594,15 +617,78 @@ package snc_tb_pkg;
       r.t_dec_accept = now;
     endfunction
 
+    // The tie rule, checked on exact grants: when both ports want one bank in a cycle, a port
+    // held in the cycle before wins, else the port that lost the last tie. A request is at the
+    // hash stage from the edge after it is accepted or after the grant ahead of it, whichever
+    // is later, until its own grant.
+    function int check_ties();
+      int occupant [2][longint];
+      Request requests [2][$];
+      longint edges[$];
+      int last_loser;
+      int ties;
+      foreach (granted_log[i])
+        requests[granted_log[i].port].push_back(granted_log[i]);
+      for (int p = 0; p < 2; p++)
+        foreach (requests[p][i]) begin
+          Request r;
+          longint enter;
+          r = requests[p][i];
+          if (!r.exact || (i > 0 && !requests[p][i - 1].exact))
+            continue;
+          enter = r.t_accept;
+          if (i > 0 && requests[p][i - 1].h_hi > enter)
+            enter = requests[p][i - 1].h_hi;
+          for (longint e = enter + 1; e <= r.h_hi; e++)
+            occupant[p][e] = i;
+        end
+      foreach (occupant[0][e])
+        if (occupant[1].exists(e))
+          edges.push_back(e);
+      edges.sort();
+      last_loser = -1;
+      ties = 0;
+      foreach (edges[k]) begin
+        longint e;
+        Request a;
+        Request b;
+        bit held [2];
+        int winner;
+        int expected;
+        e = edges[k];
+        a = requests[0][occupant[0][e]];
+        b = requests[1][occupant[1][e]];
+        if (bank_of(a.addr[51:6], banks) != bank_of(b.addr[51:6], banks))
+          continue;
+        for (int p = 0; p < 2; p++)
+          held[p] = occupant[p].exists(e - 1) && requests[p][occupant[p][e - 1]].h_hi > e - 1;
+        if ((a.h_hi == e) == (b.h_hi == e)) begin
+          fail($sformatf("tie for bank %0d at cycle %0d: %s", bank_of(a.addr[51:6], banks), e,
+                         a.h_hi == e ? "both ports proceeded" : "neither port proceeded"));
+          continue;
+        end
+        winner = (a.h_hi == e) ? 0 : 1;
+        expected = (held[0] != held[1]) ? (held[0] ? 0 : 1) : last_loser;
+        if (expected >= 0 && winner != expected)
+          fail($sformatf("tie for bank %0d at cycle %0d: port %0d proceeded, expected port %0d",
+                         bank_of(a.addr[51:6], banks), e, winner, expected));
+        last_loser = 1 - winner;
+        ties++;
+      end
+      return ties;
+    endfunction
+
     // A recall pushed by a request must wait for every decision on its line that was queued
     // before the push, which is certain for requests granted four cycles or more before it.
     function void recall_order_check(SeenRecall seen, longint producer);
+      Request same_line[$];
       if (producer < 0 || !by_line.exists(seen.line))
         return;
-      foreach (by_line[seen.line][k]) begin
+      same_line = by_line[seen.line];
+      foreach (same_line[k]) begin
         Request older;
-        older = by_line[seen.line][k];
-        if (older.t_hash < 0 || older.t_hash > producer - 4)
+        older = same_line[k];
+        if (older.h_hi == NEVER || older.h_hi > producer - 4)
           continue;
         if (older.t_dec_accept >= seen.t_seen)
           fail($sformatf("recall of line 0x%h sent before the older decision at port %0d was accepted",
@@ -792,17 +878,17 @@ package snc_tb_pkg;
 
     // A request showed that exactly the first count of the pending writes of one kind had
     // taken effect when it left the hash stage.
-    function void narrow(bit is_map, int index, longint h, int count);
+    function void narrow(bit is_map, int index, Request r, int count);
       Change list[$];
       relevant_changes(is_map, index, list);
       foreach (list[k]) begin
-        if (k < count && list[k].hi > h - 1)
-          list[k].hi = h - 1;
-        if (k >= count && list[k].lo < h)
-          list[k].lo = h;
+        if (k < count && list[k].hi > r.h_hi - 1)
+          list[k].hi = r.h_hi - 1;
+        if (k >= count && list[k].lo < r.h_lo)
+          list[k].lo = r.h_lo;
         if (list[k].lo > list[k].hi)
           fail($sformatf("%s seen old and new out of order around cycle %0d",
-                         is_map ? $sformatf("map entry %0d", index) : "mode", h));
+                         is_map ? $sformatf("map entry %0d", index) : "mode", r.h_hi));
       end
     endfunction
 
@@ -884,44 +970,55 @@ package snc_tb_pkg;
     endfunction
 
     // REQUEST PROCESSING
-    function longint head_hash(int port);
+    function longint head_key(int port, output bit decided);
       Request r;
+      decided = (port == 0) ? decided0.size() > 0 : decided1.size() > 0;
       if (port == 0 && pending0.size() == 0) return NEVER;
       if (port == 1 && pending1.size() == 0) return NEVER;
       r = (port == 0) ? pending0[0] : pending1[0];
-      return (r.t_hash < 0) ? now : r.t_hash;
+      return decided ? r.h_hi : r.h_lo;
     endfunction
 
+    // Every request granted up to the watermark has been processed.
     function longint watermark();
       longint w;
+      bit decided;
       w = now - 1;
-      if (head_hash(0) - 1 < w) w = head_hash(0) - 1;
-      if (head_hash(1) - 1 < w) w = head_hash(1) - 1;
+      for (int p = 0; p < 2; p++) begin
+        Request r;
+        if (p == 0 && pending0.size() == 0) continue;
+        if (p == 1 && pending1.size() == 0) continue;
+        r = (p == 0) ? pending0[0] : pending1[0];
+        if (r.h_lo - 1 < w)
+          w = r.h_lo - 1;
+      end
       return w;
     endfunction
 
     function void step();
       forever begin
-        longint h0;
-        longint h1;
+        longint k0;
+        longint k1;
+        bit d0;
+        bit d1;
         int port;
         Request r;
         Decision d;
-        h0 = head_hash(0);
-        h1 = head_hash(1);
-        port = (h0 <= h1) ? 0 : 1;
-        if ((port == 0 ? h0 : h1) == NEVER)
+        k0 = head_key(0, d0);
+        k1 = head_key(1, d1);
+        if (k0 == NEVER && k1 == NEVER)
           break;
-        r = (port == 0) ? pending0[0] : pending1[0];
-        if (r.t_hash < 0)
+        if (k0 < k1 || (k0 == k1 && d0))
+          port = 0;
+        else
+          port = 1;
+        if (port == 0 ? !d0 : !d1)
           break;
-        if (port == 0 && decided0.size() == 0) break;
-        if (port == 1 && decided1.size() == 0) break;
         if (port == 0) begin
-          void'(pending0.pop_front());
+          r = pending0.pop_front();
           d = decided0.pop_front();
         end else begin
-          void'(pending1.pop_front());
+          r = pending1.pop_front();
           d = decided1.pop_front();
         end
         process(r, d);
@@ -938,7 +1035,7 @@ package snc_tb_pkg;
       foreach (others[i]) begin
         Request o;
         o = others[i];
-        if (o.t_hash < 0 || o.t_hash <= r.t_hash || o.t_hash > r.t_hash + 3)
+        if (o == r || o.h_lo > r.h_hi + 3 || (o.h_hi != NEVER && o.h_hi <= r.h_lo))
           continue;
         if (set_id(o.addr[51:6]) == id && o.addr[51:6] != line && alloc_mask[o.opcode])
           return 4'hf;
@@ -973,7 +1070,14 @@ package snc_tb_pkg;
         return;
       end
 
-      fold_changes(r.t_hash);
+      if (r.exact && last_processed != null && last_processed.exact && last_processed.port != r.port &&
+          last_processed.h_hi == r.h_hi && bank_of(last_processed.addr[51:6], banks) == bank_of(r.addr[51:6], banks))
+        fail($sformatf("both ports left the hash stage for bank %0d in one cycle (0x%h, 0x%h)",
+                       bank_of(r.addr[51:6], banks), last_processed.addr, r.addr));
+      last_processed = r;
+      if (log_grants)
+        granted_log.push_back(r);
+      fold_changes((watermark() + 1 < r.h_lo) ? watermark() + 1 : r.h_lo);
       line = r.addr[51:6];
       id = set_id(line);
       s = sets[id];
@@ -989,8 +1093,12 @@ package snc_tb_pkg;
         mode_options.push_back(mode);
         mode_tags.push_back(0);
         relevant_changes(0, 0, list);
+        if (list.size() > 0 && list[0].hi < r.h_lo) begin
+          mode_options.delete();
+          mode_tags.delete();
+        end
         foreach (list[k])
-          if (list[k].lo < r.t_hash) begin
+          if (list[k].lo < r.h_hi && (k + 1 == list.size() || list[k + 1].hi >= r.h_lo)) begin
             mode_options.push_back(list[k].value[0]);
             mode_tags.push_back(k + 1);
           end
@@ -998,11 +1106,26 @@ package snc_tb_pkg;
         entry_tags.push_back(0);
         list.delete();
         relevant_changes(1, index, list);
+        if (list.size() > 0 && list[0].hi < r.h_lo) begin
+          entry_options.delete();
+          entry_tags.delete();
+        end
         foreach (list[k])
-          if (list[k].lo < r.t_hash) begin
+          if (list[k].lo < r.h_hi && (k + 1 == list.size() || list[k + 1].hi >= r.h_lo)) begin
             entry_options.push_back(list[k].value);
             entry_tags.push_back(k + 1);
           end
+        if (entry_options.size() == 0 || mode_options.size() == 0) begin
+          fail($sformatf("no configuration fits request 0x%h granted in cycles %0d to %0d", r.addr, r.h_lo, r.h_hi));
+          if (mode_options.size() == 0) begin
+            mode_options.push_back(mode);
+            mode_tags.push_back(0);
+          end
+          if (entry_options.size() == 0) begin
+            entry_options.push_back(map[index]);
+            entry_tags.push_back(0);
+          end
+        end
         foreach (mode_options[m])
           foreach (entry_options[e]) begin
             logic [3:0] fallback;
@@ -1067,9 +1190,9 @@ package snc_tb_pkg;
               must[fitting[j].home] = 1'b1;
             foreach (prior.recalls[k])
               if (prior.recalls[k].line == line) begin
-                if (k >= s.seen.size() || s.seen[k].t_accept >= r.t_hash + 7)
+                if (k >= s.seen.size() || s.seen[k].t_accept >= r.h_hi + 7)
                   must |= prior.recalls[k].owners;
-                else if (s.seen[k].t_accept >= r.t_hash)
+                else if (s.seen[k].t_accept >= r.h_lo)
                   may |= prior.recalls[k].owners;
               end
             after = apply_request(prior, e, error, hit, r, fitting[j], id, s);
@@ -1128,7 +1251,10 @@ package snc_tb_pkg;
       end
 
       // error counters
-      forwarded = (r.t_hash - s.last_op <= 2) ? 2 : (walks.size() > 0) ? 1 : 0;
+      if (!r.exact || !s.last_op_exact)
+        forwarded = (r.h_lo - s.last_op > 2) ? ((walks.size() > 0) ? 1 : 0) : 1;
+      else
+        forwarded = (r.t_hash - s.last_op <= 2) ? 2 : (walks.size() > 0) ? 1 : 0;
       if (any_error1 && forwarded < 2) begin
         sec_max++;
         if (all_error1 && forwarded == 0) sec_min++;
@@ -1138,6 +1264,7 @@ package snc_tb_pkg;
         if (all_error2 && forwarded == 0) ded_min++;
       end
       s.last_op = r.t_hash;
+      s.last_op_exact = r.exact;
 
       // map errors and change windows
       begin
@@ -1163,8 +1290,8 @@ package snc_tb_pkg;
         end
         if (any_error || any_error_may) map_errors_max++;
         if (any_error && all_error) map_errors_min++;
-        if (mode_choice >= 0) narrow(0, 0, r.t_hash, mode_choice);
-        if (map_choice >= 0) narrow(1, index, r.t_hash, map_choice);
+        if (mode_choice >= 0) narrow(0, 0, r, mode_choice);
+        if (map_choice >= 0) narrow(1, index, r, map_choice);
         if (mode_choice == -1 || map_choice == -1) ambiguous_routes++;
         if (updates) updates_seen++;
       end
@@ -1224,7 +1351,7 @@ package snc_tb_pkg;
         displaced.owners = e.owners;
         displaced.cause = 2'd2;
         h = apply_one(prior, updated, 0);
-        if (push_recall(h, s, displaced, r.t_hash))
+        if (push_recall(h, s, displaced, r.h_lo))
           result.push_back(h);
         return result;
       end
