@@ -630,7 +630,7 @@ package snc_tb_pkg;
       foreach (granted_log[i])
         requests[granted_log[i].port].push_back(granted_log[i]);
       for (int p = 0; p < 2; p++)
-        foreach (requests[p][i]) begin
+        for (int i = 0; i < requests[p].size(); i++) begin
           Request r;
           longint enter;
           r = requests[p][i];
@@ -642,9 +642,11 @@ package snc_tb_pkg;
           for (longint e = enter + 1; e <= r.h_hi; e++)
             occupant[p][e] = i;
         end
-      foreach (occupant[0][e])
-        if (occupant[1].exists(e))
-          edges.push_back(e);
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < requests[p].size(); i++)
+          for (longint e = requests[p][i].t_accept + 1; e <= requests[p][i].h_hi; e++)
+            if (occupant[0].exists(e) && occupant[1].exists(e) && occupant[0][e] == i && p == 0)
+              edges.push_back(e);
       edges.sort();
       last_loser = -1;
       ties = 0;
