@@ -264,8 +264,12 @@ full. In ``fallback`` at 5694 ns, port 0's request ``0x5a5404afd57fb`` was grant
 at cycle 5686, ``0x5a0ff68e99b84`` waited behind it in the skid register, and the
 port took ``0x80df14c96d52e`` at cycle 5685. In ``hazards``, where both ports use
 one set, the snoop and recall mismatches follow from that grant order and will be
-judged again when the grants are resolved. The failing runs are listed in
-``tb/pending``.
+judged again when the grants are resolved. The sign-off command accepts one list
+of open items, so the failing runs belong in ``signoff/pending``.
+
+The sign-off bench check builds the bench itself and runs the listed plusargs in
+78 s, build included. It finds the same three failures, and its checks of the
+clock periods, the reset and the single ``dut`` instance pass.
 
 Routing, snoop vectors, recalls, walks, registers, error counts and AHB-Lite
 responses matched the model in every other respect.
