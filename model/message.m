@@ -14,7 +14,7 @@ const
   HOME_SNOOP: true;               -- diverted request always snoops its home cluster
   DIVERTED_UPDATE: true;          -- diverted allocation updates wherever its slice is
   QUEUE_SNOOP: true;              -- lookups OR in the owners of matching queued recalls
-  TRACK_OTHER_MODE: true;         -- also update when the other mode places the line outside
+  TRACK_OTHER_MODE: true;         -- update when either routing places the line outside
   RECALL_AFTER_DECISIONS: true;   -- a recall waits for older decisions on its line
   DECISIONS_IN_ORDER: true;       -- a decision waits for older ones on its line at the other port
   LOST_SNOOPS_HITS: true;         -- a set marked lost reports every cluster on hits too
@@ -125,16 +125,15 @@ begin
 end;
 
 function updates(request: request_t): boolean;
-var other: cluster_t;
 begin
   if request.op = LOOKUP then return false; end;
   if request.diverted & DIVERTED_UPDATE then return true; end;
   if target_of(request) != request.cluster then return true; end;
-  if request.flat then other := home_of(request.line); else other := global_of(request.line); end;
-  return TRACK_OTHER_MODE & other != request.cluster;
+  return TRACK_OTHER_MODE
+       & (home_of(request.line) != request.cluster | global_of(request.line) != request.cluster);
 end;
 
--- HELPERS
+-- UTILITIES
 function other_port(p: port_t): port_t;
 begin
   for q: port_t do
