@@ -180,13 +180,18 @@ Runs
        ``hresetn``, the first transfer after it accepted, routing unaffected
      - R2, R3, m7, m8
    * - ``models``
-     - the counterexamples of the message model: lines kept in the requester's
-       cluster by one routing and sent out by the other, then a mode switch;
-       a younger decision and a recall on a line while the older decision waits
-       at the other port; a hit in a set marked ``LOST``
-     - tracking and recall of those lines; line order across ports and ahead of
-       recalls; all clusters on the hit
-     - Protocol models, message model findings 1 to 4
+     - the directed scenarios of the Protocol models, on the addresses A, B and
+       C given there: forwarding from the write stage and from the last written
+       entry, line order across ports with ``dec1_ready`` low, a recall behind
+       an older decision (and not behind other lines), a queued recall, a hit
+       in a set marked ``LOST``, a diverted request and a diverted allocation in
+       the requester's own cluster, lines kept in the requester's cluster by
+       one routing before each mode switch, and a walk against unique updates on
+       one bank
+     - the snoop vectors, entries read back through the diagnostic window,
+       recall owners, causes and order, and the walk bound that the scenarios
+       name
+     - Protocol models, message model findings 1 to 4 and review cases 1 to 3
 
 R8 to R11 are layout findings and are covered by flow runs, not by the
 testbench.
@@ -196,8 +201,8 @@ Status on the RTL
 
 We built the bench with Verilator (``--binary --timing``) on the design's file
 list, with the simulator models of the SRAMs and kit cells in ``tb/models``, and
-ran it on the RTL of commit e97ad46. The build takes about a minute and the
-twelve runs 5.8 s together. Poppy runs the same bench with the same results.
+ran it on the RTL of commit f77d4ed. The build takes about a minute and the
+twelve runs 7.2 s together. Poppy runs the same bench with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -207,51 +212,51 @@ twelve runs 5.8 s together. Poppy runs the same bench with the same results.
      - result
      - figures
    * - ``workload``
-     - 0.47
+     - 0.36
      - pass
      - ``requests_per_cycle`` 1.818
    * - ``latency``
-     - 0.07
+     - 0.09
      - pass
      - ``uncontended_latency_cycles`` 8
    * - ``idle``
-     - 0.09
+     - 0.06
      - pass
      -
    * - ``quarter``
-     - 0.19
+     - 0.16
      - pass
      - ``quarter_requests_per_cycle`` 0.493
    * - ``hazards``
-     - 0.11
+     - 0.13
      - fail
      -
    * - ``maps``
-     - 0.23
+     - 0.20
      - pass
      -
    * - ``walks``
-     - 3.19
+     - 3.75
      - fail
      -
    * - ``fallback``
-     - 0.82
+     - 1.05
      - fail
      - ``hover_requests_per_cycle`` 1.814, ``walk_requests_per_cycle`` 1.705
    * - ``backpressure``
-     - 0.22
-     - pass
-     -
-   * - ``ecc``
-     - 0.10
-     - pass
-     -
-   * - ``resets``
      - 0.18
      - pass
      -
+   * - ``ecc``
+     - 0.09
+     - pass
+     -
+   * - ``resets``
+     - 0.19
+     - pass
+     -
    * - ``models``
-     - 0.16
+     - 0.92
      - pass
      -
 

@@ -166,6 +166,10 @@ module snc_router_tb;
   int          outstanding_max [2];
   longint      fallback_toggles;
 
+  // logs for directed scenarios
+  Decision     decision_log[$];
+  SeenRecall   recall_log[$];
+
   // port monitor state
   bit          dec_waiting [2];
   bit          dec_valid_before [2];
@@ -338,6 +342,9 @@ module snc_router_tb;
             d.core = dec_core[p];
             d.opcode = dec_opcode[p];
             d.t_first = cycle;
+            d.port = p;
+            d.t_accept = NEVER;
+            decision_log.push_back(d);
             if ($isunknown({d.slice, d.chgrp, d.snoop, d.addr, d.core, d.opcode}))
               fail($sformatf("dec%0d payload has unknown bits", p));
             dec_current[p] = d;
@@ -346,6 +353,7 @@ module snc_router_tb;
           if (dec_ready[p]) begin
             fired[p] = 1;
             fired_slice[p] = dec_slice[p];
+            dec_current[p].t_accept = cycle;
             handed_over[p]++;
             model.decision_accepted(p, dec_slice[p]);
             dec_waiting[p] = 0;
@@ -384,6 +392,7 @@ module snc_router_tb;
             fail("recall with cause 3");
           rcl_current = r;
           model.recall_seen(r);
+          recall_log.push_back(r);
         end
         last_recall_cycle = cycle;
         if (rcl_ready) begin
@@ -1568,95 +1577,297 @@ module snc_router_tb;
     endtask
 
     // MODELS
-    // A line whose own routing keeps it in the requester's cluster while the other routing
-    // would not. Returns a request from that cluster, or an empty address when none was found.
-    function automatic stimulus_t tracked_by_other_routing(bit flat, int region);
+    // The directed scenarios of the protocol models. A and B share one set, C lies in another
+    // set of the same bank. Map entry 0 homes A and C in cluster 0, entry 1 homes B in cluster
+    // 1. Core 0 is in cluster 0 and core 8 in cluster 1; opcode 0 is RD_SHARED, 2 RD_UNIQUE,
+    // and 5 does not allocate.
+    function automatic stimulus_t ask(logic [51:0] addr, int core, int opcode, int gap);
       stimulus_t s;
-      logic [31:0] entry;
-      logic [4:0] hashed;
-      logic [4:0] global_slice;
-      entry = model.map_word(region);
-      s.addr = '0;
-      for (int tries = 0; tries < 2000; tries++) begin
-        logic [51:0] addr;
-        addr = {20'($urandom), $urandom};
-        addr[37:30] = 8'(region);
-        global_slice = 5'(fold(addr[51:6], 5));
-        hashed = cluster_hash_slice(addr[51:6], entry[1:0], entry[12:5], model.cluster_slices);
-        if ((flat ? global_slice[4:3] : hashed[4:3]) != (flat ? hashed[4:3] : global_slice[4:3])) begin
-          s.addr = addr;
-          s.core = {flat ? global_slice[4:3] : hashed[4:3], 3'($urandom)};
-          s.opcode = pick_opcode(1, 0);
-          s.gap = 2;
-          break;
-        end
-      end
+      s.addr = addr;
+      s.core = 5'(core);
+      s.opcode = 4'(opcode);
+      s.gap = gap;
       return s;
     endfunction
 
+    task automatic clear_set(input logic [45:0] line);
+      diag_write(line, '0, 64'h0);
+    endtask
+
+    task automatic read_entry(input logic [45:0] line, output entry_t e, output int error);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
+      reg_write(REG_DIAG_CMD, 32'd1);
+      reg_read(REG_DIAG_RDATA0, low);
+      reg_read(REG_DIAG_RDATA1, high);
+      e = entry_t'(decode({high, low}, error));
+    endtask
+
+    task automatic expect_entry(input logic [45:0] line, input logic [3:0] owners, input bit lost,
+                                input logic [2:0] fb, input string what);
+      entry_t e;
+      int error;
+      read_entry(line, e, error);
+      if (error != 0 || e.state == 0 || e.tag != line[45:8] || e.owners != owners || e.lost != lost || e.fb != fb)
+        fail($sformatf("%s: the entry holds state %0d tag 0x%h owners %b lost %0d fb %b, expected line 0x%h with owners %b lost %0d fb %b",
+                       what, e.state, e.tag, e.owners, e.lost, e.fb, line, owners, lost, fb));
+    endtask
+
+    function automatic Decision last_decision(int port, logic [45:0] line, int from);
+      Decision found;
+      found = null;
+      for (int i = from; i < decision_log.size(); i++)
+        if (decision_log[i].port == port && decision_log[i].addr[51:6] == line)
+          found = decision_log[i];
+      return found;
+    endfunction
+
+    task automatic expect_snoop(input int port, input logic [45:0] line, input int from, input logic [3:0] must,
+                                input logic [3:0] never, input string what);
+      Decision d;
+      d = last_decision(port, line, from);
+      if (d == null)
+        fail($sformatf("%s: no decision for line 0x%h on port %0d", what, line, port));
+      else if ((d.snoop & must) != must || (d.snoop & never) != 0)
+        fail($sformatf("%s: snoop %b on port %0d", what, d.snoop, port));
+    endtask
+
+    function automatic SeenRecall recall_of(logic [45:0] line, int from);
+      SeenRecall found;
+      found = null;
+      for (int i = from; i < recall_log.size(); i++)
+        if (recall_log[i].line == line && found == null)
+          found = recall_log[i];
+      return found;
+    endfunction
+
+    task automatic expect_recall(input logic [45:0] line, input int from, input logic [3:0] owners,
+                                 input logic [1:0] cause, input string what);
+      SeenRecall seen;
+      seen = recall_of(line, from);
+      if (seen == null)
+        fail($sformatf("%s: no recall of line 0x%h", what, line));
+      else if (seen.owners != owners || seen.cause != cause)
+        fail($sformatf("%s: recall of line 0x%h with owners %b cause %0d, expected owners %b cause %0d",
+                       what, line, seen.owners, seen.cause, owners, cause));
+    endtask
+
     task automatic test_models();
       longint took;
-      logic [45:0] line;
-      logic [45:0] lines[$];
+      logic [51:0] addr_a;
+      logic [51:0] addr_b;
+      logic [51:0] addr_c;
+      logic [45:0] a;
+      logic [45:0] b;
+      logic [45:0] c;
+      logic [31:0] status;
+      int mark;
+      int rmark;
       int bank;
-      int set_index;
+      Decision d;
+      SeenRecall seen;
+      entry_t e;
+      int error;
+
       start_router(0, MAP_BY_INDEX);
-      bank = $urandom_range(model.banks - 1);
-      set_index = $urandom_range(255);
+      addr_a = 52'h0000_5000;
+      addr_b = 52'h4014_1000;
+      addr_c = 52'h0000_5200;
+      a = addr_a[51:6];
+      b = addr_b[51:6];
+      c = addr_c[51:6];
+      bank = model.set_id(a) / 256;
+      if (model.set_id(b) != model.set_id(a) || model.set_id(c) / 256 != bank || model.set_id(c) == model.set_id(a))
+        fail("the scenario addresses A, B and C do not lie in one set, one set and another set of one bank");
 
-      // either routing decides tracking: lines kept in the requester's cluster by the current
-      // routing are tracked when the other routing would send them away, and the next mode
-      // switch recalls them
-      for (int flat = 0; flat < 2; flat++) begin
-        for (int k = 0; k < 12; k++) begin
-          stimulus_t s;
-          s = tracked_by_other_routing(flat, 4 * k + 1 + k % 3);
-          if (s.addr == 0)
-            continue;
-          lines.push_back(s.addr[51:6]);
-          offer(k % 2, s);
+      // forwarding from the write stage
+      clear_set(a);
+      mark = decision_log.size();
+      offer(0, ask(addr_a, 8, 2, 0));
+      offer(1, ask(addr_a, 3, 5, 1));
+      wait_quiet();
+      expect_snoop(1, a, mark, 4'b0010, 4'b1101, "lookup one cycle after a unique update");
+
+      // forwarding from the last written entry, and a lookup held by the update's write slot
+      clear_set(a);
+      mark = decision_log.size();
+      offer(0, ask(addr_a, 8, 2, 0));
+      offer(1, ask(addr_c, 3, 5, 1));
+      offer(1, ask(addr_a, 3, 5, 0));
+      offer(1, ask(addr_a, 4, 5, 0));
+      wait_quiet();
+      for (int i = mark; i < decision_log.size(); i++)
+        if (decision_log[i].port == 1 && decision_log[i].addr[51:6] == a && decision_log[i].snoop != 4'b0010)
+          fail($sformatf("lookup of A after the update's write: snoop %b, expected 0010", decision_log[i].snoop));
+
+      // a younger decision on a line waits for the older one at the other port
+      clear_set(a);
+      mark = decision_log.size();
+      dec_ready_share[1] = 0;
+      offer(1, ask(addr_a, 8, 0, 0));
+      offer(0, ask(addr_a, 0, 2, 1));
+      cycles(40);
+      if (last_decision(0, a, mark) != null)
+        fail("port 0's decision for A appeared while port 1's older decision for A waited");
+      dec_ready_share[1] = 1000;
+      wait_quiet();
+      expect_snoop(1, a, mark, 4'b0000, 4'b1111, "older shared request for A");
+      expect_snoop(0, a, mark, 4'b0010, 4'b1101, "younger unique request for A");
+      expect_entry(a, 4'b0001, 0, 3'b000, "after the unique request for A");
+
+      // a recall waits for an older decision on its line, and only for that
+      clear_set(a);
+      mark = decision_log.size();
+      rmark = recall_log.size();
+      dec_ready_share[1] = 0;
+      offer(1, ask(addr_b, 0, 0, 0));
+      offer(0, ask(addr_a, 8, 0, 1));
+      cycles(40);
+      if (recall_of(b, rmark) != null)
+        fail("the recall of B appeared while port 1's decision for B waited");
+      // The recall follows the decision's handshake, so the ports look quiet for a moment
+      // before it appears.
+      dec_ready_share[1] = 1000;
+      cycles(16);
+      wait_quiet();
+      expect_recall(b, rmark, 4'b0001, 2'd2, "displacement of B");
+      seen = recall_of(b, rmark);
+      d = last_decision(1, b, mark);
+      if (seen != null && d != null && seen.t_seen <= d.t_accept)
+        fail("the recall of B appeared before port 1's decision for B was accepted");
+
+      clear_set(a);
+      clear_set(c);
+      rmark = recall_log.size();
+      dec_ready_share[1] = 0;
+      offer(1, ask(addr_b, 0, 0, 0));
+      offer(0, ask(addr_c, 8, 0, 1));
+      cycles(40);
+      if (recall_log.size() != rmark)
+        fail("a recall appeared although C displaced nothing");
+      dec_ready_share[1] = 1000;
+      wait_quiet();
+
+      rmark = recall_log.size();
+      dec_ready_share[1] = 0;
+      offer(1, ask({line_at((bank + 1) % model.banks, 3), 6'h0}, 0, 5, 0));
+      offer(0, ask(addr_a, 8, 0, 1));
+      cycles(30);
+      if (recall_of(b, rmark) == null)
+        fail("the recall of B waited although no decision on B was queued");
+      dec_ready_share[1] = 1000;
+      wait_quiet();
+
+      // a queued recall's owners are in the snoop vector
+      clear_set(a);
+      mark = decision_log.size();
+      rmark = recall_log.size();
+      rcl_ready_share = 0;
+      offer(0, ask(addr_b, 0, 0, 0));
+      offer(0, ask(addr_a, 8, 0, 2));
+      offer(0, ask(addr_b, 8, 2, 2));
+      cycles(60);
+      expect_snoop(0, b, mark, 4'b0001, 4'b0000, "unique request for B while its recall is queued");
+      rcl_ready_share = 1000;
+      wait_quiet();
+      expect_recall(b, rmark, 4'b0001, 2'd2, "displacement of B");
+      expect_recall(a, rmark, 4'b0010, 2'd2, "displacement of A");
+      if (recall_of(a, rmark) != null && recall_of(b, rmark) != null && recall_of(a, rmark).t_seen < recall_of(b, rmark).t_seen)
+        fail("the recall of A came before the recall of B");
+
+      // LOST widens hits
+      clear_set(a);
+      one_request(0, ask(addr_b, 0, 0, 0));
+      read_entry(b, e, error);
+      diag_write(b, e, 64'h0000_0000_0000_0101);
+      mark = decision_log.size();
+      one_request(1, ask(addr_b, 8, 0, 0));
+      expect_snoop(1, b, mark, 4'b1111, 4'b0000, "request for B that reads the double error");
+      mark = decision_log.size();
+      one_request(0, ask(addr_b, 0, 2, 0));
+      expect_snoop(0, b, mark, 4'b1111, 4'b0000, "hit on B in a set marked LOST");
+      clear_set(b);
+
+      // a diverted request snoops its home cluster
+      credit_mask = '1;
+      credit_share = 1000;
+      while (model.cluster_sum(0) != 0 || model.cluster_sum(1) != 0)
+        cycles(4);
+      credit_share = 0;
+      reg_write(REG_THRESHOLD, 32'd0);
+      one_request(0, ask(addr_a, 0, 0, 0));
+      if (!model.over_now[0])
+        fail("cluster 0 is not over a threshold of 0 after a decision to its slice");
+      mark = decision_log.size();
+      one_request(0, ask(addr_a, 0, 2, 0));
+      expect_snoop(0, a, mark, 4'b0001, 4'b0000, "diverted unique request for A");
+      d = last_decision(0, a, mark);
+      if (d != null && d.slice != 5'(fold(a, 5)))
+        fail($sformatf("diverted request for A went to slice %0d, not its global slice %0d", d.slice, fold(a, 5)));
+
+      // a diverted allocation inside the requester's own cluster is tracked and walked
+      clear_set(a);
+      rmark = recall_log.size();
+      one_request(1, ask(addr_a, 8, 0, 0));
+      expect_entry(a, 4'b0010, 0, 3'b100, "diverted allocation from cluster 1");
+      reg_write(REG_THRESHOLD, 32'h7ff);
+      cycles(8);
+      if (model.dwell_start[0] < 0)
+        fail("cluster 0 did not leave fallback when its threshold was raised");
+      wait_dwell(0);
+      wait_walks(256 * (32 + model.banks) + 500, took);
+      settle();
+      expect_recall(a, rmark, 4'b0010, 2'd1, "end of cluster 0's fallback");
+
+      // lines kept in the requester's cluster by one routing are tracked for the other
+      clear_set(a);
+      rmark = recall_log.size();
+      one_request(0, ask(addr_a, 0, 0, 0));
+      expect_entry(a, 4'b0001, 0, 3'b000, "A from cluster 0 under SNC routing");
+      reg_write(REG_CTRL, 32'h3);
+      wait_walks(256 * (32 + model.banks) + 500, took);
+      settle();
+      expect_recall(a, rmark, 4'b0001, 2'd0, "switch to flat routing");
+      rmark = recall_log.size();
+      one_request(0, ask(addr_b, 0, 0, 0));
+      expect_entry(b, 4'b0001, 0, 3'b000, "B from cluster 0 under flat routing");
+      reg_write(REG_CTRL, 32'h1);
+      wait_walks(256 * (32 + model.banks) + 500, took);
+      settle();
+      expect_recall(b, rmark, 4'b0001, 2'd0, "switch to SNC routing");
+
+      // the walker against both ports on one bank, half of them unique updates
+      gen_kind = GEN_BANK;
+      gen_bank = bank;
+      gen_alloc = 600;
+      gen_unique = 500;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(400);
+      gen_alloc = 500;
+      gen_unique = 1000;
+      reg_write(REG_CTRL, 32'h3);
+      begin
+        longint start;
+        bit finished;
+        start = cycle;
+        finished = 0;
+        while (!finished) begin
+          cycles(250);
+          poll_status(status);
+          if (!status[1] && status[12:8] == 0)
+            finished = 1;
+          else if (cycle - start > 256 * (32 + model.banks) + 300) begin
+            fail($sformatf("walk against unique updates on one bank still running after %0d cycles", cycle - start));
+            finished = 1;
+          end
         end
-        wait_quiet();
-        foreach (lines[i])
-          offer(i % 2, lookup_of(lines[i]));
-        wait_quiet();
-        reg_write(REG_CTRL, flat ? 32'h1 : 32'h3);
-        wait_walks(256 * 32 + 200, took);
-        settle();
-        lines.delete();
+        took = cycle - start;
       end
-
-    // line order across ports: while dec0_ready is low, the younger decision on the same line
-        // at port 1 and the recall of that line wait for port 0's decision
-        for (int round = 0; round < 3; round++) begin
-          logic [45:0] line;
-          longint handed_before;
-          int recalls_before;
-          line = line_at(bank, (set_index + round) % 256);
-          settle();
-          dec_ready_share[0] = 0;
-          offer(0, flat_update_of(line, -1, 0));
-          cycles(20);
-          handed_before = handed_over[1];
-          recalls_before = model.recalls_seen;
-          offer(1, lookup_of(line));
-          offer(1, flat_update_of(line_at(bank, (set_index + round) % 256), -1, 0));
-          cycles(60);
-          if (handed_over[1] != handed_before || model.recalls_seen != recalls_before)
-            fail("a decision or recall on a line left while an older decision on it waited at the other port");
-          dec_ready_share[0] = 1000;
-          wait_quiet();
-        end
-
-  
-      // a set marked LOST reports every cluster on a hit as on a miss
-      line = line_at(bank, (set_index + 7) % 256);
-      diag_write(line, '0, 64'h0000_0024);
-      one_request(0, flat_update_of(line, -1, 0));
-      one_request(1, lookup_of(line));
-      one_request(0, lookup_of(line_at(bank, (set_index + 7) % 256)));
-      diag_write(line, '0, 64'h0);
-      one_request(1, lookup_of(line));
+      $display("walk against unique updates on one bank took %0d cycles", took);
+      stop_traffic();
+      wait_walks(1000, took);
       finish_run();
     endtask
 

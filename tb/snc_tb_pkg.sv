@@ -246,6 +246,8 @@ package snc_tb_pkg;
   endclass
 
   class Decision;
+    int          port;
+    longint      t_accept;
     logic [4:0]  slice;
     logic [2:0]  chgrp;
     logic [3:0]  snoop;
