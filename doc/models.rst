@@ -113,7 +113,7 @@ Sizes and runs
 --------------
 
 The five runs of ``make model``, on the shared build machine with other jobs
-running (load average about 25 on 15 cores), took 4 min 22 s in all:
+running (load average about 21 on 15 cores), took 3 min 42 s in all:
 
 .. list-table::
    :header-rows: 1
@@ -126,26 +126,26 @@ running (load average about 25 on 15 cores), took 4 min 22 s in all:
      - queue of 2 (1 request and 1 walker credit), one mode switch from a start
        in either mode, fallback, one double error
      - 19,974,874
-     - 91 s
+     - 80 s
    * - ``message REQUEST_CREDITS=2 QUEUE_DEPTH=3 FALLBACK=false SINGLE_ERROR=false``
      - two displacement recalls queued at once, one mode switch
      - 7,357,244
-     - 29 s
+     - 27 s
    * - ``message MODE_SWITCHES=3 FALLBACK=false SINGLE_ERROR=false``
      - three mode switches
      - 6,661,668
-     - 16 s
+     - 14 s
    * - ``pipeline``
      - two ports, one set and one tag, fallback tags, decision credit holds,
        ``STARVE_LIMIT`` 16, two walker credits
      - 8,416,076
-     - 19 s
+     - 12 s
    * - ``pipeline SET_COUNT=2 TAG_COUNT=2 PORTS=1 DIRECT_OFFER=true
        CREDIT_HOLDS=false FALLBACK_TAGS=false STARVE_LIMIT=3 WALKER_CREDITS=1
        SINGLE_ERROR=true``
      - two sets and two tags, any operation each cycle, one double error
      - 9,414,836
-     - 82 s
+     - 58 s
 
 All five pass. ``message REQUEST_CREDITS=2 QUEUE_DEPTH=3 MODE_SWITCHES=0`` (a
 queue of three with fallback and the double error) also passes, with 33,699,884
