@@ -149,8 +149,12 @@ Credit return and recall:
 
 The mesh must drain the recall port without waiting on this router's request or
 decision ports, because allocating requests are held while the recall queue has
-no free entry. The mesh must order an accepted recall ahead of every later
-decision on the same line.
+no free entry. The mesh must apply the decisions of both ports and the accepted
+recalls on one line in the order of their handshakes.
+
+A map write that changes ``HOME`` or ``SLICES`` of a region moves the home of
+lines already cached there without a walk, so software flushes the region
+before such a write.
 
 AHB-Lite slave (``hclk``): ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
 ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
@@ -422,7 +426,9 @@ every 16 cycles in each bank, and never holds a port, except that after 16
 consecutive refused cycles in one bank it takes that bank's next read slot and
 the competing port is held for one cycle. Every walker read also reserves a
 write slot, so the pace is kept low to leave the ports their throughput during a
-walk. A walk therefore ends within ``256 * (32 + N)`` cycles plus the time that
+walk. A forced read can still meet two write slots that were reserved before it,
+so each read is granted within 18 refused cycles. A walk therefore ends within
+``256 * (34 + N)`` cycles plus the time that
 ``rcl_ready`` is low, and an unloaded walk takes about 4096 cycles, which is also
 the dwell.
 
