@@ -233,7 +233,8 @@ Each is now settled in the Interface specification.
        a walk indefinitely.
      - After 16 refused cycles the walker takes the bank's next read slot and
        holds the competing port for one cycle. A walk then ends within
-       256 x 17 cycles plus recall back-pressure.
+       256 x (34 + N) cycles at the pace of one read in 16 cycles, plus recall
+       back-pressure.
      - ``walks``
      - Fixed in the specification. RTL and test in progress.
    * - 6

@@ -98,8 +98,14 @@ Handshakes with the mesh stop
 - The mesh must drain the recall port independently. ``rcl_ready`` must never
   wait on this router's request or decision ports, because allocating requests
   are held while the recall queue has no free entry.
-- The mesh must order an accepted recall ahead of every later decision on the
-  same line.
+- The mesh must apply the decisions of both ports and the accepted recalls on
+  one line in the order of their handshakes. The router's own order rules
+  rely on it.
+- Software flushes an address region before a map write that changes its
+  ``HOME`` or ``SLICES``, because such a write moves the home of cached lines
+  without a walk.
+- A line that moves between two slices of one cluster is not tracked by the
+  shadow. The cluster's own coherence must handle such a move.
 - Recalls are part of normal traffic. Once the shadow is full, almost every
   update displaces a line, and the sustained workload then sends about one
   recall every four to five cycles (estimate).

@@ -227,10 +227,9 @@ Checks of the settled rules:
   cycles, and ``BLOCKED_SLOTS=1`` fails. At one read in 16 cycles, walker reads
   in a bank are at most 16 + 18 = 34 cycles apart, so a walk ends within about
   ``256 * 34`` cycles plus the time that the walker waits for a credit. The
-  Interface specification (Mode switch, fallback and recall walks) states
-  ``256 * 32``. The Design review (Second review, case 5) states ``256 x 17``
-  for the planned pace of one read in two cycles, for which the model gives 2 +
-  18 = 20 cycles a read, so ``256 x 20``. Both figures should be corrected.
+  Interface specification (Mode switch, fallback and recall walks) and the
+  Design review (second review, case 5) were corrected to this figure, with N
+  more cycles a set for forced reads that meet in several banks.
 - The tie rule's preference for a port held in the previous cycle changes no
   result in one bank. Both rules alternate the two ports.
 - A walker read granted after a trigger is already ordered behind every earlier

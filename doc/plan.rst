@@ -343,7 +343,7 @@ when the walker makes W reads a cycle over all banks.
   both ports for the roughly 600 cycles of the walk.
 - The walker is therefore paced to one read every 16 cycles in each bank. It
   costs each port about 1/16 and keeps about 1.69, and an unloaded walk takes
-  4,096 cycles, inside the bound of 256 x (32 + N) cycles at every bank count.
+  4,096 cycles, inside the bound of 256 x (34 + N) cycles at every bank count.
 - The dwell after a fallback ends equals that walk length, so a cluster
   hovering at its threshold starts at most one fallback-end walk every
   4,096 cycles.
@@ -420,7 +420,7 @@ Triggers and walks.
 - The walker takes read slots that no port was granted, at most one every 16
   cycles in each bank. After 16 refused cycles in one bank it takes that bank's
   next read slot and the competing port is held for one cycle. A walk therefore
-  ends within 256 x (32 + N) cycles plus the time that ``rcl_ready`` is low.
+  ends within 256 x (34 + N) cycles plus the time that ``rcl_ready`` is low.
 
 Recall queue. The queue holds sixteen entries and sends them in push order.
 An allocating request reserves an entry as it leaves the hash stage and frees

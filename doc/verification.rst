@@ -141,7 +141,7 @@ Runs
        hammer one bank
      - every tracked line recalled once with its owners; both cluster triggers
        pending in STATUS during the mode walk, then one walk for both; the
-       refused walker ends within 256 x (32 + N) cycles
+       refused walker ends within 256 x (34 + N) cycles
      - R6, R7, m5, m9, second review case 5
    * - ``fallback``
      - a cluster pushed over its threshold by withheld credits with allocations
