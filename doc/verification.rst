@@ -201,8 +201,8 @@ Status on the RTL
 
 We built the bench with Verilator (``--binary --timing``) on the design's file
 list, with the simulator models of the SRAMs and kit cells in ``tb/models``, and
-ran it on the RTL of commit f77d4ed. The build takes about a minute and the
-twelve runs 7.2 s together. Poppy runs the same bench with the same results.
+ran it on the RTL of commit e1c8b3f. The build takes about a minute and the
+twelve runs 5.6 s together. Poppy runs the same bench with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +212,11 @@ twelve runs 7.2 s together. Poppy runs the same bench with the same results.
      - result
      - figures
    * - ``workload``
-     - 0.36
+     - 0.29
      - pass
      - ``requests_per_cycle`` 1.818
    * - ``latency``
-     - 0.09
+     - 0.06
      - pass
      - ``uncontended_latency_cycles`` 8
    * - ``idle``
@@ -224,27 +224,27 @@ twelve runs 7.2 s together. Poppy runs the same bench with the same results.
      - pass
      -
    * - ``quarter``
-     - 0.16
+     - 0.13
      - pass
      - ``quarter_requests_per_cycle`` 0.493
    * - ``hazards``
-     - 0.13
+     - 0.11
      - fail
      -
    * - ``maps``
-     - 0.20
+     - 0.19
      - pass
      -
    * - ``walks``
-     - 3.75
+     - 2.95
      - fail
      -
    * - ``fallback``
-     - 1.05
+     - 0.78
      - fail
      - ``hover_requests_per_cycle`` 1.814, ``walk_requests_per_cycle`` 1.705
    * - ``backpressure``
-     - 0.18
+     - 0.17
      - pass
      -
    * - ``ecc``
@@ -256,7 +256,7 @@ twelve runs 7.2 s together. Poppy runs the same bench with the same results.
      - pass
      -
    * - ``models``
-     - 0.92
+     - 0.57
      - pass
      -
 
@@ -267,10 +267,10 @@ one cycle. Otherwise one decision took longer than seven cycles. In the same
 runs a port sometimes takes a request while its skid register should still be
 full. In ``fallback`` at 5694 ns, port 0's request ``0x5a5404afd57fb`` was granted
 at cycle 5686, ``0x5a0ff68e99b84`` waited behind it in the skid register, and the
-port took ``0x80df14c96d52e`` at cycle 5685. In ``hazards``, where both ports use
-one set, the snoop and recall mismatches follow from that grant order and will be
-judged again when the grants are resolved. The sign-off command accepts one list
-of open items, so the failing runs belong in ``signoff/pending``.
+port took ``0x80df14c96d52e`` at cycle 5685. After an error on a set the model no
+longer knows that set's state, so it stops judging the set until the next reset,
+and each fault is reported at its root. The sign-off command accepts one list of
+open items, so the failing runs belong in ``signoff/pending``.
 
 The sign-off bench check builds the bench itself and runs the listed plusargs in
 78 s, build included. It finds the same three failures, and its checks of the

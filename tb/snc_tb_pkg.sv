@@ -306,6 +306,7 @@ package snc_tb_pkg;
     SeenRecall seen[$];
     longint    last_op;
     bit        last_op_exact;
+    bit        unjudged;       // set after an error on the set, whose state the model then no longer knows
   endclass
 
   class Change;
@@ -1075,9 +1076,12 @@ package snc_tb_pkg;
       end
 
       if (r.exact && last_processed != null && last_processed.exact && last_processed.port != r.port &&
-          last_processed.h_hi == r.h_hi && bank_of(last_processed.addr[51:6], banks) == bank_of(r.addr[51:6], banks))
+          last_processed.h_hi == r.h_hi && bank_of(last_processed.addr[51:6], banks) == bank_of(r.addr[51:6], banks)) begin
         fail($sformatf("both ports left the hash stage for bank %0d in one cycle (0x%h, 0x%h)",
                        bank_of(r.addr[51:6], banks), last_processed.addr, r.addr));
+        if (set_id(last_processed.addr[51:6]) == set_id(r.addr[51:6]))
+          sets[set_id(r.addr[51:6])].unjudged = 1;
+      end
       last_processed = r;
       if (log_grants)
         granted_log.push_back(r);
@@ -1160,6 +1164,8 @@ package snc_tb_pkg;
         option_used.push_back(0);
 
       // shadow lookup and update in every possible state of the set
+      if (s.unjudged)
+        any_snoop = 1;
       late_may = late_owners_may(r, line, id);
       any_error1 = 0; all_error1 = 1; any_error2 = 0; all_error2 = 1;
       foreach (s.hyps[i]) begin
@@ -1219,10 +1225,13 @@ package snc_tb_pkg;
         end
       end
 
+      if (next.size() == 0 && s.unjudged)
+        next.push_back(s.hyps[0].copy());
       if (next.size() == 0) begin
         logic [56:0] data;
         entry_t e;
         int error;
+        s.unjudged = 1;
         data = decode(s.hyps[0].word, error);
         e = entry_t'(data);
         fail($sformatf("port %0d addr 0x%h core %0d opcode %0d: snoop %b, set %0d of bank %0d holds %0s tag 0x%h owners %b lost %0d%s",
@@ -1435,9 +1444,12 @@ package snc_tb_pkg;
             end
           end
         end
+        if (kept.size() == 0 && s.unjudged)
+          continue;
         if (kept.size() == 0) begin
           fail($sformatf("recall of line 0x%h owners %b cause %0d was not expected (set %0d of bank %0d)",
                          seen.line, seen.owners, seen.cause, seen.set_id % 256, seen.set_id / 256));
+          s.unjudged = 1;
           continue;
         end
         begin
@@ -1497,7 +1509,7 @@ package snc_tb_pkg;
         if (s.seen.size() == 0 && s.hyps.size() == 1 && s.hyps[0].recalls.size() == 0)
           continue;
         foreach (s.hyps[i])
-          if (s.hyps[i].recalls.size() == s.seen.size())
+          if (s.hyps[i].recalls.size() == s.seen.size() || s.unjudged)
             kept.push_back(s.hyps[i]);
         if (kept.size() == 0) begin
           recall_t r;
