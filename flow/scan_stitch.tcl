@@ -160,20 +160,64 @@ if {$spare < 0} {
 dict incr counts $largest [expr {int($spare)}]
 
 # ORDER
-# A domain is cut into upright strips of equal count. Each chain runs up the west half of its strip
-# and back down the east half, so both its ends lie near the scan pins on the south edge.
+# A hop between flops behind different clock gates crosses two branches of the tree, and hold repair
+# buffered nearly every such hop (1,389 of 1,396 in one run). Each domain is therefore taken gate by
+# gate, from west to east by the centre of each gate's flops, and within a gate in upright strips, up
+# one and down the next. The sequence is then cut into chains of equal length.
+proc clock_gate_of {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$source getName]
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return ""
+        }
+        set iterm [$source findITerm A]
+    }
+    return ""
+}
+
 set chains {}
 dict for {domain flops} $domains {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [clock_gate_of [lindex $flop 0]] $flop
+    }
+    set centres {}
+    dict for {gate members} $groups {
+        lappend centres [concat [list $gate] [centre $members]]
+    }
+    set sequence {}
+    foreach item [lsort -real -index 1 $centres] {
+        set members [lsort -real -index 1 [dict get $groups [lindex $item 0]]]
+        set strips [expr {max(1, round(sqrt([llength $members] / 16.0)))}]
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set first [expr {$strip * [llength $members] / $strips}]
+            set last [expr {($strip + 1) * [llength $members] / $strips - 1}]
+            set part [lsort -real -index 2 [lrange $members $first $last]]
+            if {$strip % 2} {
+                set part [lreverse $part]
+            }
+            lappend sequence {*}$part
+        }
+    }
+
     set count [dict get $counts $domain]
-    set sorted [lsort -real -index 1 $flops]
-    for {set strip 0} {$strip < $count} {incr strip} {
-        set first [expr {$strip * [llength $sorted] / $count}]
-        set last [expr {($strip + 1) * [llength $sorted] / $count - 1}]
-        set members [lrange $sorted $first $last]
-        set half [expr {[llength $members] / 2}]
-        set up [lsort -real -index 2 [lrange $members 0 $half-1]]
-        set down [lsort -real -decreasing -index 2 [lrange $members $half end]]
-        set order [lmap item [concat $up $down] {lindex $item 0}]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $sequence] / $count}]
+        set last [expr {($index + 1) * [llength $sequence] / $count - 1}]
+        set order [lmap item [lrange $sequence $first $last] {lindex $item 0}]
 
         # A chain never ends on the first stage of a synchronizer.
         set tail [expr {[llength $order] - 1}]
