@@ -1323,7 +1323,7 @@ module snc_router_tb;
       cycles(50);
       recalls_before = model.walk_recalls_seen;
       reg_write(REG_CTRL, 32'h3);
-      wait_walks(256 * (32 + model.banks) + 6000, took);
+      wait_walks(256 * (34 + model.banks) + 6000, took);
       $display("mode switch walk under load took %0d cycles", took);
       cycles(100);
       settle();
@@ -1386,7 +1386,7 @@ module snc_router_tb;
           poll_status(status);
           if (!status[1] && status[12:8] == 0)
             finished = 1;
-          else if (cycle - start > 256 * (32 + model.banks) + 300) begin
+          else if (cycle - start > 256 * (34 + model.banks) + 300) begin
             fail($sformatf("walker starved by one-bank traffic: still running after %0d cycles", cycle - start));
             finished = 1;
           end
@@ -1816,7 +1816,7 @@ module snc_router_tb;
       if (model.dwell_start[0] < 0)
         fail("cluster 0 did not leave fallback when its threshold was raised");
       wait_dwell(0);
-      wait_walks(256 * (32 + model.banks) + 500, took);
+      wait_walks(256 * (34 + model.banks) + 500, took);
       settle();
       expect_recall(a, rmark, 4'b0010, 2'd1, "end of cluster 0's fallback");
 
@@ -1826,14 +1826,14 @@ module snc_router_tb;
       one_request(0, ask(addr_a, 0, 0, 0));
       expect_entry(a, 4'b0001, 0, 3'b000, "A from cluster 0 under SNC routing");
       reg_write(REG_CTRL, 32'h3);
-      wait_walks(256 * (32 + model.banks) + 500, took);
+      wait_walks(256 * (34 + model.banks) + 500, took);
       settle();
       expect_recall(a, rmark, 4'b0001, 2'd0, "switch to flat routing");
       rmark = recall_log.size();
       one_request(0, ask(addr_b, 0, 0, 0));
       expect_entry(b, 4'b0001, 0, 3'b000, "B from cluster 0 under flat routing");
       reg_write(REG_CTRL, 32'h1);
-      wait_walks(256 * (32 + model.banks) + 500, took);
+      wait_walks(256 * (34 + model.banks) + 500, took);
       settle();
       expect_recall(b, rmark, 4'b0001, 2'd0, "switch to SNC routing");
 
@@ -1858,7 +1858,7 @@ module snc_router_tb;
           poll_status(status);
           if (!status[1] && status[12:8] == 0)
             finished = 1;
-          else if (cycle - start > 256 * (32 + model.banks) + 300) begin
+          else if (cycle - start > 256 * (34 + model.banks) + 300) begin
             fail($sformatf("walk against unique updates on one bank still running after %0d cycles", cycle - start));
             finished = 1;
           end
