@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the layout flow on a fresh build folder, from the commit given. Slacks are the
+flow's own at its last stage: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF, 0.77 V, 0 C), both on extracted parasitics once the design is routed. Overflow is that of the first
+global route, DRC the router's markers after detailed routing, and the core area comes from the
+floorplan stage. A run that decided something has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - core area (um2)
+     - date
+   * - `baseline <baseline.rst>`_
+     - fda8fd7
+     - finish
+     - +5.6
+     - 0
+     - +5.3
+     - 0
+     - 6
+     - 24,977
+     - 2026-12-20
+   * - `scan-gates <scan-gates.rst>`_
+     - 5ae5eaf
+     - views, sign-off layout checks
+     - +7.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 25,355
+     - 2026-12-20
+   * - `fit-stop <fit-stop.rst>`_
+     - 8fb13fb
+     - floorplan (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,548
+     - 2026-12-20
+   * - `trunks <trunks.rst>`_
+     - 4574071
+     - views, sign-off layout checks
+     - +9.0
+     - 0
+     - +7.3
+     - 1
+     - 0
+     - 24,548
+     - 2026-12-20
