@@ -67,7 +67,8 @@
       "+test=fallback",
       "+test=backpressure",
       "+test=ecc",
-      "+test=resets"
+      "+test=resets",
+      "+test=models"
     ],
     "timescale": "1ns/1ps"
   },
