@@ -166,12 +166,20 @@ module snc_config #(
       ADDR_DIAG_RDATA0:    read_data = diag_read_word[31:0];
       ADDR_DIAG_RDATA1:    read_data = diag_read_word[63:32];
       default: begin
-        if (is_threshold) begin
-          read_data = {21'd0, threshold[11*request_addr[1:0] +: 11]};
-        end else if (is_occupancy) begin
-          read_data = {24'd0, occupancy[8*request_addr[4:0] +: 8]};
-        end else if (is_cluster_sum) begin
-          read_data = {21'd0, cluster_sum[11*request_addr[1:0] +: 11]};
+        // Selected by compare with constant slices, because a part-select
+        // with a computed base was read differently by the mutation flow.
+        for (int cluster = 0; cluster < 4; cluster++) begin
+          if (is_threshold && request_addr[1:0] == 2'(cluster)) begin
+            read_data = {21'd0, threshold[11*cluster +: 11]};
+          end
+          if (is_cluster_sum && request_addr[1:0] == 2'(cluster)) begin
+            read_data = {21'd0, cluster_sum[11*cluster +: 11]};
+          end
+        end
+        for (int slice = 0; slice < 32; slice++) begin
+          if (is_occupancy && request_addr[4:0] == 5'(slice)) begin
+            read_data = {24'd0, occupancy[8*slice +: 8]};
+          end
         end
       end
     endcase
@@ -212,8 +220,10 @@ module snc_config #(
         if (request_addr == ADDR_CLUSTER_SLICES) begin
           cfg_cluster_slices <= request_wdata;
         end
-        if (is_threshold) begin
-          threshold[11*request_addr[1:0] +: 11] <= request_wdata[10:0];
+        for (int cluster = 0; cluster < 4; cluster++) begin
+          if (is_threshold && request_addr[1:0] == 2'(cluster)) begin
+            threshold[11*cluster +: 11] <= request_wdata[10:0];
+          end
         end
       end
     end

@@ -95,7 +95,14 @@ module snc_map_unit
   assign diverted = ~flat & lookup_allocates & lookup_fallback[home];
 
   // CLUSTER HASH
-  assign cluster_mask = cfg_cluster_slices[8*home +: 8];
+  always_comb begin
+    case (home)
+      2'd0:    cluster_mask = cfg_cluster_slices[7:0];
+      2'd1:    cluster_mask = cfg_cluster_slices[15:8];
+      2'd2:    cluster_mask = cfg_cluster_slices[23:16];
+      default: cluster_mask = cfg_cluster_slices[31:24];
+    endcase
+  end
   assign offered = entry_slices & cluster_mask;
   assign candidates = (|offered) ? offered : cluster_mask;
   assign found = |cluster_mask;
