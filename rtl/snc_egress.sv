@@ -74,6 +74,7 @@ module snc_egress
   logic             array_pop;
 
   logic             out_valid;
+  logic             out_blocked;
   logic [WIDTH-1:0] out_word;
 
   logic [3:0]       queued;
@@ -81,6 +82,7 @@ module snc_egress
   logic [ARRAY_DEPTH:0]  join_blockers;
   logic [ARRAY_DEPTH:0]  blockers [ARRAY_DEPTH];
   logic                  head_blocked;
+  logic                  head_waits;
   logic [WIDTH-1:0]      head_word;
 
   // CREDITS
@@ -153,17 +155,19 @@ module snc_egress
 
   always_comb begin
     head_blocked = 1'b0;
+    head_waits = 1'b0;
     head_word = '0;
     for (int i = 0; i < ARRAY_DEPTH; i++) begin
       if (read_pointer == 4'(i)) begin
-        head_blocked = |blockers[i];
+        head_blocked = |blockers[i][ARRAY_DEPTH-1:0];
+        head_waits = blockers[i][ARRAY_DEPTH];
         head_word = array_word[i];
       end
     end
   end
 
   // DECISION QUEUE
-  assign array_pop = (array_count != 4'd0) & ~head_blocked & (~out_valid | dec_ready);
+  assign array_pop = (array_count != 4'd0) & ~head_blocked & (~out_valid | (dec_ready & ~out_blocked));
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -221,13 +225,21 @@ module snc_egress
   end
 
   // OUTPUT REGISTER
+  // A decision whose last blocker is the other port's output register moves
+  // up and waits here with dec_valid low. It then leaves on the edge after
+  // that decision is accepted, as it would from a free pipeline, and dec_ready
+  // of the other port stays off the queue pop.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (array_pop) begin
-      out_valid <= 1'b1;
-    end else if (dec_ready) begin
-      out_valid <= 1'b0;
+      out_blocked <= 1'b0;
+    end else begin
+      if (array_pop) begin
+        out_valid <= 1'b1;
+      end else if (dec_ready & ~out_blocked) begin
+        out_valid <= 1'b0;
+      end
+      out_blocked <= (array_pop ? head_waits : out_blocked) & ~other_fire;
     end
   end
 
@@ -238,7 +250,7 @@ module snc_egress
   end
 
   // The valid falls at once with rst_n.
-  assign dec_valid = out_valid & port_enable;
+  assign dec_valid = out_valid & ~out_blocked & port_enable;
   assign {dec_slice, dec_chgrp, dec_snoop, dec_addr, dec_core, dec_opcode} = out_word;
   assign decision_slice = dec_slice;
 
