@@ -167,7 +167,7 @@ module snc_egress
   end
 
   // DECISION QUEUE
-  assign array_pop = (array_count != 4'd0) & ~head_blocked & (~out_valid | (dec_ready & ~out_blocked));
+  assign array_pop = (array_count != 4'd0) & ~head_blocked & ~out_blocked & (~out_valid | dec_ready);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
