@@ -201,8 +201,8 @@ Status on the RTL
 
 We built the bench with Verilator (``--binary --timing``) on the design's file
 list, with the simulator models of the SRAMs and kit cells in ``tb/models``, and
-ran it on the RTL of commit e1c8b3f. The build takes about a minute and the
-twelve runs 5.6 s together. Poppy runs the same bench with the same results.
+ran it on the RTL of commit d938441. The build takes about half a minute and the
+twelve runs 8.2 s together. Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -212,69 +212,119 @@ twelve runs 5.6 s together. Poppy runs the same bench with the same results.
      - result
      - figures
    * - ``workload``
-     - 0.29
+     - 0.56
      - pass
      - ``requests_per_cycle`` 1.818
    * - ``latency``
-     - 0.06
+     - 0.10
      - pass
      - ``uncontended_latency_cycles`` 8
    * - ``idle``
-     - 0.06
-     - pass
-     -
-   * - ``quarter``
-     - 0.13
-     - pass
-     - ``quarter_requests_per_cycle`` 0.493
-   * - ``hazards``
-     - 0.11
-     - fail
-     -
-   * - ``maps``
-     - 0.19
-     - pass
-     -
-   * - ``walks``
-     - 2.95
-     - fail
-     -
-   * - ``fallback``
-     - 0.78
-     - fail
-     - ``hover_requests_per_cycle`` 1.814, ``walk_requests_per_cycle`` 1.705
-   * - ``backpressure``
-     - 0.17
-     - pass
-     -
-   * - ``ecc``
      - 0.09
      - pass
      -
-   * - ``resets``
+   * - ``quarter``
      - 0.19
+     - pass
+     - ``quarter_requests_per_cycle`` 0.493
+   * - ``hazards``
+     - 0.15
+     - pass
+     -
+   * - ``maps``
+     - 0.29
+     - pass
+     -
+   * - ``walks``
+     - 3.74
+     - pass
+     -
+   * - ``fallback``
+     - 1.09
+     - pass
+     - ``hover_requests_per_cycle`` 1.812, ``walk_requests_per_cycle`` 1.707
+   * - ``backpressure``
+     - 0.27
+     - pass
+     -
+   * - ``ecc``
+     - 0.15
+     - pass
+     -
+   * - ``resets``
+     - 0.28
      - pass
      -
    * - ``models``
-     - 0.57
+     - 1.01
      - pass
      -
 
-The three failures share one symptom at the grant. Two decisions for one bank
-appear in the same cycle on both ports, with both ports idle the cycle before.
-With each decision seven cycles after its grant, both ports took the bank in
-one cycle. Otherwise one decision took longer than seven cycles. In the same
-runs a port sometimes takes a request while its skid register should still be
-full. In ``fallback`` at 5694 ns, port 0's request ``0x5a5404afd57fb`` was granted
-at cycle 5686, ``0x5a0ff68e99b84`` waited behind it in the skid register, and the
-port took ``0x80df14c96d52e`` at cycle 5685. After an error on a set the model no
-longer knows that set's state, so it stops judging the set until the next reset,
-and each fault is reported at its root. The sign-off command accepts one list of
-open items, so the failing runs belong in ``signoff/pending``.
+The sign-off bench check builds the bench itself and passes 16 of 16 items in
+58 s, build included. Its own build reports ``requests_per_cycle`` 1.81,
+``quarter_requests_per_cycle`` 0.521, ``hover_requests_per_cycle`` 1.821 and
+``walk_requests_per_cycle`` 1.719.
 
-The sign-off bench check builds the bench itself and runs the listed plusargs in
-78 s, build included. It finds the same three failures, and its checks of the
-clock periods, the reset and the single ``dut`` instance pass.
+Late decisions behind the other port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to commit dde70b4, ``hazards``, ``walks`` and ``fallback`` failed. Two
+decisions for one bank appeared in the same cycle on both ports with both ports
+idle the cycle before, and a port seemed to take a request while its skid
+register was full::
+
+   ERROR at 5504.500 ns (cycle 5504): both ports left the hash stage for bank 3 in one cycle (0xac0be54bf6194, 0x689323a49a1bb)
+   ERROR at 5620.500 ns (cycle 5620): port 0 accepted 0x689323a49a1b9 while 0xb283ccc2b2193 waited in its skid register
+   BENCH FAIL hazards: 16 errors
+
+After an error on a set the model no longer knows that set's state, so it stops
+judging the set until the next reset, and each fault is reported at its root.
+The scheduler and the skid register were right, and the decisions were late.
+In ``hazards`` port 0 was granted bank 3 at cycle 5494 and port 1 at 5495, and
+port 1's ``0x689323a49a1bb`` lies on the line of port 0's ``0x689323a49a196``.
+Port 0's decision was accepted from its output register at 5502. Port 1's queue
+read the blocker mask of its head before that edge, so the head stayed in the
+queue a cycle longer and its decision appeared at 5504, eight cycles after its
+grant. The decisions queued behind it slipped with it. In ``fallback`` the same
+delay struck port 1 twice and then held port 0's ``0x5a5404afd57fb`` to 5694,
+two cycles late. Its skid follower had in fact moved up at 5685.
+
+The head of the queue now moves into the output register when its only blocker
+is the other port's output register, and ``dec_valid`` is held low there until
+that decision is accepted. The decision then leaves on the next edge, exactly
+seven cycles after its grant when ``dec_ready`` is high. The other port's
+``dec_ready`` stays off the queue pop, because it already drives the worst path
+before repair, to the blocker masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - dde70b4
+     - d938441
+   * - ``hazards``
+     - fail, 13 same-bank pairs and 3 skid errors
+     - pass
+   * - ``walks``
+     - fail, 2 same-bank pairs
+     - pass
+   * - ``fallback``
+     - fail, 4 same-bank pairs and 8 skid errors
+     - pass
+   * - ``hover_requests_per_cycle``, ``walk_requests_per_cycle``
+     - 1.814, 1.705
+     - 1.812, 1.707
+   * - worst slack at synthesis, before repair
+     - -152 ps
+     - -156 ps
+   * - total negative slack at synthesis, before repair
+     - -15.5 ns
+     - -8.5 ns
+
+The path from ``dec_ready`` through the pop to the other port's blocker masks
+keeps its eight cells, with one more input on its AND gate. The three failing
+runs also pass in Poppy and under three more seeds in Verilator. Coverage,
+mutants and the gate-level runs have not been repeated on this RTL.
 
 Routing, snoop vectors, recalls, walks, registers, error counts and AHB-Lite
 responses matched the model in every other respect.
