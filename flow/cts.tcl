@@ -211,6 +211,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 check_supplies

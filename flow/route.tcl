@@ -21,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+restore_port_buffers 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -180,3 +180,45 @@ proc timing_report {stem} {
     report_checks -path_delay min -scene fast -fields {slew cap fanout} >> $stem.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.limits.rpt
 }
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches, and setup repair can take out or go around the one
+# at an input port. Inputs get theirs back here, and with keep set the port buffers are left as they
+# are from then on. An output without a buffer stops the stage.
+proc restore_port_buffers {{keep 0}} {
+    buffer_ports -inputs
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set buffers {}
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            if {$input != [$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend buffers [$inst getName]
+            } elseif {![regexp {^TIE} $master]} {
+                lappend bare [$bterm getName]
+            }
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength [lsort -unique $bare]] ports meet logic without a buffer, such as [lrange [lsort -unique $bare] 0 4]"
+    }
+    if {$keep} {
+        set_dont_touch [get_cells [lsort -unique $buffers]]
+    }
+    puts "[llength [lsort -unique $buffers]] port buffers"
+}
