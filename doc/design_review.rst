@@ -206,28 +206,32 @@ Each is now settled in the Interface specification.
        without snooping the home cluster, so old data could be read.
      - Every diverted request sets the home cluster's bit in its snoop
        vector.
-     - ``hazards``
-     - Fixed in the specification. RTL and test in progress.
+     - ``fallback``
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
    * - 2
      - A line waiting in the recall queue was invisible to lookups, so a
        request could read old data before the recall reached the cluster.
      - Lookups are compared with queued and newly pushed recalls and take in
        their owners. The mesh orders an accepted recall before later
        decisions on that line.
-     - ``hazards``
-     - Fixed in the specification. RTL and test in progress.
+     - ``hazards``, ``models``
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
    * - 3
      - A diverted allocation whose global slice fell in the requester's own
        cluster was never tracked, so it was never recalled.
      - Every diverted allocating request updates the shadow.
-     - ``walks``
-     - Fixed in the specification. RTL and test in progress.
+     - ``fallback``
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
    * - 4
      - A diverted allocation that merged into an existing entry kept the old
        fallback tag, so the fallback walk skipped the line.
      - A merge writes the request's fallback tag when it is valid.
-     - ``walks``
-     - Fixed in the specification. RTL and test in progress.
+     - ``fallback``
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
    * - 5
      - Steady traffic to one bank could refuse the walker every cycle and stop
        a walk indefinitely.
@@ -236,12 +240,14 @@ Each is now settled in the Interface specification.
        256 x (34 + N) cycles at the pace of one read in 16 cycles, plus recall
        back-pressure.
      - ``walks``
-     - Fixed in the specification. RTL and test in progress.
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
    * - 6
      - A write after a double-bit error dropped the damaged entry, so a
        detected error turned into stale data.
      - A ``LOST`` bit, set by that write and kept by every write, makes misses
        in the set report all four clusters until software clears it through
        the diagnostic window after a flush.
-     - ``ecc``
-     - Fixed in the specification. RTL and test in progress.
+     - ``ecc``, ``models``
+     - Fixed in the specification and the RTL. The run passes at commit
+       a94ff43.
