@@ -1,78 +1,78 @@
 # Written by flow/grid.tcl from the bump array of the power grid.
 [power]
 sources.VDD = [
-    ["M9", 24.384, 7.070],
-    ["M9", 24.384, 15.070],
-    ["M9", 24.384, 23.070],
-    ["M9", 14.784, 7.070],
-    ["M9", 14.784, 15.070],
-    ["M9", 14.784, 23.070],
-    ["M9", 24.384, 107.070],
-    ["M9", 24.384, 115.070],
-    ["M9", 24.384, 123.070],
-    ["M9", 14.784, 107.070],
-    ["M9", 14.784, 115.070],
-    ["M9", 14.784, 123.070],
-    ["M9", 74.784, 57.070],
-    ["M9", 74.784, 65.070],
-    ["M9", 74.784, 73.070],
-    ["M9", 63.584, 57.070],
-    ["M9", 63.584, 65.070],
-    ["M9", 63.584, 73.070],
-    ["M9", 124.784, 7.070],
-    ["M9", 124.784, 15.070],
-    ["M9", 124.784, 23.070],
-    ["M9", 113.584, 7.070],
-    ["M9", 113.584, 15.070],
-    ["M9", 113.584, 23.070],
-    ["M9", 124.784, 107.070],
-    ["M9", 124.784, 115.070],
-    ["M9", 124.784, 123.070],
-    ["M9", 113.584, 107.070],
-    ["M9", 113.584, 115.070],
-    ["M9", 113.584, 123.070],
-    ["M9", 174.784, 57.070],
-    ["M9", 174.784, 65.070],
-    ["M9", 174.784, 73.070],
-    ["M9", 163.584, 57.070],
-    ["M9", 163.584, 65.070],
-    ["M9", 163.584, 73.070],
+    ["M9", 24.600, 7.070],
+    ["M9", 24.600, 15.070],
+    ["M9", 24.600, 23.070],
+    ["M9", 15.000, 7.070],
+    ["M9", 15.000, 15.070],
+    ["M9", 15.000, 23.070],
+    ["M9", 24.600, 107.070],
+    ["M9", 24.600, 115.070],
+    ["M9", 24.600, 123.070],
+    ["M9", 15.000, 107.070],
+    ["M9", 15.000, 115.070],
+    ["M9", 15.000, 123.070],
+    ["M9", 75.000, 57.070],
+    ["M9", 75.000, 65.070],
+    ["M9", 75.000, 73.070],
+    ["M9", 63.800, 57.070],
+    ["M9", 63.800, 65.070],
+    ["M9", 63.800, 73.070],
+    ["M9", 125.000, 7.070],
+    ["M9", 125.000, 15.070],
+    ["M9", 125.000, 23.070],
+    ["M9", 113.800, 7.070],
+    ["M9", 113.800, 15.070],
+    ["M9", 113.800, 23.070],
+    ["M9", 125.000, 107.070],
+    ["M9", 125.000, 115.070],
+    ["M9", 125.000, 123.070],
+    ["M9", 113.800, 107.070],
+    ["M9", 113.800, 115.070],
+    ["M9", 113.800, 123.070],
+    ["M9", 175.000, 57.070],
+    ["M9", 175.000, 65.070],
+    ["M9", 175.000, 73.070],
+    ["M9", 163.800, 57.070],
+    ["M9", 163.800, 65.070],
+    ["M9", 163.800, 73.070],
 ]
 sources.VSS = [
-    ["M9", 29.184, 57.070],
-    ["M9", 29.184, 65.070],
-    ["M9", 29.184, 73.070],
-    ["M9", 19.584, 57.070],
-    ["M9", 19.584, 65.070],
-    ["M9", 19.584, 73.070],
-    ["M9", 80.384, 7.070],
-    ["M9", 80.384, 15.070],
-    ["M9", 80.384, 23.070],
-    ["M9", 69.184, 7.070],
-    ["M9", 69.184, 15.070],
-    ["M9", 69.184, 23.070],
-    ["M9", 80.384, 107.070],
-    ["M9", 80.384, 115.070],
-    ["M9", 80.384, 123.070],
-    ["M9", 69.184, 107.070],
-    ["M9", 69.184, 115.070],
-    ["M9", 69.184, 123.070],
-    ["M9", 130.384, 57.070],
-    ["M9", 130.384, 65.070],
-    ["M9", 130.384, 73.070],
-    ["M9", 119.184, 57.070],
-    ["M9", 119.184, 65.070],
-    ["M9", 119.184, 73.070],
-    ["M9", 180.384, 7.070],
-    ["M9", 180.384, 15.070],
-    ["M9", 180.384, 23.070],
-    ["M9", 169.184, 7.070],
-    ["M9", 169.184, 15.070],
-    ["M9", 169.184, 23.070],
-    ["M9", 180.384, 107.070],
-    ["M9", 180.384, 115.070],
-    ["M9", 180.384, 123.070],
-    ["M9", 169.184, 107.070],
-    ["M9", 169.184, 115.070],
-    ["M9", 169.184, 123.070],
+    ["M9", 29.400, 57.070],
+    ["M9", 29.400, 65.070],
+    ["M9", 29.400, 73.070],
+    ["M9", 19.800, 57.070],
+    ["M9", 19.800, 65.070],
+    ["M9", 19.800, 73.070],
+    ["M9", 80.600, 7.070],
+    ["M9", 80.600, 15.070],
+    ["M9", 80.600, 23.070],
+    ["M9", 69.400, 7.070],
+    ["M9", 69.400, 15.070],
+    ["M9", 69.400, 23.070],
+    ["M9", 80.600, 107.070],
+    ["M9", 80.600, 115.070],
+    ["M9", 80.600, 123.070],
+    ["M9", 69.400, 107.070],
+    ["M9", 69.400, 115.070],
+    ["M9", 69.400, 123.070],
+    ["M9", 130.600, 57.070],
+    ["M9", 130.600, 65.070],
+    ["M9", 130.600, 73.070],
+    ["M9", 119.400, 57.070],
+    ["M9", 119.400, 65.070],
+    ["M9", 119.400, 73.070],
+    ["M9", 180.600, 7.070],
+    ["M9", 180.600, 15.070],
+    ["M9", 180.600, 23.070],
+    ["M9", 169.400, 7.070],
+    ["M9", 169.400, 15.070],
+    ["M9", 169.400, 23.070],
+    ["M9", 180.600, 107.070],
+    ["M9", 180.600, 115.070],
+    ["M9", 180.600, 123.070],
+    ["M9", 169.400, 107.070],
+    ["M9", 169.400, 115.070],
+    ["M9", 169.400, 123.070],
 ]
