@@ -163,21 +163,33 @@ Runs
        a stopped decision port; order and payloads
      - R5
    * - ``ecc``
-     - single errors in a data and a check bit, double errors in data and check
-       bits, a ``STATE`` of 3, through ``DIAG_WDATA`` and ``DIAG_FLIP``;
-       ``DIAG_CMD`` rules; traffic afterwards
-     - corrected hits; one count for each lookup that reads the word and none
-       for a forwarded one; all clusters on a double error; ``LOST`` after the
-       next write, until a diagnostic write; raw words read back
+     - every slice taken to 255 by decisions on both ports in one cycle and by
+       single credits; in every bank, a single error at each of the 64
+       codeword bits followed by a hit that leaves the entry as it was, and shared and
+       unique allocations by one cluster that change only ``STATE``, also in
+       a set marked ``LOST``; single errors in a data and a check bit, double
+       errors in data and check bits, a ``STATE`` of 3, through ``DIAG_WDATA``
+       and ``DIAG_FLIP``; ``DIAG_CMD`` rules; traffic afterwards
+     - ``OCCUPANCY`` saturating at 255 from 253, 254 and 255, and
+       ``CLUSTER_SUM``; corrected hits with the snoop vector of the clean word,
+       the word read back still holding its error because the SRAM was not
+       written, ``SEC_COUNT`` of 64 in each bank; one count
+       for each lookup that reads the word and none for a forwarded one; all
+       clusters on a double error; ``LOST`` after the next write, until a
+       diagnostic write; raw words read back
      - m10, second review case 6
    * - ``resets``
      - ``rst_n`` alone during traffic and during a transfer waiting for its
        answer; ``hresetn`` alone during traffic and during a transfer; each in
-       idle too; an access in the first cycle after each reset
+       idle too; an access in the first cycle after each reset; ``hresetn``
+       while a read waits for its answer, then writes and reads of different
+       registers back to back from the first cycle after the release
      - ports idle at once under ``rst_n``; ERROR for transfers during it;
        register values after each reset, maps kept, ``INIT_DONE`` within 300
        cycles, no acceptance before ``CTRL.ENABLE``; AHB-Lite idle during
-       ``hresetn``, the first transfer after it accepted, routing unaffected
+       ``hresetn``, the first transfer after it accepted, routing unaffected,
+       OKAY and the right data for every transfer after ``hresetn`` and no
+       trace of the cut read
      - R2, R3, m7, m8
    * - ``models``
      - the directed scenarios of the Protocol models, on the addresses A, B and
@@ -190,7 +202,9 @@ Runs
        one bank
      - the snoop vectors, entries read back through the diagnostic window,
        recall owners, causes and order, and the walk bound that the scenarios
-       name
+       name; no cluster trigger, walk or recall before 4,096 cycles out of
+       fallback and a trigger by 4,400; an unloaded walk lasting at least
+       4,000 cycles, since each bank is read at most once in 16 cycles
      - Protocol models, message model findings 1 to 4 and review cases 1 to 3
 
 R8 to R11 are layout findings and are covered by flow runs, not by the
@@ -340,3 +354,9 @@ seen in Poppy, since Verilator has two states. The bench's own bounds (tie
 counts, recall counts, throughput floors, the walk limits) were seen to fail with
 a deliberately wrong expected value. The grant checks were seen to fail on the
 RTL itself.
+
+The directed checks added to ``ecc``, ``resets`` and ``models`` for occupancy
+saturation, single errors in every codeword bit, allocations that change only
+``STATE``, transfers after ``hresetn``, the dwell and the walker pace were each
+seen to fail with a wrong expected value or an inverted condition in a scratch
+copy of the bench.

@@ -1815,7 +1815,25 @@ module snc_router_tb;
       cycles(8);
       if (model.dwell_start[0] < 0)
         fail("cluster 0 did not leave fallback when its threshold was raised");
-      wait_dwell(0);
+
+      // no trigger and no walk before the dwell has run its 4096 cycles
+      begin
+        longint left;
+        longint seen_at;
+        left = model.dwell_start[0];
+        seen_at = -1;
+        while (seen_at < 0 && cycle - left < 4400) begin
+          poll_status(status);
+          if (status[8] || status[1] || recall_of(a, rmark) != null)
+            seen_at = cycle;
+          else
+            cycles(20);
+        end
+        if (seen_at < 0)
+          fail($sformatf("no trigger of cluster 0 within %0d cycles of leaving fallback", cycle - left));
+        else if (seen_at - left < 4096 - 30)
+          fail($sformatf("cluster 0 triggered after only %0d cycles out of fallback", seen_at - left));
+      end
       wait_walks(256 * (34 + model.banks) + 500, took);
       settle();
       expect_recall(a, rmark, 4'b0010, 2'd1, "end of cluster 0's fallback");
@@ -1827,6 +1845,8 @@ module snc_router_tb;
       expect_entry(a, 4'b0001, 0, 3'b000, "A from cluster 0 under SNC routing");
       reg_write(REG_CTRL, 32'h3);
       wait_walks(256 * (34 + model.banks) + 500, took);
+      if (took < 4000)
+        fail($sformatf("a walk without traffic ended after %0d cycles, faster than one read in 16 cycles a bank", took));
       settle();
       expect_recall(a, rmark, 4'b0001, 2'd0, "switch to flat routing");
       rmark = recall_log.size();
@@ -1892,6 +1912,29 @@ module snc_router_tb;
         fail($sformatf("diagnostic read of line 0x%h gives 0x%h, expected 0x%h", line, {high, low}, model.diag_rdata));
     endtask
 
+    task automatic expect_word(input logic [45:0] line, input entry_t e, input string what,
+                               input logic [63:0] flip = '0);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_write(REG_DIAG_SEL, {20'b0, 4'(model.set_id(line) / 256), line[7:0]});
+      reg_write(REG_DIAG_CMD, 32'd1);
+      reg_read(REG_DIAG_RDATA0, low);
+      reg_read(REG_DIAG_RDATA1, high);
+      if ({high, low} !== (encode(e) ^ flip))
+        fail($sformatf("%s: the word reads 0x%h, expected 0x%h", what, {high, low}, encode(e) ^ flip));
+    endtask
+
+    function automatic logic [45:0] line_to_slice(int bank, int slice);
+      logic [45:0] line;
+      bit found;
+      found = 0;
+      for (int tries = 0; tries < 10000 && !found; tries++) begin
+        line = line_at(bank, $urandom_range(255));
+        found = fold(line, 5) == slice;
+      end
+      return line;
+    endfunction
+
     // A line in the bank and set whose global slice lies in none of the clusters given.
     function automatic logic [45:0] line_apart(int bank, int set_index, logic [3:0] clusters);
       logic [45:0] line;
@@ -1921,6 +1964,7 @@ module snc_router_tb;
     endtask
 
     task automatic test_ecc();
+      int saturation_steps [6] = '{2, -1, 2, -1, 2, 2};   // +2 pairs and single credits from 252
       logic [45:0] a;
       logic [45:0] b;
       logic [45:0] c;
@@ -1928,6 +1972,47 @@ module snc_router_tb;
       int bank;
       start_router(0, MAP_FLAT);
       bank = $urandom_range(model.banks - 1);
+
+      // every slice saturated at 255 by decisions on both ports in one cycle
+      for (int slice = 0; slice < 32; slice++) begin
+        int expected;
+        repeat (4) begin
+          credit_pulse[slice] = 1'b1;
+          cycles(1);
+        end
+        for (int k = 0; k < 126; k++) begin
+          offer(0, lookup_of(line_to_slice(k % model.banks, slice)));
+          offer(1, lookup_of(line_to_slice((k + model.banks / 2) % model.banks, slice)));
+        end
+        wait_quiet();
+        expected = 252;
+        foreach (saturation_steps[k]) begin
+          if (saturation_steps[k] < 0) begin
+            credit_pulse[slice] = 1'b1;
+            expected = expected - 1;
+            cycles(4);
+          end else begin
+            int mark;
+            mark = decision_log.size();
+            offer(0, lookup_of(line_to_slice(0, slice)));
+            offer(1, lookup_of(line_to_slice(model.banks - 1, slice)));
+            wait_quiet();
+            cycles(4);
+            if (decision_log.size() != mark + 2 || decision_log[mark].t_accept != decision_log[mark + 1].t_accept)
+              fail("the two decisions of a pair were not accepted in one cycle");
+            expected = expected + 2 > 255 ? 255 : expected + 2;
+          end
+          reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'(expected), $sformatf(" (OCCUPANCY[%0d], step %0d)", slice, k));
+          reg_check(REG_CLUSTER_SUM + 12'(4 * (slice / 8)), 32'(model.cluster_sum(slice / 8)),
+                    $sformatf(" (CLUSTER_SUM[%0d], step %0d)", slice / 8, k));
+        end
+        repeat (260) begin
+          credit_pulse[slice] = 1'b1;
+          cycles(1);
+        end
+        reg_check(REG_OCCUPANCY + 12'(4 * slice), 32'h0, " after draining the saturated slice");
+      end
+
 
       // single error in a data bit: corrected, counted for each lookup, cleared by a write
       a = line_apart(bank, 17, 4'b0010);
@@ -2002,6 +2087,62 @@ module snc_router_tb;
       reg_write(REG_DIAG_CMD, 32'd2, 1);
       reg_write(REG_DIAG_SEL, {20'b0, 4'd15, 8'd3});
       reg_write(REG_DIAG_CMD, 32'd1, 1);
+
+      // every single-bit error in every bank, corrected on a hit that leaves the entry as it was
+      for (int b = 0; b < model.banks; b++) begin
+        logic [63:0] flip;
+        logic [63:0] written;
+        entry_t clean;
+        int mark;
+        a = line_apart(b, 40 + b, 4'b0101);
+        written = '1;
+        reg_write(REG_SEC_COUNT, 32'h0);
+        reg_write(REG_DIAG_SEL, {20'b0, 4'(b), a[7:0]});
+        clean = tracked(a, 4'b0100, 2'd1);
+        reg_write(REG_DIAG_WDATA0, clean[31:0]);
+        reg_write(REG_DIAG_WDATA1, {7'b0, clean[56:32]});
+        for (int i = 0; i < 64; i++) begin
+          flip = 64'h1 << i;
+          if (flip[31:0] != written[31:0])
+            reg_write(REG_DIAG_FLIP0, flip[31:0]);
+          if (flip[63:32] != written[63:32])
+            reg_write(REG_DIAG_FLIP1, flip[63:32]);
+          written = flip;
+          reg_write(REG_DIAG_CMD, 32'd2);
+          mark = decision_log.size();
+          one_request(i % 2, flat_update_of(a, 2, 0));
+          expect_snoop(i % 2, a, mark, 4'b0100, 4'b1011, $sformatf("bank %0d, error in bit %0d", b, i));
+          expect_word(a, clean, $sformatf("bank %0d, error in bit %0d", b, i), flip);
+        end
+        reg_check(REG_SEC_COUNT, 64, $sformatf(" after 64 single errors in bank %0d", b));
+        reg_write(REG_DIAG_FLIP1, 32'h0);
+        reg_write(REG_DIAG_FLIP0, 32'h0);
+
+        // allocations that change only STATE, in a clean set and in a set marked LOST
+        a = line_apart(b, 120 + b, 4'b0011);
+        clear_set(a);
+        one_request(0, flat_update_of(a, 0, 0));
+        expect_word(a, tracked(a, 4'b0001, 2'd1), $sformatf("bank %0d, shared allocation", b));
+        one_request(1, flat_update_of(a, 0, 1));
+        expect_word(a, tracked(a, 4'b0001, 2'd2), $sformatf("bank %0d, unique after shared", b));
+        one_request(0, flat_update_of(a, 0, 0));
+        expect_word(a, tracked(a, 4'b0001, 2'd1), $sformatf("bank %0d, shared after unique", b));
+        mark = decision_log.size();
+        one_request(1, flat_update_of(a, 1, 1));
+        expect_snoop(1, a, mark, 4'b0001, 4'b1110, $sformatf("bank %0d, unique request from cluster 1", b));
+        expect_word(a, tracked(a, 4'b0010, 2'd2), $sformatf("bank %0d, unique allocation from cluster 1", b));
+        begin
+          entry_t lost;
+          lost = tracked(a, 4'b0001, 2'd2);
+          lost.lost = 1'b1;
+          diag_write(a, lost, 64'h0);
+          one_request(0, flat_update_of(a, 0, 0));
+          lost.state = 2'd1;
+          expect_word(a, lost, $sformatf("bank %0d, shared allocation in a LOST set", b));
+        end
+        clear_set(a);
+      end
+      reg_write(REG_SEC_COUNT, 32'h0);
 
       // traffic over the injected sets and elsewhere, then the counters once more
       gen_kind = GEN_UNIFORM;
@@ -2102,6 +2243,33 @@ module snc_router_tb;
         fail($sformatf("THRESHOLD[2] reads 0x%h after a write cut by hresetn", data));
       model.threshold[2] = data[10:0];
       cycles(300);
+
+      // hresetn alone while a read waits for its answer, then transfers back to back
+      reg_write(REG_DIAG_FLIP1, 32'hdead_beef);
+      reg_write(REG_DIAG_WDATA0, 32'h600d_cafe);
+      fork
+        ahb_access(0, REG_DIAG_FLIP1, 32'h0, 3'd2, data, error, lo, hi);
+        begin
+          @(negedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (4) @(negedge hclk);
+      ahb_access(1, REG_DIAG_WDATA1, 32'h0123_456, 3'd2, data, error, lo, hi, AHB_RELEASE);
+      if (error)
+        fail("write in the first cycle after hresetn got ERROR");
+      reg_write(REG_DIAG_FLIP0, 32'ha5a5_0f0f);
+      reg_check(REG_DIAG_WDATA1, 32'h0123_456, " written in the first cycle after hresetn");
+      reg_check(REG_DIAG_FLIP0, 32'ha5a5_0f0f, " written after hresetn");
+      reg_check(REG_DIAG_WDATA0, 32'h600d_cafe, " across hresetn");
+      reg_check(REG_CTRL, 32'h1, " after hresetn");
+      reg_write(REG_DIAG_FLIP1, 32'h5a5a_f0f0);
+      reg_check(REG_DIAG_FLIP1, 32'h5a5a_f0f0, " written after hresetn");
+      reg_write(REG_DIAG_WDATA0, 32'h0);
+      reg_write(REG_DIAG_WDATA1, 32'h0);
+      reg_write(REG_DIAG_FLIP0, 32'h0);
+      reg_write(REG_DIAG_FLIP1, 32'h0);
 
       // rst_n alone while idle, with every unit gate closed
       stop_traffic();
