@@ -237,12 +237,18 @@ module snc_shadow_bank
       s3_owner <= s2_owner;
       s3_fb <= s2_fb;
       s3_data <= (s2_kind == KIND_DIAG_READ) ? sram_rdata[ENTRY_WIDTH-1:0] : corrected;
-      s3_check <= sram_rdata[CODE_WIDTH-1:ENTRY_WIDTH];
       s3_single <= single_error;
       s3_double <= double_error;
       s3_forward_write <= s3_valid & ((s3_kind == KIND_PORT0) | (s3_kind == KIND_PORT1) | (s3_kind == KIND_WALK))
                         & (s3_set == s2_set);
       s3_forward_last <= s4_valid & s4_forward & (s4_set == s2_set);
+    end
+  end
+
+  // Check bits of the raw word, kept for a diagnostic read only
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_kind == KIND_DIAG_READ) begin
+      s3_check <= sram_rdata[CODE_WIDTH-1:ENTRY_WIDTH];
     end
   end
 
@@ -323,17 +329,34 @@ module snc_shadow_bank
       s4_write <= next_write;
       s4_set <= s3_set;
       s4_entry <= next_entry;
-      s4_check <= s3_check;
       op_source <= s3_kind[1:0];
       s4_port <= s3_port;
-      result_snoop <= (hit ? view_owners : 4'd0) | {4{view_lost}};
       s4_push <= next_push;
-      push_line <= {view_tag, s3_set};
-      push_owners <= view_owners;
-      push_cause <= s3_walk ? (walk_mode ? CAUSE_MODE : CAUSE_FALLBACK) : CAUSE_DISPLACEMENT;
       s4_sec <= (s3_port | s3_walk) & ~forwarded & s3_single;
       s4_ded <= (s3_port | s3_walk) & ~forwarded & s3_double;
       s4_diag <= s3_kind == KIND_DIAG_READ;
+    end
+  end
+
+  // Snoop result of a port lookup
+  always_ff @(posedge clk) begin
+    if (s3_valid & s3_port) begin
+      result_snoop <= (hit ? view_owners : 4'd0) | {4{view_lost}};
+    end
+  end
+
+  // Only updates and walker reads can push, so the recall fields load for them alone.
+  always_ff @(posedge clk) begin
+    if (s3_valid & ((s3_port & s3_update) | s3_walk)) begin
+      push_line <= {view_tag, s3_set};
+      push_owners <= view_owners;
+      push_cause <= s3_walk ? (walk_mode ? CAUSE_MODE : CAUSE_FALLBACK) : CAUSE_DISPLACEMENT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && s3_kind == KIND_DIAG_READ) begin
+      s4_check <= s3_check;
     end
   end
 
