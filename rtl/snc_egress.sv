@@ -63,6 +63,7 @@ module snc_egress
   logic [3:0]       used_next;
   logic             enable_q;
 
+  logic             return_valid;
   logic [3:0]       return_snoop;
   logic [3:0]       return_next;
   logic [WIDTH-1:0] join_word;
@@ -106,17 +107,22 @@ module snc_egress
   assign clock_enable = enable_q | rst;
 
   // SNOOP RETURN
+  // Every lookup returns its result in the cycle before its join.
   always_comb begin
+    return_valid = 1'b0;
     return_next = 4'd0;
     for (int b = 0; b < SHADOW_BANKS; b++) begin
       if (bank_result_valid[b] && bank_result_port[b] == PORT) begin
+        return_valid = 1'b1;
         return_next = return_next | bank_result_snoop[4*b +: 4];
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    return_snoop <= return_next;
+    if (return_valid) begin
+      return_snoop <= return_next;
+    end
   end
 
   // JOIN
@@ -143,11 +149,12 @@ module snc_egress
     return next;
   endfunction
 
+  // An empty mask stays empty, so only a mask with a bit set has to follow.
   for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_blockers
     always_ff @(posedge gated_clk) begin
       if (join_valid && write_pointer == 4'(i)) begin
         blockers[i] <= follow(join_blockers);
-      end else begin
+      end else if (|blockers[i]) begin
         blockers[i] <= follow(blockers[i]);
       end
     end
