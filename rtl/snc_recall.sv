@@ -167,6 +167,8 @@ module snc_recall
   // Each bank reads the current set once, at most one read in 16 cycles, and
   // only with a free queue entry. After 16 consecutive refused cycles the
   // bank's next slot is forced. A cycle without a request breaks the run.
+  // Pace and refusals are read only during a walk and cleared at its start,
+  // so they hold between walks.
   for (genvar b = 0; b < SHADOW_BANKS; b++) begin : g_walker
     assign walker_want[b] = walk_reading & ~bank_done[b] & (pace[b] == 4'd0) & (recall_free != 5'd0);
     assign walker_force[b] = walker_want[b] & (refused[b] == 5'(REFUSALS));
@@ -178,7 +180,7 @@ module snc_recall
       end else if (walker_grant[b]) begin
         pace[b] <= 4'(PACE - 1);
         refused[b] <= 5'd0;
-      end else begin
+      end else if (walk_reading) begin
         if (pace[b] != 4'd0) begin
           pace[b] <= pace[b] - 4'd1;
         end
@@ -401,7 +403,7 @@ module snc_recall
       rcl_cause <= entry_cause[head];
       out_wait0 <= count_down(entry_wait0[head], decision_fire[0]);
       out_wait1 <= count_down(entry_wait1[head], decision_fire[1]);
-    end else begin
+    end else if (out_valid) begin
       out_wait0 <= count_down(out_wait0, decision_fire[0]);
       out_wait1 <= count_down(out_wait1, decision_fire[1]);
     end
