@@ -68,12 +68,11 @@ module snc_sched
   logic [SHADOW_BANKS-1:0] reserved3;
   logic [SHADOW_BANKS-1:0] reserved4;
 
-  // banks granted one to five cycles ago
+  // banks granted one to four cycles ago
   logic [SHADOW_BANKS-1:0] granted1;
   logic [SHADOW_BANKS-1:0] granted2;
   logic [SHADOW_BANKS-1:0] granted3;
   logic [SHADOW_BANKS-1:0] granted4;
-  logic [SHADOW_BANKS-1:0] granted5;
   logic [SHADOW_BANKS-1:0] bank_enable_q;
 
   logic [1:0]              held_q;
@@ -211,7 +210,6 @@ module snc_sched
       granted2 <= '0;
       granted3 <= '0;
       granted4 <= '0;
-      granted5 <= '0;
       bank_enable_q <= '0;
       held_q <= 2'b00;
       tie_loser <= 1'b0;
@@ -225,8 +223,7 @@ module snc_sched
       granted2 <= granted1;
       granted3 <= granted2;
       granted4 <= granted3;
-      granted5 <= granted4;
-      bank_enable_q <= banks_now | granted1 | granted2 | granted3 | granted4 | granted5;
+      bank_enable_q <= banks_now | granted1 | granted2 | granted3 | granted4;
       held_q <= slot_request & ~slot_grant;
       if (bank_tie) begin
         tie_loser <= ~prefer1;
@@ -234,6 +231,9 @@ module snc_sched
     end
   end
 
+  // A bank operation loads its read stage on the edge after the grant and its
+  // last entry with the write four edges later, so the gate is open for those
+  // five edges only.
   assign bank_clock_enable = bank_enable_q | {SHADOW_BANKS{rst}};
 
   // INITIALIZATION
@@ -362,7 +362,7 @@ module snc_sched
     end else begin
       enable_q <= (|slot_request_next) | (|slot_request) | init_active | walk_start | walk_active
                 | map_request | diag_request | (map_state != MAP_IDLE) | (diag_state != DIAG_IDLE)
-                | (|banks_now) | (|granted1) | (|granted2) | (|granted3) | (|granted4) | (|granted5);
+                | (|banks_now) | (|granted1) | (|granted2) | (|granted3) | (|granted4);
     end
   end
 
