@@ -28,6 +28,7 @@ module snc_monitor (
   logic        event_q;
   logic        sum_pending;
   logic [3:0]  fallback_seen;
+  logic        count_rst;
 
   // EVENT SAMPLERS
   // Credits and accepted decisions arrive without warning, so they are
@@ -47,6 +48,16 @@ module snc_monitor (
   end
 
   assign event_q = (|credit_q) | (|fire_q);
+
+  // COUNTER RESET
+  // The counters and sums take the reset a cycle late, from a register of their
+  // own. The reset itself reaches their load enables through the test-mode
+  // bypass of the reset synchronizer, which carries a timing exception, so
+  // synthesis would give them no clock gates. No event is pending in the cycle
+  // after a reset ends, so they leave reset with the rest of the unit.
+  always_ff @(posedge clk) begin
+    count_rst <= rst;
+  end
 
   // OCCUPANCY COUNTERS
   // A counter moves by one step down, one up or two up. The steps that
@@ -76,7 +87,7 @@ module snc_monitor (
     assign step_up_twice[s] = hit0 & hit1 & ~credit_q[s] & ~full & ~nearly_full;
 
     always_ff @(posedge gated_clk) begin
-      if (rst) begin
+      if (count_rst) begin
         occupancy[8*s +: 8] <= '0;
       end else if (step_down[s]) begin
         occupancy[8*s +: 8] <= count - 8'd1;
@@ -112,7 +123,7 @@ module snc_monitor (
     logic [11:0] dwell_count;
 
     always_ff @(posedge gated_clk) begin
-      if (rst) begin
+      if (count_rst) begin
         up_count <= '0;
         down_count <= '0;
         cluster_sum[11*c +: 11] <= '0;
