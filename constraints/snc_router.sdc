@@ -61,7 +61,14 @@ set_output_delay {*}$bus_outside -max 1250 $ahb_outputs
 set_output_delay {*}$bus_outside -min 0 $ahb_outputs
 
 # CLOCK CROSSINGS
-set clk_registers [all_registers -clock clk]
+# On the clk side only the bridge and the reset synchronizer meet hclk, and only their registers are
+# named. Synthesis leaves a register that an exception names without a clock gate.
+set clk_registers {}
+foreach register [all_registers -clock clk] {
+    if {[regexp {^u_(bridge|reset_sync)[./]} [get_full_name $register]]} {
+        lappend clk_registers $register
+    }
+}
 set hclk_registers [all_registers -clock hclk]
 
 # The bridge's toggles pass two-flop synchronizers and its words are held while the toggles travel,
