@@ -50,7 +50,7 @@ def read_pins(path, top):
         statement = statement.strip()
         if not statement or re.match(r"^(input|output|inout|wire|assign|supply0|supply1)\b", statement):
             continue
-        match = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        match = re.match(r"^(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
         if not match:
             raise ValueError(f"{path}: cannot read '{statement[:80]}'")
         instance = match.group(2).lstrip("\\")

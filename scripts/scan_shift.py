@@ -105,7 +105,7 @@ def read_ports(path, top):
         for name in names.split(","):
             ports[name.strip()] = (direction, width)
     masters = {}
-    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
+    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
         masters[name.lstrip("\\")] = master
     return ports, masters
 
