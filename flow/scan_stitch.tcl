@@ -317,7 +317,27 @@ foreach chain $chains {
 }
 close $records
 
-# Constants that drove the scan outputs and now drive nothing go.
+# INFERRED CLOCK GATES
+# Synthesis ties the test enable of each clock gate that it infers to a constant. These pins join the
+# scan enable tree below, so that shift opens every gate.
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$net eq $scan_enable || ($driver ne "" && ![regexp {^TIE} [[[$driver getInst] getMaster] getName]])} {
+            continue
+        }
+        dict set tie_nets $net 1
+        $test_enable disconnect
+    }
+    lappend gate_enables [concat [list $test_enable] [location $inst]]
+}
+
+# Constants that drove the scan outputs or the gates' test enables and now drive nothing go.
 dict for {net _} $tie_nets {
     if {$net eq "NULL"} {
         continue
