@@ -12,7 +12,9 @@ read_liberty {*}$::env(SYNTH_MACRO_LIBERTY)
 # CELL CHOICE
 # Every flop must map to DFFHQN, whose scan twin is SDFH, so flops without a twin (DFFHQx4, DFFLQx4),
 # latches and the reset flop are barred. The reset synchronizer instantiates its flops and keeps them.
+# Inferred clock gates take the cell of the unit gates and no other.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+unset_dont_use ICGx1_ASAP7_75t_L
 
 # The leakiest flavour counts as this much larger, which holds SLVT near a quarter of the cells.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
@@ -23,6 +25,13 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATING
+# Registers that share a load enable get a gate of their own. The gate's clock pin loads the tree about
+# as much as four flops do, so smaller sets keep their multiplexers. Up to 32 bits share one gate and
+# layout builds the tree behind it, which gives a third as many gates as the gate's own drive would,
+# with no loss of slack.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 32
 
 # SOURCES
 set options {}
@@ -43,6 +52,9 @@ if {[llength $clock_gates]} {
 # SYNTHESIS
 # High effort also builds at medium and keeps the better, here 7% fewer cells for about a minute more.
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# The equivalence check needs the hints on gated registers beside the stages.
+write_hints $out/hints
 
 # REPORTS
 report_results > $out/results.txt

@@ -73,7 +73,7 @@ $(SYNTH_DIR)/inputs.sha256: tools_always
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(SYNTH_DIR)/stages
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_THREADS='$(TOOL_THREADS)' \
 	SYNTH_LIBERTY='$(strip $(SYNTH_LIBERTY))' SYNTH_MACRO_LIBERTY='$(SYNTH_MACRO_LIBERTY)' \
 	SYNTH_SOURCES='$(SYNTH_SOURCES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
@@ -90,7 +90,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
 EQ_DIR ?= build/$(SYNTH_TOP)/eqcheck/$(EQ_NAME)
-EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_REMOVED_PORTS ?= scan_out
 EQ_CONSTANTS ?= scan_en: 0
 EQ_IGNORED_CELLS ?=
@@ -101,7 +101,7 @@ comma := ,
 quoted_list = [$(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))]
 
 eqcheck: $(EQ_NETLIST)
-	@test -d $(EQ_HINTS) || { echo "eqcheck: no synthesis stages in $(EQ_HINTS)" >&2; exit 1; }
+	@test -f $(EQ_HINTS)/hints.lec || { echo "eqcheck: no synthesis hints in $(EQ_HINTS)" >&2; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)) \
@@ -111,7 +111,7 @@ eqcheck: $(EQ_NETLIST)
 	    || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) $(TOOLS_DIR)/remove_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)) \
 	    $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	cp -rL $(EQ_HINTS) $(EQ_DIR)/in/stages
+	cp -rL $(EQ_HINTS) $(EQ_DIR)/in/hints
 	@grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings \
 	    && echo "eqcheck: the RTL leaves values open (see $(EQ_DIR)/in/ref.findings); EQ_GOLDEN_X=dont_care lets any value pass there" \
 	    || true
