@@ -12,9 +12,9 @@ export BANK_MACRO = fakeram_256x64
 export MAP_MACRO = fakeram7_256x32
 # Keep-out around every macro, x then y. No row is left in it.
 export MACRO_PLACE_HALO = 2.16 2.16
-# The channel is 19 um, not 20, so that the maps and three north pairs with the gaps between them fit
+# The channel is 17 um, not 20, so that the maps and three north pairs with the gaps between them fit
 # a core of 54%. The apron below each pair takes the logic that the channel loses.
-export BANK_CHANNEL = 19
+export BANK_CHANNEL = 17
 export BANK_APRON = 30
 # Space between neighbouring north pairs. The SRAM obstructions on M1 to M4 run to the macro edge, and
 # two of them closer than the wide-metal spacing of M4 (0.072 um) are a spacing fault. Two sites clear
