@@ -360,3 +360,21 @@ saturation, single errors in every codeword bit, allocations that change only
 ``STATE``, transfers after ``hresetn``, the dwell and the walker pace were each
 seen to fail with a wrong expected value or an inverted condition in a scratch
 copy of the bench.
+
+Mutants
+-------
+
+The sign-off command's mutant check on commit b6e981a caught 27 of the 30
+mutants drawn over all modules (bar 26) and 17 of the 20 in control logic (bar
+14). The survivors are weaknesses of the bench, listed here until a test
+catches them:
+
+- an SRAM enable that stays high during reset (``snc_sram_256x64``), which no
+  port shows because the initialization walk rewrites every set,
+- the bridge's own copy of ``hresetn`` stuck at 0, which back-to-back transfers
+  after the reset do not expose,
+- one bit of a recall wait lane stuck at 1 (``snc_recall``),
+- the walker pace compare stuck at 1 and the walker refusal count's reset,
+  which the walk-length check in ``models`` does not yet catch,
+- the dwell compare stuck at 1, which the dwell check in ``models`` does not
+  yet catch.
