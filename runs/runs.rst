@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the layout flow on a fresh build folder, from the commit given. Slacks are the
 flow's own at its last stage: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
-(FF, 0.77 V, 0 C), both on extracted parasitics once the design is routed. Overflow is that of the first
-global route, DRC the router's markers after detailed routing, and the core area comes from the
+(FF, 0.77 V, 0 C), both on extracted parasitics once the design is routed. Overflow counts the gcell
+edges over the adjusted capacity at the first global route (in every run so far each of them still had
+free tracks), DRC the router's markers after detailed routing, and the core area comes from the
 floorplan stage. A run that decided something has a record of its own in this folder.
 
 .. list-table::
@@ -59,4 +60,24 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 1
      - 0
      - 24,548
+     - 2026-12-20
+   * - `gate-order <gate-order.rst>`_
+     - 1440804
+     - views, sign-off layout checks
+     - +5.9
+     - 0
+     - +4.4
+     - 4
+     - 0
+     - 24,548
+     - 2026-12-20
+   * - `port-buffers <port-buffers.rst>`_
+     - 10d3f5c
+     - views, sign-off layout checks
+     - +9.9
+     - 0
+     - +7.0
+     - 54
+     - 0
+     - 24,603
      - 2026-12-20

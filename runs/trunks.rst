@@ -68,4 +68,5 @@ Figures
 The RTL changed between the two runs, so the gain in clock skew is not the trunks' alone. The clock
 tree target reads 306.1 ps of insertion and 29.4 ps of skew at the slow corner against 350 ps and
 80 ps, SLVT is 7.7% of the cells, the unit clock gates stand at most 7.6 um from ``clk``, and all 26
-chains shift. DRC, LVS, IR drop and power were not part of this run.
+chains shift. We ran ``--only drc,lvs`` afterwards on the same GDS, and both passed, with the DRC deck
+on 56 of the die's 280 windows and the SRAMs as black boxes. IR drop and power were not run.
