@@ -161,55 +161,84 @@ dict incr counts $largest [expr {int($spare)}]
 
 # ORDER
 # A hop between flops behind different clock gates crosses two branches of the tree, and hold repair
-# buffered nearly every such hop (1,389 of 1,396 in one run). Each domain is therefore taken gate by
-# gate, from west to east by the centre of each gate's flops, and within a gate in upright strips, up
-# one and down the next. The sequence is then cut into chains of equal length.
-proc clock_gate_of {inst} {
+# buffered nearly every such hop (1,389 of 1,396 in one run). Each domain is therefore taken unit gate by
+# unit gate, from west to east by the centre of each gate's flops. Within a unit, the flops behind one
+# inferred gate stay together, and those groups follow each other in upright strips, up one and down
+# the next, so that the chain does not jump across the unit. The sequence is then cut into chains of
+# equal length.
+
+# The clock gates in front of a clock pin, nearest first
+proc clock_gates_of {inst} {
+    set gates {}
     set iterm [$inst findITerm CLK]
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+        if {[llength [$net getBTerms]]} {
+            break
         }
         set driver [driver_of $net]
         if {$driver eq ""} {
-            return ""
+            break
         }
         set source [$driver getInst]
         set master [[$source getMaster] getName]
         if {[regexp {^ICG} $master]} {
-            return [$source getName]
+            lappend gates [$source getName]
+            set iterm [$source findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set iterm [$source findITerm A]
+        } else {
+            break
         }
-        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-            return ""
-        }
-        set iterm [$source findITerm A]
     }
-    return ""
+    return $gates
+}
+
+# Items {object x y} in upright strips from west to east, up the first strip and down the next.
+proc snake {items strips} {
+    set sorted [lsort -real -index 1 $items]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * [llength $sorted] / $strips}]
+        set last [expr {($strip + 1) * [llength $sorted] / $strips - 1}]
+        set part [lsort -real -index 2 [lrange $sorted $first $last]]
+        if {$strip % 2} {
+            set part [lreverse $part]
+        }
+        lappend order {*}$part
+    }
+    return $order
 }
 
 set chains {}
 dict for {domain flops} $domains {
     set groups {}
+    set units {}
     foreach flop $flops {
-        dict lappend groups [clock_gate_of [lindex $flop 0]] $flop
+        set gates [clock_gates_of [lindex $flop 0]]
+        if {![llength $gates]} {
+            set gates [list $domain]
+        }
+        dict lappend groups [list [lindex $gates end] [lindex $gates 0]] $flop
+        dict lappend units [lindex $gates end] $flop
     }
-    set centres {}
-    dict for {gate members} $groups {
-        lappend centres [concat [list $gate] [centre $members]]
+    set unit_centres {}
+    dict for {unit members} $units {
+        lappend unit_centres [concat [list $unit] [centre $members]]
     }
     set sequence {}
-    foreach item [lsort -real -index 1 $centres] {
-        set members [lsort -real -index 1 [dict get $groups [lindex $item 0]]]
-        set strips [expr {max(1, round(sqrt([llength $members] / 16.0)))}]
-        for {set strip 0} {$strip < $strips} {incr strip} {
-            set first [expr {$strip * [llength $members] / $strips}]
-            set last [expr {($strip + 1) * [llength $members] / $strips - 1}]
-            set part [lsort -real -index 2 [lrange $members $first $last]]
-            if {$strip % 2} {
-                set part [lreverse $part]
+    foreach unit_centre [lsort -real -index 1 $unit_centres] {
+        set unit [lindex $unit_centre 0]
+        set group_centres {}
+        dict for {key members} $groups {
+            if {[lindex $key 0] eq $unit} {
+                lappend group_centres [concat [list $key] [centre $members]]
             }
-            lappend sequence {*}$part
+        }
+        set strips [expr {max(1, round(sqrt([llength $group_centres] / 4.0)))}]
+        foreach group_centre [snake $group_centres $strips] {
+            set members [dict get $groups [lindex $group_centre 0]]
+            lappend sequence {*}[snake $members [expr {max(1, round(sqrt([llength $members] / 16.0)))}]]
         }
     }
 
