@@ -81,3 +81,13 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 0
      - 24,603
      - 2026-12-20
+   * - `clock-gating <clock-gating.rst>`_
+     - 505ec71
+     - final, target scripts
+     - +23.4
+     - 0
+     - +5.4
+     - 54
+     - 0
+     - 23,179
+     - 2026-12-20
