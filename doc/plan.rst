@@ -461,7 +461,9 @@ and the 8-bank outline grows to about 204 x 136 um.
 
 Banks. The banks are placed in facing pairs along the north and east edges.
 The two macros of a pair are mirrored (MY and R0) with their pin faces toward a
-shared channel 20 um wide, so a pair is 53.4 um wide and 42 um tall.
+shared channel. We planned the channel at 20 um, which makes a pair 53.4 um
+wide and 42 um tall. The layout uses 17 um (see Open points), so a pair is
+50.4 um wide.
 
 - At 6 banks, two pairs go along the north edge and one against the east edge
   below them.
@@ -693,14 +695,12 @@ run table and the run records hold the figures as they are made.
 Open points
 -----------
 
-- Floorplan fit. Three north pairs do not fit east of the maps at 8 banks at
-  either cell estimate, nor at 10 banks with the smaller one, and the 10-bank
-  east column has no room for its apron. The
-  candidates are to place map 0 below the north row, or to narrow the channels
-  to about 12 um and move their logic into the aprons. The choice is made at
-  the first floorplan run and reviewed like any other change to the
-  architecture.
-- Scan chains. At 10 banks the flop estimate needs 25 chains, one more than
-  the Interface specification provides.
+- Floorplan fit. Three north pairs did not fit east of the maps at 8 banks
+  with 20 um channels. Map 0 now sits in the north row west of bank 0, map 1
+  near the south-west corner, and the channels were narrowed to 19 um at the
+  first placement and to 17 um once synthesis inferred clock gates and the
+  cell area fell by 11% (run ``clock-gating``). The narrower channels put more
+  of each pair's logic in its apron. The routed layout meets timing by the
+  flow's reports; the sign-off checks on it are still to run.
 - Latency. A transport register added after placement changes the
   specification's latency figures.
