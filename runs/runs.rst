@@ -53,7 +53,7 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 2026-12-20
    * - `trunks <trunks.rst>`_
      - 4574071
-     - views, sign-off layout checks
+     - views, sign-off layout checks, DRC and LVS
      - +9.0
      - 0
      - +7.3
@@ -73,7 +73,7 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 2026-12-20
    * - `port-buffers <port-buffers.rst>`_
      - 10d3f5c
-     - views, sign-off layout checks
+     - views, sign-off layout checks, DRC and LVS
      - +9.9
      - 0
      - +7.0
@@ -90,4 +90,24 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 54
      - 0
      - 23,179
+     - 2026-12-20
+   * - `inferred-gates <inferred-gates.rst>`_
+     - 13e0a88
+     - views, sign-off layout checks
+     - +23.4
+     - 0
+     - +5.4
+     - 55
+     - 0
+     - 23,178
+     - 2026-12-20
+   * - `unit-order <unit-order.rst>`_
+     - 31e64e9
+     - views, sign-off layout checks, DRC and LVS
+     - +5.1
+     - 0
+     - +7.8
+     - 51
+     - 0
+     - 23,178
      - 2026-12-20
