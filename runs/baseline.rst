@@ -33,7 +33,7 @@ The router left six markers, two of them on M4 where neighbouring north pairs st
 
 The SRAM obstructions run to the macro edge, and the floorplan left 0.02 um between the pairs, under
 the 0.072 um that M4 asks of wide metal. The other four were Rect Only markers on the wide clock trunks
-on M6 and M7, and ``check_wiring`` found two rings. The fix is a gap between pairs
+on M6 and M7, and the wiring check of the routing stage found two rings. The fix is a gap between pairs
 (``BANK_PAIR_GAP``).
 
 Figures

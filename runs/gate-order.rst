@@ -23,9 +23,9 @@ driving an OA222 beside a buffer. In trunks the same repair had left a buffer th
 clock tree and global routing stages now give input ports back their buffers after repair and stop on an
 output without one, and from global routing on the port buffers are kept as they are (10d3f5c).
 
-The router left no marker, but ``check_wiring`` found three loops of M1 on clock leaf nets, which
-sign-off's routing check does not count. The first global route had four gcell edges over the adjusted
-capacity, all with free tracks.
+The router left no marker, but the wiring check of the routing stage found three loops of M1 on clock
+leaf nets, which sign-off's routing check does not count. The first global route had four gcell edges
+over the adjusted capacity, all with free tracks.
 
 Figures
 -------
