@@ -576,7 +576,9 @@ With the delay lines behind the egress gates and loading only valid data, we
 expect about 98% of flops behind a gate against the required 92%. Finer gates
 inside the units come from synthesis.
 
-The gated trunks to the banks run on M6 and M7 at double width and spacing.
+The gated trunks to the banks run on M6 and M7 at the least width with double
+spacing, because the sign-off extraction reads a wider non-default rule at the
+layer's default width (run ``trunks``).
 The farthest pair is about 260 um of route from the root at the estimated
 outline.
 
