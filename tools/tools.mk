@@ -60,7 +60,7 @@ SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) defines=$(SYNTH_DEFINES) para
 SYNTH_INPUTS = $(SYNTH_SOURCES) $(foreach folder,$(SYNTH_INCLUDES),$(wildcard $(folder)/*)) \
     $(wildcard $(dir $(SYNTH_SDC))*.sdc) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY)
 
-.PHONY: synth eqcheck tools_always
+.PHONY: synth eqcheck equivalence tools_always
 
 synth: $(SYNTH_NETLIST)
 
@@ -99,6 +99,9 @@ EQ_BUDGET_S ?= 3600
 
 comma := ,
 quoted_list = [$(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))]
+
+# The name the rest of the project uses for this step.
+equivalence: eqcheck
 
 eqcheck: $(EQ_NETLIST)
 	@test -f $(EQ_HINTS)/hints.lec || { echo "eqcheck: no synthesis hints in $(EQ_HINTS)" >&2; exit 1; }
