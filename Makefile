@@ -11,7 +11,7 @@ include flow/finish.mk
 include scripts/targets.mk
 include model/model.mk
 
-.PHONY: help ci refmodel-test function early eqcheck-placed signoff
+.PHONY: help ci refmodel-test function early equivalence-placed signoff
 
 help:
 	@echo "make ci          the checks that run on every landing (.ci/run)"
@@ -37,8 +37,8 @@ early: $(RESULTS_DIR)/8_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/8_place.def --out build/signoff/early
 
 # EQUIVALENCE OF THE PLACED NETLIST
-eqcheck-placed: $(RESULTS_DIR)/8_place.def
-	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
+equivalence-placed: $(RESULTS_DIR)/8_place.def
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
 
 # CI
 # Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
@@ -49,5 +49,5 @@ ci:
 	$(MAKE) function
 	$(MAKE) place
 	$(MAKE) check-floorplan test-check-floorplan test-flow-checks
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early

@@ -337,7 +337,7 @@ before repair, to the blocker masks.
 
 The path from ``dec_ready`` through the pop to the other port's blocker masks
 keeps its eight cells, with one more input on its AND gate. The three failing
-runs also pass in Poppy and under three more seeds in Verilator. Coverage,
+runs also pass in the four-state simulator and under three more seeds in Verilator. Coverage,
 mutants and the gate-level runs have not been repeated on this RTL.
 
 Routing, snoop vectors, recalls, walks, registers, error counts and AHB-Lite
@@ -350,7 +350,7 @@ Every check was seen to fail once. We ran the bench against a stand-in router
 with some 40 deliberate faults, in a scratch folder, covering port handshakes
 and payloads, request order, AHB-Lite responses, register values, map updates,
 counters, the walker, the dwell and the tie rule. The unknown-value checks were
-seen in Poppy, since Verilator has two states. The bench's own bounds (tie
+seen in the four-state simulator, since Verilator has two states. The bench's own bounds (tie
 counts, recall counts, throughput floors, the walk limits) were seen to fail with
 a deliberately wrong expected value. The grant checks were seen to fail on the
 RTL itself.

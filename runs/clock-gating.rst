@@ -129,7 +129,7 @@ From ``make target-power`` at 505ec71::
      - 4.828
 
 Port 1's units draw almost nothing at quarter load in either run. The delay lines load on nearly every
-cycle at full load, so their gates cost a little more there than the multiplexers did. The eqcheck job
+cycle at full load, so their gates cost a little more there than the multiplexers did. The equivalence job
 proves the synthesized, placed and final netlists equal to the RTL, all 26 chains shift, the floorplan
 check and the early sign-off pass, and every bench run gives the same log as before the change.
 
