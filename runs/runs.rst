@@ -21,6 +21,16 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - DRC count
      - core area (um2)
      - date
+   * - `first-synthesis <first-synthesis.rst>`_
+     - 92203a4
+     - placement (synthesis at 6, 8 and 10 banks)
+     - -1,109.9 (scan ports in ``func``; register paths -21.2)
+     - -26,241
+     - n/a
+     - 0 (estimate)
+     - n/a
+     - 24,978
+     - 2026-12-20
    * - `baseline <baseline.rst>`_
      - fda8fd7
      - finish
