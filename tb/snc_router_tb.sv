@@ -759,6 +759,27 @@ module snc_router_tb;
       took = cycle - start;
     endtask
 
+    // Under traffic the model may still hold walks open, so only STATUS decides the end,
+    // against the specification's bound of 256 x (34 + N) cycles.
+    task automatic wait_walk_under_traffic(input string what, output longint took);
+      logic [31:0] status;
+      longint start;
+      bit finished;
+      start = cycle;
+      finished = 0;
+      while (!finished) begin
+        cycles(250);
+        poll_status(status);
+        if (!status[1] && status[12:8] == 0)
+          finished = 1;
+        else if (cycle - start > 256 * (34 + model.banks) + 300) begin
+          fail($sformatf("%s after %0d cycles", what, cycle - start));
+          finished = 1;
+        end
+      end
+      took = cycle - start;
+    endtask
+
     task automatic settle();
       int saved_ready;
       stop_traffic();
@@ -1376,23 +1397,7 @@ module snc_router_tb;
       gen_rate[1] = 1000;
       cycles(20);
       reg_write(REG_CTRL, 32'h3);
-      begin
-        longint start;
-        bit finished;
-        start = cycle;
-        finished = 0;
-        while (!finished) begin
-          cycles(250);
-          poll_status(status);
-          if (!status[1] && status[12:8] == 0)
-            finished = 1;
-          else if (cycle - start > 256 * (34 + model.banks) + 300) begin
-            fail($sformatf("walker starved by one-bank traffic: still running after %0d cycles", cycle - start));
-            finished = 1;
-          end
-        end
-        took = cycle - start;
-      end
+      wait_walk_under_traffic("walker starved by one-bank traffic: still running", took);
       $display("walk against one-bank traffic took %0d cycles", took);
       stop_traffic();
       wait_walks(1000, took);
@@ -1868,23 +1873,7 @@ module snc_router_tb;
       gen_alloc = 500;
       gen_unique = 1000;
       reg_write(REG_CTRL, 32'h3);
-      begin
-        longint start;
-        bit finished;
-        start = cycle;
-        finished = 0;
-        while (!finished) begin
-          cycles(250);
-          poll_status(status);
-          if (!status[1] && status[12:8] == 0)
-            finished = 1;
-          else if (cycle - start > 256 * (34 + model.banks) + 300) begin
-            fail($sformatf("walk against unique updates on one bank still running after %0d cycles", cycle - start));
-            finished = 1;
-          end
-        end
-        took = cycle - start;
-      end
+      wait_walk_under_traffic("walk against unique updates on one bank still running", took);
       $display("walk against unique updates on one bank took %0d cycles", took);
       stop_traffic();
       wait_walks(1000, took);
