@@ -28,7 +28,22 @@ module snc_reset_sync (
     .QN     (second_qn)
   );
 
-  // Tester drives reset directly
-  assign rst_sync_n = test_mode ? rst_n : second_qn;
+  // The tester drives reset directly. The bypass is built from kit cells, since
+  // synthesis folded an inferred mux into logic that kept a structural path
+  // from rst_n with test_mode held at 0.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_mission (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (second_qn),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
