@@ -27,6 +27,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rcl_addr[0]", "rcl_addr[1]", "rcl_addr[2]", "rcl_addr[3]", "rcl_addr[4]", "rcl_addr[5]"]
+reason = "a recall names a 64-byte line, so the six offset bits of its address are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave treats every transfer alike: bursts as single transfers, no protection levels, SEQ as NONSEQ and BUSY as IDLE"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
