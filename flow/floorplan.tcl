@@ -32,15 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set utilization [setting CORE_UTILIZATION]
-set aspect [setting CORE_ASPECT_RATIO]
 set margin [setting CORE_MARGIN]
-set snap_x [setting CORE_SNAP_X]
-set snap_y [setting CORE_SNAP_Y]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect) / $snap_y) * $snap_y}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $snap_x) * $snap_x}]
-
+set core_width [setting CORE_WIDTH]
+set core_height [setting CORE_HEIGHT]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

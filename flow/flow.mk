@@ -128,5 +128,5 @@ test-flow-checks: $(FLOW_NETLIST) $(RESULTS_DIR)/5_scan_swap.odb
 	run unmatched FLOW_SDC=tests/cases/flow_bad/unmatched.sdc $(call pnr_run,flow/floorplan.tcl) && \
 	run unconstrained FLOW_SDC=tests/cases/flow_bad/unconstrained.sdc $(call pnr_run,flow/floorplan.tcl) && \
 	run map_offset MAP_OFFSET=20 $(call pnr_run,flow/floorplan.tcl) && \
-	run outline CORE_UTILIZATION=75 $(call pnr_run,flow/floorplan.tcl) && \
+	run outline CORE_HEIGHT=100 $(call pnr_run,flow/floorplan.tcl) && \
 	run open_supply FLOW_INPUT=5_scan_swap RESULTS_DIR=$(RESULTS_DIR) $(call pnr_run,tests/cases/flow_bad/open_supply.tcl)

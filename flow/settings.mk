@@ -1,12 +1,14 @@
 # FLOORPLAN
-# Cells with their scan flops plus the macros, over the core.
+# The outline is frozen with the RTL. It is the core that 54% starting utilization (cells with their scan
+# flops plus the macros, over the core) gave the synthesized netlist at 8 banks, 1.5 times as wide as tall.
+# 432 sites by 230 rows.
+export CORE_WIDTH = 186.624
+export CORE_HEIGHT = 124.200
 export CORE_UTILIZATION = 54
-# Height over width, for a core 1.5 times as wide as it is tall.
+# A netlist that moves the starting utilization further than this from 54% calls for a new outline.
+export CORE_UTILIZATION_DRIFT = 1.5
 export CORE_ASPECT_RATIO = 0.666667
 export CORE_MARGIN = 1.08
-# Core width snaps to 8 sites, height to 2 rows.
-export CORE_SNAP_X = 0.432
-export CORE_SNAP_Y = 0.54
 
 export BANK_MACRO = fakeram_256x64
 export MAP_MACRO = fakeram7_256x32

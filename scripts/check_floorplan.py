@@ -159,10 +159,15 @@ def check_utilization(settings, sizes, floorplan, failures):
             cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * (cell_area + macro_area) / core_area
+    width, height = core[2] - core[0], core[3] - core[1]
     target = float(settings["CORE_UTILIZATION"])
-    print(f"utilization {utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, target {target}%")
-    if abs(utilization - target) > 0.5:
-        failures.add("utilization", f"{utilization:.2f}% at the floorplan, not {target}%")
+    drift = float(settings["CORE_UTILIZATION_DRIFT"])
+    print(f"utilization {utilization:.2f}% of a {width:.3f} x {height:.3f} um core, outline frozen at {target}%")
+    frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+    if abs(width - frozen[0]) > 1e-3 or abs(height - frozen[1]) > 1e-3:
+        failures.add("utilization", f"the core is {width:.3f} x {height:.3f} um, not the frozen {frozen[0]} x {frozen[1]} um")
+    if abs(utilization - target) > drift:
+        failures.add("utilization", f"{utilization:.2f}% at the floorplan, more than {drift} points from {target}%")
     ratio = (core[3] - core[1]) / (core[2] - core[0])
     if abs(ratio / float(settings["CORE_ASPECT_RATIO"]) - 1) > 0.01:
         failures.add("utilization", f"core height over width is {ratio:.3f}, not {settings['CORE_ASPECT_RATIO']}")
