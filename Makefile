@@ -25,8 +25,9 @@ refmodel-test:
 	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_refmodel.py
 
 # FUNCTION
-# Lock, design.json and every bench run on the RTL, then the mutants.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Lock, design.json and every bench run on the RTL, the mutants, and line and branch coverage, which joined
+# at RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
@@ -39,6 +40,18 @@ early: $(RESULTS_DIR)/8_place.def
 # EQUIVALENCE OF THE PLACED NETLIST
 equivalence-placed: $(RESULTS_DIR)/8_place.def
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
+
+# SIGN-OFF
+# From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts, and the
+# whole sign-off run. The sign-off runs even when a target script fails, so that both sets of figures stand.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff:
+	$(MAKE) views
+	@status=0; \
+	$(MAKE) -k targets test-targets || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # CI
 # Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
