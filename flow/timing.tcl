@@ -183,10 +183,10 @@ proc timing_report {stem} {
 
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches, and setup repair can take out or go around the one
-# at an input port. Inputs get theirs back here, and with keep set the port buffers are left as they
-# are from then on. An output without a buffer stops the stage.
+# at a port (at scan_out[9] after one synthesis). Ports get theirs back here, and with keep set the port
+# buffers are left as they are from then on. A port still without a buffer stops the stage.
 proc restore_port_buffers {{keep 0}} {
-    buffer_ports -inputs
+    buffer_ports -inputs -outputs
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
