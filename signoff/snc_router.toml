@@ -80,3 +80,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the reset directly"
+
+# POWER
+# Full load is the workload's steady window, after the initialization walk and the configuration writes.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
