@@ -28,7 +28,9 @@ checks the valid/ready rules itself: a payload must not change while valid is
 high and ready low, and valid must not fall before the transfer. The AHB-Lite
 master runs in one block on the falling edge of ``hclk``, and tests queue
 transfers to it. It checks the two-cycle ERROR, zero-wait IDLE and BUSY, and
-that every transfer completes.
+that every transfer completes. From the first rising edge of ``hclk`` that
+samples ``hresetn`` low, the slave must show ``hreadyout`` high and OKAY in every
+cycle, also when a transfer was waiting for its answer.
 
 The model processes each request when its decision is seen, in the order of the
 grants, the cycles in which requests left the hash stage. ``req_ready`` is
@@ -137,10 +139,12 @@ Runs
    * - ``walks``
      - a mode switch under load with updates racing the walker on its sets and
        ``rcl_ready`` toggling; clusters 0 and 3 leaving fallback while a mode
-       walk is stretched by holding recalls back; a switch while both ports
-       hammer one bank
+       walk is stretched by holding recalls back; every set of every bank
+       tracked, then a switch while both ports take one bank at a time, for
+       800 cycles each
      - every tracked line recalled once with its owners; both cluster triggers
-       pending in STATUS during the mode walk, then one walk for both; the
+       pending in STATUS during the mode walk, then one walk for both; at most
+       27 walk recalls from the busy bank in each window (see Walker pace); the
        refused walker ends within 256 x (34 + N) cycles
      - R6, R7, m5, m9, second review case 5
    * - ``fallback``
@@ -180,14 +184,16 @@ Runs
      - m10, second review case 6
    * - ``resets``
      - ``rst_n`` alone during traffic and during a transfer waiting for its
-       answer; ``hresetn`` alone during traffic and during a transfer; each in
-       idle too; an access in the first cycle after each reset; ``hresetn``
-       while a read waits for its answer, then writes and reads of different
-       registers back to back from the first cycle after the release
+       answer; ``hresetn`` alone during traffic and during a write waiting for
+       its answer; each in idle too; an access in the first cycle after each
+       reset; ``hresetn`` while a read waits for its answer, then writes and
+       reads of different registers back to back from the first cycle after
+       the release
      - ports idle at once under ``rst_n``; ERROR for transfers during it;
        register values after each reset, maps kept, ``INIT_DONE`` within 300
-       cycles, no acceptance before ``CTRL.ENABLE``; AHB-Lite idle during
-       ``hresetn``, the first transfer after it accepted, routing unaffected,
+       cycles, no acceptance before ``CTRL.ENABLE``; AHB-Lite idle from the
+       first edge of ``hresetn``, the first transfer after it accepted,
+       routing unaffected,
        OKAY and the right data for every transfer after ``hresetn`` and no
        trace of the cut read
      - R2, R3, m7, m8
@@ -195,20 +201,38 @@ Runs
      - the directed scenarios of the Protocol models, on the addresses A, B and
        C given there: forwarding from the write stage and from the last written
        entry, line order across ports with ``dec1_ready`` low, a recall behind
-       an older decision (and not behind other lines), a queued recall, a hit
-       in a set marked ``LOST``, a diverted request and a diverted allocation in
-       the requester's own cluster, lines kept in the requester's cluster by
-       one routing before each mode switch, and a walk against unique updates on
-       one bank
+       an older decision (and not behind other lines), sixteen rounds of three
+       displacements with ``rcl_ready`` low and then a lookup of the last
+       displaced line held at port 1, a queued recall, a hit in a set marked
+       ``LOST``, a diverted request and a diverted allocation in the
+       requester's own cluster with all four clusters in fallback, all four
+       leaving it on one credit edge, lines kept in the requester's cluster by
+       one routing before each mode switch, and a walk against unique updates
+       on one bank
      - the snoop vectors, entries read back through the diagnostic window,
        recall owners, causes and order, and the walk bound that the scenarios
-       name; no cluster trigger, walk or recall before 4,096 cycles out of
-       fallback and a trigger by 4,400; an unloaded walk lasting at least
-       4,000 cycles, since each bank is read at most once in 16 cycles
+       name; the recall of the held line leaving before its younger decision;
+       every cluster's dwell running in STATUS, with no trigger or walk, until
+       30 cycles before its 4,096 have passed, and a trigger by 4,400; an
+       unloaded walk lasting at least 4,000 cycles, since each bank is read at
+       most once in 16 cycles
      - Protocol models, message model findings 1 to 4 and review cases 1 to 3
 
 R8 to R11 are layout findings and are covered by flow runs, not by the
 testbench.
+
+Walker pace
+~~~~~~~~~~~
+
+In the last walk of ``walks`` both ports send lookups to one bank in every
+cycle, so every read slot of that bank goes to a port. A walker read there
+comes after 16 cycles of pace and then 16 refused cycles, so two reads of the
+busy bank lie at least 32 cycles apart. A window of 800 cycles holds at most 25
+of them, and the recall of one read made just before the window can still
+appear in it. The bench therefore allows 800 / 32 + 2 = 27 walk recalls from the
+busy bank in each window. Every set holds a tracked line, so that each read
+pushes a recall and a walker that reads too fast shows. The RTL gives 25 in
+every window.
 
 Status on the RTL
 -----------------
@@ -359,22 +383,58 @@ The directed checks added to ``ecc``, ``resets`` and ``models`` for occupancy
 saturation, single errors in every codeword bit, allocations that change only
 ``STATE``, transfers after ``hresetn``, the dwell and the walker pace were each
 seen to fail with a wrong expected value or an inverted condition in a scratch
-copy of the bench.
+copy of the bench. The checks added later against mutant survivors (the slave
+idle under ``hresetn``, a recall ahead of a younger decision on its line, the
+walker pace window and the dwell of every cluster) were each seen to fail on
+their mutant in the sign-off command's mutant check.
 
 Mutants
 -------
 
-The sign-off command's mutant check on commit b6e981a caught 27 of the 30
-mutants drawn over all modules (bar 26) and 17 of the 20 in control logic (bar
-14). The survivors are weaknesses of the bench, listed here until a test
-catches them:
+The sign-off command's mutant check on the RTL of commit 4fbf977 caught 29 of
+the 30 mutants drawn over all modules (bar 26) and 20 of the 20 in control logic
+(bar 14). All twelve runs passed, in 8.6 s of simulation together. The one
+survivor is a weakness that the bench cannot reach from the ports:
 
-- an SRAM enable that stays high during reset (``snc_sram_256x64``), which no
-  port shows because the initialization walk rewrites every set,
-- the bridge's own copy of ``hresetn`` stuck at 0, which back-to-back transfers
-  after the reset do not expose,
-- one bit of a recall wait lane stuck at 1 (``snc_recall``),
-- the walker pace compare stuck at 1 and the walker refusal count's reset,
-  which the walk-length check in ``models`` does not yet catch,
-- the dwell compare stuck at 1, which the dwell check in ``models`` does not
-  yet catch.
+- an SRAM enable stuck high in every cycle, reset included (``ce & ~rst`` in
+  ``snc_sram_256x64``, bank 7).
+
+The Interface specification says nothing of SRAM enables, and no port shows
+this one, because the initialization after ``rst_n`` rewrites every set and the
+extra reads are never used. The plan holds every SRAM enable low during reset.
+A monitor bound to the SRAM macros caught the mutant in every run, but the
+sign-off design check rejects a bench that reaches inside the design
+(``bench/inside``), so the monitor was taken out again. No other check of the
+project looks at the enables during reset.
+
+On the RTL of commit a82339a, with the bench before these changes, the same
+check caught 27 of 30 and 18 of 20. The four survivors that the bench now
+catches are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+     - what the run sees
+   * - ``hclk_rst`` stuck at 0 (``snc_router``), so ``hresetn`` resets neither
+       the slave nor the bridge
+     - ``resets``
+     - ``hreadyout`` low after the edge that samples ``hresetn``, while a write
+       waits for its answer
+   * - bit 2 of a port 1 recall's wait count stuck at 1 (``snc_recall``, queue
+       entry 15)
+     - ``models``
+     - in round 9 the recall waits for a younger lookup of its line held at
+       port 1
+   * - pace compare of one bank stuck at 1 (``snc_recall``)
+     - ``walks``
+     - 48 walk recalls from bank 7 in 800 cycles against traffic on both
+       ports, where 27 are allowed
+   * - dwell compare of one cluster stuck at 1 (``snc_monitor``)
+     - ``models``
+     - at the first STATUS poll, 23 cycles after the four clusters leave
+       fallback, a dwell has already ended
+
+The walker refusal count's reset, a survivor of an earlier draw, is now proved
+equivalent by the check itself.

@@ -560,6 +560,17 @@ module snc_router_tb;
     end
   end
 
+  // The slave is idle with OKAY from the first rising edge that samples hresetn low, also with
+  // a transfer waiting for its answer.
+  bit hclk_reset_sampled;
+
+  always @(posedge hclk)
+    hclk_reset_sampled <= hresetn === 1'b0;
+
+  always @(negedge hclk)
+    if (hclk_reset_sampled && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("AHB-Lite slave shows hreadyout %b hresp %b after an edge with hresetn low", hreadyout, hresp));
+
   task automatic ahb_command(input ahb_command_t command);
     int ticket;
     ticket = ahb_issued;
@@ -1326,6 +1337,7 @@ module snc_router_tb;
 
     task automatic test_walks();
       longint took;
+      longint switched;
       logic [31:0] status;
       int recalls_before;
       start_router(0, MAP_RANDOM);
@@ -1388,17 +1400,46 @@ module snc_router_tb;
       $display("the mode switch walk and the walk of clusters 0 and 3 ended %0d cycles later", took);
       settle();
 
-      // a walker refused by steady one-bank traffic takes a slot after 16 refusals
-      fill_shadow(400, 500);
+      // a walker refused by both ports on one bank at a time, with every set of every bank tracked
+      for (int s = 0; s < 256; s++)
+        for (int b = 0; b < model.banks; b++)
+          offer(b % 2, flat_update_of(line_at(b, s), -1, 0));
+      wait_quiet();
       gen_kind = GEN_BANK;
-      gen_bank = $urandom_range(model.banks - 1);
+      gen_bank = 0;
       gen_alloc = 0;
       gen_rate[0] = 1000;
       gen_rate[1] = 1000;
       cycles(20);
       reg_write(REG_CTRL, 32'h3);
+      switched = cycle;
+
+      // Each walker read in the busy bank follows 16 cycles of pace and then 16 refused cycles,
+      // so a window holds at most one read per 32 cycles, one more, and the recall of a read
+      // made just before it.
+      for (int b = 0; b < model.banks; b++) begin
+        longint start;
+        int window;
+        int recalls;
+        gen_bank = b;
+        cycles(24);
+        start = cycle;
+        window = 800;
+        cycles(window);
+        recalls = 0;
+        foreach (recall_log[i])
+          if (recall_log[i].t_seen >= start && recall_log[i].cause == 2'd0 && bank_of(recall_log[i].line, model.banks) == b)
+            recalls++;
+        $display("bank %0d busy for %0d cycles of the walk: %0d walk recalls", b, window, recalls);
+        if (recalls > window / 32 + 2)
+          fail($sformatf("the walker read bank %0d %0d times in %0d cycles against traffic on both ports, more than one read per 32 cycles allows",
+                         b, recalls, window));
+      end
       wait_walk_under_traffic("walker starved by one-bank traffic: still running", took);
+      took = cycle - switched;
       $display("walk against one-bank traffic took %0d cycles", took);
+      if (took > 256 * (34 + model.banks) + 300)
+        fail($sformatf("walker starved by one-bank traffic ran for %0d cycles", took));
       stop_traffic();
       wait_walks(1000, took);
       finish_run();
@@ -1764,6 +1805,48 @@ module snc_router_tb;
       dec_ready_share[1] = 1000;
       wait_quiet();
 
+      // A recall does not wait for a decision on its line that was queued after its push. Each
+      // round pushes three recalls, so that over sixteen rounds the last one lands in every
+      // entry of the queue.
+      begin
+        logic [45:0] held [3];
+        int bank_of_set [3];
+        int set_of [3];
+        for (int k = 0; k < 3; k++) begin
+          bank_of_set[k] = (bank + 1 + k) % model.banks;
+          set_of[k] = 11 + k;
+          held[k] = line_at(bank_of_set[k], set_of[k]);
+          clear_set(held[k]);
+          one_request(k / 2, flat_update_of(held[k], -1, 0));
+        end
+        for (int round = 0; round < 16; round++) begin
+          logic [45:0] next [3];
+          for (int k = 0; k < 3; k++)
+            next[k] = line_at(bank_of_set[k], set_of[k]);
+          mark = decision_log.size();
+          rmark = recall_log.size();
+          rcl_ready_share = 0;
+          offer(0, flat_update_of(next[0], -1, 0));
+          offer(0, flat_update_of(next[1], -1, 0));
+          cycles(20);
+          offer(1, flat_update_of(next[2], -1, 0));
+          cycles(40);
+          dec_ready_share[1] = 0;
+          offer(1, lookup_of(held[2]));
+          cycles(30);
+          rcl_ready_share = 1000;
+          cycles(30);
+          d = last_decision(1, held[2], mark);
+          if (d == null || d.t_accept != NEVER)
+            fail("the lookup of the displaced line was not held at port 1");
+          if (recall_of(held[2], rmark) == null)
+            fail($sformatf("round %0d: the recall of line 0x%h waited for a younger decision on its line", round, held[2]));
+          dec_ready_share[1] = 1000;
+          wait_quiet();
+          held = next;
+        end
+      end
+
       // a queued recall's owners are in the snoop vector
       clear_set(a);
       mark = decision_log.size();
@@ -1794,16 +1877,20 @@ module snc_router_tb;
       expect_snoop(0, b, mark, 4'b1111, 4'b0000, "hit on B in a set marked LOST");
       clear_set(b);
 
-      // a diverted request snoops its home cluster
+      // a diverted request snoops its home cluster, with every cluster in fallback
       credit_mask = '1;
       credit_share = 1000;
-      while (model.cluster_sum(0) != 0 || model.cluster_sum(1) != 0)
+      while (model.cluster_sum(0) + model.cluster_sum(1) + model.cluster_sum(2) + model.cluster_sum(3) != 0)
         cycles(4);
       credit_share = 0;
-      reg_write(REG_THRESHOLD, 32'd0);
+      for (int k = 0; k < 4; k++)
+        reg_write(REG_THRESHOLD + 12'(4 * k), 32'd0);
       one_request(0, ask(addr_a, 0, 0, 0));
-      if (!model.over_now[0])
-        fail("cluster 0 is not over a threshold of 0 after a decision to its slice");
+      for (int k = 1; k < 4; k++)
+        one_request(1, ask((52'(k) << 30) | 52'h2000, 8 * k, 5, 0));
+      for (int k = 0; k < 4; k++)
+        if (!model.over_now[k])
+          fail($sformatf("cluster %0d is not over a threshold of 0 after a decision to its slice", k));
       mark = decision_log.size();
       one_request(0, ask(addr_a, 0, 2, 0));
       expect_snoop(0, a, mark, 4'b0001, 4'b0000, "diverted unique request for A");
@@ -1816,32 +1903,70 @@ module snc_router_tb;
       rmark = recall_log.size();
       one_request(1, ask(addr_a, 8, 0, 0));
       expect_entry(a, 4'b0010, 0, 3'b100, "diverted allocation from cluster 1");
-      reg_write(REG_THRESHOLD, 32'h7ff);
-      cycles(8);
-      if (model.dwell_start[0] < 0)
-        fail("cluster 0 did not leave fallback when its threshold was raised");
 
-      // no trigger and no walk before the dwell has run its 4096 cycles
+      // Single credits take each cluster's sum down to one, and one pulse then returns the last
+      // credit of all four, so that every cluster leaves fallback on one edge and one walk follows.
+      begin
+        bit above;
+        logic [31:0] last;
+        above = 1;
+        while (above) begin
+          above = 0;
+          for (int k = 0; k < 4; k++)
+            if (model.cluster_sum(k) > 1) begin
+              int slice;
+              slice = 8 * k;
+              while (model.occupancy[slice] == 0)
+                slice++;
+              credit_pulse[slice] = 1'b1;
+              above = 1;
+            end
+          cycles(4);
+        end
+        last = '0;
+        for (int s = 0; s < 32; s++)
+          last[s] = model.occupancy[s] > 0;
+        credit_pulse = last;
+        cycles(8);
+        for (int k = 0; k < 4; k++)
+          if (model.dwell_start[k] < 0 || model.dwell_start[k] != model.dwell_start[0])
+            fail($sformatf("cluster %0d did not leave fallback with the last credits", k));
+      end
+
+      // no trigger and no walk before the dwell has run its 4096 cycles, in any cluster
       begin
         longint left;
-        longint seen_at;
+        longint seen_at [4];
+        bit waiting;
         left = model.dwell_start[0];
-        seen_at = -1;
-        while (seen_at < 0 && cycle - left < 4400) begin
+        for (int k = 0; k < 4; k++)
+          seen_at[k] = -1;
+        waiting = 1;
+        while (waiting) begin
           poll_status(status);
-          if (status[8] || status[1] || recall_of(a, rmark) != null)
-            seen_at = cycle;
-          else
+          waiting = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (seen_at[k] < 0 && (status[8 + k] || !status[16 + k] || status[1]))
+              seen_at[k] = cycle;
+            if (seen_at[k] < 0)
+              waiting = 1;
+          end
+          if (waiting && cycle - left >= 4400)
+            waiting = 0;
+          else if (waiting)
             cycles(20);
         end
-        if (seen_at < 0)
-          fail($sformatf("no trigger of cluster 0 within %0d cycles of leaving fallback", cycle - left));
-        else if (seen_at - left < 4096 - 30)
-          fail($sformatf("cluster 0 triggered after only %0d cycles out of fallback", seen_at - left));
+        for (int k = 0; k < 4; k++)
+          if (seen_at[k] < 0)
+            fail($sformatf("no trigger of cluster %0d within %0d cycles of leaving fallback", k, cycle - left));
+          else if (seen_at[k] - left < 4096 - 30)
+            fail($sformatf("cluster %0d ended its dwell after only %0d cycles out of fallback", k, seen_at[k] - left));
       end
       wait_walks(256 * (34 + model.banks) + 500, took);
       settle();
       expect_recall(a, rmark, 4'b0010, 2'd1, "end of cluster 0's fallback");
+      for (int k = 0; k < 4; k++)
+        reg_write(REG_THRESHOLD + 12'(4 * k), 32'h7ff);
 
       // lines kept in the requester's cluster by one routing are tracked for the other
       clear_set(a);
@@ -2218,12 +2343,7 @@ module snc_router_tb;
           hresetn = 1'b0;
         end
       join
-      @(negedge hclk);
-      for (int k = 0; k < 5; k++) begin
-        @(negedge hclk);
-        if (hreadyout !== 1'b1 || hresp !== 1'b0)
-          fail("AHB outputs not idle during hresetn");
-      end
+      repeat (6) @(negedge hclk);
       ahb_access(0, REG_CTRL, 32'h0, 3'd2, data, error, lo, hi, AHB_RELEASE);
       if (error || data !== 32'h1)
         fail($sformatf("read in the first cycle after hresetn: %s 0x%h", error ? "ERROR" : "OKAY", data));
