@@ -399,8 +399,8 @@ survivor is a weakness that the bench cannot reach from the ports:
 - an SRAM enable stuck high in every cycle, reset included (``ce & ~rst`` in
   ``snc_sram_256x64``, bank 7).
 
-The Interface specification says nothing of SRAM enables, and no port shows
-this one, because the initialization after ``rst_n`` rewrites every set and the
+The Interface specification says nothing of SRAM enables during reset, and no
+port shows this one, because the initialization after ``rst_n`` rewrites every set and the
 extra reads are never used. The plan holds every SRAM enable low during reset.
 A monitor bound to the SRAM macros caught the mutant in every run, but the
 sign-off design check rejects a bench that reaches inside the design
