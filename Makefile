@@ -11,7 +11,7 @@ include flow/finish.mk
 include scripts/targets.mk
 include model/model.mk
 
-.PHONY: help ci refmodel-test function early equivalence-placed signoff
+.PHONY: help ci refmodel-test function early equivalence-placed signoff ir-maps
 
 help:
 	@echo "make ci          the checks that run on every landing (.ci/run)"
@@ -51,7 +51,18 @@ signoff:
 	@status=0; \
 	$(MAKE) -k targets test-targets || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	exit $$status
+
+# IR MAPS
+# The static drop of each rail from the sign-off run's IR check, at the typical corner's 0.7 V.
+IR_DIR = $(SIGNOFF_OUT)/ir
+IR_MAP_DIR = build/snc_router/ir
+
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VDD.voltage.csv --supply 0.7 --out $(IR_MAP_DIR)/VDD.png
+	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VSS.voltage.csv --supply 0.7 --ground --out $(IR_MAP_DIR)/VSS.png
 
 # CI
 # Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
