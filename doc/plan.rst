@@ -455,6 +455,14 @@ The clock tree, buffering and hold repair then add 15 to 20% to the cell area,
 which takes the placed utilization to about 58 to 59%. The outline is
 recomputed from the first synthesis and fixed at RTL freeze.
 
+The outline was frozen with the RTL at a core of 186.624 x 124.200 um
+(432 sites by 230 rows, 23,178.7 um2) inside a die of 188.784 x 126.360 um
+(23,854.7 um2). That is 54% (53.99%) for 6,192.9 um2 of cells with their scan
+flops and 6,320.2 um2 of macros, as synthesized at commit 6b2e9e6. The floorplan
+stage now takes the core from the settings, and the floorplan check fails when
+the starting utilization moves more than 1.5 points from 54%. The frozen RTL
+(commit 557d491) starts at 53.88%.
+
 The cell figure is the estimate for about 36,000 cells. If synthesis lands at
 50,000 cells with the same average cell size, the cells take about 8,600 um2
 and the 8-bank outline grows to about 204 x 136 um.

@@ -121,3 +121,13 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 0
      - 23,178
      - 2026-12-20
+   * - `rtl-freeze <rtl-freeze.rst>`_
+     - 557d491
+     - views, whole sign-off (PASS), target scripts
+     - +5.9
+     - 0
+     - +6.4
+     - 60
+     - 0
+     - 23,179
+     - 2026-12-20
