@@ -112,7 +112,11 @@ Open after this run
 -------------------
 
 - The clock insertion of 342.4 ps leaves 7.6 ps to the limit. It was 333.3 ps in ``unit-order``. The
-  latest sink is in egress 1, and the banks' SRAM pins land between 291 and 327 ps.
+  latest sink is in egress 1, and the banks' SRAM pins land between 291 and 327 ps. The egress
+  arrays sit behind two gates, the unit gate and one that synthesis inferred, so their branch has a
+  gate stage more than most. A trial with the tree's skew bound raised from 50 to 65 ps, in a clone
+  of 130a882 through ``make final``, gave 338.8 ps of insertion for 61.5 ps of skew (against 342.4
+  and 51.0), too little to keep, and we left the bound at 50.
 - The router's wiring check reports one loop on the clock leaf net ``clknet_leaf_10__09398_`` on M1.
   The sign-off routing check found no open or short.
 - One mutant survives in the mutant check on the later bench, an SRAM enable held high during
