@@ -367,6 +367,74 @@ mutants and the gate-level runs have not been repeated on this RTL.
 Routing, snoop vectors, recalls, walks, registers, error counts and AHB-Lite
 responses matched the model in every other respect.
 
+SRAM enables
+------------
+
+No port shows when an SRAM is enabled, so ``scripts/sram_enable.py``
+(``make target-sram-enable``) watches the enables outside the testbench. It
+binds a probe to every instance of ``fakeram_256x64`` and ``fakeram7_256x32``
+and to the outputs of ``snc_reset_sync``, and runs ``idle``, ``workload`` and
+``resets`` on the RTL and then on the final netlist. The bench itself is not
+changed. A cycle of ``clk`` runs from one rising edge to the next, and its
+enable is the value of ``ce_in`` in front of its edge, as the macro's clock gate
+latches it. The check requires, for every macro and every cycle:
+
+- a rising edge of the macro clock in every cycle with ``ce_in`` high, exactly
+  one, and none in any other cycle,
+- ``ce_in`` low in every cycle that starts with ``rst_n`` low or with a
+  synchronizer output still low after its release,
+- ``ce_in`` low in all 2,000 cycles of the window that ``idle`` marks with its
+  ``steady_start_ns`` and ``steady_end_ns`` figures, which begins 200 cycles
+  after the map writes and the initialization walk.
+
+The netlist is flat, so there the reset is taken to end as many edges after
+``rst_n`` as the RTL synchronizer took, which was two. An unknown enable counts
+as a miss. A missing file, a run that fails or times out, a missing window, or
+a design without the macros or the synchronizer stops the check with a
+failure. We ran ``make target-sram-enable`` on the RTL and bench of commit 130a882 and on
+the final netlist of run ``rtl-freeze``, which took 10 s. Both gave the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - final netlist
+   * - SRAM instances (8 banks, 2 maps)
+     - 10
+     - 10
+   * - cycles in reset (``idle``, ``workload``, ``resets``)
+     - 33, 33, 85
+     - 33, 33, 85
+   * - cycles whose macro clock edge and enable disagree
+     - 0
+     - 0
+   * - enables in reset cycles
+     - 0
+     - 0
+   * - enables and macro clock edges in the 2,000 idle cycles
+     - 0 and 0
+     - 0 and 0
+   * - enabled cycles in ``workload``, all ten macros
+     - 16,103
+     - 16,103
+
+In ``idle`` every bank and every map is enabled 256 times, for the
+initialization walk and the map writes, and never afterwards. With all twelve
+runs (``--runs`` with every run name) the check also passes on both designs in
+57 s. The bad case in ``tests/cases/sram_enable_bad`` holds two macro stubs, one
+with its enable tied high and one clocked by ``clk`` without a gate, and ``make
+test-targets`` sees the check report both. In a scratch copy of the RTL with
+every bank's wrapper enable stuck high (the mutant that survives below, on all
+eight banks), the check reported each bank enabled in all 33, 33 and 85 reset
+cycles and in all 2,000 idle cycles.
+
+The check does not tie an enable to the request, walker or register access
+that caused it, so a read whose data is never used would pass. It does not
+look at shift mode, in which the plan also holds every enable low, nor at the
+other nine runs unless they are named.
+
 Checks seen to fail
 -------------------
 
@@ -404,8 +472,9 @@ port shows this one, because the initialization after ``rst_n`` rewrites every s
 extra reads are never used. The plan holds every SRAM enable low during reset.
 A monitor bound to the SRAM macros caught the mutant in every run, but the
 sign-off design check rejects a bench that reaches inside the design
-(``bench/inside``), so the monitor was taken out again. No other check of the
-project looks at the enables during reset.
+(``bench/inside``), so the monitor was taken out again. The SRAM enable check
+(see SRAM enables) now looks at the enables during reset from outside the
+bench.
 
 On the RTL of commit a82339a, with the bench before these changes, the same
 check caught 27 of 30 and 18 of 20. The four survivors that the bench now

@@ -41,9 +41,10 @@ power_parasitics = $(if $(TARGET_SPEF),--spef $(TARGET_SPEF),--no-spef)
 run_target = mkdir -p $(TARGETS_DIR) && set -o pipefail && $(PYTHON) $(1) 2>&1 | tee $(TARGETS_DIR)/$(2).txt
 
 .PHONY: targets test-targets target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift \
-    target-four-state
+    target-four-state target-sram-enable
 
-targets: target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift target-four-state
+targets: target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift target-four-state \
+    target-sram-enable
 
 $(CELL_MODELS): scripts/cell_models.py $(TARGET_CELL_SOURCES)
 	@mkdir -p $(@D)
@@ -74,6 +75,12 @@ target-four-state:
 	@$(call run_target,scripts/four_state.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
 	    --models $(wildcard tb/models/*.v) --simulator $(SIMULATE) --work $(TARGETS_DIR)/four_state,four_state)
 
+target-sram-enable: $(CELL_MODELS)
+	@$(call run_target,scripts/sram_enable.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
+	    --models $(wildcard tb/models/*.v) --bench $(BENCH_FILES) --macros $(call design_files,macros) \
+	    --netlist $(TARGET_NETLIST) --netlist-models $(GATE_MODELS) --simulator $(SIMULATE) \
+	    --work $(TARGETS_DIR)/sram_enable,sram_enable)
+
 # BAD INPUTS
 # Every script must fail on its case in tests/cases and print the line in the case's expected.txt.
 TARGET_CASES = tests/cases
@@ -103,3 +110,6 @@ test-targets: $(CELL_MODELS)
 	    --top power_case --sdc $(TARGET_CASES)/power_bad/clock.sdc --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) \
 	    --bench $(TARGET_CASES)/power_bad/bench.sv --bench-top power_case_tb --models $(CELL_MODELS) \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/power,power)
+	@$(call expect_failure,scripts/sram_enable.py --rtl $(TARGET_CASES)/sram_enable_bad/design.sv \
+	    --bench $(TARGET_CASES)/sram_enable_bad/bench.sv --bench-top sram_case_tb --macros fakeram_256x64 --runs idle \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/sram_enable,sram_enable)
