@@ -710,7 +710,10 @@ Open points
   near the south-west corner, and the channels were narrowed to 19 um at the
   first placement and to 17 um once synthesis inferred clock gates and the
   cell area fell by 11% (run ``clock-gating``). The narrower channels put more
-  of each pair's logic in its apron. The routed layout meets timing by the
-  flow's reports; the sign-off checks on it are still to run.
+  of each pair's logic in its apron. The routed layout of run ``rtl-freeze``
+  passed the whole sign-off run, with +90.7 ps of setup slack.
+- Clock insertion. The tree reaches its latest sink at 342.4 ps against the
+  limit of 350 (run ``rtl-freeze``). The egress arrays sit behind the unit gate
+  and a gate from synthesis, one stage more than most branches.
 - Latency. A transport register added after placement changes the
   specification's latency figures.
