@@ -4,8 +4,8 @@ Integration notes
 ``snc_router`` is a flat hard block placed against a memory-side mesh stop. All
 mesh ports are on its west edge, which abuts the mesh stop, and AHB-Lite and
 the test ports are on the south edge. The north and east edges carry no signal
-pins. The outline is fixed at RTL freeze. Our estimate at 8 banks is
-187 x 124 um (see Design plan, Floorplan).
+pins. The outline was fixed at RTL freeze: the die is 188.784 x 126.360 um
+around a core of 186.624 x 124.200 um (see Design plan, Floorplan).
 
 What the ports and registers do is defined in the Interface specification.
 These notes cover what the chip must provide around the block.
@@ -13,8 +13,9 @@ These notes cover what the chip must provide around the block.
 Ports
 -----
 
-West edge, north to south. The groups keep this order, and the positions are
-filled in from the pin placement when the outline is fixed.
+West edge, north to south. The groups keep this order, and the spans are those
+of the routed layout of run ``rtl-freeze``, measured from the die's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -29,40 +30,40 @@ filled in from the pin placement when the outline is fixed.
      - ``req0_valid``, ``req0_ready``, ``req0_addr[51:0]``, ``req0_core[4:0]``,
        ``req0_opcode[3:0]``
      - 63
-     - pending pin placement
+     - 104.9 to 124.2 um
    * - 2
      - decision port 0
      - ``dec0_valid``, ``dec0_ready``, ``dec0_slice[4:0]``, ``dec0_chgrp[2:0]``,
        ``dec0_snoop[3:0]``, ``dec0_addr[51:0]``, ``dec0_core[4:0]``,
        ``dec0_opcode[3:0]``
      - 75
-     - pending pin placement
+     - 80.4 to 103.4 um
    * - 3
      - recall
      - ``rcl_valid``, ``rcl_ready``, ``rcl_addr[51:0]``, ``rcl_owners[3:0]``,
        ``rcl_cause[1:0]``
      - 60
-     - pending pin placement
+     - 60.5 to 78.9 um
    * - 4
      - credit return
      - ``crd_valid[31:0]``
      - 32
-     - pending pin placement
+     - 49.4 to 59.0 um
    * - 5
      - request port 1
      - ``req1_*``, as port 0
      - 63
-     - pending pin placement
+     - 28.6 to 47.8 um
    * - 6
      - decision port 1
      - ``dec1_*``, as port 0
      - 75
-     - pending pin placement
+     - 4.0 to 27.0 um
    * - 7
      - clock and reset
      - ``clk``, ``rst_n``
      - 2
-     - pending pin placement
+     - 2.2 to 2.5 um
 
 South edge.
 
@@ -72,17 +73,21 @@ South edge.
    * - group
      - signals
      - pins
+     - span from the south-west corner
+   * - fabric clock and reset
+     - ``hclk``, ``hresetn``
+     - 2
+     - 2.2 to 3.3 um
    * - AHB-Lite
      - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
        ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``,
        ``hreadyout``, ``hresp``, ``hrdata[31:0]``
      - 93
-   * - fabric clock and reset
-     - ``hclk``, ``hresetn``
-     - 2
+     - 9.3 to 118.0 um
    * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 50
+     - ``scan_en``, ``test_mode``, ``scan_in[25:0]``, ``scan_out[25:0]``
+     - 54
+     - 123.9 to 186.6 um
 
 The block is timed with 400 ps outside it on every mesh port, input and output
 alike, because the mesh stop abuts. AHB-Lite and the test ports get 1.25 ns
@@ -185,8 +190,10 @@ come with the hand-off.
 Scan and test
 -------------
 
-- There are 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``), each of at most
-  400 flops, and the ``hclk`` flops are on a chain of their own. The chains are
+- There are 26 chains (``scan_in[25:0]``, ``scan_out[25:0]``), each of at most
+  400 flops, and the ``hclk`` flops are on a chain of their own. In run
+  ``rtl-freeze`` the 25 ``clk`` chains hold 348 or 349 flops and the ``hclk``
+  chain 97. The chains are
   stitched by the layout flow. The RTL ties ``scan_out`` low, so only the
   routed netlist has chains.
 - The scan flops are ASAP7 SDFH cells, whose output is inverted, so the data
