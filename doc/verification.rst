@@ -303,6 +303,12 @@ The sign-off bench check builds the bench itself and passes 16 of 16 items in
 ``quarter_requests_per_cycle`` 0.521, ``hover_requests_per_cycle`` 1.821 and
 ``walk_requests_per_cycle`` 1.719.
 
+In run ``release`` (commit 7189db1) the whole sign-off run also passed the
+bench on the RTL with the same figures, every run on the synthesized and the
+final netlist from three random starts and from all ones (gatesim, 24 of 24
+items), coverage of 99.5% of lines and 99.0% of branches, and the mutant check
+described below.
+
 Late decisions behind the other port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -131,3 +131,13 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 0
      - 23,179
      - 2026-12-20
+   * - `release <release.rst>`_
+     - 7189db1
+     - make signoff from a clean checkout: whole sign-off (PASS), target scripts
+     - +5.9
+     - 0
+     - +6.4
+     - 60
+     - 0
+     - 23,179
+     - 2026-12-20
