@@ -60,5 +60,10 @@ target scripts all passed::
    * - standard-cell power idle, quarter, full load
      - 0.467 mW, 5.334 mW, 13.917 mW
 
-What was not checked: the DRC deck's other 197 windows, the inside of the SRAMs, which both decks
-take as black boxes, and SRAM timing and power beyond their typical views.
+The DRC deck runs on a random draw of 50 of the die's 247 windows. We ran the DRC check three more
+times on this layout, ``--only drc`` with ``--seed`` 2, 3 and 4, and each draw passed (3 of 3 items,
+with 13 to 16 rules that stock blocks break too, not judged). We did not count how many distinct
+windows the four draws covered, so some windows may still be unchecked.
+
+What was not checked: DRC beyond those draws, the inside of the SRAMs, which both decks take as black
+boxes, and SRAM timing and power beyond their typical views.
