@@ -480,7 +480,10 @@ A monitor bound to the SRAM macros caught the mutant in every run, but the
 sign-off design check rejects a bench that reaches inside the design
 (``bench/inside``), so the monitor was taken out again. The SRAM enable check
 (see SRAM enables) now looks at the enables during reset from outside the
-bench.
+bench. The sign-off configuration lists this weakness as a fault
+(``tests/faults/sram_enable_in_reset.patch``, every bank's wrapper enable
+without its reset term), and the fault check sees the SRAM enable check fail on
+it with 72 misses.
 
 On the RTL of commit a82339a, with the bench before these changes, the same
 check caught 27 of 30 and 18 of 20. The four survivors that the bench now

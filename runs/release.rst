@@ -65,5 +65,12 @@ times on this layout, ``--only drc`` with ``--seed`` 2, 3 and 4, and each draw p
 with 13 to 16 rules that stock blocks break too, not judged). We did not count how many distinct
 windows the four draws covered, so some windows may still be unchecked.
 
+After this run we listed one fault for the sign-off command's fault check, the shadow bank SRAMs
+left enabled during reset, which is the mutant check's one survivor. ``signoff run --only faults``
+planted it in a copy of the project, and the SRAM enable script failed on it with 72 misses, all on
+the RTL::
+
+    PASS  faults       1 of 1 items passed, 27 s
+
 What was not checked: DRC beyond those draws, the inside of the SRAMs, which both decks take as black
 boxes, and SRAM timing and power beyond their typical views.

@@ -98,3 +98,13 @@ max = 23854.8
 figure = "core_area_um2"
 min = 23178.6
 max = 23178.8
+
+# FAULTS
+# No port shows an SRAM enabled during reset, so the bench cannot catch it (the mutant check's one
+# survivor). The project's SRAM enable check must.
+[[fault]]
+name = "sram_enable_in_reset"
+patch = "tests/faults/sram_enable_in_reset.patch"
+command = "make target-sram-enable"
+says = "reset cycles"
+needs = ["build/snc_router/final/final.v"]
