@@ -2271,6 +2271,13 @@ module snc_router_tb;
     endtask
 
     // RESETS
+    // Asserts hresetn alone at a falling hclk edge. The next AHB-Lite access with AHB_RELEASE
+    // releases it.
+    task automatic hresetn_after(input int edges);
+      repeat (edges) @(negedge hclk);
+      hresetn = 1'b0;
+    endtask
+
     task automatic test_resets();
       logic [31:0] data;
       logic [31:0] saved_map [8];
@@ -2334,14 +2341,8 @@ module snc_router_tb;
 
       // hresetn alone during traffic and during a transfer
       fork
-        begin
-          ahb_access(1, REG_THRESHOLD + 12'd8, 32'h7fe, 3'd2, data, error, lo, hi);
-        end
-        begin
-          @(negedge hclk);
-          @(negedge hclk);
-          hresetn = 1'b0;
-        end
+        ahb_access(1, REG_THRESHOLD + 12'd8, 32'h7fe, 3'd2, data, error, lo, hi);
+        hresetn_after(2);
       join
       repeat (6) @(negedge hclk);
       ahb_access(0, REG_CTRL, 32'h0, 3'd2, data, error, lo, hi, AHB_RELEASE);
@@ -2358,11 +2359,7 @@ module snc_router_tb;
       reg_write(REG_DIAG_WDATA0, 32'h600d_cafe);
       fork
         ahb_access(0, REG_DIAG_FLIP1, 32'h0, 3'd2, data, error, lo, hi);
-        begin
-          @(negedge hclk);
-          @(negedge hclk);
-          hresetn = 1'b0;
-        end
+        hresetn_after(2);
       join
       repeat (4) @(negedge hclk);
       ahb_access(1, REG_DIAG_WDATA1, 32'h0123_456, 3'd2, data, error, lo, hi, AHB_RELEASE);
