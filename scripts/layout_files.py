@@ -1,4 +1,5 @@
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -27,6 +28,20 @@ class Check:
         print(f"error: {message}")
         print(f"FAIL {self.name}: could not run")
         sys.exit(1)
+
+
+# BENCH RUNS
+def run_bench(command, log, timeout, what):
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        raise RuntimeError(f"{what}: the simulation timed out after {timeout} s, see {log}")
+    lines = log.read_text().splitlines()
+    last = next((line.strip() for line in reversed(lines) if line.strip()), "")
+    if status != 0 or last != "BENCH PASS":
+        raise RuntimeError(f"{what}: the bench did not pass (exit {status}), see {log}")
+    return lines
 
 
 def unescape(name):

@@ -5,7 +5,7 @@ import subprocess
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from layout_files import Check
+from layout_files import Check, run_bench
 
 GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 FLAVOURS = ("LVT", "RVT", "SLVT")
@@ -196,17 +196,8 @@ def simulate(arguments, test, folder):
     log = folder / f"{test}.log"
     command = [*arguments.simulator.split(), "--top", arguments.bench_top, "--top", "activity_dump",
                "--files", str(files), "--gates", f"+test={test}"]
-    try:
-        with open(log, "w") as output:
-            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout).returncode
-    except subprocess.TimeoutExpired:
-        raise RuntimeError(f"{test}: the simulation timed out after {arguments.timeout} s, see {log}")
-    lines = log.read_text().splitlines()
+    lines = run_bench(command, log, arguments.timeout, f"{test} on the netlist")
     figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", "\n".join(lines), re.M))
-    last = next((line.strip() for line in reversed(lines) if line.strip()), "")
-    if status != 0 or "BENCH PASS" not in last:
-        raise RuntimeError(f"{test}: the bench did not pass on the netlist (exit {status}), see {log}")
     if "steady_start_ns" not in figures or "steady_end_ns" not in figures:
         raise RuntimeError(f"{test}: the bench printed no steady window, see {log}")
     return vcd, float(figures["steady_start_ns"]), float(figures["steady_end_ns"])

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import subprocess
 from bisect import bisect_right
 from collections import defaultdict
 from pathlib import Path
 
-from layout_files import Check
+from layout_files import Check, run_bench
 
 # The probes print every change with its time in ns and their own path. always_comb also prints the value at
 # time 0, which a constant enable would otherwise never show.
@@ -84,16 +83,7 @@ def simulate(arguments, design, test):
                "--files", str(files), "--threads", str(arguments.threads), f"+test={test}"]
     if design.gates:
         command.append("--gates")
-    try:
-        with open(log, "w") as output:
-            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout).returncode
-    except subprocess.TimeoutExpired:
-        raise RuntimeError(f"{design.label} {test}: the simulation timed out after {arguments.timeout} s, see {log}")
-    lines = log.read_text().splitlines()
-    last = next((line.strip() for line in reversed(lines) if line.strip()), "")
-    if status != 0 or last != "BENCH PASS":
-        raise RuntimeError(f"{design.label} {test}: the bench did not pass (exit {status}), see {log}")
+    lines = run_bench(command, log, arguments.timeout, f"{design.label} {test}")
     return read_trace(lines, scope, log)
 
 
