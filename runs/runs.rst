@@ -121,6 +121,26 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 0
      - 23,178
      - 2026-12-20
+   * - crossing-check (`rtl-freeze <rtl-freeze.rst>`_)
+     - 6b2e9e6
+     - placement, structure and crossing checks (FAIL on ``rst_n``)
+     - -117.4 (placement)
+     - -8,155.5
+     - n/a
+     - 0
+     - n/a
+     - 23,179
+     - 2026-12-20
+   * - tree-stop (`rtl-freeze <rtl-freeze.rst>`_)
+     - 4fbf977
+     - clock tree (stopped: ``scan_out[9]`` without a buffer)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,179
+     - 2026-12-20
    * - `rtl-freeze <rtl-freeze.rst>`_
      - 557d491
      - views, whole sign-off (PASS), target scripts
@@ -138,6 +158,16 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - 0
      - +6.4
      - 60
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - skew-bound trial (`rtl-freeze <rtl-freeze.rst>`_)
+     - 130a882, tree skew bound 65 ps
+     - final, clock tree script (not kept)
+     - +18.4
+     - 0
+     - +7.7
+     - 25
      - 0
      - 23,179
      - 2026-12-20
