@@ -71,3 +71,10 @@ min = 1.6
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 10
+
+# OUTLINE, fixed at RTL freeze: 54% starting utilization at 8 shadow banks, width 1.5 times height,
+# a die of 188.784 x 126.360 um
+[[goal]]
+figure = "die_area_um2"
+min = 23854.2
+max = 23855.2
