@@ -3,11 +3,11 @@
 
 # The tree builder spends skew on data paths unless it is bounded. Leaf gates hang at the level of the
 # leaf buffers.
-proc build_clock_tree {max_skew leaf_gates} {
+proc build_clock_tree {max_skew leaf_gates buffers root_buffer} {
     if {[llength $leaf_gates]} {
         set_cts_config -leaf_gates $leaf_gates
     }
-    clock_tree_synthesis -max_skew $max_skew -apply_ndr none
+    clock_tree_synthesis -max_skew $max_skew -apply_ndr none -buf_list $buffers -root_buf $root_buffer
 }
 
 proc keep_nets_on_layers {nets layers} {
