@@ -150,18 +150,41 @@ dict for {port gates} $unit_gates {
 # TREE
 # The SRAM gates are leaves, so that each SRAM clock pin sits at the level of its bank's leaf buffers.
 set_wire_rc -clock -layer [setting CTS_WIRE_LAYER]
-build_clock_tree [setting CTS_MAX_SKEW] [lmap gate $sram_gates {$gate getName}]
+build_clock_tree [setting CTS_MAX_SKEW] [lmap gate $sram_gates {$gate getName}] [setting CTS_BUFFERS] \
+    [setting CTS_ROOT_BUFFER]
 
 # TRUNKS
-# A trunk net drives only cells of the tree: buffers, inverters and gates.
+# A trunk net drives only buffers and inverters, or the unit gates at the root, and spans the trunk length
+# at least. A shorter net only adds vias on the climb to the trunk layers. A net into gates below the root
+# stays a leaf net: routed from the trunk layers, the router reached the gate's clock pin on an M1 island
+# that the cell already joins to its M2 bar, and the extra via closed a loop through the pin.
 proc tree_cell {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[clock_gate $inst] || [regexp {^(BUF|INV|HB)} $master]}]
+}
+
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [port_position $bterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {($width + $height) / double($::dbu)}]
 }
 set trunk_layers [string map {- :} [setting CTS_TRUNK_LAYERS]]
 create_ndr -name CLOCK_TRUNK -width [list $trunk_layers [setting CTS_TRUNK_WIDTH]] \
     -spacing [list $trunk_layers [setting CTS_TRUNK_SPACING]]
 set trunks {}
+set short_nets {}
 set leaves {}
 set pending [lmap port $clock_ports {$port getNet}]
 while {[llength $pending]} {
@@ -181,9 +204,14 @@ while {[llength $pending]} {
         } else {
             set trunk 0
         }
+        if {[clock_gate $inst] && ![dict exists $root_nets $net]} {
+            set trunk 0
+        }
     }
-    if {$trunk} {
+    if {$trunk && [net_span $net] >= [setting CTS_TRUNK_MIN_SPAN]} {
         lappend trunks $net
+    } elseif {$trunk} {
+        lappend short_nets $net
     } else {
         lappend leaves $net
     }
@@ -199,7 +227,8 @@ foreach net $trunks {
     }
 }
 keep_nets_on_layers $routed [setting CTS_TRUNK_LAYERS]
-puts "[llength $trunks] trunk nets on [setting CTS_TRUNK_LAYERS], [llength $leaves] leaf nets"
+puts "[llength $trunks] trunk nets on [setting CTS_TRUNK_LAYERS], [llength $short_nets] short nets between tree cells\
+    and [llength $leaves] leaf nets on the clock layers"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.
@@ -207,6 +236,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_by_rules [setting PLATFORM_DIR]/rcx_patterns.rules
 estimate_parasitics -placement
+read_port_references placement
 
 # REPAIR
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]

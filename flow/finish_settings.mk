@@ -10,6 +10,11 @@ export FINISH_SDC = constraints/flow.sdc
 # Distance in um within which the unit clock gates stand from their clock pin
 export CTS_ROOT_GATE_REACH = 15
 export CTS_MAX_SKEW = 50
+# The tree is built of LVT buffers, which are about a fifth faster than RVT at the slow corner. The Vt
+# mix limits only SLVT.
+export CTS_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 # Leaf nets are estimated on M5, whose resistance is about a third of the platform's clock wire value.
 export CTS_WIRE_LAYER = M5
 # Every clock net above the leaf level is routed on M6 and M7 at the least width and double spacing.
@@ -19,13 +24,16 @@ export CTS_WIRE_LAYER = M5
 export CTS_TRUNK_LAYERS = M6-M7
 export CTS_TRUNK_WIDTH = 0.032
 export CTS_TRUNK_SPACING = 0.064
+# Shortest span in um, width plus height, of a clock net that is routed as a trunk
+export CTS_TRUNK_MIN_SPAN = 20
 # Ports left out when the registers at ports are held to the mean clock arrival
 export TEST_PORTS = scan_en test_mode scan_in* scan_out*
 
 # TIMING REPAIR
-# Hold is repaired to a small margin at the fast corner. The timing aim already takes off what switching
-# neighbours cost, and a larger margin would be paid twice.
-export HOLD_MARGIN = 5
+# Hold is repaired to a margin at the fast corner. The flow reads hold as sign-off does, within about a
+# picosecond, so the margin is what the block keeps at sign-off: 10 ps, and 2 ps for the difference
+# between the two timers.
+export HOLD_MARGIN = 12
 export SETUP_MARGIN = 0
 
 # ROUTING
