@@ -54,6 +54,7 @@ write_spef $final/final.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $final/final.spef
 }
+read_port_references $final/final.spef
 clock_report $reports/$stage.clock.rpt
 timing_report $reports/$stage
 

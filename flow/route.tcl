@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROU
     [setting ROUTE_LAYER_ADJUSTMENT]
 global_route -congestion_report_file $reports/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_references global_routing
 timing_report $reports/$stage.global
 
 # REPAIR ON GLOBAL ROUTES
@@ -56,5 +57,6 @@ write_spef $results/$stage.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $results/$stage.spef
 }
+read_port_references $results/$stage.spef
 clock_report $reports/$stage.clock.rpt
 timing_report $reports/$stage

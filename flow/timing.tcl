@@ -13,6 +13,24 @@ proc read_corners {} {
     worst_slack -min -scene fast
 }
 
+# PORT REFERENCES
+# The port budgets take as reference the register nearest the mean clock arrival at the time the
+# constraints are read. Read again once both corners and the wires are in place, they take the register
+# that sign-off takes, which can be 5 to 9 ps later: taken earlier, input hold read 8 to 11 ps better than at
+# sign-off. The wires are then brought back, since a load that the constraints set is timed only on the
+# wires read after it.
+proc read_port_references {wires} {
+    read_constraints
+    estimate_by_rules [setting PLATFORM_DIR]/rcx_patterns.rules
+    if {$wires eq "placement" || $wires eq "global_routing"} {
+        estimate_parasitics -$wires
+    } else {
+        foreach scene {slow fast} {
+            read_spef -corner $scene $wires
+        }
+    }
+}
+
 # Once an input delay has a reference pin, the timer lists an input port that drives nothing as an
 # unconstrained endpoint. Such ports are passed over here, and every other finding stops the stage.
 proc check_constraints_after_tree {} {
@@ -221,4 +239,52 @@ proc restore_port_buffers {{keep 0}} {
         set_dont_touch [get_cells [lsort -unique $buffers]]
     }
     puts "[llength [lsort -unique $buffers]] port buffers"
+}
+
+# ENDPOINT SLACKS
+# Slack of every endpoint at each corner with the start point of its worst path, one line each, for the
+# comparison with sign-off's timing.
+proc endpoint_slacks {file_name} {
+    set file [open $file_name w]
+    foreach scene {slow fast} {
+        foreach side {max min} {
+            foreach end [find_timing_paths -path_delay $side -scene $scene -group_path_count 100000000 \
+                -endpoint_path_count 1] {
+                puts $file [join [list $scene $side [get_full_name [get_property $end endpoint]] \
+                    [format %.3f [get_property $end slack]] [get_full_name [get_property $end startpoint]]] \t]
+            }
+        }
+    }
+    close $file
+}
+
+# Slack of the worst path between each pair of the list (scene, side, start point, endpoint), or none. A
+# register is named by its output pin, which is not a start point, so its paths are taken through it.
+proc path_slacks {list_name file_name} {
+    set list [open $list_name]
+    set file [open $file_name w]
+    foreach line [split [string trim [read $list]] \n] {
+        lassign [split $line \t] scene side start endpoint
+        set port [get_ports -quiet $start]
+        if {[llength $port]} {
+            set from [list -from $port]
+        } else {
+            set from [list -through [get_pins $start]]
+        }
+        set ends [get_ports -quiet $endpoint]
+        if {![llength $ends]} {
+            set ends [get_pins $endpoint]
+        }
+        set found [find_timing_paths -path_delay $side -scene $scene {*}$from -to $ends -group_path_count 1 \
+            -endpoint_path_count 1]
+        set slack none
+        foreach end $found {
+            if {$slack eq "none" || [get_property $end slack] < $slack} {
+                set slack [format %.3f [get_property $end slack]]
+            }
+        }
+        puts $file [join [list $scene $side $start $endpoint $slack] \t]
+    }
+    close $list
+    close $file
 }
