@@ -1,6 +1,7 @@
 # Places of all ports from the pin order table: a list of {port edge group layer x y} in um.
 # The west edge is filled from north to south and the south edge from west to east, each bus from
-# bit 0, with a gap between groups. Ports named together in one row alternate bit by bit.
+# bit 0, with a gap between groups. Ports named together in one row alternate bit by bit. The groups
+# that face a map are spread over the map's height, and the other groups share the rest of the edge.
 proc pin_plan {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -80,6 +81,7 @@ proc pin_plan {} {
     set die [$block getDieArea]
     set margin [setting PIN_CORNER_MARGIN]
     set gap [setting PIN_GROUP_GAP]
+    set map_span [expr {[[[ord::get_db] findMaster [setting MAP_MACRO]] getHeight] / double($dbu)}]
     set plan {}
     dict for {edge pins} $edges {
         if {$edge eq "west"} {
@@ -93,24 +95,46 @@ proc pin_plan {} {
             set start [expr {[$die xMin] / double($dbu) + $margin}]
             set end [expr {[$die xMax] / double($dbu) - $margin}]
         }
-        set groups [llength [lsort -unique [lmap pin $pins {lindex $pin 1}]]]
-        set slots [expr {[llength $pins] - 1 + ($groups - 1) * $gap}]
-        set step [expr {($end - $start) / $slots}]
+        set sizes {}
+        foreach pin $pins {
+            dict incr sizes [lindex $pin 1]
+        }
+        set groups [dict size $sizes]
+        set direction [expr {$end < $start ? -1 : 1}]
+        set length [expr {abs($end - $start)}]
+        set slots [expr {($groups - 1) * (1 + $gap)}]
+        set steps {}
+        dict for {group size} $sizes {
+            if {[regexp [setting PIN_MAP_GROUPS] $group] && $size > 1} {
+                dict set steps $group [expr {$direction * $map_span / ($size - 1)}]
+                set length [expr {$length - $map_span}]
+            } else {
+                set slots [expr {$slots + $size - 1}]
+            }
+        }
+        set step [expr {$direction * $length / $slots}]
+        dict for {group size} $sizes {
+            if {![dict exists $steps $group]} {
+                dict set steps $group $step
+            }
+        }
         set origin [lindex $tracks 0]
         set pitch [expr {[lindex $tracks 1] - $origin}]
-        if {abs($step) * $dbu < $pitch} {
+        if {$length <= 0 || abs($step) * $dbu < $pitch} {
             error "pin order: $edge edge holds [llength $pins] pins, more than its tracks"
         }
 
         set position $start
-        set last_group [lindex $pins 0 1]
+        set last_group ""
         set used {}
         foreach pin $pins {
             lassign $pin port group
-            if {$group ne $last_group} {
-                set position [expr {$position + $gap * $step}]
-                set last_group $group
+            if {$last_group ne "" && $group ne $last_group} {
+                set position [expr {$position + (1 + $gap) * $step}]
+            } elseif {$last_group ne ""} {
+                set position [expr {$position + [dict get $steps $group]}]
             }
+            set last_group $group
             set track [expr {$origin + round(($position * $dbu - $origin) / $pitch) * $pitch}]
             if {[dict exists $used $track]} {
                 error "pin order: $port and [dict get $used $track] fall on one track"
@@ -124,7 +148,6 @@ proc pin_plan {} {
                 set y [expr {[$die yMin] / double($dbu)}]
             }
             lappend plan [list $port $edge $group [$layer getName] $x $y]
-            set position [expr {$position + $step}]
         }
     }
     return $plan

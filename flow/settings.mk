@@ -37,6 +37,12 @@ export PIN_ORDER = flow/pin_order.tsv
 export PIN_CORNER_MARGIN = 2.16
 # Empty pin places between two groups on one edge.
 export PIN_GROUP_GAP = 4
+# Groups whose pins are spread over the height of the map that they face. The rows level with a map
+# then hold that port's ingress alone, and the logic of the other west ports lies where no macro stands
+# between it and the core. Spread evenly along the edge, the decision and credit pins beside the south
+# map drew their queues behind it, and about 400 nets crossed the map on M6, the one free horizontal
+# layer over it.
+export PIN_MAP_GROUPS = ^request port
 
 # TAPS
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
