@@ -104,3 +104,27 @@ final: $(FINAL_DIR)/final.def
 gds: $(FINAL_DIR)/final.gds
 
 views: $(VIEW_FILES) $(FINAL_DIR)/final.gds
+
+# TIMING COMPARISON
+# The flow's slack at sign-off's worst endpoints, from a session that times the final database as the last
+# stage does. COMPARE_SIGNOFF names a sign-off run that holds timing, such as one of --only slack.
+COMPARE_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+COMPARE_DIR = build/snc_router/timing_compare
+COMPARE_CORNERS = --corner slow=SS --corner fast=FF
+
+.PHONY: timing-compare test-timing-compare
+
+timing-compare: NUM_CORES = 4
+timing-compare:
+	@mkdir -p $(COMPARE_DIR)
+	FLOW_SDC=$(FINISH_SDC) FLOW_STAGE=timing_compare FLOW_INPUT=final RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(COMPARE_DIR) \
+	    $(PYTHON) scripts/timing_compare.py --signoff $(COMPARE_SIGNOFF) $(COMPARE_CORNERS) --session '$(call pnr_run,)' \
+	    --spef $(FINAL_DIR)/final.spef --out $(COMPARE_DIR)
+
+# The bad case lacks a report, has a line that cannot be read and an endpoint that the flow does not time.
+test-timing-compare:
+	@$(call expect_failure,scripts/timing_compare.py --signoff $(TARGET_CASES)/timing_compare_bad/signoff \
+	    $(COMPARE_CORNERS) --flow-slacks $(TARGET_CASES)/timing_compare_bad/flow_slacks.tsv \
+	    --out $(TARGET_TESTS)/timing_compare,timing_compare)
+
+test-targets: test-timing-compare

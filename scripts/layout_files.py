@@ -48,6 +48,64 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# NETLIST AND SCAN CHAINS
+def read_chains(path):
+    chains = defaultdict(list)
+    with open(path) as file:
+        header = file.readline().split()
+        if header != ["chain", "position", "domain", "flop"]:
+            raise ValueError(f"{path}: unexpected columns {header}")
+        for number, line in enumerate(file, 2):
+            if not line.strip():
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            chains[int(words[0])].append((int(words[1]), words[2], words[3]))
+    if not chains:
+        raise ValueError(f"{path}: no chains")
+    for chain, flops in chains.items():
+        if [position for position, _, _ in flops] != list(range(1, len(flops) + 1)):
+            raise ValueError(f"{path}: chain {chain} skips a position")
+    return chains
+
+
+def read_ports(path, top):
+    with open(path) as file:
+        text = file.read()
+    module = re.search(rf"^module\s+{re.escape(top)}\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        raise ValueError(f"{path}: no module {top}")
+    body = module.group(1)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    masters = {}
+    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        masters[name.lstrip("\\")] = master
+    return ports, masters
+
+
+# The chain list must match the scan ports, and every flop in it must be an SDFH cell.
+def read_scan(netlist, chain_list, top):
+    chains = read_chains(chain_list)
+    ports, masters = read_ports(netlist, top)
+    scan_width = ports.get("scan_out", (None, None))[1]
+    if not scan_width or ports.get("scan_in", (None, None))[1] != scan_width:
+        raise ValueError("the netlist has no scan_in and scan_out buses of one width")
+    width = int(re.match(r"\[(\d+):", scan_width).group(1)) + 1
+    if sorted(chains) != list(range(width)):
+        raise ValueError(f"the chain list holds chains {sorted(chains)[:5]}..., the netlist {width} scan ports")
+    for chain, flops in chains.items():
+        for _, _, flop in flops:
+            master = masters.get(unescape(flop))
+            if master is None or not master.startswith("SDFH"):
+                raise ValueError(f"chain {chain} lists {flop}, which is {master or 'not in the netlist'}, "
+                                 f"not an SDFH flop")
+    return chains, ports, masters, width
+
+
 # LEF
 
 class Master:

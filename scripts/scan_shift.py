@@ -2,10 +2,9 @@
 import argparse
 import re
 import subprocess
-from collections import defaultdict
 from pathlib import Path
 
-from layout_files import Check
+from layout_files import Check, read_scan
 
 # Bits shifted through each chain after the longest one is full
 EXTRA_BITS = 64
@@ -72,44 +71,6 @@ endmodule
 """
 
 
-def read_chains(path):
-    chains = defaultdict(list)
-    with open(path) as file:
-        header = file.readline().split()
-        if header != ["chain", "position", "domain", "flop"]:
-            raise ValueError(f"{path}: unexpected columns {header}")
-        for number, line in enumerate(file, 2):
-            if not line.strip():
-                continue
-            words = line.rstrip("\n").split("\t")
-            if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
-                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
-            chains[int(words[0])].append((int(words[1]), words[2], words[3]))
-    if not chains:
-        raise ValueError(f"{path}: no chains")
-    for chain, flops in chains.items():
-        if [position for position, _, _ in flops] != list(range(1, len(flops) + 1)):
-            raise ValueError(f"{path}: chain {chain} skips a position")
-    return chains
-
-
-def read_ports(path, top):
-    with open(path) as file:
-        text = file.read()
-    module = re.search(rf"^module\s+{re.escape(top)}\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S)
-    if not module:
-        raise ValueError(f"{path}: no module {top}")
-    body = module.group(1)
-    ports = {}
-    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
-        for name in names.split(","):
-            ports[name.strip()] = (direction, width)
-    masters = {}
-    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
-        masters[name.lstrip("\\")] = master
-    return ports, masters
-
-
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True, help="scan-stitched netlist")
@@ -125,22 +86,10 @@ def main():
 
     check = Check("scan_shift")
     try:
-        chains = read_chains(arguments.chains)
-        ports, masters = read_ports(arguments.netlist, arguments.top)
+        chains, ports, _, width = read_scan(arguments.netlist, arguments.chains, arguments.top)
     except (OSError, ValueError) as error:
         check.abort(error)
-
-    scan_width = ports.get("scan_out", (None, None))[1]
-    if not scan_width or ports.get("scan_in", (None, None))[1] != scan_width:
-        check.abort("the netlist has no scan_in and scan_out buses of one width")
-    width = int(re.match(r"\[(\d+):", scan_width).group(1)) + 1
-    if sorted(chains) != list(range(width)):
-        check.abort(f"the chain list holds chains {sorted(chains)[:5]}..., the netlist {width} scan ports")
     for chain, flops in chains.items():
-        for _, _, flop in flops:
-            master = masters.get(flop.replace("\\", ""))
-            if master is None or not master.startswith("SDFH"):
-                check.abort(f"chain {chain} lists {flop}, which is {master or 'not in the netlist'}, not an SDFH flop")
         if len(flops) > arguments.max_length:
             check.miss(f"chain {chain} holds {len(flops)} flops, over {arguments.max_length}")
 

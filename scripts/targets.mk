@@ -44,7 +44,7 @@ run_target = mkdir -p $(TARGETS_DIR) && set -o pipefail && $(PYTHON) $(1) 2>&1 |
     target-four-state target-sram-enable
 
 targets: target-clock-tree target-vt-mix target-clock-gating target-power target-scan-shift target-four-state \
-    target-sram-enable
+    target-sram-enable target-scan-capture
 
 $(CELL_MODELS): scripts/cell_models.py $(TARGET_CELL_SOURCES)
 	@mkdir -p $(@D)
@@ -70,6 +70,12 @@ target-power: $(CELL_MODELS)
 target-scan-shift: $(CELL_MODELS)
 	@$(call run_target,scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	    --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/scan_shift,scan_shift)
+
+.PHONY: target-scan-capture
+target-scan-capture: $(CELL_MODELS)
+	@$(call run_target,scripts/scan_capture.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --models $(GATE_MODELS) --macros $(call design_files,macros) --simulator $(SIMULATE) \
+	    --work $(TARGETS_DIR)/scan_capture,scan_capture)
 
 target-four-state:
 	@$(call run_target,scripts/four_state.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
@@ -104,6 +110,9 @@ test-targets: $(CELL_MODELS)
 	@$(call expect_failure,scripts/scan_shift.py --netlist $(TARGET_CASES)/scan_shift_bad/netlist.v \
 	    --chains $(TARGET_CASES)/scan_shift_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_shift,scan_shift)
+	@$(call expect_failure,scripts/scan_capture.py --netlist $(TARGET_CASES)/scan_capture_bad/netlist.v \
+	    --chains $(TARGET_CASES)/scan_capture_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_capture,scan_capture)
 	@$(call expect_failure,scripts/four_state.py --rtl $(TARGET_CASES)/four_state_bad/snc_router.sv \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/four_state,four_state)
 	@$(call expect_failure,scripts/power_ratios.py --netlist $(TARGET_CASES)/power_bad/netlist.v --no-spef \
@@ -113,3 +122,21 @@ test-targets: $(CELL_MODELS)
 	@$(call expect_failure,scripts/sram_enable.py --rtl $(TARGET_CASES)/sram_enable_bad/design.sv \
 	    --bench $(TARGET_CASES)/sram_enable_bad/bench.sv --bench-top sram_case_tb --macros fakeram_256x64 --runs idle \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/sram_enable,sram_enable)
+
+# SCAN CHAIN LISTING
+# The chains in scan order for chip-level pattern generation, committed in views/ with the integration notes.
+SCAN_LISTING = views/snc_router_scan_chains.csv
+
+.PHONY: scan-chains test-scan-chains
+test-targets: test-scan-chains
+
+scan-chains:
+	$(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --lef $(TARGET_LEF) \
+	    --output $(SCAN_LISTING)
+
+test-scan-chains:
+	@$(call expect_failure,scripts/scan_chains.py --chains $(TARGET_CASES)/scan_chains_bad/chains.tsv \
+	    --netlist $(TARGET_CASES)/scan_chains_bad/netlist.v --top scan_case --lef $(TARGET_LEF) \
+	    --output $(TARGET_TESTS)/scan_chains.csv,scan_chains)
+
+include scripts/congestion.mk
