@@ -8,14 +8,15 @@ pins. The outline was fixed at RTL freeze: the die is 188.784 x 126.360 um
 around a core of 186.624 x 124.200 um (see Design plan, Floorplan).
 
 What the ports and registers do is defined in the Interface specification.
-These notes cover what the chip must provide around the block.
+These notes cover what the chip must provide around the block. Figures come
+from run ``release`` (commit 7189db1), whose layout is the same as that of
+``rtl-freeze`` (see ``runs/release.rst``), unless a table names another run.
 
 Ports
 -----
 
 West edge, north to south. The groups keep this order, and the spans are those
-of the routed layout of run ``rtl-freeze``, measured from the die's south-west
-corner.
+of the abstract of run ``release``, measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +90,148 @@ South edge.
      - 54
      - 123.9 to 186.6 um
 
-The block is timed with 400 ps outside it on every mesh port, input and output
-alike, because the mesh stop abuts. AHB-Lite and the test ports get 1.25 ns
-outside the block, because the fabric lies across the die. Every input is
-assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and every output to see 4 fF
-on the mesh ports and 10 fF on the south edge.
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and every
+output to see 4 fF on the mesh ports and 10 fF on the south edge.
+
+Port budgets
+------------
+
+The block leaves a fixed share of each port's cycle to the outside, for
+inputs and outputs alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - counted from
+     - reason
+   * - request, decision, recall, credit return
+     - 400 ps
+     - mean ``clk`` arrival at the block's registers
+     - the mesh stop abuts
+   * - AHB-Lite, ``hresetn``
+     - 1.25 ns
+     - mean ``hclk`` arrival at the block's registers
+     - the fabric lies across the die
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 1.25 ns
+     - mean ``clk`` arrival, also for the ``hclk`` chain
+     - the test controller sits with the clock controller
+
+On a mesh input the outside may take up to 400 ps from the ``clk`` edge at the
+block's mean register arrival to the pin. On a mesh output the block leaves the
+outside 400 ps from the pin to the next such edge. AHB-Lite works the same way
+with 1.25 ns and the mean ``hclk`` arrival. The chip meets these budgets when
+the mesh stop's registers on these ports are clocked at the block's mean
+arrival. Any difference between the two moves time from one side's budget to
+the other. The registers at the ports lie close to the mean:
+
+.. list-table:: Clock arrival at the registers, sign-off run of ``release``
+   :header-rows: 1
+
+   * - corner
+     - mean ``clk`` arrival
+     - farthest ``clk`` port register from the mean
+     - mean ``hclk`` arrival
+     - farthest ``hclk`` port register from the mean
+   * - slow
+     - 297.3 ps
+     - 18.4 ps (759 port registers)
+     - 150.1 ps
+     - 1.2 ps (82 port registers)
+   * - typical
+     - 212.8 ps
+     - 10.6 ps
+     - 107.8 ps
+     - 0.6 ps
+   * - fast
+     - 165.0 ps
+     - 11.1 ps
+     - 83.6 ps
+     - 1.4 ps
+
+Registers at the ports
+----------------------
+
+Every payload output comes straight from a register, and every payload input
+goes into a register through its load enable. The handshake inputs feed
+control logic, and the handshake outputs pass one gate with the port reset.
+Cell counts are from the final netlist of run ``release`` and include the
+port buffers and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - register
+     - cells between pin and register
+   * - ``req{p}_addr``, ``req{p}_core``, ``req{p}_opcode``
+     - in
+     - accept register (``u_ingress{p}.hash_*``) and skid register, with the
+       skid select and load enable in front
+     - 2 to 8
+   * - ``req{p}_valid``
+     - in
+     - accept and skid valid, ready register, ingress clock gate enable
+     - 3 to 10
+   * - ``req{p}_ready``
+     - out
+     - ready register ANDed with the port reset synchronizer's output
+     - 5 to 11
+   * - ``dec{p}_slice`` to ``dec{p}_opcode``
+     - out
+     - decision queue output register (``u_egress{p}.out_word``)
+     - 4 to 5, buffers only
+   * - ``dec{p}_valid``
+     - out
+     - output valid and blocked registers, ANDed with the port reset
+     - 3 to 11
+   * - ``dec{p}_ready``
+     - in
+     - queue pop, credit count, blocking and the egress clock gate enable
+     - 6 to 15
+   * - ``rcl_addr``, ``rcl_owners``, ``rcl_cause``
+     - out
+     - recall output register (``u_recall.out_line``, ``rcl_owners``,
+       ``rcl_cause``). ``rcl_addr[5:0]`` are tied low.
+     - 4 to 6, buffers only
+   * - ``rcl_valid``
+     - out
+     - released register ANDed with the port reset
+     - 5 to 11
+   * - ``rcl_ready``
+     - in
+     - recall queue pop and counters
+     - 6 to 13
+   * - ``crd_valid``
+     - in
+     - credit register (``u_monitor.credit_q``) with its synchronous reset
+     - 3 to 6
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``
+     - in
+     - address phase register and state of ``u_ahb``
+     - 3 to 8
+   * - ``hwdata``
+     - in
+     - held write data (``u_bridge.held_wdata``)
+     - 3 to 4
+   * - ``hrdata``, ``hresp``, ``hreadyout``
+     - out
+     - registers of ``u_ahb``
+     - 4 to 6, buffers only
+   * - ``hresetn``
+     - in
+     - synchronous reset of the ``hclk`` domain, and ``u_bridge.hclk_reset_q``
+     - 3 to 6
+
+``req{p}_ready``, ``dec{p}_valid`` and ``rcl_valid`` fall with ``rst_n``
+without a clock edge, through the port reset synchronizer. The decision ready
+inputs carry the block's longest path: ``dec0_ready`` to
+``u_egress1.blockers[1][9]`` has +90.7 ps of setup slack at the slow corner,
+the worst of the design. The mesh stop should drive ``dec{p}_ready`` straight
+from a register.
 
 Handshakes with the mesh stop
 -----------------------------
@@ -120,15 +258,111 @@ Clocks
 ------
 
 ``clk`` comes from the mesh stop's clock spine and enters at the south end of
-the west edge, at the south-west corner. Its insertion delay inside the block
-is at most 350 ps and its skew at most 80 ps, so the spine can balance the
-block with the mesh stop. The Liberty model carries the measured insertion.
+the west edge, at the south-west corner. The specification limits its
+insertion inside the block to 350 ps and its skew to 80 ps at the slow corner.
+The spine balances the block with the mesh stop by reaching the block's pin
+earlier than the mesh stop's registers by the block's mean insertion, which
+Port budgets gives for each corner.
+
+.. list-table:: ``clk`` insertion from the pin, run ``release``, clock tree script with extracted parasitics and 5% derates
+   :header-rows: 1
+
+   * - corner
+     - latest sink
+     - earliest sink
+     - skew
+     - earliest early arrival
+     - SRAM clock pins
+   * - slow
+     - 342.4 ps
+     - 291.3 ps (bank 7 SRAM)
+     - 51.0 ps
+     - 248.9 ps
+     - 291.3 to 326.6 ps
+   * - typical
+     - 241.0 ps
+     - 209.8 ps
+     - 31.2 ps
+     - 179.4 ps
+     - 209.8 to 236.1 ps
+   * - fast
+     - 189.2 ps
+     - 163.1 ps
+     - 26.1 ps
+     - 139.7 ps
+     - 163.1 to 185.1 ps
+
+The latest, the earliest and the skew are late arrivals. The earliest early
+arrival is the same tree with the 5% early derate, which hold analysis uses.
+These figures are in ``build/snc_router/targets/clock_tree.txt`` after ``make
+targets``.
+
+The Liberty models (``snc_router_slow.lib`` and ``snc_router_fast.lib``) hold
+the insertion in two ways.
+
+- The ``clk`` pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+  the earliest and latest insertion against the input transition at the pin.
+  Chip clock tree synthesis balances the block with these.
+- Every port arc is referenced to the edge at the ``clk`` pin, so it contains
+  the insertion. A clock-to-output arc is the insertion plus the register and
+  output path. A setup arc is the input path less the early insertion, and a
+  hold arc is the late insertion less the shortest input path. This is why
+  the mesh inputs show 180 to 213 ps of hold at the pin at the slow corner.
+
+.. list-table:: Liberty models of run ``release``, rising clock edge of 0 ps transition, 4 fF on mesh outputs and 10 fF on AHB-Lite outputs
+   :header-rows: 1
+
+   * - arc
+     - slow (SS, 0.63 V, 100 C)
+     - fast (FF, 0.77 V, 0 C)
+   * - ``clk`` insertion, min to max clock tree path
+     - 254.1 to 316.6 ps
+     - 143.1 to 175.5 ps
+   * - ``clk`` minimum period
+     - 983.7 ps
+     - 652.5 ps
+   * - setup, worst mesh input (``dec1_ready``)
+     - 231.8 ps
+     - 136.3 ps (``dec0_ready``)
+   * - hold, worst mesh input (``rcl_ready``)
+     - 213.0 ps
+     - 114.9 ps
+   * - clock to output, latest mesh output (``rcl_addr``)
+     - 747.6 ps
+     - 372.9 ps
+   * - clock to output, earliest mesh output (``dec0_valid``)
+     - 432.9 ps
+     - 224.7 ps (``dec0_valid``)
+   * - ``clk`` insertion at 40 ps transition
+     - 268.5 to 331.1 ps
+     - 153.3 to 185.8 ps
+   * - ``hclk`` insertion, min to max clock tree path
+     - 134.9 to 143.3 ps
+     - 73.7 to 80.3 ps
+
+An output has two clock-to-output groups. The one marked with ``sdf_cond``
+holds the early times, for hold.
+
+What the integrator adds, and what not:
+
+- Do not add the block's insertion again. It must not be entered as a clock
+  latency or pin insertion delay at ``clk`` in chip timing, taken off the port
+  budgets, or entered by hand in clock tree synthesis where the tool already
+  reads the clock tree path arcs.
+- Add the chip's own clock arrival at the ``clk`` pin, its derates and its
+  uncertainty. The models are nominal. They carry neither the 5% derate nor the
+  uncertainty that the block's sign-off used.
+- Add the real drivers and wires at the ports. The models were written without
+  the driving cell of the block's constraints, so the chip's own driver
+  transition and load select the table entries.
+- There is no typical model. The typical row of the insertion table is for
+  reference only.
 
 ``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``. It enters on
 the south edge and drives a small tree at the south-west. The two clocks meet
 only in the AHB bridge, through two-flop synchronizers with held data.
-
-Both clocks run at 100 MHz in scan shift.
+The AHB-Lite budget counts from the mean ``hclk`` arrival, so the fabric's
+registers at this port should be balanced to it in the same way.
 
 Resets
 ------
@@ -166,74 +400,287 @@ The block has no register that reports an empty recall queue, so step 3 uses
 A set whose ``LOST`` bit is set reports all four clusters on every miss. After
 a flush, software clears the bit with a diagnostic write of an invalid entry.
 
-Power and IR
-------------
+Power grid and bumps
+--------------------
 
-M8 and M9 carry only power, and signals stay on M1 to M7. The block expects
-bumps at 50 um pitch in a checkerboard of VDD and VSS over it, with M9 straps
-of both nets under every bump row.
+M8 and M9 carry only power, and signals stay on M1 to M7. The grid and the
+bumps below are those of ``flow/settings.mk`` and ``flow/grid.tcl``, as
+placed in run ``release``. The IR check reads the feed points from
+``signoff/snc_router.power.toml``, which the grid stage writes and compares.
 
-The IR analysis assumes a 20 um square landing pad under each bump, and models
-each bump as feed points on every M9 strap of its net under that pad. We ask
-the chip's bump design to confirm the pad size, that each pad connects to
-every M9 strap of its net beneath it, and that the bump array lies on the same
-50 um grid as the block's straps.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - as modelled
+   * - bump array
+     - 50 um pitch, VDD and VSS alternating in both directions, centred on the
+       die
+   * - bumps over the block
+     - 12 in 4 columns and 3 rows, 6 of each net
+   * - bump centres from the die's south-west corner
+     - x = 19.392, 69.392, 119.392 and 169.392 um, y = 13.180, 63.180 and
+       113.180 um. VDD where column plus row is even, so the south-west bump
+       is VDD.
+   * - landing pad
+     - 20 um square, wholly over the die (assumed)
+   * - M9 straps
+     - vertical, the full core height. Four under each bump column (VDD, VSS,
+       VDD, VSS from the west) and a VDD and VSS pair midway between columns.
+       2.4 um wide at 2.4 um spacing, 3.2 um wide under the columns east of
+       the first bank.
+   * - feed points
+     - each bump feeds both M9 straps of its own net under its pad, at 8 um
+       below, at and 8 um above its centre: 36 points a net
+   * - M8 straps
+     - horizontal, 1.6 um wide at 12.96 um pitch over the logic, 2.0 um wide
+       at 6.48 um pitch over the bank rows
+   * - M7, M6, M5 straps
+     - 0.544 um at 10.8 um pitch (5.4 um over the banks), 0.288 um and
+       0.12 um at 5.4 um pitch. M1 and M2 rails follow the rows.
+
+Each 20 um pad lies over four M9 straps, two of each net. We ask the chip's
+bump design to confirm the following.
+
+- The pad size, and that each pad connects to both straps of its own net under
+  it and to neither strap of the other net.
+- That the chip's bump array falls on the centres above once the block is
+  placed, with a VDD bump at the south-west.
+- The current per bump. At the sign-off power check's 48.47 mW at 0.7 V the
+  block draws about 69 mA, or about 11.5 mA a bump of each net if the six share
+  it evenly, and 14.4 mA at 1.25 times that power (estimate, run ``release``).
 
 The block's limit is a static drop of 3% per rail at 1.25 times full-load
-power, which is 2.4% at full-load power, from the bump pads to the cells. The
-drop from the supply to the pads adds to it and belongs to the chip's share of
-the budget, so the chip must keep its own share to what remains after the
-block's 3%. The analysis counts every SRAM as active at once (2.5 mW a bank,
-1.5 mW a map). No IR run has been made at the time of writing, and the IR maps
-come with the hand-off.
+power, which is 2.4% at full-load power, from the pads to the cells. The
+analysis holds the pads at ideal supplies, so the drop from the supply to the
+pads belongs to the chip, which must keep its own share to what remains after
+the block's 3%.
+
+.. list-table:: Static IR drop, sign-off run of ``release`` at 48.47 mW, typical corner
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - limit at full load
+     - worst point
+   * - VSS
+     - 1.488% (10.4 mV)
+     - 2.4%
+     - clock buffer of a gated branch at the south-west corner (1.4, 2.7 um)
+   * - VDD
+     - 1.068% (7.48 mV)
+     - 2.4%
+     - SRAM of map 1 (30.3, 38.4 um)
+
+The IR maps of both rails are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``.
+
+Power
+-----
+
+Standard-cell power comes from the project's power script on the routed
+netlist with extracted parasitics at the typical corner, with activity from
+the bench runs ``workload``, ``quarter`` and ``idle``. SRAM power is the
+specification's, 2.5 mW active and 0.2 mW idle for each 256x64 bank, 1.5 mW
+and 0.1 mW for each 256x32 map. The specification gives no figure between
+active and idle, so at quarter load we count the loaded port's map and all
+eight banks as active, which is an upper bound. Every SRAM figure, and so every
+total, is an estimate.
+
+.. list-table:: Power of run ``release``, typical corner
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - of which clock network
+     - SRAMs as specified
+     - total (estimate)
+   * - full (``workload``, 1.81 requests a cycle)
+     - 13.917 mW
+     - 4.415 mW
+     - 23.0 mW
+     - 36.9 mW
+   * - quarter (``quarter``, 0.52 requests a cycle on one port)
+     - 5.334 mW
+     - 2.261 mW
+     - at most 21.6 mW
+     - at most 26.9 mW
+   * - idle (``idle``, clocks running, no requests)
+     - 0.467 mW
+     - 0.301 mW
+     - 1.8 mW
+     - 2.3 mW
+
+The specification's ratios hold on the standard cells: idle is 3.36% of full
+load (limit 15%) and quarter load 38.33% (limit 40%).
+
+The sign-off power check of the same run reports 48.47 mW for ``workload``:
+13.74 mW of standard cells and 34.73 mW of SRAMs. Its SRAM share is the 23.0 mW
+above plus the 11.73 mW that the SRAMs' own Liberty models carry, so it is
+higher than the table's total. The IR figures rest on that higher power.
 
 Scan and test
 -------------
 
-- There are 26 chains (``scan_in[25:0]``, ``scan_out[25:0]``), each of at most
-  400 flops, and the ``hclk`` flops are on a chain of their own. In run
-  ``rtl-freeze`` the 25 ``clk`` chains hold 348 or 349 flops and the ``hclk``
-  chain 97. The chains are
-  stitched by the layout flow. The RTL ties ``scan_out`` low, so only the
-  routed netlist has chains.
-- The scan flops are ASAP7 SDFH cells, whose output is inverted, so the data
-  inverts at every flop along a chain. Chain lengths and their inversion come
-  from the flow's scan report.
-- ``scan_en`` drives the SE pin of every scan flop and the test enable of every
-  clock gate, so every gate is open during shift. Every SRAM enable is held low
-  during shift.
-- ``test_mode`` bypasses the reset synchronizer, so the tester drives the
-  ``clk`` domain's reset directly through ``rst_n``. The synchronizer's own
-  flops are not scanned.
-- The SRAMs have no bypass, and their read data must be treated as unknown in
-  capture. The block has no memory self-test. The banks can be written and read
-  through the diagnostic window and the maps through the map window.
+The chains are stitched by the layout flow, and the RTL ties ``scan_out``
+low, so only the routed netlist has chains. There are 26 chains of at most 400
+flops, and the ``hclk`` flops have a chain of their own.
+
+.. list-table:: Scan chains, run ``release``
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2 to 8, 10 to 25
+     - ``clk``
+     - 349
+     - inverted
+   * - 1
+     - ``clk``
+     - 348
+     - upright
+   * - 9
+     - ``hclk``
+     - 97
+     - inverted
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, entering and leaving
+through an AND gate with ``scan_en``. The scan flops are ASAP7 SDFH cells,
+which have only an inverted output, so the data inverts at every flop.
+
+The scan order is listed in ``views/snc_router_scan_chains.csv``, one line per
+flop, for chip-level pattern generation. ``make scan-chains`` writes it with
+``scripts/scan_chains.py`` from the stitch stage's chain list and the final
+netlist, and fails when the netlist lacks a listed flop, a line cannot be read,
+or a link of a chain in the netlist differs from the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``, ``scan_in``, ``scan_out``, ``clock``, ``length``
+     - the chain, its ports, its clock pin and its number of flops
+   * - ``position``
+     - 1 for the flop next to ``scan_in``, ``length`` for the one next to
+       ``scan_out``
+   * - ``flop``
+     - instance name in the final netlist, without the escape character
+   * - ``inverted``
+     - 1 where the flop holds the complement of the bit shifted in at
+       ``scan_in``
+
+Test control signals:
+
+- ``scan_en`` drives the SE pin of every scan flop, the test enable of every
+  clock gate and the chain gates at both ends, so every gate is open during
+  shift. Every SRAM enable is held low while it is high.
+- ``test_mode`` bypasses both reset synchronizers (``u_reset_sync`` and
+  ``u_port_reset_sync``, each a kit AO22 after the two flops). While it is
+  high, ``rst_n`` is the ``clk`` domain's reset and the port enable directly.
+  The synchronizer flops are on no chain.
+- ``hresetn`` is a synchronous input of the ``hclk`` domain and needs no
+  bypass.
+
+Clock controller
+~~~~~~~~~~~~~~~~
 
 Shift and capture pulses arrive on ``clk`` from the chip's on-chip clock
-controller.
+controller. The block expects the launch-on-capture scheme: ``scan_en`` falls
+after the last shift edge and stays low while the controller sends the launch
+and capture pulses at the functional period, so it never switches at speed
+("Test Generation for Designs with On-Chip Clock Generators", section 1).
+During shift the controller passes the tester's shift clock with ``scan_en``
+high, and during capture it holds the shift clock off and passes the
+functional pulses, as with the clock control of that document's section 2.
+Burst and individually selected pulses both suit the block. A test session
+runs as follows.
 
-- During shift the controller passes the tester's slow shift clock with
-  ``scan_en`` high. During capture ``scan_en`` is low and the controller passes
-  a short burst of functional-period pulses, which is the launch-on-capture
-  scheme ("Test generation for designs with on-chip clock generators",
-  sections 1 and 2). The block's ``func`` timing covers those pulses.
-- ``scan_en`` is timed only against the 1.25 ns port budget. It must settle
-  before the first capture pulse, which launch-on-capture allows.
-- ``clk`` and ``hclk`` are asynchronous, so the controller must not pulse both
-  in one capture window, because captures across skewed domains cannot be
-  predicted (same document, section 3). The separate ``hclk`` chain allows each
-  domain to be captured alone.
+1. With both clocks stopped, set ``test_mode`` high and hold ``rst_n`` high.
+   ``test_mode`` stays high for the whole session, in shift and capture alike.
+2. Set ``scan_en`` high and shift at 100 MHz on ``clk`` and ``hclk`` together,
+   from the same shift clock and in phase, because the scan ports of the
+   ``hclk`` chain are timed against ``clk``. Loading takes 349 shift cycles.
+3. Stop both clocks and set ``scan_en`` low.
+4. Capture with pulses of one clock only: ``clk`` at its 1 ns period with
+   ``hclk`` held off, or ``hclk`` at its 2.5 ns period with ``clk`` held off.
+5. Stop both clocks, set ``scan_en`` high and shift out while the next pattern
+   shifts in.
+6. To leave test, set ``rst_n`` low, then ``test_mode`` low, then release
+   ``rst_n`` with ``clk`` running. The block then starts from a functional
+   reset and clears the shadow as after power-up.
+
+Rules that follow from the gates and the bypass:
+
+- ``scan_en`` and ``test_mode`` may change no later than 1.25 ns after a
+  ``clk`` edge, counted as for the port budgets, and the next edge of either
+  clock must follow at least one shift period (10 ns) later. The sign-off run times both signals as constants
+  in each mode, and only the layout flow's own constraints time their changes,
+  over ten ``clk`` periods.
+- While ``test_mode`` is high, ``rst_n`` reaches every synchronous reset of the
+  ``clk`` domain without a register, and the functional timing does not cover
+  that path at speed. ``rst_n`` must therefore hold still from the last shift
+  edge to the last capture pulse. It may change during shift, where its path is
+  bounded to 1 ns (+385 ps at the slow corner, sign-off run of ``release``).
+- In capture the clock gates follow their enables, which come from scanned
+  registers, so a gated branch pulses only where the loaded state opens its
+  gate. Pattern generation must model the gates.
+- The SRAMs have no bypass. In capture an SRAM is read or written whenever the
+  loaded state asks for it, and its read data must be treated as unknown. The
+  block has no memory self-test. The banks can be written and read through the
+  diagnostic window and the maps through the map window.
+- ``hclk`` must come through the controller too, or be stopped by it. The two
+  clocks are asynchronous and the bridge's crossings are bounded rather than
+  timed, so a window that pulses both gives captures that cannot be predicted.
+  "Test Generation for Designs with On-Chip Clock Generators" keeps such
+  clocks out of one window (section 3.1), turns clocks off outside the capture
+  window (section 3.2), and pulses the same set of clocks at launch and capture
+  (section 4). Each ``hclk`` capture pulse is
+  covered by the ``func`` timing of ``hclk``, and each ``clk`` pulse by that of
+  ``clk``.
 
 If the chip applies logic self-test with pseudo-random patterns through these
-chains, two points from "Built-in self-test with weighted random pattern
-hardware" apply.
+chains, two points from "Built-In Self-Test with Weighted Random Pattern
+Hardware" apply.
 
 - The block contains wide equality compares (the 38-bit tag compare in every
   bank and the 46-bit compare of both ports' lines against the recall queue),
   which uniform random patterns rarely satisfy. They need weighted or
   deterministic patterns (section 1).
-- The number of scan cells and inputs should share no factor with the period
-  of the random source (section 2).
+- The number of scan cells and inputs (8,821 scan cells in run ``release``)
+  should share no factor with the period of the random source (section 2).
+
+What the views leave out
+------------------------
+
+- SRAM timing. The SRAMs have typical views only, which serve the slow and
+  fast corners alike with twice the cell derate (10%). Every figure on a path
+  through an SRAM is an estimate.
+- SRAM power. The SRAM figures above are the specification's and the models'
+  own, both estimates.
+- The inside of the SRAMs. DRC and LVS take them as black boxes, built from
+  their LEF pins.
+- Devices. The kit has no LVS deck, so LVS traced the metal and vias of the
+  GDS to the cells' pins and extracted no device. The kit has no antenna
+  rules either.
+- Most of the DRC windows. The deck runs on a random draw of 50 of the die's
+  247 windows. Four draws passed on this layout, and we did not count how
+  many windows they cover together. 48,517 markers lie in 14 rules that stock
+  blocks break too, and were not judged.
+- Crosstalk. No timing or noise analysis with coupling was run, and one set of
+  RC rules serves the slow and fast corners.
+- Dynamic IR drop and electromigration. Only the static drop was analysed,
+  with ideal supplies at the pads.
+- Glitch power. Activity comes from simulations without cell delays.
+- Shift timing in the Liberty models. They are written in the ``func`` mode
+  with ``scan_en`` and ``test_mode`` low, so the scan ports, ``scan_en`` and
+  ``test_mode`` have no arcs. The chip times shift with ``shift.sdc``, the
+  netlist and the SPEF.
+- A typical Liberty model, power in the models and the outline. The area of
+  the Liberty cell (13,196.6 um2) is not the outline, which the LEF gives.
+- Routing over the block. The LEF obstructs M1 to M9 over the whole outline,
+  and its VDD and VSS pins are the M9 straps.
 
 Hand-off
 --------
@@ -246,19 +693,22 @@ The Makefile builds every view from a clean checkout.
    * - view
      - contents
    * - GDS
-     - routed block merged with the SRAM layouts
+     - routed block merged with the standard cell layouts. The kit's SRAMs
+       have no layout and stay empty cells.
    * - LEF
-     - abstract with pins, routing obstructions on M1 to M7 and the M8 and M9
-       power straps
+     - abstract with the signal pins on M4 (west) and M5 (south), VDD and VSS
+       on the M9 straps, and obstructions on M1 to M9 over the outline
    * - Liberty
-     - timing model of the ports, one per corner (slow and fast). The SRAM arcs
-       rest on a typical-only view, so those figures are estimates.
+     - timing model of the ports in the ``func`` mode, one per corner (slow and
+       fast), with the ``clk`` and ``hclk`` insertion
    * - netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
      - parasitics of the routed block, one per corner
    * - SDC
      - constraints for the ``func`` and ``shift`` modes
+   * - scan chains
+     - ``views/snc_router_scan_chains.csv``, committed with its generator
 
 Power reports for idle, quarter and full load and the IR maps are handed off
 with the views. The README states whether the block is signed off.
