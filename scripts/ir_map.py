@@ -9,7 +9,7 @@ import numpy
 
 
 # PNG
-def write_png(path, pixels):
+def write_png(path, pixels, comment=None):
     height, width, _ = pixels.shape
     rows = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
 
@@ -18,7 +18,8 @@ def write_png(path, pixels):
         return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9))
+    text = chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1")) if comment else b""
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + text + chunk(b"IDAT", zlib.compress(rows, 9))
                      + chunk(b"IEND", b""))
 
 
@@ -27,9 +28,9 @@ def write_png(path, pixels):
 STOPS = numpy.array([[0.0, 40, 60, 200], [0.35, 40, 180, 80], [0.7, 240, 220, 40], [1.0, 220, 30, 30]])
 
 
-def colour(fraction):
+def colour(fraction, stops=STOPS):
     fraction = numpy.clip(fraction, 0.0, 1.0)
-    channels = [numpy.interp(fraction, STOPS[:, 0], STOPS[:, channel]) for channel in (1, 2, 3)]
+    channels = [numpy.interp(fraction, stops[:, 0], stops[:, channel]) for channel in (1, 2, 3)]
     return numpy.stack(channels, axis=-1)
 
 
