@@ -349,9 +349,15 @@ What the integrator adds, and what not:
   latency or pin insertion delay at ``clk`` in chip timing, taken off the port
   budgets, or entered by hand in clock tree synthesis where the tool already
   reads the clock tree path arcs.
-- Add the chip's own clock arrival at the ``clk`` pin, its derates and its
-  uncertainty. The models are nominal. They carry neither the 5% derate nor the
-  uncertainty that the block's sign-off used.
+- Add the chip's own clock arrival at the ``clk`` pin and its uncertainty,
+  which the models do not hold.
+- Derate the model as any other cell by the chip's 5% cell delay derate
+  (``set_timing_derate -cell_delay``), late and early. The clock-to-output
+  and clock tree path arcs are nominal and need it. The setup and hold arcs
+  already hold the block's own derates (5% on cells and wires, 10% on the
+  SRAMs), so they must get no check derate (``-cell_check``), which would
+  count them twice. ``make check-views`` times each model in this way against
+  flat timing of the routed block.
 - Add the real drivers and wires at the ports. The models were written without
   the driving cell of the block's constraints, so the chip's own driver
   transition and load select the table entries.

@@ -58,11 +58,13 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def flow/gds.py $(GDS_CELLS) $(GDS_LA
 # gives the fast model the slow clock-to-output times. Those sessions read a copy of the constraints
 # without set_driving_cell.
 VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
 view_libs_slow = $(LIB_FILES)
 view_libs_fast = $(FAST_LIB_FILES)
-VIEW_FILES = $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v $(VIEWS_DIR)/snc_router.sdc \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib $(VIEWS_DIR)/snc_router_$(corner).spef)
-VIEW_INPUTS = $(RESULTS_DIR)/11_finish.odb flow/views.tcl $(FINISH_COMMON)
+VIEW_FILES = $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib $(VIEWS_DIR)/snc_router_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/snc_router_$(mode).sdc)
+VIEW_INPUTS = $(RESULTS_DIR)/11_finish.odb flow/views.tcl $(FINISH_COMMON) $(VIEW_HOOK)
 
 $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
@@ -71,13 +73,78 @@ $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
 $(VIEWS_DIR)/snc_router_%.lib $(VIEWS_DIR)/snc_router_%.spef &: $(VIEW_INPUTS) $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC))
 	@mkdir -p $(FLOW_LOGS)
 	LIB_FILES='$(view_libs_$*)' FLOW_SDC=$(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
-	VIEW_CORNER=$* FLOW_STAGE=views_$* FLOW_INPUT=11_finish $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views_$*.log 2>&1 \
-	    || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEW_MODE= FLOW_STAGE=views_$* FLOW_INPUT=11_finish $(call pnr_run,flow/views.tcl) \
+	    > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v $(VIEWS_DIR)/snc_router.sdc &: $(VIEW_INPUTS)
+# The constraints of each mode are written with both corners' parasitics, which the model sessions extract.
+$(VIEWS_DIR)/snc_router_%.sdc: constraints/%.sdc $(VIEW_INPUTS) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).spef)
+	@mkdir -p $(FLOW_LOGS)
+	LIB_FILES= VIEW_SLOW_LIBS='$(view_libs_slow)' VIEW_FAST_LIBS='$(view_libs_fast)' FLOW_SDC=$< \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE=$* FLOW_STAGE=views_$* FLOW_INPUT=11_finish \
+	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= FLOW_STAGE=views FLOW_INPUT=11_finish \
+	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE= FLOW_STAGE=views FLOW_INPUT=11_finish \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views.log; exit 1; }
+
+# COMMITTED VIEWS
+# The abstract, the models and the constraints are kept in views/. Sign-off holds them equal to the views
+# just built, so they are renewed by make views-update whenever the layout changes.
+KEPT_VIEWS = $(VIEWS_DIR)/snc_router.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/snc_router_$(mode).sdc)
+
+.PHONY: views-update check-views test-check-views
+
+views-update: $(KEPT_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# VIEW CHECK
+# The abstract against the routed DEF, and each corner's model in a wrapper against flat timing of the
+# same ports.
+VIEW_CHECK_DIR = build/snc_router/views_check
+VIEW_CHECK_CASE = tests/cases/views_bad
+VIEW_CHECK_KIT = --kit-lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --libraries slow $(view_libs_slow) \
+    --libraries fast $(view_libs_fast) --sdc $(VIEW_SDC)
+
+check-views: $(VIEW_FILES) $(FINAL_DIR)/final.def
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEWS_DIR)/snc_router.lef \
+	    $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(VIEWS_DIR)/snc_router_$(corner).lib \
+	    $(VIEWS_DIR)/snc_router_$(corner).spef) --view-sdc $(VIEWS_DIR)/snc_router_func.sdc $(VIEW_CHECK_KIT) \
+	    --work $(VIEW_CHECK_DIR) 2>&1 | tee $(VIEW_CHECK_DIR).txt; exit $${PIPESTATUS[0]}
+
+# The bad case alters the built views by sed and must fail with each line of its expected.txt. A view
+# that cannot be read, or is missing, must stop the check.
+VIEW_BAD_DIR = build/snc_router/tests/views_bad
+
+test-check-views: $(VIEW_FILES) $(FINAL_DIR)/final.def
+	@mkdir -p $(VIEW_BAD_DIR)
+	@rm -f $(VIEW_BAD_DIR)/missing.lef
+	sed -f $(VIEW_CHECK_CASE)/lef.sed $(VIEWS_DIR)/snc_router.lef > $(VIEW_BAD_DIR)/snc_router.lef
+	sed -f $(VIEW_CHECK_CASE)/lib.sed $(VIEWS_DIR)/snc_router_slow.lib > $(VIEW_BAD_DIR)/snc_router_slow.lib
+	sed -f $(VIEW_CHECK_CASE)/unreadable.sed $(VIEWS_DIR)/snc_router.lef > $(VIEW_BAD_DIR)/unreadable.lef
+	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/snc_router.lef \
+	    --model slow $(VIEW_BAD_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/altered.txt 2>&1; then \
+	    echo "check_views: passed altered views"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/unreadable.lef \
+	    --model slow $(VIEWS_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/unreadable.txt 2>&1; then \
+	    echo "check_views: passed an unreadable abstract"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/missing.lef \
+	    --model slow $(VIEWS_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/missing.txt 2>&1; then \
+	    echo "check_views: passed a missing abstract"; exit 1; fi
+	@cat $(VIEW_BAD_DIR)/altered.txt $(VIEW_BAD_DIR)/unreadable.txt $(VIEW_BAD_DIR)/missing.txt \
+	    > $(VIEW_BAD_DIR)/all.txt
+	@while read -r expected; do \
+	    grep -qF -- "$$expected" $(VIEW_BAD_DIR)/all.txt \
+	    || { echo "check_views: no '$$expected' in $(VIEW_BAD_DIR)/*.txt"; exit 1; }; \
+	done < $(VIEW_CHECK_CASE)/expected.txt
+	@echo "check_views: fails its bad inputs as expected"
 
 # PICTURE
 # The picture in doc/ is kept small by cutting it to 16 colours.

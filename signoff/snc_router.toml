@@ -104,3 +104,26 @@ patch = "tests/faults/sram_enable_in_reset.patch"
 command = "make target-sram-enable"
 says = "reset cycles"
 needs = ["build/snc_router/final/final.v"]
+
+# VIEWS
+# The abstract, the timing models and the constraints of each mode are kept in views/ for chip integration.
+# make views-update copies them from the views that make views has just built, which they must equal.
+[[rebuilt]]
+committed = "views/snc_router.lef"
+built = "build/snc_router/views/snc_router.lef"
+
+[[rebuilt]]
+committed = "views/snc_router_slow.lib"
+built = "build/snc_router/views/snc_router_slow.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_fast.lib"
+built = "build/snc_router/views/snc_router_fast.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_func.sdc"
+built = "build/snc_router/views/snc_router_func.sdc"
+
+[[rebuilt]]
+committed = "views/snc_router_shift.sdc"
+built = "build/snc_router/views/snc_router_shift.sdc"

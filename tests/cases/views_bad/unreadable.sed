@@ -1,0 +1,1 @@
+/^  PIN clk$/a\    FOO BAR ;
