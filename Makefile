@@ -42,16 +42,19 @@ equivalence-placed: $(RESULTS_DIR)/8_place.def
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
 
 # SIGN-OFF
-# From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts, and the
-# whole sign-off run. The sign-off runs even when a target script fails, so that both sets of figures stand.
+# From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts and view
+# check, the whole sign-off run, then the IR maps and the flow's slack at sign-off's worst endpoints. The
+# sign-off runs even when a target script fails, so that both sets of figures stand. SIGNOFF_FLAGS takes
+# --record or --release.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) views
 	@status=0; \
-	$(MAKE) -k targets test-targets || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) ir-maps || status=1; \
+	$(MAKE) -k targets test-targets check-views test-check-views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k ir-maps timing-compare || status=1; \
 	exit $$status
 
 # IR MAPS
