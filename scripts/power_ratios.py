@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 read_vcd -scope {bench}/{dut} {vcd}
 report_activity_annotation
 report_power -digits 5
-puts "END"
+{commands}puts "END"
 """
 
 
@@ -212,7 +212,7 @@ def liberty_files(directory, corner, macro_liberty):
     return files + macro_liberty
 
 
-def power(arguments, test, vcd, folder):
+def power(arguments, test, vcd, folder, commands=""):
     if arguments.spef:
         parasitics = f"read_spef {arguments.spef}"
     else:
@@ -222,7 +222,7 @@ def power(arguments, test, vcd, folder):
         lefs=" ".join(arguments.lef), libraries=" ".join(liberty_files(arguments.liberty_dir, arguments.corner,
                                                                         arguments.macro_liberty)),
         netlist=arguments.netlist, top=arguments.top, sdc=arguments.sdc, parasitics=parasitics,
-        bench=arguments.bench_top, dut=arguments.dut, vcd=vcd))
+        bench=arguments.bench_top, dut=arguments.dut, vcd=vcd, commands=commands))
     log = folder / f"{test}.power.log"
     try:
         with open(log, "w") as output:
@@ -245,8 +245,7 @@ def power(arguments, test, vcd, folder):
     return groups, share
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Idle and quarter-load standard-cell power against full load.")
+def add_session_arguments(parser):
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--spef", help="parasitics of the final layout")
     parser.add_argument("--no-spef", action="store_true", help="allow a run without parasitics")
@@ -264,23 +263,12 @@ def main():
     parser.add_argument("--idle", default="idle")
     parser.add_argument("--quarter", default="quarter")
     parser.add_argument("--full", default="workload")
-    parser.add_argument("--idle-max-pct", type=float, default=15.0)
-    parser.add_argument("--quarter-max-pct", type=float, default=40.0)
-    parser.add_argument("--work", default="build/snc_router/targets/power")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--timeout", type=int, default=3600)
-    arguments = parser.parse_args()
 
-    check = Check("power_ratios")
-    if not arguments.spef and not arguments.no_spef:
-        check.abort("no SPEF given")
-    if not arguments.spef:
-        print("note: no parasitics, so wire switching power is left out")
-    try:
-        pins = read_pins(arguments.netlist, arguments.top)
-    except (OSError, ValueError) as error:
-        check.abort(error)
 
+def run_loads(arguments, check, pins, commands=""):
+    """Simulates each load, cuts its dump to the steady window and runs its power session."""
     # The simulations run one at a time, since each takes the thread limit, and the power sessions together.
     tests = (arguments.idle, arguments.quarter, arguments.full)
     windows = {}
@@ -298,9 +286,32 @@ def main():
             windows[test] = (window, start_ns, end_ns)
         with ThreadPoolExecutor(max_workers=len(tests)) as pool:
             reports = dict(zip(tests, pool.map(
-                lambda test: power(arguments, test, windows[test][0], Path(arguments.work) / test), tests)))
+                lambda test: power(arguments, test, windows[test][0], Path(arguments.work) / test, commands),
+                tests)))
     except (OSError, ValueError, RuntimeError) as error:
         check.abort(error)
+    return tests, windows, reports
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and quarter-load standard-cell power against full load.")
+    add_session_arguments(parser)
+    parser.add_argument("--idle-max-pct", type=float, default=15.0)
+    parser.add_argument("--quarter-max-pct", type=float, default=40.0)
+    parser.add_argument("--work", default="build/snc_router/targets/power")
+    arguments = parser.parse_args()
+
+    check = Check("power_ratios")
+    if not arguments.spef and not arguments.no_spef:
+        check.abort("no SPEF given")
+    if not arguments.spef:
+        print("note: no parasitics, so wire switching power is left out")
+    try:
+        pins = read_pins(arguments.netlist, arguments.top)
+    except (OSError, ValueError) as error:
+        check.abort(error)
+
+    tests, windows, reports = run_loads(arguments, check, pins)
 
     standard = {}
     for test in tests:

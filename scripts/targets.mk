@@ -139,4 +139,30 @@ test-scan-chains:
 	    --netlist $(TARGET_CASES)/scan_chains_bad/netlist.v --top scan_case --lef $(TARGET_LEF) \
 	    --output $(TARGET_TESTS)/scan_chains.csv,scan_chains)
 
+# POWER BY UNIT
+# POWER_RUN names the layout's run in the table's first line, and BREAKDOWN_TABLE=doc/power_breakdown.rst
+# renews the committed table. With POWER_RATIOS=$(TARGETS_DIR)/power.txt the totals are also held to that
+# output of target-power on the same netlist.
+POWER_RUN ?=
+POWER_RATIOS ?=
+BREAKDOWN_TABLE ?= $(TARGETS_DIR)/power_breakdown.rst
+
+.PHONY: power-breakdown test-power-breakdown
+test-targets: test-power-breakdown
+
+power-breakdown: $(CELL_MODELS)
+	@test -n "$(strip $(BENCH_FILES))" || { echo "power_breakdown: design.json lists no bench files"; exit 1; }
+	@$(call run_target,scripts/power_breakdown.py --netlist $(TARGET_NETLIST) $(power_parasitics) \
+	    --sdc $(TARGET_SDC) --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) --macro-liberty $(TARGET_MACRO_LIB) \
+	    --bench $(BENCH_FILES) --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/power_breakdown \
+	    $(if $(POWER_RATIOS),--ratios $(POWER_RATIOS)) \
+	    --table $(BREAKDOWN_TABLE) $(if $(POWER_RUN),--run $(POWER_RUN)),power_breakdown)
+
+test-power-breakdown: $(CELL_MODELS)
+	@$(call expect_failure,scripts/power_breakdown.py --netlist $(TARGET_CASES)/power_bad/netlist.v --no-spef \
+	    --top power_case --sdc $(TARGET_CASES)/power_bad/clock.sdc --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) \
+	    --bench $(TARGET_CASES)/power_bad/bench.sv --bench-top power_case_tb --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --ratios $(TARGET_CASES)/power_breakdown_bad/ratios.txt \
+	    --work $(TARGET_TESTS)/power_breakdown,power_breakdown)
+
 include scripts/congestion.mk
