@@ -578,8 +578,10 @@ advance, so no enable path crosses the die.
 
 Inputs that can arrive without warning are sampled on the ungated clock. These
 are both ingress payload registers, the 32 credit flops, the AHB-Lite address
-phase and the bridge synchronizers, about 190 flops or 2% of the total. The
-enables of the ingress and monitor gates are derived from these samplers.
+phase and the bridge synchronizers. The recall engine's reservation counts also
+run on it, so that its gate opens only once an allocating grant has taken an
+entry (run ``closure``). Together they are about 215 flops or 2.5% of the total.
+The enables of the ingress and monitor gates are derived from these samplers.
 With the delay lines behind the egress gates and loading only valid data, we
 expect about 98% of flops behind a gate against the required 92%. Finer gates
 inside the units come from synthesis.

@@ -24,8 +24,6 @@ module snc_recall
   output logic                          walk_mode,
   output logic [3:0]                    walk_clusters,
 
-  input  logic [1:0]                    slot_request,
-  input  logic [1:0]                    slot_request_next,
   input  logic [1:0]                    slot_grant,
   input  logic [1:0]                    slot_allocates,
   output logic [4:0]                    recall_free,
@@ -293,7 +291,8 @@ module snc_recall
 
   // RESERVATIONS
   // A queue entry is reserved by every allocating grant and every walker read,
-  // and released at the merge stage when nothing was pushed.
+  // and released at the merge stage when nothing was pushed. The counts run on
+  // the ungated clock, so that a grant needs no gate opened ahead of it.
   assign takes = slot_grant & slot_allocates;
   assign walker_take = |walker_grant;
   assign release_now[0] = port_history[0][4] & ~gather_valid[0];
@@ -307,7 +306,7 @@ module snc_recall
   assign take_count = 2'(takes[0]) + 2'(takes[1]) + 2'(walker_take);
   assign used_next = used_base + 5'(take_count);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       used <= 5'd0;
       recall_free <= 5'(ENTRIES);
@@ -467,14 +466,15 @@ module snc_recall
   end
 
   // UNIT CLOCK ENABLE
-  // A request at the hash stage may take an entry, and the count of entries in
-  // use keeps the gate open until the last one is released.
+  // The count of entries in use opens the gate from the second cycle after a
+  // grant that takes one, before its push reaches the merge stage, and keeps it
+  // open until the last one is released. Requests that do not allocate leave
+  // the gate shut.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
     end else begin
-      enable_q <= (used != 5'd0) | (|slot_request_next) | (|slot_request) | walk_active | walk_start
-                | pending_mode | (|pending_cluster);
+      enable_q <= (used != 5'd0) | walk_active | walk_start | pending_mode | (|pending_cluster);
     end
   end
 

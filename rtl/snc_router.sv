@@ -703,8 +703,6 @@ module snc_router
     .walker_grant      (walker_grant),
     .walk_mode         (walk_mode),
     .walk_clusters     (walk_clusters),
-    .slot_request      (slot_request),
-    .slot_request_next (slot_request_next),
     .slot_grant        (slot_grant),
     .slot_allocates    (slot_allocates),
     .recall_free       (recall_free),
