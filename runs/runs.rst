@@ -3,10 +3,14 @@ Runs
 
 Each row is one run of the layout flow on a fresh build folder, from the commit given. Slacks are the
 flow's own at its last stage: setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
-(FF, 0.77 V, 0 C), both on extracted parasitics once the design is routed. Overflow counts the gcell
-edges over the adjusted capacity at the first global route (in every run so far each of them still had
-free tracks), DRC the router's markers after detailed routing, and the core area comes from the
-floorplan stage. A run that decided something has a record of its own in this folder.
+(FF, 0.77 V, 0 C), both on extracted parasitics once the design is routed. Clock insertion and skew
+are those of the clock tree script at the slow corner, SRAM clock pins included, where it ran ("flow"
+marks the flow's own clock report). Quarter over full load is the standard-cell power ratio of the
+power script on the final netlist. Overflow counts the gcell edges over the adjusted capacity at the
+first global route (in every run so far each of them still had free tracks), DRC the router's markers
+after detailed routing, and the core area comes from the floorplan stage. A run that decided something
+has a record of its own in this folder. A trial built on a commit with changes that landed later names
+both.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +21,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - WNS (ps)
      - TNS (ps)
      - hold WNS (ps)
+     - clk insertion (ps)
+     - clk skew (ps)
+     - quarter / full load
      - overflow
      - DRC count
      - core area (um2)
@@ -26,6 +33,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - placement (synthesis at 6, 8 and 10 banks)
      - -1,109.9 (scan ports in ``func``; register paths -21.2)
      - -26,241
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 0 (estimate)
      - n/a
@@ -37,6 +47,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +5.6
      - 0
      - +5.3
+     - 335.3 (flow)
+     - 37.3 (flow)
+     - not run
      - 0
      - 6
      - 24,977
@@ -47,6 +60,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +7.0
      - 0
      - +5.1
+     - 341.0 (flow)
+     - 38.6 (flow)
+     - not run
      - 0
      - 0
      - 25,355
@@ -54,6 +70,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
    * - `fit-stop <fit-stop.rst>`_
      - 8fb13fb
      - floorplan (stopped)
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -67,6 +86,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +9.0
      - 0
      - +7.3
+     - 306.1
+     - 29.4
+     - not run
      - 1
      - 0
      - 24,548
@@ -77,6 +99,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +5.9
      - 0
      - +4.4
+     - 307.2
+     - 40.6
+     - not run
      - 4
      - 0
      - 24,548
@@ -87,6 +112,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +9.9
      - 0
      - +7.0
+     - 304.0
+     - 33.0
+     - not run
      - 54
      - 0
      - 24,603
@@ -97,6 +125,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +23.4
      - 0
      - +5.4
+     - 340.4
+     - 62.0
+     - 39.1%
      - 54
      - 0
      - 23,179
@@ -107,6 +138,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +23.4
      - 0
      - +5.4
+     - 340.4
+     - 62.0
+     - not run
      - 55
      - 0
      - 23,178
@@ -117,6 +151,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +5.1
      - 0
      - +7.8
+     - 333.3
+     - 54.9
+     - not run
      - 51
      - 0
      - 23,178
@@ -126,6 +163,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - placement, structure and crossing checks (FAIL on ``rst_n``)
      - -117.4 (placement)
      - -8,155.5
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 0
      - n/a
@@ -139,6 +179,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
      - 23,179
      - 2026-12-20
    * - `rtl-freeze <rtl-freeze.rst>`_
@@ -147,6 +190,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +5.9
      - 0
      - +6.4
+     - 342.4
+     - 51.0
+     - 38.33%
      - 60
      - 0
      - 23,179
@@ -157,6 +203,9 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +5.9
      - 0
      - +6.4
+     - 342.4
+     - 51.0
+     - 38.33%
      - 60
      - 0
      - 23,179
@@ -167,7 +216,101 @@ floorplan stage. A run that decided something has a record of its own in this fo
      - +18.4
      - 0
      - +7.7
+     - 338.8
+     - 61.5
+     - not run
      - 25
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - tree-vt (`clock-tree <clock-tree.rst>`_)
+     - 47b2ff2, with the LVT tree and short nets of 2d03d07
+     - final, clock tree script
+     - +16.7
+     - 0
+     - +6.0
+     - 288.2
+     - 48.4
+     - not run
+     - 47
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - pin-spread (`congestion <congestion.rst>`_)
+     - 47b2ff2, with tree-vt and 6df1cea
+     - routing
+     - +2.9
+     - 0
+     - +7.0
+     - 276.2 (flow)
+     - 26.8 (flow)
+     - not run
+     - 7
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - west-keepout (`congestion <congestion.rst>`_)
+     - as pin-spread, with a soft blockage west of the south map
+     - routing (not kept)
+     - +13.8
+     - 0
+     - +6.5
+     - 296.1 (flow)
+     - 25.5 (flow)
+     - not run
+     - 61
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - tree-leaf-gates (`clock-tree <clock-tree.rst>`_)
+     - 47b2ff2, with 2d03d07 and 6df1cea
+     - final, sign-off slack, clocks and electrical
+     - +10.1
+     - 0
+     - +7.0
+     - 275.6 (flow)
+     - 25.8 (flow)
+     - not run
+     - 8
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - aim-terms (`timing-agreement <timing-agreement.rst>`_)
+     - 47b2ff2, with the timing aim's terms off of 1de616a
+     - final, sign-off slack
+     - +27.8
+     - 0
+     - +6.7
+     - not run
+     - not run
+     - not run
+     - 4
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - tree-aim (`clock-tree <clock-tree.rst>`_)
+     - 6df1cea
+     - final, sign-off slack, clocks and electrical, clock tree and power scripts
+     - +16.1
+     - 0
+     - +16.1
+     - 286.2
+     - 25.9
+     - 38.66%
+     - 6
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - joint-inputs (`timing-agreement <timing-agreement.rst>`_)
+     - 860089f
+     - final
+     - +31.7
+     - 0
+     - +13.5
+     - 274.1 (flow)
+     - 28.5 (flow)
+     - not run
+     - 3
      - 0
      - 23,179
      - 2026-12-20

@@ -95,6 +95,12 @@ at every ``func`` endpoint of the table::
      - +26.4, +15.9
      - 41,686
 
+The view check found one more difference: the router timed the inputs of a gate that one net drives
+as switching together, and sign-off times them one by one (21.1 against 34.8 ps on one AO32 gate of the
+AHB-Lite write data). Every layout stage now times them one by one (89d8a12). On trial ``joint-inputs``
+the flow read setup +31.7 ps and hold +13.5 ps, and 3 gcell edges over capacity; sign-off did not run
+on that layout, and the final run covers it.
+
 40 of the 160 rows still differ by more than 25 ps, all in ``shift``. There sign-off runs both clocks at
 10 ns, while the flow times the layout once, with the functional clocks and the test inputs free, so
 its worst endpoints are other ones. On sign-off's own paths (``rst_n`` into the port ready and valid
