@@ -445,8 +445,8 @@ placed in run ``release``. The IR check reads the feed points from
      - 0.544 um at 10.8 um pitch (5.4 um over the banks), 0.288 um and
        0.12 um at 5.4 um pitch. M1 and M2 rails follow the rows.
 
-Each 20 um pad lies over four M9 straps, two of each net. We ask the chip's
-bump design to confirm the following.
+Each 20 um pad lies over four M9 straps, two of each net. The chip's bump
+design is asked to confirm the following.
 
 - The pad size, and that each pad connects to both straps of its own net under
   it and to neither strap of the other net.
@@ -488,8 +488,8 @@ netlist with extracted parasitics at the typical corner, with activity from
 the bench runs ``workload``, ``quarter`` and ``idle``. SRAM power is the
 specification's, 2.5 mW active and 0.2 mW idle for each 256x64 bank, 1.5 mW
 and 0.1 mW for each 256x32 map. The specification gives no figure between
-active and idle, so at quarter load we count the loaded port's map and all
-eight banks as active, which is an upper bound. Every SRAM figure, and so every
+active and idle, so at quarter load the loaded port's map and all eight banks
+are counted as active, which is an upper bound. Every SRAM figure, and so every
 total, is an estimate.
 
 .. list-table:: Power of run ``release``, typical corner
@@ -671,8 +671,8 @@ What the views leave out
   GDS to the cells' pins and extracted no device. The kit has no antenna
   rules either.
 - Most of the DRC windows. The deck runs on a random draw of 50 of the die's
-  247 windows. Four draws passed on this layout, and we did not count how
-  many windows they cover together. 48,517 markers lie in 14 rules that stock
+  247 windows. Four draws passed on this layout, and how many windows they
+  cover together was not counted. 48,517 markers lie in 14 rules that stock
   blocks break too, and were not judged.
 - Crosstalk. No timing or noise analysis with coupling was run, and one set of
   RC rules serves the slow and fast corners.

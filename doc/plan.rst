@@ -6,8 +6,8 @@ with 32 cores, 32 cache slices and four sub-NUMA clusters of eight cores and
 eight slices each. The chip carries eight of them, one at each such stop. For
 every request the router chooses a target slice, a memory channel group and the
 clusters that must be snooped. Lines that end up outside the requester's
-cluster are recorded in a snoop-filter shadow, so that we can recall them when
-the routing mode changes or when a cluster leaves fallback.
+cluster are recorded in a snoop-filter shadow, so that they can be recalled
+when the routing mode changes or when a cluster leaves fallback.
 
 The block is ``snc_router``, one flat level in ASAP7 at 1.0 GHz at the slow
 corner (SS, 0.63 V, 100 C). It holds about 50,000 placed cells and, at the
@@ -277,19 +277,19 @@ Latency
 ~~~~~~~
 
 A request accepted at edge 0 drives ``dec_valid`` in cycle 8, so the
-uncontended latency is 8 cycles against the specification's limit of 10. We
-keep the two spare cycles for the crossbar wire. If the transport from the
+uncontended latency is 8 cycles against the specification's limit of 10. The
+two spare cycles are kept for the crossbar wire. If the transport from the
 hash stage to a bank or back does not fit in one cycle after placement, a
 second register is added in that direction before any logic moves. Both
 directions together would bring the latency to exactly 10. The Interface
 specification states 8 cycles and a fixed distance of seven cycles from the
-hash stage, so it must be updated with any register we add.
+hash stage, so it must be updated with any register that is added.
 
 The decision queue follows from the same distance. A request holds a queue
 credit from leaving the hash stage until its decision is accepted, seven
 cycles, and the returned credit is seen a cycle later. Eight entries therefore
-sustain one request a cycle with ``dec_ready`` high, and the ten we build leave
-one entry for each transport register that may be added.
+sustain one request a cycle with ``dec_ready`` high, and the ten that are
+built leave one entry for each transport register that may be added.
 
 Throughput
 ~~~~~~~~~~
@@ -448,7 +448,7 @@ Floorplan
 ---------
 
 Outline. Starting utilization is the cell area of the synthesized netlist with
-its scan flops, plus the macros, over the core area. Our estimate is 6,200 um2
+its scan flops, plus the macros, over the core area. The estimate is 6,200 um2
 of cells and 6,320 um2 of macros at 8 banks (8 x 702.2 plus 2 x 351.1). At 54%
 this needs 23,200 um2, which at a width of 1.5 times the height is 187 x 124 um.
 The clock tree, buffering and hold repair then add 15 to 20% to the cell area,
@@ -469,7 +469,7 @@ and the 8-bank outline grows to about 204 x 136 um.
 
 Banks. The banks are placed in facing pairs along the north and east edges.
 The two macros of a pair are mirrored (MY and R0) with their pin faces toward a
-shared channel. We planned the channel at 20 um, which makes a pair 53.4 um
+shared channel. The channel was planned at 20 um, which makes a pair 53.4 um
 wide and 42 um tall. The layout uses 17 um (see Open points), so a pair is
 50.4 um wide.
 
@@ -489,7 +489,7 @@ below 40% full. The channel mouths stay open. In the east column the channels
 of the stacked pairs line up under the channel of the north-east pair, and
 their apron lies below the lowest pair.
 
-Checks. We take a halo of 2 um on each side of a bank row and of each map. The
+Checks. A halo of 2 um is taken on each side of a bank row and of each map. The
 east edge must hold the north row plus every east row (46 um each with
 halos), and the north row must fit east of the maps, which stand 25 to 35 um
 in from the west edge. The table holds the cell area at the 6,200 um2
@@ -582,9 +582,9 @@ phase and the bridge synchronizers. The recall engine's reservation counts also
 run on it, so that its gate opens only once an allocating grant has taken an
 entry (run ``closure``). Together they are about 215 flops or 2.5% of the total.
 The enables of the ingress and monitor gates are derived from these samplers.
-With the delay lines behind the egress gates and loading only valid data, we
-expect about 98% of flops behind a gate against the required 92%. Finer gates
-inside the units come from synthesis.
+With the delay lines behind the egress gates and loading only valid data,
+about 98% of flops are expected behind a gate against the required 92%. Finer
+gates inside the units come from synthesis.
 
 The gated trunks to the banks run on M6 and M7 at the least width with double
 spacing, because the sign-off extraction reads a wider non-default rule at the
@@ -625,7 +625,7 @@ Power and IR
 
 At idle (clocks running, no requests) every unit gate is closed. What remains
 is the ungated part of the tree, the input samplers, the gate enable
-registers and leakage, which we expect to stay under the 15% target. At
+registers and leakage, which is expected to stay under the 15% target. At
 quarter load (0.5 requests a cycle on one port) the other port's units and most
 bank cycles are gated, against the 40% target. The ``idle`` and ``quarter``
 runs provide the activity for both.
@@ -637,7 +637,7 @@ the block, about twelve sites at the estimated outline. M9 straps of both nets
 run under every bump row, and M8 and M9 are widened over the bank row.
 
 Each bump is modelled as feed points on every M9 strap of its net under its
-landing pad, which we take as 20 um square. That pad size is an assumption,
+landing pad, which is taken as 20 um square. That pad size is an assumption,
 and the Integration notes ask the chip's bump design to confirm it.
 
 IR limit. The limit is 3% per rail at 1.25 times full-load power. Static drop
@@ -651,13 +651,14 @@ above the bumps, so the chip's budget has to leave this block its 3%.
 Test
 ----
 
-We estimated about 8,550 flops at 8 banks (see Units and memories). The first
-full synthesis (run ``first-synthesis``) gave 9,275 flops, of which 97 are on
-``hclk``. At 400 flops a chain the ``clk`` flops need 24 chains and the ``hclk``
-flops one chain of their own. The specification therefore has 26 chains, which
-leaves one spare ``clk`` chain for the flops that repair and later changes
-add. The chains are stitched by the layout flow from the ASAP7 SDFH scan flops, whose scan path
-inverts. The reset synchronizer flops are not scanned.
+The estimate was about 8,550 flops at 8 banks (see Units and memories). The
+first full synthesis (run ``first-synthesis``) gave 9,275 flops, of which 97
+are on ``hclk``. At 400 flops a chain the ``clk`` flops need 24 chains and the
+``hclk`` flops one chain of their own. The specification therefore has 26
+chains, which leaves one spare ``clk`` chain for the flops that repair and
+later changes add. The chains are stitched by the layout flow from the ASAP7
+SDFH scan flops, whose scan path inverts. The reset synchronizer flops are not
+scanned.
 
 Verification and sign-off
 -------------------------

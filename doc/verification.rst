@@ -237,10 +237,10 @@ every window.
 Status on the RTL
 -----------------
 
-We built the bench with Verilator (``--binary --timing``) on the design's file
-list, with the simulator models of the SRAMs and kit cells in ``tb/models``, and
-ran it on the RTL of commit d938441. The build takes about half a minute and the
-twelve runs 8.2 s together. Every run passes.
+The bench was built with Verilator (``--binary --timing``) on the design's
+file list, with the simulator models of the SRAMs and kit cells in
+``tb/models``, and run on the RTL of commit d938441. The build takes about half
+a minute and the twelve runs 8.2 s together. Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +397,9 @@ The netlist is flat, so there the reset is taken to end as many edges after
 ``rst_n`` as the RTL synchronizer took, which was two. An unknown enable counts
 as a miss. A missing file, a run that fails or times out, a missing window, or
 a design without the macros or the synchronizer stops the check with a
-failure. We ran ``make target-sram-enable`` on the RTL and bench of commit 130a882 and on
-the final netlist of run ``rtl-freeze``, which took 10 s. Both gave the same
-figures.
+failure. ``make target-sram-enable`` was run on the RTL and bench of commit
+130a882 and on the final netlist of run ``rtl-freeze``, which took 10 s. Both
+gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +444,14 @@ other nine runs unless they are named.
 Checks seen to fail
 -------------------
 
-Every check was seen to fail once. We ran the bench against a stand-in router
-with some 40 deliberate faults, in a scratch folder, covering port handshakes
-and payloads, request order, AHB-Lite responses, register values, map updates,
-counters, the walker, the dwell and the tie rule. The unknown-value checks were
-seen in the four-state simulator, since Verilator has two states. The bench's own bounds (tie
-counts, recall counts, throughput floors, the walk limits) were seen to fail with
-a deliberately wrong expected value. The grant checks were seen to fail on the
-RTL itself.
+Every check was seen to fail once. The bench was run against a stand-in
+router with some 40 deliberate faults, in a scratch folder, covering port
+handshakes and payloads, request order, AHB-Lite responses, register values,
+map updates, counters, the walker, the dwell and the tie rule. The
+unknown-value checks were seen in the four-state simulator, since Verilator has
+two states. The bench's own bounds (tie counts, recall counts, throughput
+floors, the walk limits) were seen to fail with a deliberately wrong expected
+value. The grant checks were seen to fail on the RTL itself.
 
 The directed checks added to ``ecc``, ``resets`` and ``models`` for occupancy
 saturation, single errors in every codeword bit, allocations that change only

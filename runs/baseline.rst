@@ -1,7 +1,7 @@
 baseline
 ========
 
-We ran ``make synth place cts route final`` at fda8fd7, the flow as we took it over, on the RTL with
+``make synth place cts route final`` ran at fda8fd7, the flow as it was taken over, on the RTL with
 26 scan chains (44,600 cells and 9,275 flops after synthesis). The run routed, but it showed two faults
 of the flow.
 

@@ -1,7 +1,7 @@
 clock-gating
 ============
 
-We ran ``make synth final`` and the target scripts (power, clock gating, Vt, scan shift, clock tree)
+``make synth final`` and the target scripts (power, clock gating, Vt, scan shift, clock tree) ran
 on fresh build folders at b6e981a, before the change, and at 505ec71, after it. Power comes from the
 bench runs ``idle``, ``quarter`` and ``workload`` on the final netlist with its extracted parasitics,
 and the split by unit from a second power session on the same activity, in which each clock tree

@@ -24,10 +24,10 @@ elaborated and linted clean at all three counts.
 Each bank adds about 2,200 cells and 430 flops. The placed count adds scan
 muxing, hold buffers on the SRAM inputs, the clock tree and timing repair to
 the synthesized count. On a stand-in of similar size, hold repair alone added
-about 3,900 buffers, so we expect roughly 48,000 to 50,000 placed cells at 8
-banks and 52,000 to 54,000 at 10 (estimate).
+about 3,900 buffers, so roughly 48,000 to 50,000 placed cells are expected at
+8 banks and 52,000 to 54,000 at 10 (estimate).
 
-We set ``SHADOW_BANKS`` to 8, which comes nearest the planned 50,000 placed
+``SHADOW_BANKS`` was set to 8, which comes nearest the planned 50,000 placed
 cells and keeps the three-pair north row inside the first outline. At 10 banks
 the east column also needs 173 um of height against a core of about 144 um, so
 that count would have needed a different bank arrangement.

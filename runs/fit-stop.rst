@@ -1,7 +1,7 @@
 fit-stop
 ========
 
-We started ``make synth place`` at 8fb13fb, the first commit with the narrow clock trunks. Between this
+``make synth place`` was started at 8fb13fb, the first commit with the narrow clock trunks. Between this
 run and `scan-gates <scan-gates.rst>`_ the RTL had moved the SEC-DED encode into the write stage, and
 synthesis gave 43,518 cells and 8,830 flops. The core therefore shrank to 191.8 um, and the floorplan
 stage stopped::

@@ -1,9 +1,9 @@
 gate-order
 ==========
 
-We ran ``make synth place cts route final gds views`` at 1440804, which stitches the scan chains clock
-gate by clock gate, on the same RTL as `trunks <trunks.rst>`_, and then the sign-off command's layout
-checks.
+``make synth place cts route final gds views`` was run at 1440804, which stitches the scan chains
+clock gate by clock gate, on the same RTL as `trunks <trunks.rst>`_, followed by the sign-off command's
+layout checks.
 
 Results
 -------

@@ -1,10 +1,10 @@
 inferred-gates
 ==============
 
-We ran ``make synth place cts route final gds views`` at 13e0a88, the first commit on which synthesis
-infers clock gates from the register load enables, and then the sign-off layout checks. Synthesis gave
-36,793 cells, 8,825 flops and 418 clock gates, so the core shrank to 186.6 x 124.2 um with 17 um bank
-channels, and the committed feed points matched the grid.
+``make synth place cts route final gds views`` was run at 13e0a88, the first commit on which synthesis
+infers clock gates from the register load enables, followed by the sign-off layout checks. Synthesis
+gave 36,793 cells, 8,825 flops and 418 clock gates, so the core shrank to 186.6 x 124.2 um with 17 um
+bank channels, and the committed feed points matched the grid.
 
 Results
 -------

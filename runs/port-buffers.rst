@@ -1,16 +1,16 @@
 port-buffers
 ============
 
-We ran ``make synth place cts route final gds views`` at 10d3f5c, which gives input ports their
-buffers back after repair and keeps the port buffers from global routing on, then the sign-off layout
-checks, ``--only drc,lvs``, the early sign-off of the placed design and the project's own checks. The
-RTL had moved on since `gate-order <gate-order.rst>`_ (43,675 cells, 8,832 flops), and the core grew to
-192.2 x 128.0 um, so the grid stage wrote new feed points.
+``make synth place cts route final gds views`` was run at 10d3f5c, which gives input ports their
+buffers back after repair and keeps the port buffers from global routing on, followed by the sign-off
+layout checks, ``--only drc,lvs``, the early sign-off of the placed design and the project's own
+checks. The RTL had moved on since `gate-order <gate-order.rst>`_ (43,675 cells, 8,832 flops), and the
+core grew to 192.2 x 128.0 um, so the grid stage wrote new feed points.
 
 Results
 -------
 
-Every sign-off check that we ran passed::
+Every sign-off check that was run passed::
 
     PASS  electrical   13 of 13 items passed, 405 s
     PASS  slack        39 of 39 items passed, 408 s

@@ -1,7 +1,7 @@
 release
 =======
 
-We ran ``make signoff`` in a fresh clone of commit 7189db1 with an empty build folder. It builds
+``make signoff`` was run in a fresh clone of commit 7189db1 with an empty build folder. It builds
 every stage from synthesis to the GDS and the hand-off views, runs the target scripts with their bad
 cases, the whole sign-off command and the IR maps. It took 34 minutes on 8 threads for the layout
 and the machine's 15 cores for the sign-off run.
@@ -60,12 +60,12 @@ target scripts all passed::
    * - standard-cell power idle, quarter, full load
      - 0.467 mW, 5.334 mW, 13.917 mW
 
-The DRC deck runs on a random draw of 50 of the die's 247 windows. We ran the DRC check three more
+The DRC deck runs on a random draw of 50 of the die's 247 windows. The DRC check was run three more
 times on this layout, ``--only drc`` with ``--seed`` 2, 3 and 4, and each draw passed (3 of 3 items,
-with 13 to 16 rules that stock blocks break too, not judged). We did not count how many distinct
-windows the four draws covered, so some windows may still be unchecked.
+with 13 to 16 rules that stock blocks break too, not judged). How many distinct windows the four draws
+covered was not counted, so some windows may still be unchecked.
 
-After this run we listed one fault for the sign-off command's fault check, the shadow bank SRAMs
+After this run one fault was listed for the sign-off command's fault check, the shadow bank SRAMs
 left enabled during reset, which is the mutant check's one survivor. ``signoff run --only faults``
 planted it in a copy of the project, and the SRAM enable script failed on it with 72 misses, all on
 the RTL::

@@ -1,7 +1,7 @@
 rtl-freeze
 ==========
 
-This run freezes the RTL and the outline. We ran ``make views`` on a fresh build folder at a7c1191
+This run freezes the RTL and the outline. ``make views`` was run on a fresh build folder at a7c1191
 (RTL of 4fbf977), then the whole sign-off command at 557d491 in a clone of the repository, and
 ``make targets test-targets`` on the same layout. It is the first layout that the whole sign-off
 command has judged.
@@ -116,7 +116,7 @@ Open after this run
   arrays sit behind two gates, the unit gate and one that synthesis inferred, so their branch has a
   gate stage more than most. A trial with the tree's skew bound raised from 50 to 65 ps, in a clone
   of 130a882 through ``make final``, gave 338.8 ps of insertion for 61.5 ps of skew (against 342.4
-  and 51.0), too little to keep, and we left the bound at 50.
+  and 51.0), too little to keep, and the bound was left at 50.
 - The router's wiring check reports one loop on the clock leaf net ``clknet_leaf_10__09398_`` on M1.
   The sign-off routing check found no open or short.
 - One mutant survives in the mutant check on the later bench, an SRAM enable held high during

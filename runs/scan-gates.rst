@@ -3,8 +3,8 @@ scan-gates
 
 This was the first run to GDS and views after three changes of the flow: an AND with ``scan_en`` at
 each chain's head and tail, 0.54 um between neighbouring north bank pairs, and the bump feed points
-committed for sign-off. We ran ``make synth place cts route final gds views`` at 5ae5eaf (46,242
-cells, 9,283 flops), and then the sign-off command's layout checks (``--only
+committed for sign-off. ``make synth place cts route final gds views`` was run at 5ae5eaf (46,242
+cells, 9,283 flops), followed by the sign-off command's layout checks (``--only
 slack,electrical,clocks,placement,routing,antenna,macros,grid``).
 
 What it gained

@@ -1,12 +1,12 @@
 trunks
 ======
 
-We ran ``make synth place cts route final gds views`` at 4574071, with the clock trunks at the least
+``make synth place cts route final gds views`` was run at 4574071, with the clock trunks at the least
 width and double spacing, two sites between the north bank pairs and every ``scan_en`` load behind the
-scan enable tree. The RTL now gives 43,518 cells and 8,830 flops, so the core is 191.8 x 128.0 um. We
-then ran the sign-off command's layout checks as for `scan-gates <scan-gates.rst>`_, the project's
-clock tree, Vt, clock gating and scan shift targets, and the equivalence check on the placed and the
-final netlist.
+scan enable tree. The RTL now gives 43,518 cells and 8,830 flops, so the core is 191.8 x 128.0 um. The
+run then went on to the sign-off command's layout checks as for `scan-gates <scan-gates.rst>`_, the
+project's clock tree, Vt, clock gating and scan shift targets, and the equivalence check on the placed
+and the final netlist.
 
 Results
 -------
@@ -68,5 +68,5 @@ Figures
 The RTL changed between the two runs, so the gain in clock skew is not the trunks' alone. The clock
 tree target reads 306.1 ps of insertion and 29.4 ps of skew at the slow corner against 350 ps and
 80 ps, SLVT is 7.7% of the cells, the unit clock gates stand at most 7.6 um from ``clk``, and all 26
-chains shift. We ran ``--only drc,lvs`` afterwards on the same GDS, and both passed, with the DRC deck
-on 56 of the die's 280 windows and the SRAMs as black boxes. IR drop and power were not run.
+chains shift. ``--only drc,lvs`` was run afterwards on the same GDS, and both passed, with the DRC
+deck on 56 of the die's 280 windows and the SRAMs as black boxes. IR drop and power were not run.

@@ -1,16 +1,16 @@
 unit-order
 ==========
 
-We ran ``make synth place cts route final gds views`` at 31e64e9, which differs from
+``make synth place cts route final gds views`` was run at 31e64e9, which differs from
 `inferred-gates <inferred-gates.rst>`_ only in the order of the scan chains: the flops of each unit gate
 stay together, and within a unit the groups of each inferred gate follow each other in upright strips.
-We then ran the sign-off layout checks, ``--only drc,lvs``, the early sign-off of the placed design and
-the project's own checks. This is the layout that we hand on.
+The run then went on to the sign-off layout checks, ``--only drc,lvs``, the early sign-off of the
+placed design and the project's own checks. This is the layout that is handed on.
 
 Results
 -------
 
-Every sign-off check that we ran passed::
+Every sign-off check that was run passed::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        39 of 39 items passed, 392 s
