@@ -9,14 +9,17 @@ around a core of 186.624 x 124.200 um (see Design plan, Floorplan).
 
 What the ports and registers do is defined in the Interface specification.
 These notes cover what the chip must provide around the block. Figures come
-from run ``release`` (commit 7189db1), whose layout is the same as that of
-``rtl-freeze`` (see ``runs/release.rst``), unless a table names another run.
+from run ``release-1.0`` (commit d3c4535), whose layout was first built in run
+``closure`` (commit 780ddda, see ``runs/closure.rst``), unless a table names
+another run.
 
 Ports
 -----
 
 West edge, north to south. The groups keep this order, and the spans are those
-of the abstract of run ``release``, measured from the die's south-west corner.
+of the abstract of run ``release-1.0``, measured from the die's south-west
+corner. Each request port's pins are spread over the 42 um height of the
+affinity map that faces it, and the other groups share the rest of the edge.
 
 .. list-table::
    :header-rows: 1
@@ -31,40 +34,40 @@ of the abstract of run ``release``, measured from the die's south-west corner.
      - ``req0_valid``, ``req0_ready``, ``req0_addr[51:0]``, ``req0_core[4:0]``,
        ``req0_opcode[3:0]``
      - 63
-     - 104.9 to 124.2 um
+     - 82.2 to 124.2 um
    * - 2
      - decision port 0
      - ``dec0_valid``, ``dec0_ready``, ``dec0_slice[4:0]``, ``dec0_chgrp[2:0]``,
        ``dec0_snoop[3:0]``, ``dec0_addr[51:0]``, ``dec0_core[4:0]``,
        ``dec0_opcode[3:0]``
      - 75
-     - 80.4 to 103.4 um
+     - 71.1 to 81.5 um
    * - 3
      - recall
      - ``rcl_valid``, ``rcl_ready``, ``rcl_addr[51:0]``, ``rcl_owners[3:0]``,
        ``rcl_cause[1:0]``
      - 60
-     - 60.5 to 78.9 um
+     - 62.0 to 70.3 um
    * - 4
      - credit return
      - ``crd_valid[31:0]``
      - 32
-     - 49.4 to 59.0 um
+     - 56.9 to 61.3 um
    * - 5
      - request port 1
      - ``req1_*``, as port 0
      - 63
-     - 28.6 to 47.8 um
+     - 14.2 to 56.2 um
    * - 6
      - decision port 1
      - ``dec1_*``, as port 0
      - 75
-     - 4.0 to 27.0 um
+     - 3.0 to 13.5 um
    * - 7
      - clock and reset
      - ``clk``, ``rst_n``
      - 2
-     - 2.2 to 2.5 um
+     - 2.2 to 2.3 um
 
 South edge.
 
@@ -127,7 +130,7 @@ the mesh stop's registers on these ports are clocked at the block's mean
 arrival. Any difference between the two moves time from one side's budget to
 the other. The registers at the ports lie close to the mean:
 
-.. list-table:: Clock arrival at the registers, sign-off run of ``release``
+.. list-table:: Clock arrival at the registers, sign-off run of ``release-1.0``
    :header-rows: 1
 
    * - corner
@@ -136,20 +139,20 @@ the other. The registers at the ports lie close to the mean:
      - mean ``hclk`` arrival
      - farthest ``hclk`` port register from the mean
    * - slow
-     - 297.3 ps
-     - 18.4 ps (759 port registers)
-     - 150.1 ps
-     - 1.2 ps (82 port registers)
+     - 243.9 ps
+     - 10.3 ps (758 port registers)
+     - 134.7 ps
+     - 0.9 ps (82 port registers)
    * - typical
-     - 212.8 ps
-     - 10.6 ps
-     - 107.8 ps
-     - 0.6 ps
+     - 180.9 ps
+     - 8.7 ps
+     - 100.4 ps
+     - 2.5 ps
    * - fast
-     - 165.0 ps
-     - 11.1 ps
-     - 83.6 ps
-     - 1.4 ps
+     - 145.5 ps
+     - 7.6 ps
+     - 81.1 ps
+     - 4.2 ps
 
 Registers at the ports
 ----------------------
@@ -157,7 +160,7 @@ Registers at the ports
 Every payload output comes straight from a register, and every payload input
 goes into a register through its load enable. The handshake inputs feed
 control logic, and the handshake outputs pass one gate with the port reset.
-Cell counts are from the final netlist of run ``release`` and include the
+Cell counts are from the final netlist of run ``release-1.0`` and include the
 port buffers and hold buffers.
 
 .. list-table::
@@ -171,11 +174,11 @@ port buffers and hold buffers.
      - in
      - accept register (``u_ingress{p}.hash_*``) and skid register, with the
        skid select and load enable in front
-     - 2 to 8
+     - 2 to 5
    * - ``req{p}_valid``
      - in
      - accept and skid valid, ready register, ingress clock gate enable
-     - 3 to 10
+     - 2 to 7
    * - ``req{p}_ready``
      - out
      - ready register ANDed with the port reset synchronizer's output
@@ -183,24 +186,24 @@ port buffers and hold buffers.
    * - ``dec{p}_slice`` to ``dec{p}_opcode``
      - out
      - decision queue output register (``u_egress{p}.out_word``)
-     - 4 to 5, buffers only
+     - 4 to 6, buffers only
    * - ``dec{p}_valid``
      - out
      - output valid and blocked registers, ANDed with the port reset
-     - 3 to 11
+     - 4 to 11
    * - ``dec{p}_ready``
      - in
      - queue pop, credit count, blocking and the egress clock gate enable
-     - 6 to 15
+     - 5 to 15
    * - ``rcl_addr``, ``rcl_owners``, ``rcl_cause``
      - out
      - recall output register (``u_recall.out_line``, ``rcl_owners``,
        ``rcl_cause``). ``rcl_addr[5:0]`` are tied low.
-     - 4 to 6, buffers only
+     - 4 to 7, buffers only
    * - ``rcl_valid``
      - out
      - released register ANDed with the port reset
-     - 5 to 11
+     - 6 to 12
    * - ``rcl_ready``
      - in
      - recall queue pop and counters
@@ -208,15 +211,15 @@ port buffers and hold buffers.
    * - ``crd_valid``
      - in
      - credit register (``u_monitor.credit_q``) with its synchronous reset
-     - 3 to 6
+     - 2 to 3
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``
      - in
      - address phase register and state of ``u_ahb``
-     - 3 to 8
+     - 2 to 7
    * - ``hwdata``
      - in
      - held write data (``u_bridge.held_wdata``)
-     - 3 to 4
+     - 2 to 3
    * - ``hrdata``, ``hresp``, ``hreadyout``
      - out
      - registers of ``u_ahb``
@@ -224,14 +227,15 @@ port buffers and hold buffers.
    * - ``hresetn``
      - in
      - synchronous reset of the ``hclk`` domain, and ``u_bridge.hclk_reset_q``
-     - 3 to 6
+     - 3 to 5
 
 ``req{p}_ready``, ``dec{p}_valid`` and ``rcl_valid`` fall with ``rst_n``
-without a clock edge, through the port reset synchronizer. The decision ready
-inputs carry the block's longest path: ``dec0_ready`` to
-``u_egress1.blockers[1][9]`` has +90.7 ps of setup slack at the slow corner,
-the worst of the design. The mesh stop should drive ``dec{p}_ready`` straight
-from a register.
+without a clock edge, through the port reset synchronizer. The ready inputs
+carry the block's longest paths from a port. At the slow corner ``rcl_ready``
+to ``u_recall.out_wait1[1]`` has +64.9 ps of setup slack and ``dec0_ready`` to
+``u_egress1.blockers[3][9]`` +74.2 ps, close to the worst of the design
+(+62.6 ps, inside the recall unit). The mesh stop should drive
+``dec{p}_ready`` and ``rcl_ready`` straight from a register.
 
 Handshakes with the mesh stop
 -----------------------------
@@ -264,7 +268,7 @@ The spine balances the block with the mesh stop by reaching the block's pin
 earlier than the mesh stop's registers by the block's mean insertion, which
 Port budgets gives for each corner.
 
-.. list-table:: ``clk`` insertion from the pin, run ``release``, clock tree script with extracted parasitics and 5% derates
+.. list-table:: ``clk`` insertion from the pin, run ``release-1.0``, clock tree script with extracted parasitics and 5% derates
    :header-rows: 1
 
    * - corner
@@ -274,23 +278,23 @@ Port budgets gives for each corner.
      - earliest early arrival
      - SRAM clock pins
    * - slow
-     - 342.4 ps
-     - 291.3 ps (bank 7 SRAM)
-     - 51.0 ps
-     - 248.9 ps
-     - 291.3 to 326.6 ps
+     - 279.8 ps
+     - 254.6 ps (register in bank 5)
+     - 25.2 ps
+     - 210.0 ps
+     - 260.9 to 270.3 ps
    * - typical
-     - 241.0 ps
-     - 209.8 ps
-     - 31.2 ps
-     - 179.4 ps
-     - 209.8 to 236.1 ps
+     - 205.8 ps
+     - 186.5 ps
+     - 19.3 ps
+     - 155.3 ps
+     - 190.2 to 202.1 ps
    * - fast
-     - 189.2 ps
-     - 163.1 ps
-     - 26.1 ps
-     - 139.7 ps
-     - 163.1 to 185.1 ps
+     - 164.4 ps
+     - 146.6 ps
+     - 17.8 ps
+     - 123.7 ps
+     - 149.5 to 164.2 ps
 
 The latest, the earliest and the skew are late arrivals. The earliest early
 arrival is the same tree with the 5% early derate, which hold analysis uses.
@@ -307,38 +311,38 @@ the insertion in two ways.
   the insertion. A clock-to-output arc is the insertion plus the register and
   output path. A setup arc is the input path less the early insertion, and a
   hold arc is the late insertion less the shortest input path. This is why
-  the mesh inputs show 180 to 213 ps of hold at the pin at the slow corner.
+  the mesh inputs show 38 to 152 ps of hold at the pin at the slow corner.
 
-.. list-table:: Liberty models of run ``release``, rising clock edge of 0 ps transition, 4 fF on mesh outputs and 10 fF on AHB-Lite outputs
+.. list-table:: Liberty models of run ``release-1.0``, rising clock edge of 0 ps transition, 4 fF on mesh outputs and 10 fF on AHB-Lite outputs
    :header-rows: 1
 
    * - arc
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk`` insertion, min to max clock tree path
-     - 254.1 to 316.6 ps
-     - 143.1 to 175.5 ps
+     - 213.3 to 257.1 ps
+     - 126.2 to 152.0 ps
    * - ``clk`` minimum period
-     - 983.7 ps
-     - 652.5 ps
-   * - setup, worst mesh input (``dec1_ready``)
-     - 231.8 ps
-     - 136.3 ps (``dec0_ready``)
-   * - hold, worst mesh input (``rcl_ready``)
-     - 213.0 ps
-     - 114.9 ps
+     - 946.4 ps
+     - 620.6 ps
+   * - setup, worst mesh input (``rcl_ready``)
+     - 238.8 ps
+     - 123.8 ps (``dec0_ready``)
+   * - hold, worst mesh input (``crd_valid[14]``)
+     - 151.7 ps
+     - 97.7 ps (``req0_addr[3]``)
    * - clock to output, latest mesh output (``rcl_addr``)
-     - 747.6 ps
-     - 372.9 ps
-   * - clock to output, earliest mesh output (``dec0_valid``)
-     - 432.9 ps
-     - 224.7 ps (``dec0_valid``)
+     - 663.8 ps
+     - 346.0 ps
+   * - clock to output, earliest mesh output (``dec1_core``)
+     - 413.1 ps
+     - 228.7 ps
    * - ``clk`` insertion at 40 ps transition
-     - 268.5 to 331.1 ps
-     - 153.3 to 185.8 ps
+     - 224.2 to 268.0 ps
+     - 133.3 to 158.9 ps
    * - ``hclk`` insertion, min to max clock tree path
-     - 134.9 to 143.3 ps
-     - 73.7 to 80.3 ps
+     - 120.4 to 131.5 ps
+     - 70.5 to 80.4 ps
 
 An output has two clock-to-output groups. The one marked with ``sdf_cond``
 holds the early times, for hold.
@@ -411,7 +415,7 @@ Power grid and bumps
 
 M8 and M9 carry only power, and signals stay on M1 to M7. The grid and the
 bumps below are those of ``flow/settings.mk`` and ``flow/grid.tcl``, as
-placed in run ``release``. The IR check reads the feed points from
+placed in run ``release-1.0``. The IR check reads the feed points from
 ``signoff/snc_router.power.toml``, which the grid stage writes and compares.
 
 .. list-table::
@@ -452,9 +456,9 @@ design is asked to confirm the following.
   it and to neither strap of the other net.
 - That the chip's bump array falls on the centres above once the block is
   placed, with a VDD bump at the south-west.
-- The current per bump. At the sign-off power check's 48.47 mW at 0.7 V the
-  block draws about 69 mA, or about 11.5 mA a bump of each net if the six share
-  it evenly, and 14.4 mA at 1.25 times that power (estimate, run ``release``).
+- The current per bump. At the sign-off power check's 47.92 mW at 0.7 V the
+  block draws about 68 mA, or about 11.4 mA a bump of each net if the six share
+  it evenly, and 14.3 mA at 1.25 times that power (estimate, run ``release-1.0``).
 
 The block's limit is a static drop of 3% per rail at 1.25 times full-load
 power, which is 2.4% at full-load power, from the pads to the cells. The
@@ -462,7 +466,7 @@ analysis holds the pads at ideal supplies, so the drop from the supply to the
 pads belongs to the chip, which must keep its own share to what remains after
 the block's 3%.
 
-.. list-table:: Static IR drop, sign-off run of ``release`` at 48.47 mW, typical corner
+.. list-table:: Static IR drop, sign-off run of ``release-1.0`` at 47.92 mW, typical corner
    :header-rows: 1
 
    * - rail
@@ -470,13 +474,13 @@ the block's 3%.
      - limit at full load
      - worst point
    * - VSS
-     - 1.488% (10.4 mV)
+     - 1.643% (11.5 mV)
      - 2.4%
-     - clock buffer of a gated branch at the south-west corner (1.4, 2.7 um)
+     - unit clock gate of bank 2 at the south-west corner (1.7, 2.7 um)
    * - VDD
-     - 1.068% (7.48 mV)
+     - 1.115% (7.80 mV)
      - 2.4%
-     - SRAM of map 1 (30.3, 38.4 um)
+     - clock gate at the south-west corner (1.7, 2.4 um)
 
 The IR maps of both rails are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``.
 
@@ -492,7 +496,7 @@ active and idle, so at quarter load the loaded port's map and all eight banks
 are counted as active, which is an upper bound. Every SRAM figure, and so every
 total, is an estimate.
 
-.. list-table:: Power of run ``release``, typical corner
+.. list-table:: Power of run ``release-1.0``, typical corner
    :header-rows: 1
 
    * - load
@@ -501,27 +505,27 @@ total, is an estimate.
      - SRAMs as specified
      - total (estimate)
    * - full (``workload``, 1.81 requests a cycle)
-     - 13.917 mW
-     - 4.415 mW
+     - 13.312 mW
+     - 4.276 mW
      - 23.0 mW
-     - 36.9 mW
+     - 36.3 mW
    * - quarter (``quarter``, 0.52 requests a cycle on one port)
-     - 5.334 mW
-     - 2.261 mW
+     - 4.756 mW
+     - 1.951 mW
      - at most 21.6 mW
-     - at most 26.9 mW
+     - at most 26.4 mW
    * - idle (``idle``, clocks running, no requests)
-     - 0.467 mW
-     - 0.301 mW
+     - 0.445 mW
+     - 0.271 mW
      - 1.8 mW
-     - 2.3 mW
+     - 2.2 mW
 
-The specification's ratios hold on the standard cells: idle is 3.36% of full
-load (limit 15%) and quarter load 38.33% (limit 40%).
+The specification's ratios hold on the standard cells: idle is 3.34% of full
+load (limit 15%) and quarter load 35.73% (limit 40%).
 
-The sign-off power check of the same run reports 48.47 mW for ``workload``:
-13.74 mW of standard cells and 34.73 mW of SRAMs. Its SRAM share is the 23.0 mW
-above plus the 11.73 mW that the SRAMs' own Liberty models carry, so it is
+The sign-off power check of the same run reports 47.92 mW for ``workload``:
+13.18 mW of standard cells and 34.74 mW of SRAMs. Its SRAM share is the 23.0 mW
+above plus the 11.74 mW that the SRAMs' own Liberty models carry, so it is
 higher than the table's total. The IR figures rest on that higher power.
 
 Scan and test
@@ -531,22 +535,22 @@ The chains are stitched by the layout flow, and the RTL ties ``scan_out``
 low, so only the routed netlist has chains. There are 26 chains of at most 400
 flops, and the ``hclk`` flops have a chain of their own.
 
-.. list-table:: Scan chains, run ``release``
+.. list-table:: Scan chains, run ``release-1.0``
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 2 to 8, 10 to 25
+   * - 1 to 12, 14 to 25
      - ``clk``
      - 349
      - inverted
-   * - 1
+   * - 0
      - ``clk``
      - 348
      - upright
-   * - 9
+   * - 13
      - ``hclk``
      - 97
      - inverted
@@ -628,7 +632,8 @@ Rules that follow from the gates and the bypass:
   ``clk`` domain without a register, and the functional timing does not cover
   that path at speed. ``rst_n`` must therefore hold still from the last shift
   edge to the last capture pulse. It may change during shift, where its path is
-  bounded to 1 ns (+385 ps at the slow corner, sign-off run of ``release``).
+  bounded to 1 ns (at the slow corner +215.3 ps to the registers and
+  +108.9 ps to the ready and valid outputs, sign-off run of ``release-1.0``).
 - In capture the clock gates follow their enables, which come from scanned
   registers, so a gated branch pulses only where the loaded state opens its
   gate. Pattern generation must model the gates.
@@ -654,7 +659,7 @@ Hardware" apply.
   bank and the 46-bit compare of both ports' lines against the recall queue),
   which uniform random patterns rarely satisfy. They need weighted or
   deterministic patterns (section 1).
-- The number of scan cells and inputs (8,821 scan cells in run ``release``)
+- The number of scan cells and inputs (8,821 scan cells in run ``release-1.0``)
   should share no factor with the period of the random source (section 2).
 
 What the views leave out
@@ -671,8 +676,8 @@ What the views leave out
   GDS to the cells' pins and extracted no device. The kit has no antenna
   rules either.
 - Most of the DRC windows. The deck runs on a random draw of 50 of the die's
-  247 windows. Four draws passed on this layout, and how many windows they
-  cover together was not counted. 48,517 markers lie in 14 rules that stock
+  247 windows. The draw of the sign-off run passed, and no other draw was
+  run on this layout. 45,378 markers lie in 15 rules that stock
   blocks break too, and were not judged.
 - Crosstalk. No timing or noise analysis with coupling was run, and one set of
   RC rules serves the slow and fast corners.
@@ -684,7 +689,7 @@ What the views leave out
   ``test_mode`` have no arcs. The chip times shift with ``shift.sdc``, the
   netlist and the SPEF.
 - A typical Liberty model, power in the models and the outline. The area of
-  the Liberty cell (13,196.6 um2) is not the outline, which the LEF gives.
+  the Liberty cell (12,804.4 um2) is not the outline, which the LEF gives.
 - Routing over the block. The LEF obstructs M1 to M9 over the whole outline,
   and its VDD and VSS pins are the M9 straps.
 

@@ -561,8 +561,10 @@ The rest of the floorplan is as follows.
 - Soft blockages are placed only where global routing shows overflow.
 - The west edge carries the request, decision, recall and credit ports in the
   mesh stop's pin order (see Integration notes), 370 pins on about 124 um. The
-  south edge carries AHB-Lite, ``hclk``, ``hresetn`` and the test ports, 145
-  pins.
+  pins of each request port are spread over the height of the map that faces
+  it, and the other groups share the rest of the edge, so that only that port's
+  pins face a map (run ``congestion``). The south edge carries AHB-Lite,
+  ``hclk``, ``hresetn`` and the test ports, 145 pins.
 - Signals route on M1 to M7. M8 and M9 carry only power.
 
 Clock
@@ -617,6 +619,12 @@ bank's trunk, at the level of the bank's leaf buffers, so the SRAM clock pin
 arrives with the bank's registers and adds no level. The near west-side
 branches reach their sinks about 200 ps early, and they are padded after the
 tree is built to keep skew under 80 ps.
+
+The tree is built of LVT buffers, about a fifth faster a stage than RVT at the
+slow corner, and LVT counts in no limit of the Vt mix. Only clock nets that
+drive buffers, or the unit gates at the root, and span 20 um or more are
+trunks; the nets into gates below the root are leaf nets (run
+``clock-tree``).
 
 ``hclk`` drives a small tree at the south-west behind its own unit gate.
 
@@ -715,8 +723,15 @@ Open points
   cell area fell by 11% (run ``clock-gating``). The narrower channels put more
   of each pair's logic in its apron. The routed layout of run ``rtl-freeze``
   passed the whole sign-off run, with +90.7 ps of setup slack.
-- Clock insertion. The tree reaches its latest sink at 342.4 ps against the
-  limit of 350 (run ``rtl-freeze``). The egress arrays sit behind the unit gate
-  and a gate from synthesis, one stage more than most branches.
+- Clock insertion. With RVT buffers the tree reached its latest sink at
+  342.4 ps against the limit of 350 (run ``rtl-freeze``). The tree balances
+  every branch to the bank trunks, so the egress arrays' extra gate did not set
+  that figure. With LVT buffers the latest sink is at 279.8 ps and the skew
+  25.2 ps (run ``closure``).
+- Congestion. The crossbar leaving the west edge meets the south map, over
+  which M6 is the one horizontal layer. Spreading the request pins over the
+  maps' height cut the gcell edges over capacity at the first global route
+  from 60 to between 3 and 8 on trial layouts, and the final layout has 34,
+  each over by one track (run ``congestion``).
 - Latency. A transport register added after placement changes the
   specification's latency figures.

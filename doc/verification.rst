@@ -303,11 +303,21 @@ The sign-off bench check builds the bench itself and passes 16 of 16 items in
 ``quarter_requests_per_cycle`` 0.521, ``hover_requests_per_cycle`` 1.821 and
 ``walk_requests_per_cycle`` 1.719.
 
-In run ``release`` (commit 7189db1) the whole sign-off run also passed the
-bench on the RTL with the same figures, every run on the synthesized and the
-final netlist from three random starts and from all ones (gatesim, 24 of 24
-items), coverage of 99.5% of lines and 99.0% of branches, and the mutant check
-described below.
+Status at release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+At the release commit d3c4535 (run ``release-1.0``), the whole sign-off run
+with the release bars passed the bench on the RTL, 16 of 16 items with the
+figures above, every run on the synthesized and the final netlist from three
+random starts and from all ones (gatesim, 24 of 24 items), coverage of 99.5% of
+lines and 99.0% of branches, and the mutant check described below, with 29 of
+30 mutants and 20 of 20 control mutants caught. The table above was run on the RTL and
+bench of commit d938441. Since then the RTL gained the clock gating and reset
+changes of the RTL freeze and the recall engine's unit gate (commit 780ddda),
+none of which a port shows, and the bench its later mutant checks; the
+sign-off bench check above ran on the release commit.
+The scan shift and scan capture tests and the SRAM enable check passed on the
+final netlist of the same run.
 
 Late decisions behind the other port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

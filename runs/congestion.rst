@@ -33,6 +33,10 @@ Trials
   edge and the south map. Not kept.
 - ``tree-leaf-gates``: as ``pin-spread``, with the clock tree change of
   `clock-tree <clock-tree.rst>`_.
+- ``closure``: the final layout (commit 780ddda), with the recall engine's gate change and the timing
+  changes of `timing-agreement <timing-agreement.rst>`_.
+- ``west-density``: ``closure`` with a blockage over the rows west of the south map that caps their
+  cell density at 25% or 40% during global placement. Not kept.
 
 .. list-table::
    :header-rows: 1
@@ -67,19 +71,44 @@ Trials
      - 1
      - 2
      - not counted
+   * - ``closure`` (final layout)
+     - 34
+     - 24
+     - 10
+     - 0
+     - 378
+   * - ``west-density`` 25%
+     - 36
+     - 20
+     - 16
+     - 0
+     - 350
+   * - ``west-density`` 40%
+     - 39
+     - 29
+     - 10
+     - 0
+     - 379
 
 The blockage of ``west-keepout`` moved the logic out from behind the map into the densest logic, and
-the overflow with it (one more edge lay at x 20 um, y 70 um). The 312 nets that still cross the map in ``pin-spread`` are the second decision
-queue, which placement still draws into those rows (its pins now lie just below), and the port buffers'
-loads. Each remaining edge is over by one track, and every one has free tracks. Detailed routing ended
+the overflow with it (one more edge lay at x 20 um, y 70 um). The 312 nets that still cross the map in
+``pin-spread`` are the second decision queue, which placement still draws into those rows (its pins now
+lie just below), and the port buffers' loads. The figure moves between 3 and 8 with small changes of
+the netlist and the flow, and the final layout, whose netlist changed with the recall engine's gate,
+came out at 34, with 554 flops of the second decision queue again behind the south map and 378 nets
+across it. Capping the density of those rows moved some of the queue but not the crossings (350 and 379
+nets). Each remaining edge is over by one track, and every one has free tracks. Detailed routing ended
 with no marker in all runs.
 
 ``doc/congestion.png`` shows the routed wire over the free tracks of each 2 um tile, and the edges over
-capacity, of the final layout. Over the south map and the west bank of the east pair, M6 is 45 to 53%
-used and the worst tiles reach 75%, where the router counts a layer as full.
+capacity, of the final layout. The worst tiles lie over the south map (80% of the horizontal tracks at
+x 27 to 33 um, y 53 um), where the router counts a layer as full at 75%, and in the logic at x 50 to 60
+um.
 
-What limits the figure: the nets that cross a macro have one layer, and the last edges sit over the
-south map, over the east pair's west bank, where the channel logic of banks 6 and 7 meets the rest of
-the die, and in the row gap above that pair. A third trial, without the M6 straps over the macros, was
-not run: the grid's M6 straps halve only the gcell rows that they cross (capacity 3), and most edges
-over capacity were in rows without a strap.
+What limits the figure: the nets that cross a macro have one horizontal layer, M6, and placement puts the
+second decision queue in the rows between the west edge and the south map, whatever the pin spacing and a
+density cap of those rows. Three attempts were made (pin spacing, kept; a soft blockage; a density cap),
+so the figure stands at 34 for the release layout. A fourth, a region that holds the second decision
+queue's 858 registers to the core outside those rows, stopped in global placement, which keeps every
+other cell out of a region and found 728% utilization left for them (GPL-0301). Turning the map to face
+east, which the plan does not allow, was not tried.

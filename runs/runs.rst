@@ -314,3 +314,55 @@ both.
      - 0
      - 23,179
      - 2026-12-20
+   * - `closure <closure.rst>`_
+     - 780ddda
+     - make signoff from a clean checkout with --record: whole sign-off (FAIL on ``rebuilt`` alone, views of ``release``), target scripts, view check
+     - +54.1
+     - 0
+     - +11.9
+     - 279.8
+     - 25.2
+     - 35.73%
+     - 34
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - west-density 25% (`congestion <congestion.rst>`_)
+     - 780ddda, with a density cap west of the south map
+     - routing (not kept)
+     - +45.9
+     - 0
+     - +12.5
+     - 285.5 (flow)
+     - 32.5 (flow)
+     - not run
+     - 36
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - west-density 40% (`congestion <congestion.rst>`_)
+     - 780ddda, with a density cap west of the south map
+     - routing (not kept)
+     - +40.2
+     - 0
+     - +12.6
+     - 285.7 (flow)
+     - 29.5 (flow)
+     - not run
+     - 39
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - `release-1.0 <release-1.0.rst>`_
+     - d3c4535
+     - make signoff from a clean checkout with --release: whole sign-off (PASS, nothing open), target scripts, view check
+     - +54.1
+     - 0
+     - +11.9
+     - 279.8
+     - 25.2
+     - 35.73%
+     - 34
+     - 0
+     - 23,179
+     - 2026-12-20
