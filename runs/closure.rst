@@ -7,7 +7,15 @@ is the first layout with every change of the clock tree, congestion, timing agre
 the LVT tree and its trunk rule (`clock-tree <clock-tree.rst>`_), the request pins spread over the maps
 (`congestion <congestion.rst>`_), the flow timed as sign-off times it with hold repaired to 12 ps
 (`timing-agreement <timing-agreement.rst>`_), and the recall engine's unit gate opened only while an
-entry is reserved, whose reason is the power breakdown of run ``release`` (``doc/power_breakdown.rst``).
+entry is reserved.
+
+The reason for that RTL change is the power breakdown (``make power-breakdown``) of the layout of run
+``release``. There the recall engine's clock network took 627 uW at quarter load against 771 uW at full
+load, 69% of its full-load power for 28% of the requests: its unit gate opened for every request at the
+hash stage and was open in 82% of quarter-load cycles, while an entry was reserved in 30% of them and
+one request in eight allocates. The reservation counts now run on the ungated clock and the gate opens
+only while one is in use or a walk is due. Bench, mutants and coverage passed on the changed RTL before
+it landed. ``doc/power_breakdown.rst`` holds the breakdown of this run's layout.
 
 Results
 -------
