@@ -101,7 +101,11 @@ AHB-Lite write data). Every layout stage now times them one by one (89d8a12). On
 the flow read setup +31.7 ps and hold +13.5 ps, and 3 gcell edges over capacity; sign-off did not run
 on that layout, and the final run covers it.
 
-40 of the 160 rows still differ by more than 25 ps, all in ``shift``. There sign-off runs both clocks at
+On the release layout (run `release-1.0 <release-1.0.rst>`_) the flow's last stage reads setup
++54.1 ps and hold +11.9 ps, where sign-off reads +62.6 ps and +11.0 ps, and every ``func`` row of the
+table is within 15.3 ps. There 27 rows differ by more than 25 ps, all in ``shift``.
+
+On ``tree-aim``, 40 of the 160 rows still differ by more than 25 ps, all in ``shift``. There sign-off runs both clocks at
 10 ns, while the flow times the layout once, with the functional clocks and the test inputs free, so
 its worst endpoints are other ones. On sign-off's own paths (``rst_n`` into the port ready and valid
 registers) the flow reads within 20 ps of sign-off, and more pessimistically. Repair no longer works on
