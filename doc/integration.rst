@@ -676,8 +676,9 @@ What the views leave out
   GDS to the cells' pins and extracted no device. The kit has no antenna
   rules either.
 - Most of the DRC windows. The deck runs on a random draw of 50 of the die's
-  247 windows. The draw of the sign-off run passed, and no other draw was
-  run on this layout. 45,378 markers lie in 15 rules that stock
+  247 windows. Four draws passed on this layout (the release run's and seeds
+  2, 3 and 4). The report does not name the windows, so their union is not
+  known. 45,378 markers of the release run's draw lie in 15 rules that stock
   blocks break too, and were not judged.
 - Crosstalk. No timing or noise analysis with coupling was run, and one set of
   RC rules serves the slow and fast corners.
