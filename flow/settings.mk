@@ -33,6 +33,9 @@ export MAP_OFFSET_RANGE = 25 35
 # PINS
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# West edge from the north: request port 0, both decision ports, recall, credits, request port 1. The
+# decision ports sit between the maps, since the rows west of the south map drew the second decision
+# queue when its pins lay beside them.
 export PIN_ORDER = flow/pin_order.tsv
 export PIN_CORNER_MARGIN = 2.16
 # Empty pin places between two groups on one edge.
