@@ -7,16 +7,16 @@ snc_router,bench_steady_start_ns,5959.5
 snc_router,bench_uncontended_latency_cycles,8
 snc_router,bench_update_share,0.12
 snc_router,bench_walk_requests_per_cycle,1.719
-snc_router,cell_area_um2,6612.57
+snc_router,cell_area_um2,6619.64
 snc_router,core_area_um2,23178.7
 snc_router,die_area_um2,23854.7
 snc_router,excepted_endpoints,2312
 snc_router,exceptions,10
-snc_router,hold_slack_ns,0.011019
+snc_router,hold_slack_ns,0.010421
 snc_router,max_delays_ns,1
 snc_router,period_ns,1
-snc_router,power_mw,47.9178
-snc_router,setup_slack_ns,0.062586
+snc_router,power_mw,47.8141
+snc_router,setup_slack_ns,0.04575
 snc_router,synth_cells,36345
 snc_router,timed_endpoints,37161
-snc_router,wire_length_um,427834
+snc_router,wire_length_um,429989
