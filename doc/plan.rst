@@ -560,10 +560,12 @@ The rest of the floorplan is as follows.
   the west edge.
 - Soft blockages are placed only where global routing shows overflow.
 - The west edge carries the request, decision, recall and credit ports in the
-  mesh stop's pin order (see Integration notes), 370 pins on about 124 um. The
-  pins of each request port are spread over the height of the map that faces
-  it, and the other groups share the rest of the edge, so that only that port's
-  pins face a map (run ``congestion``). The south edge carries AHB-Lite,
+  mesh stop's pin order (see Integration notes), 370 pins on about 124 um: from
+  the north, request port 0, both decision ports, recall, credits and request
+  port 1. The pins of each request port are spread over the height of the map
+  that faces it, and the other groups share the rest of the edge, so that only
+  that port's pins face a map and the decision queues lie between the maps
+  (run ``congestion``). The south edge carries AHB-Lite,
   ``hclk``, ``hresetn`` and the test ports, 145 pins.
 - Signals route on M1 to M7. M8 and M9 carry only power.
 
@@ -726,12 +728,12 @@ Open points
 - Clock insertion. With RVT buffers the tree reached its latest sink at
   342.4 ps against the limit of 350 (run ``rtl-freeze``). The tree balances
   every branch to the bank trunks, so the egress arrays' extra gate did not set
-  that figure. With LVT buffers the latest sink is at 279.8 ps and the skew
-  25.2 ps (run ``closure``).
+  that figure. With LVT buffers the latest sink is at 280.1 ps and the skew
+  33.7 ps (run ``closure-2``).
 - Congestion. The crossbar leaving the west edge meets the south map, over
   which M6 is the one horizontal layer. Spreading the request pins over the
-  maps' height cut the gcell edges over capacity at the first global route
-  from 60 to between 3 and 8 on trial layouts, and the final layout has 34,
-  each over by one track (run ``congestion``).
+  maps' height and placing both decision ports between the maps cut the gcell
+  edges over capacity at the first global route from 60 to 6, each over by one
+  track, 4 of them at the west bank of the east pair (run ``congestion``).
 - Latency. A transport register added after placement changes the
   specification's latency figures.

@@ -306,7 +306,7 @@ The sign-off bench check builds the bench itself and passes 16 of 16 items in
 Status at release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-At the release commit d3c4535 (run ``release-1.0``), the whole sign-off run
+At the release commit c7509e4 (run ``release-1.0``), the whole sign-off run
 with the release bars passed the bench on the RTL, 16 of 16 items with the
 figures above, every run on the synthesized and the final netlist from three
 random starts and from all ones (gatesim, 24 of 24 items), coverage of 99.5% of

@@ -23,7 +23,7 @@ Results
 Every check of the sign-off command passed but ``rebuilt``, whose committed views were still those of
 run ``release``. The views, the scan chain listing, the pictures, the power table and
 ``runs/signoff.csv`` were renewed from this build in commit d3c4535, on which
-`release-1.0 <release-1.0.rst>`_ ran::
+`release-rc1 <release-rc1.rst>`_ ran::
 
     FAIL  rebuilt      0 of 5 items passed, 1 s
             fail views/snc_router.lef: differs from build/snc_router/views/snc_router.lef

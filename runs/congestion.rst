@@ -37,6 +37,11 @@ Trials
   changes of `timing-agreement <timing-agreement.rst>`_.
 - ``west-density``: ``closure`` with a blockage over the rows west of the south map that caps their
   cell density at 25% or 40% during global placement. Not kept.
+- ``decision-pins``: ``closure`` with both decision ports between the maps in the west pin order (from
+  the north: request port 0, decision ports 0 and 1, recall, credits, request port 1). Kept as
+  c2ea4ee, and built again as run `closure-2 <closure-2.rst>`_.
+- ``decision-pins-b``: as ``decision-pins``, with decision port 1 just above request port 1 (request
+  port 0, decision port 0, recall, credits, decision port 1, request port 1). Not kept.
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +94,45 @@ Trials
      - 10
      - 0
      - 379
+   * - ``decision-pins``
+     - 6
+     - 0
+     - 2
+     - 4
+     - 292
+   * - ``decision-pins-b``
+     - 7
+     - 0
+     - 2
+     - 5
+     - 255
+   * - ``closure-2`` (final layout)
+     - 6
+     - 0
+     - 2
+     - 4
+     - not counted
 
 The blockage of ``west-keepout`` moved the logic out from behind the map into the densest logic, and
 the overflow with it (one more edge lay at x 20 um, y 70 um). The 312 nets that still cross the map in
-``pin-spread`` are the second decision queue, which placement still draws into those rows (its pins now
-lie just below), and the port buffers' loads. The figure moves between 3 and 8 with small changes of
-the netlist and the flow, and the final layout, whose netlist changed with the recall engine's gate,
-came out at 34, with 554 flops of the second decision queue again behind the south map and 378 nets
-across it. Capping the density of those rows moved some of the queue but not the crossings (350 and 379
-nets). Each remaining edge is over by one track, and every one has free tracks. Detailed routing ended
-with no marker in all runs.
+``pin-spread`` are the second decision queue, which placement still draws into those rows (its pins then
+lay just below), and the port buffers' loads. The figure moved between 3 and 8 with small changes of
+the netlist and the flow, and ``closure``, whose netlist changed with the recall engine's gate, came out
+at 34, with 554 flops of the second decision queue again behind the south map and 378 nets across it.
+Capping the density of those rows moved some of the queue but not the crossings (350 and 379 nets). A
+region that holds the queue's 858 registers to the core outside those rows stopped in global placement,
+which keeps every other cell out of a region and found 728% utilization left for them (GPL-0301).
+
+The cause was the decision port 1 pins beside the south map: the queue follows its pins. With both
+decision ports between the maps (``decision-pins``), no edge over the south map is left, and the
+second queue lies between the maps with the first. ``closure-2`` built that change from a clean checkout
+with 6 edges: 4 over and beside the west bank of the east pair (``g_bank[6]``), where the channel logic
+of banks 6 and 7 meets the rest of the die over M6 alone, and 2 in the logic at x 52 um. Each is over
+by one track with free tracks, and detailed routing ended with no marker in all runs.
 
 ``doc/congestion.png`` shows the routed wire over the free tracks of each 2 um tile, and the edges over
-capacity, of the final layout. The worst tiles lie over the south map (80% of the horizontal tracks at
-x 27 to 33 um, y 53 um), where the router counts a layer as full at 75%, and in the logic at x 50 to 60
-um.
+capacity, of the final layout. The densest tiles (76% of the horizontal tracks) lie over the west bank
+of the east pair, at y 71 um, where the router counts a layer as full at 75%.
 
-What limits the figure: the nets that cross a macro have one horizontal layer, M6, and placement puts the
-second decision queue in the rows between the west edge and the south map, whatever the pin spacing and a
-density cap of those rows. Three attempts were made (pin spacing, kept; a soft blockage; a density cap),
-so the figure stands at 34 for the release layout. A fourth, a region that holds the second decision
-queue's 858 registers to the core outside those rows, stopped in global placement, which keeps every
-other cell out of a region and found 728% utilization left for them (GPL-0301). Turning the map to face
-east, which the plan does not allow, was not tried.
+What limits the figure: the nets to the east pair's channel that cross its west bank have M6 alone,
+since the macro obstructs M1 to M4 and M5 and M7 run north and south. No attempt was made on that part.

@@ -1,7 +1,12 @@
-release-1.0
+release-rc1
 ===========
 
-Release 1.0 is commit d3c4535. ``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of
+Release 1.0 was first cut at commit d3c4535, and this is its run. It passed, and four DRC draws passed
+on its layout. Afterwards the decision ports moved between the maps, which cleared the congestion over
+the south map (run `congestion <congestion.rst>`_), and release 1.0 was cut again as run
+`release-1.0 <release-1.0.rst>`_. This record stays for the run that it describes.
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of
 that commit, beside the lock folder, with an empty build folder. It rebuilt every stage from synthesis
 to the GDS and the hand-off views, ran the target scripts and the view check with their bad cases, the
 whole sign-off command with the release bars, the IR maps and the timing comparison. It took 34

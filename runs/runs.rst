@@ -353,7 +353,7 @@ both.
      - 0
      - 23,179
      - 2026-12-20
-   * - `release-1.0 <release-1.0.rst>`_
+   * - `release-rc1 <release-rc1.rst>`_
      - d3c4535
      - make signoff from a clean checkout with --release: whole sign-off (PASS, nothing open), target scripts, view check
      - +54.1
@@ -363,6 +363,45 @@ both.
      - 25.2
      - 35.73%
      - 34
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - decision-pins (`congestion <congestion.rst>`_)
+     - 780ddda, with both decision ports between the maps (c2ea4ee)
+     - routing
+     - +35.6
+     - 0
+     - +11.6
+     - 280.1 (flow)
+     - 29.6 (flow)
+     - not run
+     - 6
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - decision-pins-b (`congestion <congestion.rst>`_)
+     - 780ddda, with decision port 1 above request port 1
+     - routing (not kept)
+     - +24.6
+     - 0
+     - +14.7
+     - 281.2 (flow)
+     - 29.7 (flow)
+     - not run
+     - 7
+     - 0
+     - 23,179
+     - 2026-12-20
+   * - `closure-2 <closure-2.rst>`_
+     - c2ea4ee
+     - make signoff from a clean checkout with --record: whole sign-off (FAIL on ``rebuilt`` alone, views of ``closure``), target scripts, view check
+     - +35.6
+     - 0
+     - +11.6
+     - 280.1
+     - 33.7
+     - 35.98%
+     - 6
      - 0
      - 23,179
      - 2026-12-20

@@ -101,9 +101,11 @@ AHB-Lite write data). Every layout stage now times them one by one (89d8a12). On
 the flow read setup +31.7 ps and hold +13.5 ps, and 3 gcell edges over capacity; sign-off did not run
 on that layout, and the final run covers it.
 
-On the release layout (run `release-1.0 <release-1.0.rst>`_) the flow's last stage reads setup
-+54.1 ps and hold +11.9 ps, where sign-off reads +62.6 ps and +11.0 ps, and every ``func`` row of the
-table is within 15.3 ps. There 27 rows differ by more than 25 ps, all in ``shift``.
+On the layout of run `closure <closure.rst>`_ the flow's last stage read setup +54.1 ps and hold
++11.9 ps, where sign-off read +62.6 ps and +11.0 ps, and every ``func`` row of the table was within
+15.3 ps. On the release layout (runs `closure-2 <closure-2.rst>`_ and
+`release-1.0 <release-1.0.rst>`_) the flow reads +35.6 ps and +11.6 ps, sign-off +45.8 ps and +10.4 ps,
+and every ``func`` row is within 13.3 ps. In both, 27 rows differ by more than 25 ps, all in ``shift``.
 
 On ``tree-aim``, 40 of the 160 rows still differ by more than 25 ps, all in ``shift``. There sign-off runs both clocks at
 10 ns, while the flow times the layout once, with the functional clocks and the test inputs free, so
