@@ -9,9 +9,9 @@ around a core of 186.624 x 124.200 um (see Design plan, Floorplan).
 
 What the ports and registers do is defined in the Interface specification.
 These notes cover what the chip must provide around the block. Figures come
-from run ``release-1.0`` (commit d3c4535), whose layout was first built in run
-``closure`` (commit 780ddda, see ``runs/closure.rst``), unless a table names
-another run.
+from run ``release-1.0`` (commit c7509e4), whose layout was first built in run
+``closure-2`` (commit c2ea4ee, see ``runs/closure-2.rst``), unless a table
+names another run.
 
 Ports
 -----
@@ -19,7 +19,9 @@ Ports
 West edge, north to south. The groups keep this order, and the spans are those
 of the abstract of run ``release-1.0``, measured from the die's south-west
 corner. Each request port's pins are spread over the 42 um height of the
-affinity map that faces it, and the other groups share the rest of the edge.
+affinity map that faces it. Both decision ports, the recall port and the credit
+return lie between the two maps, and ``clk`` and ``rst_n`` lie at the south end
+of the edge.
 
 .. list-table::
    :header-rows: 1
@@ -43,26 +45,26 @@ affinity map that faces it, and the other groups share the rest of the edge.
      - 75
      - 71.1 to 81.5 um
    * - 3
+     - decision port 1
+     - ``dec1_*``, as port 0
+     - 75
+     - 59.9 to 70.3 um
+   * - 4
      - recall
      - ``rcl_valid``, ``rcl_ready``, ``rcl_addr[51:0]``, ``rcl_owners[3:0]``,
        ``rcl_cause[1:0]``
      - 60
-     - 62.0 to 70.3 um
-   * - 4
+     - 50.8 to 59.1 um
+   * - 5
      - credit return
      - ``crd_valid[31:0]``
      - 32
-     - 56.9 to 61.3 um
-   * - 5
+     - 45.7 to 50.1 um
+   * - 6
      - request port 1
      - ``req1_*``, as port 0
      - 63
-     - 14.2 to 56.2 um
-   * - 6
-     - decision port 1
-     - ``dec1_*``, as port 0
-     - 75
-     - 3.0 to 13.5 um
+     - 3.0 to 45.0 um
    * - 7
      - clock and reset
      - ``clk``, ``rst_n``
@@ -139,20 +141,20 @@ the other. The registers at the ports lie close to the mean:
      - mean ``hclk`` arrival
      - farthest ``hclk`` port register from the mean
    * - slow
-     - 243.9 ps
-     - 10.3 ps (758 port registers)
-     - 134.7 ps
-     - 0.9 ps (82 port registers)
+     - 242.9 ps
+     - 10.5 ps (758 port registers)
+     - 136.3 ps
+     - 0.5 ps (82 port registers)
    * - typical
-     - 180.9 ps
-     - 8.7 ps
-     - 100.4 ps
-     - 2.5 ps
+     - 180.0 ps
+     - 13.0 ps
+     - 102.3 ps
+     - 1.4 ps
    * - fast
-     - 145.5 ps
-     - 7.6 ps
-     - 81.1 ps
-     - 4.2 ps
+     - 144.7 ps
+     - 16.8 ps
+     - 83.3 ps
+     - 2.2 ps
 
 Registers at the ports
 ----------------------
@@ -174,11 +176,11 @@ port buffers and hold buffers.
      - in
      - accept register (``u_ingress{p}.hash_*``) and skid register, with the
        skid select and load enable in front
-     - 2 to 5
+     - 2 to 4
    * - ``req{p}_valid``
      - in
      - accept and skid valid, ready register, ingress clock gate enable
-     - 2 to 7
+     - 2 to 9
    * - ``req{p}_ready``
      - out
      - ready register ANDed with the port reset synchronizer's output
@@ -194,12 +196,12 @@ port buffers and hold buffers.
    * - ``dec{p}_ready``
      - in
      - queue pop, credit count, blocking and the egress clock gate enable
-     - 5 to 15
+     - 5 to 10
    * - ``rcl_addr``, ``rcl_owners``, ``rcl_cause``
      - out
      - recall output register (``u_recall.out_line``, ``rcl_owners``,
        ``rcl_cause``). ``rcl_addr[5:0]`` are tied low.
-     - 4 to 7, buffers only
+     - 4 to 6, buffers only
    * - ``rcl_valid``
      - out
      - released register ANDed with the port reset
@@ -211,7 +213,7 @@ port buffers and hold buffers.
    * - ``crd_valid``
      - in
      - credit register (``u_monitor.credit_q``) with its synchronous reset
-     - 2 to 3
+     - 2
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``
      - in
      - address phase register and state of ``u_ahb``
@@ -223,7 +225,7 @@ port buffers and hold buffers.
    * - ``hrdata``, ``hresp``, ``hreadyout``
      - out
      - registers of ``u_ahb``
-     - 4 to 6, buffers only
+     - 4 to 5, buffers only
    * - ``hresetn``
      - in
      - synchronous reset of the ``hclk`` domain, and ``u_bridge.hclk_reset_q``
@@ -231,11 +233,14 @@ port buffers and hold buffers.
 
 ``req{p}_ready``, ``dec{p}_valid`` and ``rcl_valid`` fall with ``rst_n``
 without a clock edge, through the port reset synchronizer. The ready inputs
-carry the block's longest paths from a port. At the slow corner ``rcl_ready``
-to ``u_recall.out_wait1[1]`` has +64.9 ps of setup slack and ``dec0_ready`` to
-``u_egress1.blockers[3][9]`` +74.2 ps, close to the worst of the design
-(+62.6 ps, inside the recall unit). The mesh stop should drive
-``dec{p}_ready`` and ``rcl_ready`` straight from a register.
+carry the block's longest paths from a port. At the slow corner ``dec0_ready``
+to ``u_egress0.array_count[3]`` has +60.3 ps of setup slack, ``dec1_ready`` to
+``u_egress1.array_count[3]`` +65.0 ps and ``rcl_ready`` to ``u_recall.head[3]``
++72.6 ps. The worst path of the design has +45.8 ps, from the read data of the
+SRAM in bank 1 to a register of that bank (an estimate, see What the views
+leave out), and the worst path without an SRAM +48.0 ps, from the recall unit
+to ``u_egress0``. The mesh stop should drive ``dec{p}_ready`` and ``rcl_ready``
+straight from a register.
 
 Handshakes with the mesh stop
 -----------------------------
@@ -278,23 +283,23 @@ Port budgets gives for each corner.
      - earliest early arrival
      - SRAM clock pins
    * - slow
-     - 279.8 ps
-     - 254.6 ps (register in bank 5)
-     - 25.2 ps
-     - 210.0 ps
-     - 260.9 to 270.3 ps
+     - 280.1 ps
+     - 246.5 ps (register in bank 7)
+     - 33.7 ps
+     - 206.9 ps
+     - 252.3 to 273.6 ps
    * - typical
-     - 205.8 ps
-     - 186.5 ps
-     - 19.3 ps
-     - 155.3 ps
-     - 190.2 to 202.1 ps
+     - 205.0 ps
+     - 178.7 ps
+     - 26.4 ps
+     - 154.0 ps
+     - 182.2 to 203.6 ps
    * - fast
-     - 164.4 ps
-     - 146.6 ps
-     - 17.8 ps
-     - 123.7 ps
-     - 149.5 to 164.2 ps
+     - 166.5 ps
+     - 136.4 ps
+     - 30.1 ps
+     - 118.3 ps
+     - 142.9 to 165.8 ps
 
 The latest, the earliest and the skew are late arrivals. The earliest early
 arrival is the same tree with the 5% early derate, which hold analysis uses.
@@ -311,7 +316,7 @@ the insertion in two ways.
   the insertion. A clock-to-output arc is the insertion plus the register and
   output path. A setup arc is the input path less the early insertion, and a
   hold arc is the late insertion less the shortest input path. This is why
-  the mesh inputs show 38 to 152 ps of hold at the pin at the slow corner.
+  the mesh inputs show 57 to 173 ps of hold at the pin at the slow corner.
 
 .. list-table:: Liberty models of run ``release-1.0``, rising clock edge of 0 ps transition, 4 fF on mesh outputs and 10 fF on AHB-Lite outputs
    :header-rows: 1
@@ -320,29 +325,29 @@ the insertion in two ways.
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk`` insertion, min to max clock tree path
-     - 213.3 to 257.1 ps
-     - 126.2 to 152.0 ps
+     - 210.2 to 257.8 ps
+     - 120.7 to 154.1 ps
    * - ``clk`` minimum period
-     - 946.4 ps
-     - 620.6 ps
-   * - setup, worst mesh input (``rcl_ready``)
-     - 238.8 ps
-     - 123.8 ps (``dec0_ready``)
-   * - hold, worst mesh input (``crd_valid[14]``)
-     - 151.7 ps
-     - 97.7 ps (``req0_addr[3]``)
+     - 964.4 ps
+     - 624.7 ps
+   * - setup, worst mesh input (``dec0_ready``)
+     - 240.2 ps
+     - 113.0 ps
+   * - hold, worst mesh input (``req0_addr[44]``)
+     - 173.4 ps
+     - 101.7 ps
    * - clock to output, latest mesh output (``rcl_addr``)
-     - 663.8 ps
-     - 346.0 ps
-   * - clock to output, earliest mesh output (``dec1_core``)
-     - 413.1 ps
-     - 228.7 ps
+     - 680.6 ps
+     - 352.9 ps
+   * - clock to output, earliest mesh output (``dec1_opcode``)
+     - 433.2 ps
+     - 238.8 ps
    * - ``clk`` insertion at 40 ps transition
-     - 224.2 to 268.0 ps
-     - 133.3 to 158.9 ps
+     - 221.1 to 268.6 ps
+     - 127.7 to 161.1 ps
    * - ``hclk`` insertion, min to max clock tree path
-     - 120.4 to 131.5 ps
-     - 70.5 to 80.4 ps
+     - 119.7 to 130.4 ps
+     - 72.8 to 79.8 ps
 
 An output has two clock-to-output groups. The one marked with ``sdf_cond``
 holds the early times, for hold.
@@ -456,9 +461,9 @@ design is asked to confirm the following.
   it and to neither strap of the other net.
 - That the chip's bump array falls on the centres above once the block is
   placed, with a VDD bump at the south-west.
-- The current per bump. At the sign-off power check's 47.92 mW at 0.7 V the
+- The current per bump. At the sign-off power check's 47.81 mW at 0.7 V the
   block draws about 68 mA, or about 11.4 mA a bump of each net if the six share
-  it evenly, and 14.3 mA at 1.25 times that power (estimate, run ``release-1.0``).
+  it evenly, and 14.2 mA at 1.25 times that power (estimate, run ``release-1.0``).
 
 The block's limit is a static drop of 3% per rail at 1.25 times full-load
 power, which is 2.4% at full-load power, from the pads to the cells. The
@@ -466,7 +471,7 @@ analysis holds the pads at ideal supplies, so the drop from the supply to the
 pads belongs to the chip, which must keep its own share to what remains after
 the block's 3%.
 
-.. list-table:: Static IR drop, sign-off run of ``release-1.0`` at 47.92 mW, typical corner
+.. list-table:: Static IR drop, sign-off run of ``release-1.0`` at 47.81 mW, typical corner
    :header-rows: 1
 
    * - rail
@@ -474,13 +479,14 @@ the block's 3%.
      - limit at full load
      - worst point
    * - VSS
-     - 1.643% (11.5 mV)
+     - 1.516% (10.6 mV)
      - 2.4%
-     - unit clock gate of bank 2 at the south-west corner (1.7, 2.7 um)
+     - clock gate of the imbalance monitor at the south-west corner (1.7,
+       4.3 um)
    * - VDD
-     - 1.115% (7.80 mV)
+     - 1.045% (7.32 mV)
      - 2.4%
-     - clock gate at the south-west corner (1.7, 2.4 um)
+     - SRAM of map 1 (30.3, 24.1 um)
 
 The IR maps of both rails are ``doc/ir_vdd.png`` and ``doc/ir_vss.png``.
 
@@ -505,26 +511,26 @@ total, is an estimate.
      - SRAMs as specified
      - total (estimate)
    * - full (``workload``, 1.81 requests a cycle)
-     - 13.312 mW
-     - 4.276 mW
+     - 13.209 mW
+     - 4.168 mW
      - 23.0 mW
-     - 36.3 mW
+     - 36.2 mW
    * - quarter (``quarter``, 0.52 requests a cycle on one port)
-     - 4.756 mW
-     - 1.951 mW
+     - 4.753 mW
+     - 1.928 mW
      - at most 21.6 mW
      - at most 26.4 mW
    * - idle (``idle``, clocks running, no requests)
-     - 0.445 mW
-     - 0.271 mW
+     - 0.419 mW
+     - 0.249 mW
      - 1.8 mW
      - 2.2 mW
 
-The specification's ratios hold on the standard cells: idle is 3.34% of full
-load (limit 15%) and quarter load 35.73% (limit 40%).
+The specification's ratios hold on the standard cells: idle is 3.18% of full
+load (limit 15%) and quarter load 35.98% (limit 40%).
 
-The sign-off power check of the same run reports 47.92 mW for ``workload``:
-13.18 mW of standard cells and 34.74 mW of SRAMs. Its SRAM share is the 23.0 mW
+The sign-off power check of the same run reports 47.81 mW for ``workload``:
+13.07 mW of standard cells and 34.74 mW of SRAMs. Its SRAM share is the 23.0 mW
 above plus the 11.74 mW that the SRAMs' own Liberty models carry, so it is
 higher than the table's total. The IR figures rest on that higher power.
 
@@ -542,15 +548,15 @@ flops, and the ``hclk`` flops have a chain of their own.
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 1 to 12, 14 to 25
+   * - 0, 2 to 14, 16 to 25
      - ``clk``
      - 349
      - inverted
-   * - 0
+   * - 1
      - ``clk``
      - 348
      - upright
-   * - 13
+   * - 15
      - ``hclk``
      - 97
      - inverted
@@ -632,8 +638,8 @@ Rules that follow from the gates and the bypass:
   ``clk`` domain without a register, and the functional timing does not cover
   that path at speed. ``rst_n`` must therefore hold still from the last shift
   edge to the last capture pulse. It may change during shift, where its path is
-  bounded to 1 ns (at the slow corner +215.3 ps to the registers and
-  +108.9 ps to the ready and valid outputs, sign-off run of ``release-1.0``).
+  bounded to 1 ns (at the slow corner +223.4 ps to the registers and
+  +138.8 ps to the ready and valid outputs, sign-off run of ``release-1.0``).
 - In capture the clock gates follow their enables, which come from scanned
   registers, so a gated branch pulses only where the loaded state opens its
   gate. Pattern generation must model the gates.
@@ -676,10 +682,10 @@ What the views leave out
   GDS to the cells' pins and extracted no device. The kit has no antenna
   rules either.
 - Most of the DRC windows. The deck runs on a random draw of 50 of the die's
-  247 windows. Four draws passed on this layout (the release run's and seeds
-  2, 3 and 4). The report does not name the windows, so their union is not
-  known. 45,378 markers of the release run's draw lie in 15 rules that stock
-  blocks break too, and were not judged.
+  247 windows. The draws run on this layout and their results are given in
+  ``runs/release-1.0.rst``. The report does not name the windows, so the union
+  of the draws is not known. 45,608 markers of the release run's draw lie in
+  15 rules that stock blocks break too, and were not judged.
 - Crosstalk. No timing or noise analysis with coupling was run, and one set of
   RC rules serves the slow and fast corners.
 - Dynamic IR drop and electromigration. Only the static drop was analysed,
@@ -690,7 +696,7 @@ What the views leave out
   ``test_mode`` have no arcs. The chip times shift with ``shift.sdc``, the
   netlist and the SPEF.
 - A typical Liberty model, power in the models and the outline. The area of
-  the Liberty cell (12,804.4 um2) is not the outline, which the LEF gives.
+  the Liberty cell (12,811.5 um2) is not the outline, which the LEF gives.
 - Routing over the block. The LEF obstructs M1 to M9 over the whole outline,
   and its VDD and VSS pins are the M9 straps.
 
