@@ -405,3 +405,16 @@ both.
      - 0
      - 23,179
      - 2026-12-20
+   * - `release-1.0 <release-1.0.rst>`_
+     - c7509e4
+     - make signoff from a clean checkout with --release: whole sign-off (PASS, nothing open), target scripts, view check; three more DRC draws
+     - +35.6
+     - 0
+     - +11.6
+     - 280.1
+     - 33.7
+     - 35.98%
+     - 6
+     - 0
+     - 23,179
+     - 2026-12-20
