@@ -7,7 +7,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from layout_files import Check, read_lef
-from power_ratios import MIN_ANNOTATED_PCT, add_session_arguments, read_pins, run_loads
+from power_ratios import MIN_ANNOTATED_PCT, add_session_arguments, netlist_pins, run_loads
 
 CLASSES = ("clock", "registers", "logic", "leakage")
 CLASS_TITLES = {"clock": "clock network", "registers": "registers", "logic": "logic", "leakage": "leakage"}
@@ -396,12 +396,8 @@ def main():
     arguments = parser.parse_args()
 
     check = Check("power_breakdown")
-    if not arguments.spef and not arguments.no_spef:
-        check.abort("no SPEF given")
-    if not arguments.spef:
-        print("note: no parasitics, so wire switching power is left out")
+    pins = netlist_pins(arguments, check)
     try:
-        pins = read_pins(arguments.netlist, arguments.top)
         masters = read_lef(arguments.lef)
         ratios = read_ratios(arguments.ratios) if arguments.ratios else None
     except (OSError, ValueError) as error:

@@ -293,6 +293,18 @@ def run_loads(arguments, check, pins, commands=""):
     return tests, windows, reports
 
 
+# The netlist's cell pins, once the parasitics are settled: a run without them must say so.
+def netlist_pins(arguments, check):
+    if not arguments.spef and not arguments.no_spef:
+        check.abort("no SPEF given")
+    if not arguments.spef:
+        print("note: no parasitics, so wire switching power is left out")
+    try:
+        return read_pins(arguments.netlist, arguments.top)
+    except (OSError, ValueError) as error:
+        check.abort(error)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and quarter-load standard-cell power against full load.")
     add_session_arguments(parser)
@@ -302,14 +314,7 @@ def main():
     arguments = parser.parse_args()
 
     check = Check("power_ratios")
-    if not arguments.spef and not arguments.no_spef:
-        check.abort("no SPEF given")
-    if not arguments.spef:
-        print("note: no parasitics, so wire switching power is left out")
-    try:
-        pins = read_pins(arguments.netlist, arguments.top)
-    except (OSError, ValueError) as error:
-        check.abort(error)
+    pins = netlist_pins(arguments, check)
 
     tests, windows, reports = run_loads(arguments, check, pins)
 
