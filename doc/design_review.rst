@@ -251,3 +251,90 @@ Each is now settled in the Interface specification.
      - ``ecc``, ``models``
      - Fixed in the specification and the RTL. The run passes at commit
        a94ff43.
+
+Review of the first-error log (ECO 1)
+-------------------------------------
+
+Before the RTL patch of release 1.1, a reviewer who had no part in the change
+received only the specification change, the plan and the ECO's plan (ECO 1:
+first-error log). The reviewer worked through same-cycle errors, a walk during a
+clear, the read across the bridge, scan and clock gating of the new flops, and
+the ECO's placement room and routing. E1 to E3 are serious, the rest minor.
+Figures are from run ``eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 15
+
+   * - id
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Software reads a single error, a double error is logged before its
+       clearing write takes effect, and the write clears the double, whose
+       place is then lost.
+     - No change to the register, because the change asks that any write
+       clears it. The specification now says so and tells software to read
+       ``DED_COUNT`` before the read and after the clear.
+     - ``ecc`` (clear sweeps)
+   * - E2
+     - The edge at which the walker counts an error is not visible at the
+       ports, so a port-and-walker tie cannot be checked.
+     - The specification frees which single error is logged when the walker
+       counted one, and a double still wins.
+     - ``ecc`` (three walks with port lookups)
+   * - E3
+     - Taking the clock leaf of the nearest flop could clock the log from
+       another enable's gate.
+     - The layout stage traces each leaf back to its source and takes only
+       leaves of the same unit gate (or of the ungated clock) that synthesis
+       gives the new flop. All 14 log flops hang on the configuration gate.
+     - ``equiv``, ``rtl``, ``frozen`` (clock tree)
+   * - E4
+     - The edge at which a clear takes effect is not visible at the ports.
+     - The specification bounds it by the write's transfer, with either
+       outcome inside it.
+     - ``ecc`` (31-offset sweeps, single switch point)
+   * - E5
+     - "First error" disagreed with the replacement of a single by a double.
+     - Reworded: the first double error, or else the first single error.
+     - specification
+   * - E6
+     - The counters and the log are cleared apart, and a saturated counter
+       left logging open.
+     - The specification says they clear independently and that a saturated
+       counter still logs.
+     - ``ecc`` (independent clears); saturation not in the bench, see the
+       test plan
+   * - E7
+     - The log could read nonzero fields with ``VALID`` clear.
+     - The log loads only with an error or a clear, and every field reads 0
+       while ``VALID`` is 0, which the specification states.
+     - ``maps``, ``ecc``, ``resets``
+   * - E8
+     - The nearest chain could be one of the ``hclk`` chains.
+     - The new flops join a ``clk`` chain (280 flops after the insertion).
+     - scan shift and capture on the ECO layout
+   * - E9
+     - The plan legalized new cells before the fill was removed.
+     - The stage removes fill, places, then takes clock leaves and the chain
+       position, routes, and fills again.
+     - ECO stage
+   * - E10
+     - The frozen comparison seemed to need every new gate as an exception.
+     - Sign-off compares the start cells alone for placement, so only the new
+       flops (new clock sinks) and the removed cells are exceptions.
+     - ``frozen``
+   * - E11
+     - New wires could land on the M6 edges over the east pair that were over
+       capacity in release 1.0.
+     - The incremental global route of the 1,635 changed nets adds no edge over
+       capacity; the release's six remain.
+     - ECO stage congestion report
+   * - E12
+     - The priority choice and the read multiplexer are deeper than planned.
+     - Setup missed by 253 ps on global routes before repair, all of it on the
+       rebuilt read multiplexer; repair of the new cells alone brought it to
+       +38.4 ps in the layout flow.
+     - ``slack``

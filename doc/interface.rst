@@ -392,6 +392,53 @@ from the SRAM word. A lookup forwards, and counts nothing, when a request or
 walker operation on its set had its read slot one or two cycles earlier.
 Diagnostic reads count nothing.
 
+Error log (from release 1.1): ``ERR_LOG`` tells software where an error was
+found. It holds the first double error counted since the ``clk`` domain's reset
+or the last clear, or, if there was none, the first single error, with its bank
+and set. It logs exactly the errors that ``SEC_COUNT`` and ``DED_COUNT`` count,
+also when a counter is saturated, so a forwarded lookup and a diagnostic read
+log nothing. The counters and the log are cleared by their own writes, so after
+a clear of one alone they need not agree. While ``VALID`` is 0 every field
+reads 0.
+
+Errors are logged at the rising edge of ``clk`` at which they are added to the
+counters. For a request lookup that is the seventh edge after the request
+leaves the hash stage, the edge at which its decision is first offered on
+``dec{p}_valid`` when ``dec{p}_ready`` is high and the decision queue holds
+nothing older. The edge of a walker read is not visible at the ports. At each
+edge the log changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - log before the edge
+     - errors logged at the edge
+     - log after the edge
+   * - not valid
+     - one or more
+     - the first of them: a double error before a single one, then the lowest
+       bank
+   * - a single error
+     - one or more double errors
+     - the double error in the lowest bank
+   * - a single error
+     - single errors only
+     - unchanged
+   * - a double error
+     - any
+     - unchanged
+
+A write to ``ERR_LOG``, whatever its data, clears it. Errors logged at the edge
+at which the write takes effect are applied to the cleared log, so the log after
+that edge holds the first of them by the rule above. That edge lies inside the
+write's AHB-Lite transfer. Errors logged before the transfer starts are
+cleared, errors logged after it completes are kept, and for an error logged
+while it is in progress either can occur. A double error logged between a read
+of ``ERR_LOG`` and the clearing write is cleared with the rest, so software that
+must not miss one reads ``DED_COUNT`` before the read and after the clear.
+``BANK`` and ``SET`` have the layout of ``DIAG_SEL``, so the low half of
+``ERR_LOG`` can be written to ``DIAG_SEL`` to read the word back.
+
 Mode switch, fallback and recall walks
 --------------------------------------
 
@@ -540,6 +587,12 @@ transfer completes. Reserved bits read as zero.
      - RW
      - 0
      - [15:0] map parity failures, saturating; any write clears
+   * - 0x03C
+     - ``ERR_LOG``
+     - RW
+     - 0
+     - [7:0] ``SET``, [11:8] ``BANK``, [16] ``DOUBLE``, [31] ``VALID`` of the
+       first shadow error counted since the last clear; any write clears
    * - 0x040
      - ``DIAG_SEL``
      - RW
@@ -614,7 +667,7 @@ Resets
   waiting for an edge, so no transfer takes place on those ports while the reset
   is asserted.
 - Every ``clk``-domain register returns to its reset value: configuration,
-  counters, queues and walks. Requests in flight, decisions and recalls not yet
+  counters, the error log, queues and walks. Requests in flight, decisions and recalls not yet
   accepted are dropped. The maps keep their contents, but ``CTRL.ENABLE`` is 0.
 - After the release, the shadow is initialized (all tracking is dropped without
   recalls) and the request ports stay not ready until software sets
@@ -632,7 +685,8 @@ Resets
 - The AHB-Lite slave returns to idle with ``hreadyout`` high and ``hresp`` OKAY.
   A transfer that had already crossed to the ``clk`` side is completed there, and
   its answer is discarded.
-- Routing, configuration and the shadow are not affected.
+- Routing, configuration, the counters, the error log and the shadow are not
+  affected.
 - A transfer in the first cycle after ``hresetn`` is released is accepted.
 - A transfer whose request had not reached the ``clk`` side when ``hresetn`` was
   asserted is dropped there. Within about three ``clk`` cycles of its start
@@ -673,3 +727,17 @@ Requests that meet
      - ordered by their slots in the bank
    * - credit return and decision for one slice in one cycle
      - both apply; the counter changes by their difference
+   * - errors counted in two banks at one edge by both ports
+     - each is counted; ``ERR_LOG`` takes a double error before a single one,
+       then the lowest bank
+   * - errors counted by a port and the walker near one edge
+     - each is counted; the walker's edge is not visible, so the log holds one
+       of the single errors when only singles were counted since the clear,
+       which one is free, and a double error when any was counted
+   * - error counted at the edge at which a write clears ``ERR_LOG``
+     - the write clears what was logged before, and the error is logged
+   * - ``ERR_LOG`` valid when ``rst_n`` is asserted alone
+     - cleared; a read that completes with OKAY after the release returns 0,
+       and a read while the ``clk`` side is in reset gets ERROR
+   * - ``ERR_LOG`` valid when ``hresetn`` is asserted alone
+     - kept; a read in the first cycle after the release returns it
