@@ -1,4 +1,5 @@
 from collections import deque
+from contextlib import contextmanager
 from dataclasses import dataclass, field, replace
 from typing import NamedTuple
 
@@ -175,6 +176,7 @@ class SncModel:
         self.maps = [[0] * 256, [0] * 256]
         self.clk_in_reset = False
         self.hclk_in_reset = False
+        self.edge_errors = None
         self._reset_clk_state()
         self.finish_init()
 
@@ -189,6 +191,9 @@ class SncModel:
         self.sec_count = 0
         self.ded_count = 0
         self.map_errors = 0
+        self.err_log = 0
+        if self.edge_errors:
+            self.edge_errors.clear()
         self.diag_sel = 0
         self.diag_wdata = [0, 0]
         self.diag_flip = [0, 0]
@@ -269,6 +274,8 @@ class SncModel:
     def advance(self, cycles=1):
         if cycles < 0:
             raise ValueError("time runs forward")
+        if self.edge_errors is not None:
+            raise RuntimeError("time cannot move inside one_edge")
         self.cycle += cycles
 
         if not self.init_done and not self.clk_in_reset:
@@ -332,7 +339,49 @@ class SncModel:
             self.sec_count = min(COUNTER_MAX, self.sec_count + 1)
         if count and uncorrectable:
             self.ded_count = min(COUNTER_MAX, self.ded_count + 1)
+        if count and (corrected or uncorrectable):
+            self._log_error(uncorrectable, bank, set_index)
         return Entry.unpack(data), corrected, uncorrectable, False
+
+    # ERROR LOG
+
+    @contextmanager
+    def one_edge(self):
+        """Log the errors counted inside the block at one clk edge.
+
+        Both ports' requests granted in one cycle go in one block. A write to
+        ERR_LOG inside the block clears the log first, whatever the call order,
+        and the block's errors are then applied to the cleared log.
+        """
+        if self.edge_errors is not None:
+            raise RuntimeError("one_edge blocks do not nest")
+        self.edge_errors = []
+        try:
+            yield
+        finally:
+            errors, self.edge_errors = self.edge_errors, None
+            self._apply_errors(errors)
+
+    def _log_error(self, double, bank, set_index):
+        if self.edge_errors is None:
+            self._apply_errors([(double, bank, set_index)])
+        else:
+            self.edge_errors.append((double, bank, set_index))
+
+    def _apply_errors(self, errors):
+        if self.err_log & reg.ERR_LOG_DOUBLE:
+            return
+        if self.err_log & reg.ERR_LOG_VALID:
+            errors = [error for error in errors if error[0]]
+        if not errors:
+            return
+        double, bank, set_index = min(errors, key=lambda error: (not error[0], error[1]))
+        self.err_log = (
+            reg.ERR_LOG_VALID
+            | int(double) * reg.ERR_LOG_DOUBLE
+            | bank << reg.ERR_LOG_BANK_SHIFT
+            | set_index
+        )
 
     def _write_set(self, bank, set_index, entry):
         self.words[bank][set_index] = hsiao.encode(entry.pack())
@@ -506,6 +555,9 @@ class SncModel:
             raise WalkerPaused("recall queue has no free entry")
         walk.remaining.discard((bank, set_index))
 
+        # The edge at which a walker read is counted is not visible at the
+        # ports, so its error is logged in call order, which is one of the
+        # outcomes that the log rule leaves open.
         entry, _, uncorrectable, _ = self._read_set(bank, set_index)
         recall = None
         if uncorrectable:
@@ -589,6 +641,7 @@ class SncModel:
             reg.SEC_COUNT: lambda: self.sec_count,
             reg.DED_COUNT: lambda: self.ded_count,
             reg.MAP_ERRORS: lambda: self.map_errors,
+            reg.ERR_LOG: lambda: self.err_log,
             reg.DIAG_SEL: lambda: self.diag_sel,
             reg.DIAG_CMD: lambda: 0,
             reg.DIAG_WDATA0: lambda: self.diag_wdata[0],
@@ -622,6 +675,8 @@ class SncModel:
             self.ded_count = 0
         elif addr == reg.MAP_ERRORS:
             self.map_errors = 0
+        elif addr == reg.ERR_LOG:
+            self.err_log = 0
         elif addr == reg.DIAG_SEL:
             self.diag_sel = data & 0xFFF
         elif addr == reg.DIAG_CMD:

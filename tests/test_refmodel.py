@@ -605,6 +605,7 @@ RESET_VALUES = {
     reg.SEC_COUNT: 0,
     reg.DED_COUNT: 0,
     reg.MAP_ERRORS: 0,
+    reg.ERR_LOG: 0,
     reg.DIAG_SEL: 0,
     reg.DIAG_WDATA0: 0,
     reg.DIAG_WDATA1: 0,
@@ -628,7 +629,7 @@ def test_register_reset_values():
     assert SncModel(banks=10).reg_read(reg.ID).rdata == 0x534E010A
 
 
-@pytest.mark.parametrize("addr", [0x018, 0x01C, 0x03C, 0x060, 0x0FC, 0x190, 0x3FC, 0x800, 0xFFC, 0x006, 0x401])
+@pytest.mark.parametrize("addr", [0x018, 0x01C, 0x060, 0x0FC, 0x190, 0x3FC, 0x800, 0xFFC, 0x006, 0x401])
 def test_unlisted_address_gets_error(addr):
     model = SncModel()
     assert model.reg_read(addr).resp == ERROR
@@ -740,6 +741,232 @@ def test_hclk_reset_alone():
         assert model.reg_read(addr).rdata == value, hex(addr)
     assert model.words == words
     assert model.recall_free() == 15 and model.mode_trigger
+
+
+# ERROR LOG
+
+def line_in(bank, set_index, banks=8):
+    tag = 1
+    while hashes.bank_of(hashes.line_from(tag, set_index), banks) != bank:
+        tag += 1
+    return hashes.line_from(tag, set_index)
+
+
+def plant_error(model, bank, set_index, double=False):
+    """Store an invalid entry with one or two flipped bits and return its address."""
+    flip = 0b11 if double else 0b1
+    assert model.diag_write(bank, set_index, 0, flip=flip).okay
+    return line_in(bank, set_index) << 6
+
+
+def look_up(model, addr, port=0):
+    return model.request(port, addr, core=0, opcode=WRITE_BACK)
+
+
+def logged(bank, set_index, double=False):
+    return reg.ERR_LOG_VALID | int(double) * reg.ERR_LOG_DOUBLE | bank << 8 | set_index
+
+
+def read_log(model):
+    response = model.reg_read(reg.ERR_LOG)
+    assert response.okay
+    return response.rdata
+
+
+def test_err_log_reset_value():
+    model = SncModel()
+    assert model.reg_read(reg.ERR_LOG) == (OKAY, 0)
+    assert model.reg_read(0x03C) == (OKAY, 0)
+
+
+def test_err_log_holds_first_single_error():
+    model = enabled_model()
+    first = plant_error(model, 5, 0x10)
+    second = plant_error(model, 2, 0x20)
+    assert look_up(model, first).corrected
+    assert read_log(model) == logged(5, 0x10)
+
+    assert look_up(model, first).corrected
+    assert look_up(model, second).corrected
+    assert model.reg_read(reg.SEC_COUNT).rdata == 3
+    assert read_log(model) == logged(5, 0x10)
+
+
+def test_err_log_logs_when_counter_saturated():
+    model = enabled_model()
+    model.sec_count = 0xFFFF
+    addr = plant_error(model, 4, 0x33)
+    assert look_up(model, addr).corrected
+    assert model.reg_read(reg.SEC_COUNT).rdata == 0xFFFF
+    assert read_log(model) == logged(4, 0x33)
+
+
+def test_err_log_single_replaced_once_by_double():
+    model = enabled_model()
+    single = plant_error(model, 3, 0x40)
+    first_double = plant_error(model, 6, 0x41, double=True)
+    second_double = plant_error(model, 1, 0x42, double=True)
+
+    look_up(model, single)
+    assert read_log(model) == logged(3, 0x40)
+    assert look_up(model, first_double).uncorrectable
+    assert read_log(model) == logged(6, 0x41, double=True)
+    assert look_up(model, second_double).uncorrectable
+    assert read_log(model) == logged(6, 0x41, double=True)
+    assert model.reg_read(reg.DED_COUNT).rdata == 2
+
+
+def test_err_log_double_kept_against_any_error():
+    model = enabled_model()
+    double = plant_error(model, 6, 0x11, double=True)
+    single = plant_error(model, 0, 0x12)
+    other_double = plant_error(model, 0, 0x13, double=True)
+
+    look_up(model, double)
+    look_up(model, single)
+    look_up(model, other_double)
+    with model.one_edge():
+        look_up(model, single, port=0)
+        look_up(model, other_double, port=1)
+    assert model.reg_read(reg.DED_COUNT).rdata == 3
+    assert read_log(model) == logged(6, 0x11, double=True)
+
+
+@pytest.mark.parametrize("first, second, expected", [
+    ((1, False), (4, True), (4, True)),
+    ((4, True), (1, False), (4, True)),
+    ((6, False), (2, False), (2, False)),
+    ((7, True), (3, True), (3, True)),
+], ids=["single_then_double", "double_then_single", "two_singles", "two_doubles"])
+def test_err_log_priority_at_one_edge(first, second, expected):
+    model = enabled_model()
+    sets = {first[0]: 0x50, second[0]: 0x51}
+    addresses = [plant_error(model, bank, sets[bank], double) for bank, double in (first, second)]
+    with model.one_edge():
+        look_up(model, addresses[0], port=0)
+        look_up(model, addresses[1], port=1)
+    bank, double = expected
+    assert read_log(model) == logged(bank, sets[bank], double)
+
+
+def test_err_log_single_then_two_doubles_at_one_edge():
+    model = enabled_model()
+    single = plant_error(model, 0, 0x60)
+    high = plant_error(model, 5, 0x61, double=True)
+    low = plant_error(model, 2, 0x62, double=True)
+    look_up(model, single)
+    with model.one_edge():
+        look_up(model, high, port=0)
+        look_up(model, low, port=1)
+    assert read_log(model) == logged(2, 0x62, double=True)
+
+
+@pytest.mark.parametrize("data", [0, 0x1, 0x80010FFF, 0xFFFFFFFF], ids=hex)
+def test_err_log_cleared_by_any_write(data):
+    model = enabled_model()
+    double = plant_error(model, 3, 0x70, double=True)
+    single = plant_error(model, 6, 0x71)
+    look_up(model, double)
+    assert model.reg_write(reg.ERR_LOG, data) == (OKAY, 0)
+    assert read_log(model) == 0
+    assert model.reg_read(reg.DED_COUNT).rdata == 1
+
+    look_up(model, single)
+    assert read_log(model) == logged(6, 0x71)
+
+    # each counter and the log have their own clear
+    model.reg_write(reg.SEC_COUNT, 0)
+    model.reg_write(reg.DED_COUNT, 0)
+    assert read_log(model) == logged(6, 0x71)
+
+
+@pytest.mark.parametrize("write_first", [False, True], ids=["error_first", "write_first"])
+def test_err_log_clear_and_error_at_one_edge(write_first):
+    model = enabled_model()
+    double = plant_error(model, 1, 0x80, double=True)
+    singles = [plant_error(model, 5, 0x81), plant_error(model, 2, 0x82)]
+    look_up(model, double)
+
+    with model.one_edge():
+        if write_first:
+            model.reg_write(reg.ERR_LOG, 0)
+        look_up(model, singles[0], port=0)
+        look_up(model, singles[1], port=1)
+        if not write_first:
+            model.reg_write(reg.ERR_LOG, 0)
+    assert read_log(model) == logged(2, 0x82)
+    assert model.reg_read(reg.SEC_COUNT).rdata == 2
+
+
+def test_err_log_ignores_forwarded_lookup_and_diagnostic_read(region_one):
+    model = region_one
+    entry = Entry(tag=2, owners=0b1000, state=STATE_SHARED)
+    model.diag_write(7, 0xA5, entry.pack(), flip=1 << 40)
+
+    # an update that changes nothing leaves the error in place and forwards
+    decision = model.request(0, ADDR, core=24, opcode=RD_SHARED)
+    assert decision.corrected and decision.update and not decision.written
+    model.reg_write(reg.ERR_LOG, 0)
+    decision = look_up(model, ADDR)
+    assert decision.forwarded and not decision.corrected
+    assert read_log(model) == 0
+    assert model.reg_read(reg.SEC_COUNT).rdata == 1
+
+    double = plant_error(model, 4, 0x90, double=True)
+    assert model.diag_read(7, 0xA5)[1] == hsiao.encode(entry.pack()) ^ 1 << 40
+    assert model.diag_read(4, 0x90)[1] == 0b11
+    assert read_log(model) == 0
+
+    model.advance(4)
+    look_up(model, ADDR)
+    assert read_log(model) == logged(7, 0xA5)
+    look_up(model, double)
+    assert read_log(model) == logged(4, 0x90, double=True)
+
+
+def test_err_log_walker_read_logs_double_error():
+    model = enabled_model()
+    model.diag_write(2, 9, Entry(tag=5, owners=1, state=STATE_SHARED).pack(), flip=1 << 3 | 1 << 60)
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+    model.run_walk()
+    assert read_log(model) == logged(2, 9, double=True)
+
+
+def test_err_log_cleared_by_clk_reset():
+    model = enabled_model()
+    addr = plant_error(model, 3, 0xA0, double=True)
+    look_up(model, addr)
+    assert read_log(model) == logged(3, 0xA0, double=True)
+
+    model.assert_clk_reset()
+    assert model.reg_read(reg.ERR_LOG).resp == ERROR
+    model.release_clk_reset()
+    assert model.reg_read(reg.ERR_LOG) == (OKAY, 0)
+
+    model.advance(260)
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE)
+    addr = plant_error(model, 6, 0xA1)
+    look_up(model, addr)
+    assert read_log(model) == logged(6, 0xA1)
+
+
+def test_err_log_kept_through_hclk_reset():
+    model = enabled_model()
+    single = plant_error(model, 3, 0xB0)
+    double = plant_error(model, 5, 0xB1, double=True)
+    look_up(model, single)
+
+    model.assert_hclk_reset()
+    with pytest.raises(PortNotReady):
+        model.reg_read(reg.ERR_LOG)
+    model.release_hclk_reset()
+    assert read_log(model) == logged(3, 0xB0)
+
+    # routing goes on while hclk is in reset, and so does the log
+    model.assert_hclk_reset()
+    assert look_up(model, double).uncorrectable
+    model.release_hclk_reset()
+    assert read_log(model) == logged(5, 0xB1, double=True)
 
 
 # DIRECTED SCENARIOS
