@@ -3,10 +3,12 @@ import argparse
 import json
 import random
 import re
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from layout_files import Check, read_scan, run_bench, unescape
+from scan_patterns import X, build_circuit, clock_path, explain, net_drivers, read_models, read_netlist
 
 # The kit's flop models keep their state in a UDP, which no force can set. The reference run forces
 # the UDP's data input over two edges in shift instead, and reads the cell's output.
@@ -175,9 +177,19 @@ def read_states(lines, what, chains, patterns):
     return states, missing
 
 
+class Pattern:
+    def __init__(self, clock, loads, inputs, data, planned=()):
+        self.clock = clock
+        self.loads = loads
+        self.inputs = inputs
+        self.data = data
+        self.planned = list(planned)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Capture random patterns through every scan chain of a netlist "
-                                                 "and compare them with the netlist's own next state.")
+    parser = argparse.ArgumentParser(description="Capture patterns through every scan chain of a netlist and compare "
+                                                 "them with the netlist's own next state. Random patterns come "
+                                                 "first, then patterns planned to open every clock gate.")
     parser.add_argument("--netlist", required=True, help="scan-stitched netlist")
     parser.add_argument("--chains", required=True, help="chain list written by the stitch stage")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
@@ -187,7 +199,10 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[], help="SRAM masters, whose read data is set")
     parser.add_argument("--macro-output", default="rd_out")
     parser.add_argument("--captures", nargs="+", default=["clk", "clk", "clk", "hclk"] * 2,
-                        help="the clock pulsed in each capture, one pattern each")
+                        help="the clock pulsed in each random capture, one pattern each")
+    parser.add_argument("--most-patterns", type=int, default=64, help="planned patterns at most")
+    parser.add_argument("--backtracks", type=int, default=1000,
+                        help="backtracks allowed to open the clock gates of one group of flops")
     parser.add_argument("--shift-period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the two simulations")
@@ -218,7 +233,7 @@ def main():
     if uncaptured:
         check.abort(f"no capture pulses {', '.join(sorted(uncaptured))}")
 
-    # BENCH
+    # BENCH PORTS
     held = {reset["port"]: "1'b0" if reset["active"] == "high" else "1'b1" for reset in resets}
     held.update({"test_mode": "1'b1", "scan_en": "scan_en", "scan_in": "scan_in", "scan_out": "scan_out"})
     held.update({clock: clock for clock in periods})
@@ -233,29 +248,140 @@ def main():
         else:
             connections.append(f"    .{name}()")
 
+    # RANDOM PATTERNS
     # Patterns come from a fixed seed, and both runs read the same words.
     generator = random.Random(arguments.seed)
     lengths = [len(chains[chain]) for chain in range(width)]
     longest = max(lengths)
-    patterns = len(arguments.captures)
-    loads = [[[generator.getrandbits(1) for _ in range(length)] for length in lengths] for _ in range(patterns)]
+    loads = [[[generator.getrandbits(1) for _ in range(length)] for length in lengths] for _ in arguments.captures]
+    patterns = []
+    for load, clock in zip(loads, arguments.captures):
+        values = {name: generator.getrandbits(bits) for name, bits in inputs.items()}
+        data = {name: generator.getrandbits(macro_widths[masters[name]]) for name in macros}
+        patterns.append(Pattern(clock, load, values, data))
+
+    # GATE MODEL
+    # In capture the inputs that the bench holds keep their values, and scan_in is left as shifted.
+    capture_values = {reset["port"]: 1 if reset["active"] == "low" else 0 for reset in resets}
+    capture_values.update({"test_mode": 1, "scan_en": 0, "scan_in": None})
+    capture_values.update(dict.fromkeys(periods, 0))
+    places = {unescape(flop): (chain, position - 1) for chain in range(width) for position, _, flop in chains[chain]}
+    try:
+        models = read_models(arguments.models, set(arguments.macros))
+        netlist = read_netlist(arguments.netlist, arguments.top)
+        circuit, enables = build_circuit(netlist, models, set(places), STATE_OUTPUT, capture_values)
+        drivers = net_drivers(netlist, models)
+        flop_nets = {place: circuit.number[netlist.instances[flop][1][STATE_OUTPUT][0]]
+                     for flop, place in places.items()}
+        input_nets = {name: [circuit.number[f"{name}[{bit}]" if ports[name][1] else name] for bit in range(bits)]
+                      for name, bits in inputs.items()}
+        data_nets = {name: [circuit.number[net] for net in netlist.instances[name][1].get(arguments.macro_output, [])]
+                     for name in macros}
+    except (OSError, ValueError, KeyError) as error:
+        check.abort(f"cannot model the netlist: {error}")
+    for name, nets in data_nets.items():
+        if len(nets) != macro_widths[masters[name]]:
+            check.abort(f"{name} has {len(nets)} nets on {arguments.macro_output}, not "
+                        f"{macro_widths[masters[name]]}")
+
+    # CLOCK PATHS
+    # Flops that share a clock input and the clock gates on the way form one group.
+    groups = defaultdict(list)
+    group_of = {}
+    unplanned = defaultdict(list)
+    for flop, place in sorted(places.items(), key=lambda item: item[1]):
+        root, gates, fault = clock_path(netlist, models, drivers, flop, enables)
+        domain = chains[place[0]][0][1]
+        if fault is None and root != domain:
+            fault = f"it is on a {domain} chain but clocked from {root}"
+        if fault:
+            unplanned[fault].append(flop)
+            continue
+        groups[(root, gates)].append(place)
+        group_of[place] = (root, gates)
+    for fault, flops in unplanned.items():
+        more = f" and {len(flops) - 1} more flops" if len(flops) > 1 else ""
+        check.miss(f"{flops[0]}{more}: {fault}, so no capture can be planned")
+
+    def targets(group):
+        return [enables[gate] for gate in group[1]]
+
+    # Groups whose gates open in each pattern, by the gate model
+    def opened(batch):
+        masks = defaultdict(lambda: [0, 0])
+        for index, pattern in enumerate(batch):
+            bit = 1 << index
+            for (chain, position), net in flop_nets.items():
+                masks[net][pattern.loads[chain][position] ^ 1] |= bit
+            for values, nets in ((pattern.inputs, input_nets), (pattern.data, data_nets)):
+                for name, value in values.items():
+                    for position, net in enumerate(nets[name]):
+                        masks[net][(value >> position & 1) ^ 1] |= bit
+        ones, _ = circuit.simulate(masks, len(batch))
+        return [{group for group in groups if group[0] == pattern.clock
+                 and all(ones[net] >> index & 1 for net in targets(group))} for index, pattern in enumerate(batch)]
+
+    # PLANNED PATTERNS
+    # Each pattern opens the gates of as many groups as fit together on one clock, hardest first, and
+    # fills the rest of the load at random. Groups that the random patterns opened need no plan. After
+    # the first group of a pattern the search stops at 20 backtracks, because a group that does not fit
+    # is taken up by a later pattern.
+    opened_in = {}
+    for index, groups_open in enumerate(opened(patterns)):
+        for group in groups_open:
+            opened_in.setdefault(group, index)
+    outcome = {group: circuit.try_justify(targets(group), arguments.backtracks)
+               for group in groups if group not in opened_in}
+    pending = sorted((group for group, result in outcome.items() if result),
+                     key=lambda group: (-sum(circuit.one_cost[net] for net in targets(group)), group))
+    while pending and len(patterns) - len(arguments.captures) < arguments.most_patterns:
+        clock = pending[0][0]
+        placed = []
+        for group in pending:
+            if group[0] == clock and circuit.justify(targets(group), 20 if placed else arguments.backtracks):
+                placed.append(group)
+        if not placed:
+            outcome[pending.pop(0)] = None
+            continue
+        load = [[circuit.values[flop_nets[(chain, position)]] for position in range(length)]
+                for chain, length in enumerate(lengths)]
+        load = [[generator.getrandbits(1) if value == X else value for value in bits] for bits in load]
+        values = {name: sum((circuit.values[net] if circuit.values[net] != X else generator.getrandbits(1)) << bit
+                            for bit, net in enumerate(nets)) for name, nets in input_nets.items()}
+        data = {name: generator.getrandbits(macro_widths[masters[name]]) for name in macros}
+        circuit.undo(0)
+        pattern = Pattern(clock, load, values, data, placed)
+        now_open = opened([pattern])[0]
+        if not set(placed) <= now_open:
+            check.abort(f"the gate model left {len(set(placed) - now_open)} planned groups closed in its own pattern")
+        for group in now_open:
+            opened_in.setdefault(group, len(patterns))
+        patterns.append(pattern)
+        pending = [group for group in pending if group not in now_open]
+    planned = len(patterns) - len(arguments.captures)
+    print(f"flop groups whose clock gates the random patterns left closed: {len(outcome)}, of which "
+          f"{sum(result is True for result in outcome.values())} can open, "
+          f"{sum(result is False for result in outcome.values())} cannot and "
+          f"{sum(result is None for result in outcome.values())} are undecided; planned patterns: {planned}")
+
+    # BENCH
     stimulus = []
     pulses = []
-    for pattern, clock in enumerate(arguments.captures):
-        settings = [f"port_{name} = {literal(bits, generator.getrandbits(bits))};" for name, bits in inputs.items()]
+    for index, pattern in enumerate(patterns):
+        settings = [f"port_{name} = {literal(inputs[name], value)};" for name, value in pattern.inputs.items()]
         settings += [f"dut.{verilog_name(name)}.{arguments.macro_output} = "
-                     f"{literal(macro_widths[masters[name]], generator.getrandbits(macro_widths[masters[name]]))};"
-                     for name in macros]
-        stimulus.append(f"      {pattern}: begin\n" + "".join(f"        {line}\n" for line in settings) + "      end")
-        pulses.append(f"      {pattern}: begin\n        {clock} = 1'b1;\n        #({periods[clock] / 2});\n"
+                     f"{literal(macro_widths[masters[name]], value)};" for name, value in pattern.data.items()]
+        stimulus.append(f"      {index}: begin\n" + "".join(f"        {line}\n" for line in settings) + "      end")
+        clock = pattern.clock
+        pulses.append(f"      {index}: begin\n        {clock} = 1'b1;\n        #({periods[clock] / 2});\n"
                       f"        {clock} = 1'b0;\n      end")
 
     def word(bits):
         return literal(longest, sum(bit << index for index, bit in enumerate(bits)))
 
     common = dict(
-        patterns=patterns, chains=width, longest=longest, lengths=", ".join(map(str, lengths)),
-        loads=",\n".join("    '{" + ", ".join(word(bits) for bits in load) + "}" for load in loads),
+        patterns=len(patterns), chains=width, longest=longest, lengths=", ".join(map(str, lengths)),
+        loads=",\n".join("    '{" + ", ".join(word(bits) for bits in pattern.loads) + "}" for pattern in patterns),
         clock_declarations="\n".join(f"  logic {clock} = 1'b0;" for clock in periods),
         port_declarations="\n".join(f"  logic [{bits - 1}:0] port_{name} = '0;" for name, bits in inputs.items()),
         top=arguments.top, connections=",\n".join(connections), half_period=arguments.shift_period_ns / 2,
@@ -294,11 +420,11 @@ def main():
     except (OSError, RuntimeError) as error:
         check.abort(error)
 
-    captured, missing = read_states(capture_lines, "CAPTURED", chains, patterns)
+    captured, missing = read_states(capture_lines, "CAPTURED", chains, len(patterns))
     missing_reference = 0
     reference = {}
     for what in ("LOADED", "CAPTURED", "CLOCKED"):
-        reference[what], left_out = read_states(reference_lines, what, chains, patterns)
+        reference[what], left_out = read_states(reference_lines, what, chains, len(patterns))
         missing_reference += len(left_out)
     if missing or missing_reference:
         check.abort(f"the runs left out {len(missing) + missing_reference} chain states, see the logs in {folder}")
@@ -310,41 +436,49 @@ def main():
     wrong = 0
     unknown = 0
     reported = 0
+    unforeseen = 0
     ever_clocked = set()
     changed_on = dict.fromkeys(domains, 0)
-    for pattern, clock in enumerate(arguments.captures):
+    foreseen = opened(patterns)
+    for index, pattern in enumerate(patterns):
+        clock = pattern.clock
+        expected = {place for group in foreseen[index] for place in groups[group]}
         changed = 0
         clocked = 0
         pattern_wrong = 0
         pattern_unknown = 0
         for chain in range(width):
-            key = (pattern, chain)
-            load = "".join(str(bit) for bit in loads[pattern][chain])
+            key = (index, chain)
+            load = "".join(str(bit) for bit in pattern.loads[chain])
             if reference["LOADED"][key] != load:
-                check.abort(f"the reference run did not load chain {chain} in pattern {pattern}")
+                check.abort(f"the reference run did not load chain {chain} in pattern {index}")
             edges = reference["CLOCKED"][key]
             if "1" in edges and chains[chain][0][1] != clock:
-                check.miss(f"the capture of pattern {pattern} on {clock} clocked flops of {chains[chain][0][1]} "
+                check.miss(f"the capture of pattern {index} on {clock} clocked flops of {chains[chain][0][1]} "
                            f"chain {chain}")
             clocked += edges.count("1")
-            ever_clocked.update((chain, index) for index, edge in enumerate(edges) if edge == "1")
-            for index, (got, want) in enumerate(zip(captured[key], reference["CAPTURED"][key])):
+            ever_clocked.update((chain, position) for position, edge in enumerate(edges) if edge == "1")
+            unforeseen += sum((edge == "1") != ((chain, position) in expected)
+                              for position, edge in enumerate(edges) if (chain, position) in group_of)
+            for position, (got, want) in enumerate(zip(captured[key], reference["CAPTURED"][key])):
                 compared += 1
                 if got not in "01" or want not in "01":
                     pattern_unknown += 1
                 elif got != want:
                     pattern_wrong += 1
                 else:
-                    changed += want != load[index]
+                    changed += want != load[position]
                     continue
                 if reported < 10:
                     reported += 1
-                    flop = unescape(chains[chain][index][2])
-                    check.miss(f"pattern {pattern} ({clock}): chain {chain} position {index + 1} {flop} "
+                    flop = unescape(chains[chain][position][2])
+                    check.miss(f"pattern {index} ({clock}): chain {chain} position {position + 1} {flop} "
                                f"captured {got}, next state {want}")
-        print(f"pattern {pattern} capture on {clock:4}: {len(flops)} flops compared, {clocked} clocked, "
+        kind = f"planned for {len(pattern.planned)} groups" if pattern.planned else "random"
+        print(f"pattern {index} capture on {clock:4} ({kind}): {len(flops)} flops compared, {clocked} clocked, "
               f"{changed} changed, {pattern_wrong} wrong, {pattern_unknown} unknown")
-        changed_on[clock] += changed
+        if clock in changed_on:
+            changed_on[clock] += changed
         wrong += pattern_wrong
         unknown += pattern_unknown
 
@@ -354,11 +488,46 @@ def main():
     if wrong or unknown:
         check.miss(f"{wrong} captured bits differ from the next state and {unknown} are unknown, "
                    f"of {compared} compared")
-    captures = ", ".join(f"{arguments.captures.count(clock)} on {clock}" for clock in domains)
+    # The gate model plans the patterns and gives the reasons below, so it must foresee every edge.
+    if unforeseen:
+        check.miss(f"the gate model foresaw {unforeseen} capture edges wrongly, over all patterns")
+
+    # FLOPS NEVER CLOCKED
+    # A flop whose gates cannot open is listed with the reason. Any other flop left out fails the check.
+    faults = {places[flop]: fault for fault, flops in unplanned.items() for flop in flops}
+    reasons = {}
+    unexplained = 0
+    for chain in range(width):
+        for position, _, flop in chains[chain]:
+            place = (chain, position - 1)
+            if place in ever_clocked:
+                continue
+            group = group_of.get(place)
+            result = outcome.get(group)
+            if place in faults:
+                reason = faults[place]
+            elif group in opened_in:
+                reason = f"the gate model opened its clock gates in pattern {opened_in[group]}"
+            elif result is False:
+                if group not in reasons:
+                    reasons[group] = explain(circuit, enables, group[1], arguments.backtracks)
+                print(f"never clocked: chain {chain} position {position} {unescape(flop)}: {reasons[group]}")
+                continue
+            elif result is None:
+                reason = f"no load was found within {arguments.backtracks} backtracks"
+            else:
+                reason = f"no pattern was left within {arguments.most_patterns} planned ones"
+            unexplained += 1
+            print(f"never clocked: chain {chain} position {position} {unescape(flop)}: {reason}")
+    if unexplained:
+        check.miss(f"{unexplained} flops never took a capture edge without a proof that none can reach them")
+
+    captures = ", ".join(f"{sum(pattern.clock == clock for pattern in patterns)} on {clock}" for clock in domains)
     check.figure("scan_capture_chains", width)
-    check.figure("scan_capture_patterns", f"{patterns} ({captures})")
+    check.figure("scan_capture_patterns", f"{len(patterns)} ({captures}; {planned} planned)")
     check.figure("scan_capture_flops", len(flops))
     check.figure("scan_capture_flops_clocked", f"{len(ever_clocked)}/{len(flops)}")
+    check.figure("scan_capture_flops_never_clocked", len(flops) - len(ever_clocked))
     check.figure("scan_capture_bits_compared", compared)
     check.figure("scan_capture_mismatches", wrong + unknown)
     check.finish()

@@ -1,6 +1,6 @@
 # INPUTS
 SHELL := /bin/bash
-TARGETS_DIR = build/snc_router/targets
+TARGETS_DIR ?= build/snc_router/targets
 TARGET_DEF ?= build/snc_router/final/final.def
 TARGET_NETLIST ?= build/snc_router/final/final.v
 TARGET_SPEF ?= build/snc_router/final/final.spef
@@ -25,8 +25,10 @@ CELL_MODELS = $(TARGETS_DIR)/cells.v
 SRAM_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
 GATE_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
+TARGET_DESIGN ?= design.json
 design_files = $(shell $(PYTHON) -c 'import functools, json, sys; \
-    print(" ".join(functools.reduce(lambda entry, key: entry[key], sys.argv[1:], json.load(open("design.json")))))' $(1))
+    print(" ".join(functools.reduce(lambda entry, key: entry[key], sys.argv[2:], json.load(open(sys.argv[1])))))' \
+    $(TARGET_DESIGN) $(1))
 RTL_FILES = $(call design_files,files)
 RTL_INCLUDES = $(call design_files,inc)
 BENCH_FILES = $(call design_files,bench files)
@@ -113,6 +115,9 @@ test-targets: $(CELL_MODELS)
 	@$(call expect_failure,scripts/scan_capture.py --netlist $(TARGET_CASES)/scan_capture_bad/netlist.v \
 	    --chains $(TARGET_CASES)/scan_capture_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_capture,scan_capture)
+	@$(call expect_failure,scripts/scan_capture.py --netlist $(TARGET_CASES)/scan_capture_gating_bad/netlist.v \
+	    --chains $(TARGET_CASES)/scan_capture_gating_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_capture_gating,scan_capture_gating)
 	@$(call expect_failure,scripts/four_state.py --rtl $(TARGET_CASES)/four_state_bad/snc_router.sv \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/four_state,four_state)
 	@$(call expect_failure,scripts/power_ratios.py --netlist $(TARGET_CASES)/power_bad/netlist.v --no-spef \
@@ -125,7 +130,7 @@ test-targets: $(CELL_MODELS)
 
 # SCAN CHAIN LISTING
 # The chains in scan order for chip-level pattern generation, committed in views/ with the integration notes.
-SCAN_LISTING = views/snc_router_scan_chains.csv
+SCAN_LISTING ?= views/release-1.0/snc_router_scan_chains.csv
 
 .PHONY: scan-chains test-scan-chains
 test-targets: test-scan-chains
