@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
 include scripts/targets.mk
+include flow/eco.mk
 include model/model.mk
 
 .PHONY: help ci refmodel-test function early equivalence-placed signoff ir-maps
@@ -18,7 +19,8 @@ help:
 	@echo "make synth       synthesis of the RTL in design.json"
 	@echo "make place       floorplan, grid, scan and placement"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make signoff     every stage to GDS, then the sign-off command"
+	@echo "make eco         the ECO on the routed release database, with its GDS and views"
+	@echo "make signoff     every stage to GDS, the ECO, then the sign-off command on both"
 
 # REFERENCE MODEL
 refmodel-test:
@@ -43,9 +45,9 @@ equivalence-placed: $(RESULTS_DIR)/8_place.def
 
 # SIGN-OFF
 # From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts and view
-# check, the whole sign-off run, then the IR maps and the flow's slack at sign-off's worst endpoints. The
-# sign-off runs even when a target script fails, so that both sets of figures stand. SIGNOFF_FLAGS takes
-# --record or --release.
+# check, the whole sign-off run, then the IR maps and the flow's slack at sign-off's worst endpoints; then the
+# same for the ECO on the release's database. The sign-off runs even when a target script fails, so that
+# both sets of figures stand. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
@@ -55,6 +57,7 @@ signoff:
 	$(MAKE) -k targets test-targets check-views test-check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k ir-maps timing-compare || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # IR MAPS
@@ -68,12 +71,13 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VSS.voltage.csv --supply 0.7 --ground --out $(IR_MAP_DIR)/VSS.png
 
 # CI
-# Every landing: the model's tests, the function checks on the RTL, synthesis and the layout through
-# placement, the floorplan and scan check and the stage checks with their bad cases, equivalence of the
-# placed netlist with the RTL, and the early sign-off of the placed design.
+# Every landing: the model's tests, the function checks on the RTL and on the ECO's patched RTL, synthesis
+# and the layout through placement, the floorplan and scan check and the stage checks with their bad cases,
+# equivalence of the placed netlist with the RTL, and the early sign-off of the placed design.
 ci:
 	$(MAKE) refmodel-test
 	$(MAKE) function
+	$(MAKE) eco-function
 	$(MAKE) place
 	$(MAKE) check-floorplan test-check-floorplan test-flow-checks
 	$(MAKE) equivalence-placed

@@ -39,8 +39,11 @@ $(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def &: $(RESULTS_DIR)/$(1).inputs
 endef
 $(foreach stage,$(FINISH_STAGES),$(eval $(call finish_stage,$(stage),$(finish_input_$(stage)))))
 
-# The final database, DEF, netlist and parasitics are written by the last stage beside its checkpoint.
-$(FINAL_DIR)/final.def $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.v &: $(RESULTS_DIR)/11_finish.odb
+# The final database, DEF, netlist and parasitics are written by the last stage beside its checkpoint. An
+# ECO names its own last stage.
+VIEW_STAGE ?= 11_finish
+
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.v &: $(RESULTS_DIR)/$(VIEW_STAGE).odb
 	@test -s $(FINAL_DIR)/final.def && test -s $(FINAL_DIR)/final.odb && test -s $(FINAL_DIR)/final.v
 
 # LAYOUT
@@ -64,7 +67,7 @@ view_libs_fast = $(FAST_LIB_FILES)
 VIEW_FILES = $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib $(VIEWS_DIR)/snc_router_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/snc_router_$(mode).sdc)
-VIEW_INPUTS = $(RESULTS_DIR)/11_finish.odb flow/views.tcl $(FINISH_COMMON) $(VIEW_HOOK)
+VIEW_INPUTS = $(RESULTS_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(FINISH_COMMON) $(VIEW_HOOK)
 
 $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
@@ -73,7 +76,7 @@ $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
 $(VIEWS_DIR)/snc_router_%.lib $(VIEWS_DIR)/snc_router_%.spef &: $(VIEW_INPUTS) $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC))
 	@mkdir -p $(FLOW_LOGS)
 	LIB_FILES='$(view_libs_$*)' FLOW_SDC=$(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
-	VIEW_CORNER=$* VIEW_MODE= FLOW_STAGE=views_$* FLOW_INPUT=11_finish $(call pnr_run,flow/views.tcl) \
+	VIEW_CORNER=$* VIEW_MODE= FLOW_STAGE=views_$* FLOW_INPUT=$(VIEW_STAGE) $(call pnr_run,flow/views.tcl) \
 	    > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 # The constraints of each mode are written with both corners' parasitics, which the model sessions extract.
@@ -81,12 +84,12 @@ $(VIEWS_DIR)/snc_router_%.sdc: constraints/%.sdc $(VIEW_INPUTS) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).spef)
 	@mkdir -p $(FLOW_LOGS)
 	LIB_FILES= VIEW_SLOW_LIBS='$(view_libs_slow)' VIEW_FAST_LIBS='$(view_libs_fast)' FLOW_SDC=$< \
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE=$* FLOW_STAGE=views_$* FLOW_INPUT=11_finish \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE=$* FLOW_STAGE=views_$* FLOW_INPUT=$(VIEW_STAGE) \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE= FLOW_STAGE=views FLOW_INPUT=11_finish \
+	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE= FLOW_STAGE=views FLOW_INPUT=$(VIEW_STAGE) \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views.log; exit 1; }
 
 # COMMITTED VIEWS
@@ -97,14 +100,16 @@ KEPT_VIEWS = $(VIEWS_DIR)/snc_router.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
 
 .PHONY: views-update check-views test-check-views
 
+KEPT_VIEWS_DIR ?= views/release-1.0
+
 views-update: $(KEPT_VIEWS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(KEPT_VIEWS_DIR)
+	cp $^ $(KEPT_VIEWS_DIR)/
 
 # VIEW CHECK
 # The abstract against the routed DEF, and each corner's model in a wrapper against flat timing of the
 # same ports.
-VIEW_CHECK_DIR = build/snc_router/views_check
+VIEW_CHECK_DIR ?= build/snc_router/views_check
 VIEW_CHECK_CASE = tests/cases/views_bad
 VIEW_CHECK_KIT = --kit-lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --libraries slow $(view_libs_slow) \
     --libraries fast $(view_libs_fast) --sdc $(VIEW_SDC)

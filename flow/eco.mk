@@ -1,0 +1,167 @@
+# ECO 1: FIRST-ERROR LOG
+# A late change to the routed release 1.0 database. The RTL and testbench change is the patch in eco/,
+# applied to copies in the ECO's build folder, and the layout stage edits the release's last checkpoint.
+ECO_NAME = snc_router_eco1
+ECO_DIR = build/$(ECO_NAME)
+ECO_PATCH = eco/$(ECO_NAME).patch
+ECO_DESIGN = eco/design.json
+ECO_SOURCE_DIR = $(ECO_DIR)/src
+ECO_RESULTS = $(ECO_DIR)/pnr
+ECO_FINAL = $(ECO_DIR)/final
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_STAGE = 12_eco
+ECO_SIGNOFF_CONFIG = signoff/$(ECO_NAME).toml
+ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
+
+# The release's database, netlist and chains, by fixed paths, since the views and targets of the ECO run
+# in a make that points the release's own variables at the ECO's folders.
+RELEASE_NETLIST := build/snc_router/synth/synth.v
+RELEASE_RESULTS := build/snc_router/pnr
+RELEASE_FINAL := build/snc_router/final
+
+# Clock leaves are shared out so that no leaf of the balanced tree takes more than this many new flops.
+export ECO_LEAF_SINKS = 2
+
+# What sign-off holds unchanged from the release's final layout, written with the exceptions into the
+# ECO's frozen table
+export ECO_FROZEN_START = build/snc_router/final/final.def
+export ECO_FROZEN_KEEP = ports pins pin_order outline clock_tree placement
+
+.PHONY: eco eco-sources eco-synth eco-views eco-function eco-targets eco-check-views eco-views-update \
+    eco-scan-chains eco-signoff
+
+# SOURCES
+# The copies are made again when the frozen sources or the patch change in content.
+$(ECO_SOURCE_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/inputs.sha256
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(ECO_PATCH)
+	@touch $@
+
+eco-sources: $(ECO_SOURCE_DIR)/applied
+
+# SYNTHESIS
+# The patched RTL is synthesized with the release's script and settings; only the sources differ.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+
+eco-synth: eco-sources
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# PATCH
+# The changed and new registers and their cones, from the two synthesized netlists and the two RTL
+# versions. The SRAMs and the cells that the RTL instantiates stand as black boxes in the RTL comparison.
+ECO_BLACKBOXES = $(LIB_DIR_SLOW)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(LIB_DIR_SLOW)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $(LIB_DIR_SLOW)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR_SLOW)/$(BANK_MACRO).lib $(LIB_DIR_SLOW)/$(MAP_MACRO).lib
+LIB_DIR_SLOW = $(PLATFORM_DIR)/lib/NLDM
+ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+FROZEN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ECO_PATCH_INPUTS = $(ECO_SYNTH_DIR)/synth.v $(RELEASE_NETLIST) scripts/eco_patch.py $(FROZEN_RTL) $(ECO_RTL)
+
+$(ECO_DIR)/patch.inputs: eco-synth $(RELEASE_NETLIST) FORCE
+	@sha256sum $(ECO_PATCH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+	$(PYTHON) scripts/eco_patch.py --frozen $(RELEASE_NETLIST) --patched $(ECO_SYNTH_DIR)/synth.v \
+	    --lef $(SC_LEF) $(MACRO_LEF) --frozen-rtl $(FROZEN_RTL) --patched-rtl $(ECO_RTL) \
+	    --blackboxes $(ECO_BLACKBOXES) --work $(ECO_DIR)/compare --patch $@ --report $(ECO_DIR)/patch.txt \
+	    || { rm -f $@; exit 1; }
+
+# LAYOUT
+# One stage on the release's routed checkpoint, redone when the content of its inputs changes.
+ECO_INPUTS = $(ECO_DIR)/patch.tcl $(RELEASE_RESULTS)/11_finish.odb $(RELEASE_FINAL)/final.spef \
+    $(RELEASE_RESULTS)/7_scan_stitch.chains flow/eco.tcl $(FINISH_COMMON)
+
+$(ECO_RESULTS)/$(ECO_STAGE).inputs: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR,'$(name)=$($(name))'); \
+	   sha256sum $(ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/$(ECO_STAGE).odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef &: \
+    $(ECO_RESULTS)/$(ECO_STAGE).inputs
+	@mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports $(ECO_FINAL)
+	@echo "layout stage $(ECO_STAGE)"
+	@RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports FINAL_DIR=$(ECO_FINAL) FLOW_SDC=$(FINISH_SDC) \
+	 FLOW_STAGE=$(ECO_STAGE) ECO_START=$(RELEASE_RESULTS)/11_finish.odb ECO_START_SPEF=$(RELEASE_FINAL)/final.spef \
+	 ECO_START_CHAINS=$(RELEASE_RESULTS)/7_scan_stitch.chains ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	    $(call pnr_run,flow/eco.tcl) > $(ECO_RESULTS)/logs/$(ECO_STAGE).log 2>&1 \
+	    || { rm -f $(ECO_RESULTS)/$(ECO_STAGE).odb; tail -n 25 $(ECO_RESULTS)/logs/$(ECO_STAGE).log; \
+	         echo "layout stage $(ECO_STAGE) failed, see $(ECO_RESULTS)/logs/$(ECO_STAGE).log"; exit 1; }
+	@grep -h "done in" $(ECO_RESULTS)/logs/$(ECO_STAGE).log
+	@cat $(ECO_RESULTS)/reports/$(ECO_STAGE).rpt
+
+$(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.def flow/gds.py $(GDS_CELLS) $(GDS_LAYER_MAP)
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(GDS_LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	    --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_RESULTS)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(ECO_RESULTS)/logs/gds.log; exit 1; }
+	@tail -n 3 $(ECO_RESULTS)/logs/gds.log
+
+# VIEWS, TARGETS AND CHECKS ON THE ECO LAYOUT
+# The release's own rules, pointed at the ECO's folders.
+ECO_MAKE = $(MAKE) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports FINAL_DIR=$(ECO_FINAL) \
+    FLOW_LOGS=$(ECO_RESULTS)/logs \
+    VIEWS_DIR=$(ECO_VIEWS) VIEW_STAGE=$(ECO_STAGE) VIEW_CHECK_DIR=$(ECO_DIR)/views_check TARGET_DESIGN=$(ECO_DESIGN) \
+    TARGETS_DIR=$(ECO_DIR)/targets TARGET_DEF=$(ECO_FINAL)/final.def TARGET_NETLIST=$(ECO_FINAL)/final.v \
+    TARGET_SPEF=$(ECO_FINAL)/final.spef SCAN_CHAINS=$(ECO_RESULTS)/$(ECO_STAGE).chains \
+    SCAN_LISTING=views/snc_router_scan_chains.csv KEPT_VIEWS_DIR=views
+
+eco: $(ECO_FINAL)/final.gds
+	$(ECO_MAKE) views
+
+eco-views: eco
+eco-targets eco-check-views eco-scan-chains: eco
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
+
+# The ECO's views go to views/, its frozen table to signoff/, and both are held to the built ones.
+eco-views-update: eco
+	$(ECO_MAKE) views-update scan-chains
+	cp $(ECO_RESULTS)/$(ECO_STAGE).frozen.toml signoff/$(ECO_NAME).frozen.toml
+
+# The function checks on the patched RTL, as on the release's
+eco-function: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/$(ECO_NAME)_function
+
+# SIGN-OFF
+eco-signoff: eco
+	@status=0; \
+	$(ECO_MAKE) -k targets check-views || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_MAKE) -k ir-maps IR_DIR=$(ECO_SIGNOFF_OUT)/ir IR_MAP_DIR=$(ECO_DIR)/ir || status=1; \
+	exit $$status
+
+# BAD INPUTS
+# Every patched design in tests/cases/eco_patch_bad is held to the shared frozen one and must be refused
+# with the lines of its expected.txt.
+ECO_CASES = $(TARGET_CASES)/eco_patch_bad
+
+expect_eco_refusal = mkdir -p $(TARGET_TESTS)/eco_patch_$(1) && \
+    if $(PYTHON) scripts/eco_patch.py --frozen $(ECO_CASES)/frozen.v --patched $(ECO_CASES)/$(1)/patched.v \
+        --lef $(SC_LEF) $(MACRO_LEF) --frozen-rtl $(ECO_CASES)/frozen.sv --patched-rtl $(ECO_CASES)/$(1)/patched.sv \
+        --blackboxes $(ECO_BLACKBOXES) --work $(TARGET_TESTS)/eco_patch_$(1) \
+        --patch $(TARGET_TESTS)/eco_patch_$(1)/patch.tcl --report $(TARGET_TESTS)/eco_patch_$(1)/patch.txt \
+        > $(TARGET_TESTS)/eco_patch_$(1).txt 2>&1; \
+    then echo "eco_patch $(1): passed a bad input"; exit 1; fi && \
+    while read -r expected; do \
+        grep -qF -- "$$expected" $(TARGET_TESTS)/eco_patch_$(1).txt \
+        || { echo "eco_patch $(1): no '$$expected' in $(TARGET_TESTS)/eco_patch_$(1).txt"; exit 1; }; \
+    done < $(ECO_CASES)/$(1)/expected.txt && \
+    echo "eco_patch $(1): fails its bad input as expected"
+
+.PHONY: test-eco-patch
+test-targets: test-eco-patch
+
+test-eco-patch:
+	@$(call expect_eco_refusal,output_port)
+	@$(call expect_eco_refusal,new_clock_gate)
+	@$(call expect_eco_refusal,gate_sinks)
+	@$(call expect_eco_refusal,flop_gone)
+	@$(call expect_eco_refusal,gate_enable)

@@ -1,0 +1,676 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [setting ROUTE_HOOK]
+
+set ::clock_tree_built 1
+read_db [setting ECO_START]
+read_constraints
+read_corners
+estimate_by_rules [setting PLATFORM_DIR]/rcx_patterns.rules
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc kind_of {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return macro
+    }
+    if {[regexp {^(SDF|DFF)} $name]} {
+        return flop
+    }
+    if {[regexp {^ICG} $name]} {
+        return gate
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        return physical
+    }
+    return logic
+}
+
+# A cell is dead when none of its outputs reaches a pin or a port.
+proc dead {inst} {
+    if {[kind_of $inst] ne "logic"} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# START
+# The release's own slack, on its own parasitics, before any change
+foreach scene {slow fast} {
+    read_spef -corner $scene [setting ECO_START_SPEF]
+}
+read_port_references [setting ECO_START_SPEF]
+set start_setup [worst_slack -max -scene slow]
+set start_hold [worst_slack -min -scene fast]
+puts [format "start: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
+
+set start_places {}
+set start_status {}
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getLocation]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+set start_dead {}
+foreach inst [$block getInsts] {
+    if {[dead $inst]} {
+        dict set start_dead [$inst getName] 1
+    }
+}
+
+remove_fillers
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+    [setting ROUTE_LAYER_ADJUSTMENT]
+global_route -start_incremental
+
+# PATCH
+# Nets are named in the patch by the register, SRAM or instantiated cell pin that drives them, by port or
+# by a name of the patch's own. An input port is taken after its buffer, so that the port keeps one load.
+set touched {}
+set created {}
+set ties 0
+
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+}
+
+proc patch_net {reference} {
+    set block [ord::get_db_block]
+    switch -- [lindex $reference 0] {
+        net {
+            set net [$block findNet [lindex $reference 1]]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [lindex $reference 1]]
+            }
+        }
+        pin {
+            lassign $reference - cell pin
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} {
+                error "the patch names a cell that the layout lacks: $cell"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_]} $cell/$pin _]]
+                $iterm connect $net
+            }
+        }
+        port {
+            set bterm [$block findBTerm [lindex $reference 1]]
+            if {$bterm eq "NULL"} {
+                error "the patch names a port that the layout lacks: [lindex $reference 1]"
+            }
+            set net [$bterm getNet]
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+                    set net [[[$iterm getInst] findITerm Y] getNet]
+                    break
+                }
+            }
+        }
+        tie {
+            set master [[ord::get_db] findMaster [lindex $reference 1]x1_ASAP7_75t_R]
+            set inst [odb::dbInst_create $block $master eco_tie[incr ::ties]]
+            lappend ::created $inst
+            set net [odb::dbNet_create $block eco_tie_net$::ties]
+            [$inst findITerm [expr {[lindex $reference 1] eq "TIEHI" ? "H" : "L"}]] connect $net
+        }
+        default {
+            error "unknown patch reference $reference"
+        }
+    }
+    touch $net
+    return $net
+}
+
+proc connect_pins {inst connections} {
+    foreach {pin reference} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "[$inst getName] has no pin $pin"
+        }
+        $iterm connect [patch_net $reference]
+    }
+}
+
+set lines {}
+set file [open [setting ECO_PATCH]]
+foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+        lappend lines $line
+    }
+}
+close $file
+
+# Registers first, so that the cells can name their outputs. Each is the scan twin of the flop that
+# synthesis chose.
+set registers {}
+foreach line $lines {
+    if {[lindex $line 0] ne "register"} {
+        continue
+    }
+    lassign $line - name master clock connections
+    if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
+        error "register $name maps to $master, which has no scan twin"
+    }
+    # Names keep the escaped brackets that the netlist reader gives the layout's own registers.
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$flavour] [regsub -all {([][])} $name {\\\1}]]
+    lappend created $inst
+    dict set registers $name [list $inst $clock $connections]
+}
+dict for {name entry} $registers {
+    lassign $entry inst clock connections
+    connect_pins $inst $connections
+}
+foreach line $lines {
+    if {[lindex $line 0] eq "cell"} {
+        lassign $line - name master connections
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        lappend created $inst
+        connect_pins $inst $connections
+    }
+}
+set rewired 0
+foreach line $lines {
+    switch -- [lindex $line 0] {
+        rewire {
+            lassign $line - name pin reference
+            set iterm [[$block findInst $name] findITerm $pin]
+            touch [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [patch_net $reference]
+            incr rewired
+        }
+        remove {
+            error "the patch removes register [lindex $line 1], which this stage does not do"
+        }
+        register - cell {}
+        default {
+            error "unknown patch line: [string range $line 0 80]"
+        }
+    }
+}
+
+# DEAD CELLS
+# What only the old cones read is removed, round by round, and nothing that was dead before the patch.
+set removed {}
+while 1 {
+    set round {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_dead [$inst getName]] && [dead $inst]} {
+            lappend round $inst
+        }
+    }
+    if {![llength $round]} {
+        break
+    }
+    foreach inst $round {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                touch $net
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+puts "patch: [llength $created] cells added, [llength $removed] removed, $rewired register inputs rewired"
+
+# PLACEMENT
+# New cells start at the mean place of the placed pins on their nets, which is repeated so that cells
+# between new cells settle too. Every other cell is locked while the new ones are legalized.
+set places {}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $created {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                if {[dict exists $places [$neighbour getName]]} {
+                    lassign [dict get $places [$neighbour getName]] x y
+                } elseif {[lsearch -exact $created $neighbour] < 0} {
+                    lassign [location $neighbour] x y
+                } else {
+                    continue
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            dict set places [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+}
+foreach inst $created {
+    if {![dict exists $places [$inst getName]]} {
+        error "new cell [$inst getName] has no placed neighbour"
+    }
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $created $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CLOCKS
+# A new flop takes the leaf net of the nearest flop behind the same clock source, the ungated clock or
+# a unit gate, which is found by tracing the clock pin back through the tree's buffers. A leaf takes at
+# most ECO_LEAF_SINKS new flops, so that no branch of the balanced tree gets much later.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [list port [$bterm getName]]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [list pin [$inst getName] [[$driver getMTerm] getName]]
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return ""
+        }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+set flops_by_source {}
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] eq "flop" && [dict exists $start_places [$inst getName]]} {
+        set clock [$inst findITerm CLK]
+        dict lappend flops_by_source [clock_source $clock] $inst
+    }
+}
+set leaf_sinks {}
+dict for {name entry} $registers {
+    lassign $entry inst clock
+    if {![dict exists $flops_by_source $clock]} {
+        error "no flop of the layout is clocked from $clock, the clock of $name"
+    }
+    set here [location $inst]
+    set nearest ""
+    foreach flop [dict get $flops_by_source $clock] {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {[dict exists $leaf_sinks [$leaf getName]] && [dict get $leaf_sinks [$leaf getName]] >= [setting ECO_LEAF_SINKS]} {
+            continue
+        }
+        set gap [distance $here [location $flop]]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $flop
+            set best $gap
+        }
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    dict incr leaf_sinks [$leaf getName]
+    [$inst findITerm CLK] connect $leaf
+    touch $leaf
+    puts [format "%s clocked with %s (%.1f um)" $name [$nearest getName] [expr {$best / $dbu}]]
+}
+
+# SCAN
+# The new flops join the clk chain whose flop lies nearest their middle, in order of place after that
+# flop. The test enable comes from the net of the nearest scan flop.
+set chained {}
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] eq "flop" && [dict exists $start_places [$inst getName]]} {
+        lappend chained $inst
+    }
+}
+set new_flops [lmap {name entry} $registers {lindex $entry 0}]
+set xs [lmap inst $new_flops {lindex [location $inst] 0}]
+set ys [lmap inst $new_flops {lindex [location $inst] 1}]
+set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+# The hclk flops have chains of their own, so a flop of the clk domain is taken whose output feeds the
+# scan input of the next flop of its chain.
+proc domain_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set inst [[driver_of $net] getInst]
+        set iterm [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    return ""
+}
+
+set previous ""
+foreach inst $chained {
+    if {[domain_port [$inst findITerm CLK]] ne "clk"} {
+        continue
+    }
+    set next ""
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $iterm
+        }
+    }
+    if {$next eq ""} {
+        continue
+    }
+    set gap [distance $middle [location $inst]]
+    if {$previous eq "" || $gap < $best} {
+        set previous $inst
+        set follower $next
+        set best $gap
+    }
+}
+set order {}
+set here [location $previous]
+set left $new_flops
+while {[llength $left]} {
+    set nearest ""
+    foreach inst $left {
+        set gap [distance $here [location $inst]]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $inst
+            set best $gap
+        }
+    }
+    lappend order $nearest
+    set left [lsearch -all -inline -not -exact $left $nearest]
+    set here [location $nearest]
+}
+set link [[$previous findITerm QN] getNet]
+touch $link
+$follower disconnect
+foreach inst $order {
+    [$inst findITerm SI] connect $link
+    set link [[$inst findITerm QN] getNet]
+    touch $link
+}
+$follower connect $link
+
+# The chain listing of the release, with the new flops in their place
+set file [open [setting ECO_START_CHAINS]]
+set records [lrange [split [string trim [read $file]] \n] 1 end]
+close $file
+set file [open $results/$stage.chains w]
+puts $file "chain\tposition\tdomain\tflop"
+set shift 0
+set chain ""
+set lengths {}
+foreach record $records {
+    lassign [split $record \t] number position domain flop
+    if {$number ne $chain} {
+        set chain $number
+        set shift 0
+    }
+    puts $file [join [list $number [expr {$position + $shift}] $domain $flop] \t]
+    dict incr lengths $number
+    if {$flop eq [$previous getName]} {
+        set joined $number
+        foreach inst $order {
+            incr shift
+            puts $file [join [list $number [expr {$position + $shift}] $domain [$inst getName]] \t]
+            dict incr lengths $number
+        }
+    }
+}
+close $file
+if {![info exists joined]} {
+    error "[$previous getName] is on no chain of the release's listing"
+}
+set length [dict get $lengths $joined]
+if {$length > [setting SCAN_MAX_LENGTH]} {
+    error "chain $joined grows to $length flops"
+}
+puts "scan: [llength $order] flops after [$previous getName], chain $joined of $length flops"
+
+foreach inst $new_flops {
+    set here [location $inst]
+    set nearest ""
+    foreach flop $chained {
+        set gap [distance $here [location $flop]]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $flop
+            set best $gap
+        }
+    }
+    set enable [[$nearest findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    touch $enable
+}
+check_supplies
+
+# ROUTING
+# Only the changed nets lose their wiring, and global routing adds theirs to the kept routes.
+proc drop_wires {} {
+    foreach name [dict keys $::touched] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Pins and places of every net, to find the nets that repair changes
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+puts "patch: [dict size $touched] nets to route again before repair"
+drop_wires
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt -verbose
+
+# REPAIR
+# Only what the change broke is repaired, on the global routes: setup below zero, and hold below a
+# margin that stays under the release's own worst slack, so that no endpoint the release met is touched.
+# Old cells stay locked while the new and resized ones are legalized.
+estimate_parasitics -global_routing
+read_port_references global_routing
+set hold_margin [expr {min([setting HOLD_MARGIN], $start_hold - 0.5)}]
+puts [format "global routes: setup %.1f ps, hold %.1f ps, hold margin of the repair %.1f ps" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene fast] $hold_margin]
+# Old cells are held in size and place while repair runs.
+proc hold_old_cells {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::start_places [$inst getName]]} {
+            continue
+        }
+        set placed [expr {[$inst getPlacementStatus] eq "PLACED"}]
+        set free [expr {![$inst isDoNotTouch]}]
+        if {$placed} {
+            $inst setPlacementStatus LOCKED
+        }
+        if {$free} {
+            $inst setDoNotTouch 1
+        }
+        if {$placed || $free} {
+            lappend held [list $inst $placed $free]
+        }
+    }
+    return $held
+}
+
+proc release_old_cells {held} {
+    foreach entry $held {
+        lassign $entry inst placed free
+        if {$placed} {
+            $inst setPlacementStatus PLACED
+        }
+        if {$free} {
+            $inst setDoNotTouch 0
+        }
+    }
+}
+
+set before [net_shapes]
+global_route -start_incremental
+set held [hold_old_cells]
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+release_old_cells $held
+set after [net_shapes]
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        touch [$block findNet $name]
+    }
+}
+drop_wires
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion_repaired.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
+detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
+
+# On extracted wires, what is left is repaired with the same margins.
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $results/$stage.routed.spef
+read_port_references $results/$stage.routed.spef
+set routed_setup [worst_slack -max -scene slow]
+set routed_hold [worst_slack -min -scene fast]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+if {$routed_setup < 0 || $routed_hold < $hold_margin} {
+    set held [hold_old_cells]
+    repair_routed 0 $hold_margin
+    release_old_cells $held
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+        incr rerouted
+    }
+}
+
+# FILL AND CHECKS
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement -verbose
+check_supplies
+check_constraints_after_tree
+lassign [route_faults $reports/$stage.drc.rpt] route_markers wiring_faults
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && [kind_of $inst] ne "physical"} {
+        incr added
+    }
+}
+
+# RESULTS
+set final [setting FINAL_DIR]
+file mkdir $final
+write_db $final/final.odb
+write_def $final/final.def
+write_verilog -remove_cells [concat [setting FILL_CELLS] [setting TAP_CELL_NAME]] $final/final.v
+write_checkpoint
+
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $final/final.spef
+read_port_references $final/final.spef
+clock_report $reports/$stage.clock.rpt
+timing_report $reports/$stage
+
+set report [open $reports/$stage.rpt w]
+report_line $report cells_added $added cells_removed [llength $removed] cells_moved $moved nets_rerouted $rerouted
+report_line $report registers_rewired $rewired
+report_line $report route_markers $route_markers wiring_faults $wiring_faults
+report_line $report start_setup_ps [format %.1f $start_setup] start_hold_ps [format %.1f $start_hold]
+report_line $report setup_ps [format %.1f [worst_slack -max -scene slow]] hold_ps [format %.1f [worst_slack -min -scene fast]]
+close $report
+set file [open $reports/$stage.removed.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
+
+# The frozen layout's exceptions for sign-off: the new flops, which are new sinks of the clock tree, and
+# the removed cells.
+proc toml_list {items} {
+    return "\[\n[join [lmap item $items {format {    "%s",} $item}] \n]\n\]"
+}
+set file [open $results/$stage.frozen.toml w]
+puts $file "# Written by flow/eco.tcl from the cells that the patch adds to the clock tree and removes."
+puts $file "\[frozen\]"
+puts $file "start = \"[setting ECO_FROZEN_START]\""
+puts $file "keep = [toml_list [setting ECO_FROZEN_KEEP]]"
+puts $file "except = [toml_list [concat [lsort [dict keys $registers]] [lsort $removed]]]"
+puts $file "reason = \"[llength [dict keys $registers]] flops of the error log are new sinks of the clock tree,\
+    and [llength $removed] cells of the old read multiplexer drive nothing after the patch and are removed\""
+close $file

@@ -1,0 +1,28 @@
+// Patched side that drops the plain flop and drives its output straight from the input.
+module snc_router (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic enable,
+  input  logic a,
+  input  logic b,
+  output logic grant,
+  output logic gated_q,
+  output logic plain_q
+);
+
+  logic gated_clk;
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) gated_q <= a;
+
+  assign plain_q = b;
+
+  assign grant = a & b;
+
+endmodule

@@ -1,0 +1,42 @@
+module snc_router(clk, scan_en, enable, a, b, grant, gated_q, plain_q);
+  input clk;
+  input scan_en;
+  input enable;
+  input a;
+  input b;
+  output grant;
+  output gated_q;
+  output plain_q;
+  wire _00001_;
+  wire _00002_;
+  wire _00003_;
+  ICGx1_ASAP7_75t_L \u_icg  (
+    .GCLK(_00001_),
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en)
+  );
+  INVx1_ASAP7_75t_R _00101_ (
+    .Y(_00002_),
+    .A(a)
+  );
+  DFFHQNx1_ASAP7_75t_R \gated_q$_DFF_P_  (
+    .QN(gated_q),
+    .CLK(_00001_),
+    .D(_00002_)
+  );
+  INVx1_ASAP7_75t_R _00102_ (
+    .Y(_00003_),
+    .A(b)
+  );
+  DFFHQNx1_ASAP7_75t_R \plain_q$_DFF_P_  (
+    .QN(plain_q),
+    .CLK(clk),
+    .D(_00003_)
+  );
+  OR2x2_ASAP7_75t_R _00104_ (
+    .Y(grant),
+    .A(a),
+    .B(b)
+  );
+endmodule
