@@ -1,0 +1,59 @@
+include = ["signoff/snc_router.limits.toml", "signoff/snc_router.power.toml", "signoff/snc_router.common.toml",
+    "signoff/snc_router_eco1.frozen.toml"]
+name = "snc_router_eco1"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/snc_router_eco1/synth/synth.v"
+def = "build/snc_router_eco1/final/final.def"
+gds = "build/snc_router_eco1/final/final.gds"
+
+# FROZEN
+# The table is written by the ECO stage, with the new flops and removed cells as its exceptions.
+
+# ECO GOALS
+# Sized from the patch before layout (runs/eco1.rst): 763 cells and 1,635 nets, with room for the repair
+# buffers and for the router's changes to neighbouring wires. No release cell may move.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
+# VIEWS
+# The views of the ECO layout are kept in views/, and make eco-views-update copies them there with the
+# frozen table, from the views that the ECO has just built, which they must equal.
+[[rebuilt]]
+committed = "views/snc_router.lef"
+built = "build/snc_router_eco1/views/snc_router.lef"
+
+[[rebuilt]]
+committed = "views/snc_router_slow.lib"
+built = "build/snc_router_eco1/views/snc_router_slow.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_fast.lib"
+built = "build/snc_router_eco1/views/snc_router_fast.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_func.sdc"
+built = "build/snc_router_eco1/views/snc_router_func.sdc"
+
+[[rebuilt]]
+committed = "views/snc_router_shift.sdc"
+built = "build/snc_router_eco1/views/snc_router_shift.sdc"
+
+[[rebuilt]]
+committed = "signoff/snc_router_eco1.frozen.toml"
+built = "build/snc_router_eco1/pnr/12_eco.frozen.toml"
