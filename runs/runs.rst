@@ -418,3 +418,29 @@ both.
      - 0
      - 23,179
      - 2026-12-20
+   * - `view-gap <view-gap.rst>`_
+     - b3be0d6
+     - view check on the release 1.0 build; a trial buffer at the pin of ``req0_addr[44]`` on a copy of the final database, with its views (not kept)
+     - +35.5 (view check's flat timing)
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (trial route)
+     - 23,179
+     - 2026-12-20
+   * - `eco1 <eco1.rst>`_
+     - 8ac89f4 with the views, configuration and records that landed after it
+     - ECO 1 on the routed release 1.0 database: patch, placement, routing, views, target scripts, view check and whole sign-off with --record (PASS)
+     - +38.4
+     - 0
+     - +11.6
+     - 280.1
+     - 33.5
+     - 36.13%
+     - 6 (release's; none added)
+     - 0
+     - 23,179
+     - 2026-12-21

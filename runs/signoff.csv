@@ -20,3 +20,24 @@ snc_router,setup_slack_ns,0.04575
 snc_router,synth_cells,36345
 snc_router,timed_endpoints,37161
 snc_router,wire_length_um,429989
+snc_router_eco1,bench_hover_requests_per_cycle,1.821
+snc_router_eco1,bench_quarter_requests_per_cycle,0.521
+snc_router_eco1,bench_requests_per_cycle,1.81
+snc_router_eco1,bench_steady_end_ns,8959.5
+snc_router_eco1,bench_steady_start_ns,5959.5
+snc_router_eco1,bench_uncontended_latency_cycles,8
+snc_router_eco1,bench_update_share,0.12
+snc_router_eco1,bench_walk_requests_per_cycle,1.719
+snc_router_eco1,cell_area_um2,6666.41
+snc_router_eco1,core_area_um2,23178.7
+snc_router_eco1,die_area_um2,23854.7
+snc_router_eco1,excepted_endpoints,2366
+snc_router_eco1,exceptions,10
+snc_router_eco1,hold_slack_ns,0.010422
+snc_router_eco1,max_delays_ns,1
+snc_router_eco1,period_ns,1
+snc_router_eco1,power_mw,47.8624
+snc_router_eco1,setup_slack_ns,0.045688
+snc_router_eco1,synth_cells,36437
+snc_router_eco1,timed_endpoints,37271
+snc_router_eco1,wire_length_um,435707
