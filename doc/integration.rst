@@ -8,10 +8,14 @@ pins. The outline was fixed at RTL freeze: the die is 188.784 x 126.360 um
 around a core of 186.624 x 124.200 um (see Design plan, Floorplan).
 
 What the ports and registers do is defined in the Interface specification.
-These notes cover what the chip must provide around the block. Figures come
-from run ``release-1.0`` (commit c7509e4), whose layout was first built in run
-``closure-2`` (commit c2ea4ee, see ``runs/closure-2.rst``), unless a table
-names another run.
+These notes cover what the chip must provide around the block. Release 1.1 is
+the layout of release 1.0 with one functional ECO, which adds the first-error
+log ``ERR_LOG`` (ECO 1: first-error log). The ECO adds 808 cells and removes
+380, moves none, and keeps the ports, pins, outline, power grid and clock tree,
+which gains 28 sinks. Figures come from run ``eco1`` where the ECO changed them
+and from run ``release-1.0`` (commit c7509e4) otherwise, whose layout was first
+built in run ``closure-2`` (commit c2ea4ee, see ``runs/closure-2.rst``). Each
+table names its run.
 
 Ports
 -----
@@ -349,6 +353,9 @@ the insertion in two ways.
      - 119.7 to 130.4 ps
      - 72.8 to 79.8 ps
 
+The clock tree paths of the release 1.1 models in ``views/`` (run ``eco1``) lie
+within 0.2 ps of these; the other rows were not compared.
+
 An output has two clock-to-output groups. The one marked with ``sdf_cond``
 holds the early times, for hold.
 
@@ -541,16 +548,20 @@ The chains are stitched by the layout flow, and the RTL ties ``scan_out``
 low, so only the routed netlist has chains. There are 26 chains of at most 400
 flops, and the ``hclk`` flops have a chain of their own.
 
-.. list-table:: Scan chains, run ``release-1.0``
+.. list-table:: Scan chains, run ``eco1``
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 2 to 14, 16 to 25
+   * - 0, 2 to 14, 17 to 25
      - ``clk``
      - 349
+     - inverted
+   * - 16
+     - ``clk``
+     - 377 (the 28 flops of ECO 1 after ``u_cfg.map_error_count[10]``)
      - inverted
    * - 1
      - ``clk``
@@ -665,7 +676,7 @@ Hardware" apply.
   bank and the 46-bit compare of both ports' lines against the recall queue),
   which uniform random patterns rarely satisfy. They need weighted or
   deterministic patterns (section 1).
-- The number of scan cells and inputs (8,821 scan cells in run ``release-1.0``)
+- The number of scan cells and inputs (8,849 scan cells in run ``eco1``)
   should share no factor with the period of the random source (section 2).
 
 What the views leave out
@@ -682,10 +693,16 @@ What the views leave out
   GDS to the cells' pins and extracted no device. The kit has no antenna
   rules either.
 - Most of the DRC windows. The deck runs on a random draw of 50 of the die's
-  247 windows. The draws run on this layout and their results are given in
-  ``runs/release-1.0.rst``. The report does not name the windows, so the union
+  247 windows. The draws run on the release 1.0 layout are given in
+  ``runs/release-1.0.rst``, and the one on release 1.1 in ``runs/eco1.rst``. The report does not name the windows, so the union
   of the draws is not known. 45,608 markers of the release run's draw lie in
   15 rules that stock blocks break too, and were not judged.
+- The wire behind ``req0_addr[44]``. That port's only buffer sits far inside
+  the core, behind 1.4 kOhm and 13.5 fF of wire, and a Liberty pin is one
+  lumped load. The models therefore put the port's data about 4 ps late: 4.0 ps
+  optimistic for hold at the slow corner and 3.4 ps at the fast one, where the
+  port holds by 27.1 ps in flat timing (run ``view-gap``). Every other port
+  agrees with flat timing within 1.1 ps.
 - Crosstalk. No timing or noise analysis with coupling was run, and one set of
   RC rules serves the slow and fast corners.
 - Dynamic IR drop and electromigration. Only the static drop was analysed,

@@ -10,8 +10,9 @@ cluster are recorded in a snoop-filter shadow, so that they can be recalled
 when the routing mode changes or when a cluster leaves fallback.
 
 The block is ``snc_router``, one flat level in ASAP7 at 1.0 GHz at the slow
-corner (SS, 0.63 V, 100 C). It holds about 50,000 placed cells and, at the
-planned bank count, ten SRAM macros.
+corner (SS, 0.63 V, 100 C). It was planned at about 50,000 placed cells and
+holds 41,399 at release 1.0 (run ``release-1.0``), with ten SRAM macros at
+the planned bank count.
 
 Everything visible at the ports and registers is defined in the Interface
 specification, and where this plan and the specification disagree, the
@@ -167,7 +168,7 @@ banks they add to about 36,000 cells before scan and repair. ASAP7 breaks wide
 XOR trees into many small cells, so the first synthesis can land anywhere from
 about 35,000 to 55,000. ``SHADOW_BANKS`` is then chosen between 6 and 10 to
 bring the design nearest 50,000 placed cells. If that still misses, this plan
-is corrected to the size that was reached.
+is corrected to the size that was reached, which the table below does.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +176,22 @@ is corrected to the size that was reached.
    * - quantity
      - value
    * - cell count at the first synthesis
-     - set at the first synthesis
+     - 43,518 at 8 banks (run ``first-synthesis``; 38,730 at 6, 47,598 at 10)
    * - ``SHADOW_BANKS``
-     - set at the first synthesis (planned 8, allowed 6 to 10)
+     - 8, nearest 50,000 placed cells within 6 to 10
+   * - cells at release 1.0
+     - 36,345 synthesized and 41,399 placed (run ``release-1.0``)
+   * - cells at release 1.1
+     - 41,827 placed after ECO 1 (run ``eco1``)
+
+The count fell after the first synthesis because synthesis then inferred clock
+gates for shared load enables (run ``clock-gating``), which replaced the
+multiplexers in front of most pipeline registers: 43,675 cells became 36,793
+with the same flops. Scan, the tree and repair then added about 14%, where 15 to
+20% was planned. At 10 banks the design would still have been near 46,000
+placed cells and would have needed a different bank arrangement (run
+``first-synthesis``), so 8 banks stay nearest the estimate, and the block is
+neither padded nor cut.
 
 The memories are one ``fakeram_256x64`` per bank (16.72 x 42.0 um, 218 ps
 clock to output, typical view only) and one ``fakeram7_256x32`` per port

@@ -319,6 +319,92 @@ sign-off bench check above ran on the release commit.
 The scan shift and scan capture tests and the SRAM enable check passed on the
 final netlist of the same run.
 
+Status at release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+In run ``eco1`` the sign-off command, on the ECO's patched RTL and bench,
+passed the bench (16 of 16 items, the twelve runs in 10.3 s), every run on the
+patched synthesized netlist and the ECO's final netlist from three random
+starts and from all ones (gatesim, 24 of 24 items), coverage of 99.6% of lines
+and 99.1% of branches, and the mutant check with 29 of 30 mutants and 20 of 20
+control mutants caught (the survivor is the SRAM enable one below). The scan
+shift and capture tests and the SRAM enable check passed on the ECO's final
+netlist.
+
+Error log (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``ERR_LOG``. Its bench changes are part of the ECO's patch
+(``eco/snc_router_eco1.patch``), which make applies to copies of ``rtl/`` and
+``tb/``, so the bench in ``tb/`` stays the one of release 1.0. The model tracks
+the log and compares it wherever the counters are read: exactly when every
+error since the last clear was counted at a known edge, and otherwise by the
+looser rules of the specification (one of the errors counted since the clear, a
+double when one was certainly counted, no earlier error of the same kind,
+reserved bits and every field 0 while ``VALID`` is 0). Errors are injected as
+entries with one or two flipped bits through ``DIAG_FLIP`` and ``DIAG_CMD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - check
+   * - reset value
+     - ``maps``, ``resets``
+     - 0 after reset, and 0 after a clear of a log that held a bank and set
+   * - order in time
+     - ``ecc``
+     - the first single is logged, a later single in a lower bank leaves it, a
+       double replaces it once, and nothing changes a logged double; counter
+       clears keep the log and a log clear keeps the counters
+   * - two banks at one edge
+     - ``ecc``
+     - six bank pairs on both ports (single and single, a double in the higher
+       bank with a single in the lower, double and double), and the same with a
+       single already logged; both decisions must be first offered in one
+       cycle, or the run fails
+   * - port and walker
+     - ``ecc``
+     - three mode-switch walks over entries with errors, with 24 port lookups
+       each: one of the singles when only singles were counted, the walker's
+       double over a logged single, and the ports' double over the walker's
+       singles
+   * - clear against an error
+     - ``ecc``
+     - a single logged first, then a clearing write with random data and an
+       error at 31 offsets around it, once a single and once a double: the old
+       single never survives, errors before the transfer are cleared and after
+       it kept, both outcomes appear, and they switch once
+   * - forwarding and diagnostic reads
+     - ``ecc``
+     - diagnostic reads log nothing, and a lookup forwarded from the one before
+       counts once
+   * - ``rst_n`` alone
+     - ``resets``
+     - a read during the reset gets ERROR, the first read that completes OKAY
+       afterwards returns 0
+   * - ``hresetn`` alone
+     - ``resets``
+     - the log is kept, also when the reset cuts a read, and a read in the
+       first cycle after the release returns it
+
+The ``maps`` run used to expect ERROR at 0x03C as an unlisted address. That
+word is now ``ERR_LOG``, so the unlisted-address check moved to 0x064.
+
+Each new check was seen to fail on a deliberately wrong bench or model (14
+variants). Weaknesses that remain:
+
+- A saturated counter that still logs is not in the bench. Reaching 65,535
+  errors takes about 33,000 cycles, which adds 45% to the twelve runs, and the
+  mutant and gate checks repeat them. It passed once when tried.
+- That a forwarded lookup logs nothing can only be seen through the counters,
+  since the forwarded entry comes from an operation that already logged the
+  same error.
+- The edge at which a clear takes effect is only bounded from the ports.
+- With singles only from the ports and the walker, the bench checks that the
+  log holds one of them, as the specification allows.
+
 Late decisions behind the other port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

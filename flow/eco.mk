@@ -28,7 +28,7 @@ export ECO_FROZEN_START = build/snc_router/final/final.def
 export ECO_FROZEN_KEEP = ports pins pin_order outline clock_tree placement
 
 .PHONY: eco eco-sources eco-synth eco-views eco-function eco-targets eco-check-views eco-views-update \
-    eco-scan-chains eco-signoff
+    eco-scan-chains eco-signoff eco-doc-picture
 
 # SOURCES
 # The copies are made again when the frozen sources or the patch change in content.
@@ -118,7 +118,7 @@ eco: $(ECO_FINAL)/final.gds
 	$(ECO_MAKE) views
 
 eco-views: eco
-eco-targets eco-check-views eco-scan-chains: eco
+eco-targets eco-check-views eco-scan-chains eco-doc-picture: eco
 	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
 # The ECO's views go to views/, its frozen table to signoff/, and both are held to the built ones.
