@@ -612,3 +612,49 @@ catches are these.
 
 The walker refusal count's reset, a survivor of an earlier draw, is now proved
 equivalent by the check itself.
+
+Other draws on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws its mutants from each expression's text, so one seed
+sees the same 50 mutants on every run. Two more draws were run on the patched
+RTL of release 1.1 (``signoff run signoff/snc_router_eco1.toml --only mutants
+--seed N``). Seed 3 passed, and its one mutant in the error log (the address
+compare of the clearing write) was caught by ``ecc``. Seed 2 failed with 24 of
+30 caught, under the bar of 26. Its survivors all lie in logic that release 1.0
+already had, and they are open weaknesses of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - survivor
+   * - seed 2
+     - ``snc_ahb_slave``: bit 26 of the constant that clears ``hrdata``
+   * - seed 2, seed 3
+     - ``snc_reset_sync``: ``test_mode`` stuck at 0 at the port reset
+       synchronizer's bypass (the bench holds ``test_mode`` low)
+   * - seed 2
+     - ``snc_bridge``: ``~hclk_reset_seen`` stuck at 1 in ``take``
+   * - seed 2
+     - ``snc_recall``: bit 2 of a port 0 recall's wait count stuck at 1
+   * - seed 2
+     - ``snc_recall``: bit 3 of the gathered push line stuck at 0
+   * - seed 2
+     - ``snc_recall``: a refusal count's reset value stuck at 1
+   * - seed 2 (control)
+     - ``snc_sched``: ``prefer1`` stuck at 1 in the tie loser
+   * - seed 2 (control)
+     - ``snc_recall``: ``~bank_done`` stuck at 1 in ``walker_want``
+   * - seed 3
+     - ``snc_clock_gate``: a bank SRAM gate's test enable stuck at 1
+   * - seed 3
+     - ``snc_ahb_slave``: ``state[1]`` stuck at 0 in the wait-state compare
+   * - seed 3 (control)
+     - ``snc_egress``: ``return_valid`` stuck at 1, and ``enable_q`` stuck at 1
+       in the unit gate's enable
+   * - seed 3 (control)
+     - ``snc_recall``: the blocking compare of port 1 stuck at 1
+
+They were found after the release 1.1 run had started, so no better test was
+written for them in this release.

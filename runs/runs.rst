@@ -444,3 +444,16 @@ both.
      - 0
      - 23,179
      - 2026-12-21
+   * - `release-1.1 <release-1.1.rst>`_
+     - 45f6bc8
+     - make signoff from a clean checkout with --release: release 1.0 and ECO 1 rebuilt, both whole sign-off runs (PASS, nothing open), target scripts and view checks on both layouts
+     - +38.4
+     - 0
+     - +11.6
+     - 280.1
+     - 33.5
+     - 36.13%
+     - 6 (release's; none added)
+     - 0
+     - 23,179
+     - 2026-12-21
