@@ -404,6 +404,12 @@ variants). Weaknesses that remain:
 - The edge at which a clear takes effect is only bounded from the ports.
 - With singles only from the ports and the walker, the bench checks that the
   log holds one of them, as the specification allows.
+- The specification does not say whether a walker read that follows a request
+  on its set by one or two cycles forwards, and so counts and logs nothing. The
+  bench avoids that case.
+- The reference model forwards up to three cycles after an operation on the
+  set, where the specification says one or two. This predates the error log,
+  which follows the counters there, and is not settled.
 
 Late decisions behind the other port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
