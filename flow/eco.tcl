@@ -21,6 +21,20 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# The first of the cells nearest to a place, with its distance
+proc nearest {here cells} {
+    set found ""
+    set best 0
+    foreach cell $cells {
+        set gap [distance $here [location $cell]]
+        if {$found eq "" || $gap < $best} {
+            set found $cell
+            set best $gap
+        }
+    }
+    return [list $found $best]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -355,19 +369,14 @@ dict for {name entry} $registers {
     if {![dict exists $flops_by_source $clock]} {
         error "no flop of the layout is clocked from $clock, the clock of $name"
     }
-    set here [location $inst]
-    set nearest ""
+    set open {}
     foreach flop [dict get $flops_by_source $clock] {
         set leaf [[$flop findITerm CLK] getNet]
-        if {[dict exists $leaf_sinks [$leaf getName]] && [dict get $leaf_sinks [$leaf getName]] >= [setting ECO_LEAF_SINKS]} {
-            continue
-        }
-        set gap [distance $here [location $flop]]
-        if {$nearest eq "" || $gap < $best} {
-            set nearest $flop
-            set best $gap
+        if {![dict exists $leaf_sinks [$leaf getName]] || [dict get $leaf_sinks [$leaf getName]] < [setting ECO_LEAF_SINKS]} {
+            lappend open $flop
         }
     }
+    lassign [nearest [location $inst] $open] nearest best
     set leaf [[$nearest findITerm CLK] getNet]
     dict incr leaf_sinks [$leaf getName]
     [$inst findITerm CLK] connect $leaf
@@ -428,14 +437,7 @@ set order {}
 set here [location $previous]
 set left $new_flops
 while {[llength $left]} {
-    set nearest ""
-    foreach inst $left {
-        set gap [distance $here [location $inst]]
-        if {$nearest eq "" || $gap < $best} {
-            set nearest $inst
-            set best $gap
-        }
-    }
+    set nearest [lindex [nearest $here $left] 0]
     lappend order $nearest
     set left [lsearch -all -inline -not -exact $left $nearest]
     set here [location $nearest]
@@ -487,15 +489,7 @@ if {$length > [setting SCAN_MAX_LENGTH]} {
 puts "scan: [llength $order] flops after [$previous getName], chain $joined of $length flops"
 
 foreach inst $new_flops {
-    set here [location $inst]
-    set nearest ""
-    foreach flop $chained {
-        set gap [distance $here [location $flop]]
-        if {$nearest eq "" || $gap < $best} {
-            set nearest $flop
-            set best $gap
-        }
-    }
+    set nearest [lindex [nearest [location $inst] $chained] 0]
     set enable [[$nearest findITerm SE] getNet]
     [$inst findITerm SE] connect $enable
     touch $enable
