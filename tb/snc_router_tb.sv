@@ -1724,6 +1724,16 @@ module snc_router_tb;
       b = addr_b[51:6];
       c = addr_c[51:6];
       bank = model.set_id(a) / 256;
+
+      // B and C were picked at 8 banks, so other bank counts move them into the bank of A
+      if (model.set_id(b) / 256 != bank) begin
+        b = line_in_bank(b, bank, model.banks);
+        addr_b = {b, 6'd0};
+      end
+      if (model.set_id(c) / 256 != bank) begin
+        c = line_in_bank(c, bank, model.banks);
+        addr_c = {c, 6'd0};
+      end
       if (model.set_id(b) != model.set_id(a) || model.set_id(c) / 256 != bank || model.set_id(c) == model.set_id(a))
         fail("the scenario addresses A, B and C do not lie in one set, one set and another set of one bank");
 
