@@ -15,9 +15,10 @@ finish_script_11_finish = finish
 finish_input_9_cts = 8_place
 finish_input_10_route = 9_cts
 finish_input_11_finish = 10_route
-FINISH_COMMON = flow/setup.tcl flow/timing.tcl flow/settings.mk flow/finish_settings.mk $(FLOW_SDC_FILES) $(PNR_HOOK) \
-    $(ROUTE_HOOK)
-FINISH_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk flow/finish_settings.mk)
+FINISH_COMMON = flow/setup.tcl flow/timing.tcl flow/settings.mk flow/finish_settings.mk $(FLOW_SETTINGS_EXTRA) \
+    $(FLOW_SDC_FILES) $(PNR_HOOK) $(ROUTE_HOOK)
+FINISH_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk flow/finish_settings.mk \
+    $(FLOW_SETTINGS_EXTRA) | awk '!seen[$$0]++')
 
 define finish_stage
 $(RESULTS_DIR)/$(1).inputs: $(RESULTS_DIR)/$(2).odb flow/$(finish_script_$(1)).tcl $(FINISH_COMMON) FORCE
@@ -64,30 +65,30 @@ VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 view_libs_slow = $(LIB_FILES)
 view_libs_fast = $(FAST_LIB_FILES)
-VIEW_FILES = $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib $(VIEWS_DIR)/snc_router_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/snc_router_$(mode).sdc)
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_INPUTS = $(RESULTS_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(FINISH_COMMON) $(VIEW_HOOK)
 
 $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)): $(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
 	for file in $^; do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(VIEWS_DIR)/snc_router_%.lib $(VIEWS_DIR)/snc_router_%.spef &: $(VIEW_INPUTS) $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC))
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef &: $(VIEW_INPUTS) $(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC))
 	@mkdir -p $(FLOW_LOGS)
 	LIB_FILES='$(view_libs_$*)' FLOW_SDC=$(VIEWS_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEWS_DIR=$(VIEWS_DIR) \
 	VIEW_CORNER=$* VIEW_MODE= FLOW_STAGE=views_$* FLOW_INPUT=$(VIEW_STAGE) $(call pnr_run,flow/views.tcl) \
 	    > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 # The constraints of each mode are written with both corners' parasitics, which the model sessions extract.
-$(VIEWS_DIR)/snc_router_%.sdc: constraints/%.sdc $(VIEW_INPUTS) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).spef)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(VIEW_INPUTS) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
 	@mkdir -p $(FLOW_LOGS)
 	LIB_FILES= VIEW_SLOW_LIBS='$(view_libs_slow)' VIEW_FAST_LIBS='$(view_libs_fast)' FLOW_SDC=$< \
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE=$* FLOW_STAGE=views_$* FLOW_INPUT=$(VIEW_STAGE) \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
 	FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= VIEW_MODE= FLOW_STAGE=views FLOW_INPUT=$(VIEW_STAGE) \
 	    $(call pnr_run,flow/views.tcl) > $(FLOW_LOGS)/views.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/views.log; exit 1; }
@@ -95,8 +96,8 @@ $(VIEWS_DIR)/snc_router.lef $(VIEWS_DIR)/snc_router.v &: $(VIEW_INPUTS)
 # COMMITTED VIEWS
 # The abstract, the models and the constraints are kept in views/. Sign-off holds them equal to the views
 # just built, so they are renewed by make views-update whenever the layout changes.
-KEPT_VIEWS = $(VIEWS_DIR)/snc_router.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snc_router_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/snc_router_$(mode).sdc)
+KEPT_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 .PHONY: views-update check-views test-check-views
 
@@ -116,9 +117,9 @@ VIEW_CHECK_KIT = --kit-lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --libraries slow $
 
 check-views: $(VIEW_FILES) $(FINAL_DIR)/final.def
 	@mkdir -p $(VIEW_CHECK_DIR)
-	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEWS_DIR)/snc_router.lef \
-	    $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(VIEWS_DIR)/snc_router_$(corner).lib \
-	    $(VIEWS_DIR)/snc_router_$(corner).spef) --view-sdc $(VIEWS_DIR)/snc_router_func.sdc $(VIEW_CHECK_KIT) \
+	$(PYTHON_EXE) scripts/check_views.py --top $(DESIGN_NAME) --def $(FINAL_DIR)/final.def --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	    $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib \
+	    $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) --view-sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEW_CHECK_KIT) \
 	    --work $(VIEW_CHECK_DIR) 2>&1 | tee $(VIEW_CHECK_DIR).txt; exit $${PIPESTATUS[0]}
 
 # The bad case alters the built views by sed and must fail with each line of its expected.txt. A view
@@ -128,19 +129,19 @@ VIEW_BAD_DIR = build/snc_router/tests/views_bad
 test-check-views: $(VIEW_FILES) $(FINAL_DIR)/final.def
 	@mkdir -p $(VIEW_BAD_DIR)
 	@rm -f $(VIEW_BAD_DIR)/missing.lef
-	sed -f $(VIEW_CHECK_CASE)/lef.sed $(VIEWS_DIR)/snc_router.lef > $(VIEW_BAD_DIR)/snc_router.lef
-	sed -f $(VIEW_CHECK_CASE)/lib.sed $(VIEWS_DIR)/snc_router_slow.lib > $(VIEW_BAD_DIR)/snc_router_slow.lib
-	sed -f $(VIEW_CHECK_CASE)/unreadable.sed $(VIEWS_DIR)/snc_router.lef > $(VIEW_BAD_DIR)/unreadable.lef
-	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/snc_router.lef \
-	    --model slow $(VIEW_BAD_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	sed -f $(VIEW_CHECK_CASE)/lef.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/$(DESIGN_NAME).lef
+	sed -f $(VIEW_CHECK_CASE)/lib.sed $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib > $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow.lib
+	sed -f $(VIEW_CHECK_CASE)/unreadable.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/unreadable.lef
+	@if $(PYTHON_EXE) scripts/check_views.py --top $(DESIGN_NAME) --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/$(DESIGN_NAME).lef \
+	    --model slow $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_CHECK_KIT) \
 	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/altered.txt 2>&1; then \
 	    echo "check_views: passed altered views"; exit 1; fi
-	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/unreadable.lef \
-	    --model slow $(VIEWS_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	@if $(PYTHON_EXE) scripts/check_views.py --top $(DESIGN_NAME) --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/unreadable.lef \
+	    --model slow $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_CHECK_KIT) \
 	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/unreadable.txt 2>&1; then \
 	    echo "check_views: passed an unreadable abstract"; exit 1; fi
-	@if $(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/missing.lef \
-	    --model slow $(VIEWS_DIR)/snc_router_slow.lib $(VIEWS_DIR)/snc_router_slow.spef $(VIEW_CHECK_KIT) \
+	@if $(PYTHON_EXE) scripts/check_views.py --top $(DESIGN_NAME) --def $(FINAL_DIR)/final.def --lef $(VIEW_BAD_DIR)/missing.lef \
+	    --model slow $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_CHECK_KIT) \
 	    --work $(VIEW_BAD_DIR)/work > $(VIEW_BAD_DIR)/missing.txt 2>&1; then \
 	    echo "check_views: passed a missing abstract"; exit 1; fi
 	@cat $(VIEW_BAD_DIR)/altered.txt $(VIEW_BAD_DIR)/unreadable.txt $(VIEW_BAD_DIR)/missing.txt \

@@ -93,6 +93,11 @@ if {![dict exists $north_table $bank_count]} {
     error "no bank row plan for $bank_count banks, only for [dict keys $north_table]"
 }
 set north_pairs [dict get $north_table $bank_count]
+set east_table [string map {: " "} [setting BANK_EAST_ROW_PAIRS]]
+if {![dict exists $east_table $bank_count]} {
+    error "no east row plan for $bank_count banks, only for [dict keys $east_table]"
+}
+set east_row_pairs [dict get $east_table $bank_count]
 if {[dict size $maps] != 2 || ![dict exists $maps 0] || ![dict exists $maps 1]} {
     error "expected maps u_map0 and u_map1, found [dict keys $maps]"
 }
@@ -109,8 +114,8 @@ set map_width [um [$map_master getWidth]]
 set map_height [um [$map_master getHeight]]
 set channel [setting BANK_CHANNEL]
 
-# Pairs stand side by side along the north edge, flush with the north-east corner, and stack down
-# the east edge below it. Each pair is MY then R0, so both banks face their shared channel. Places are
+# Pairs stand side by side along the north edge, flush with the north-east corner, and in rows below it
+# against the east edge. Each pair is MY then R0, so both banks face their shared channel. Places are
 # worked out from the east edge westwards, so that snapping never closes a gap.
 proc pair_places {right y} {
     set right_x [snap_x [expr {$right - $::bank_width}]]
@@ -129,8 +134,14 @@ for {set pair 0} {$pair < $north_pairs} {incr pair} {
     set north_x [lindex $place 0]
     set right [expr {$north_x - $pair_gap}]
 }
-for {set row 1} {$row <= $east_pairs} {incr row} {
-    lappend pair_places [pair_places $core_x1 [snap_y [expr {$north_y - $row * ($bank_height + $gap)}]]]
+for {set pair 0} {$pair < $east_pairs} {incr pair} {
+    set row [expr {$pair / $east_row_pairs + 1}]
+    if {$pair % $east_row_pairs == 0} {
+        set right $core_x1
+    }
+    set place [pair_places $right [snap_y [expr {$north_y - $row * ($bank_height + $gap)}]]]
+    lappend pair_places $place
+    set right [expr {[lindex $place 0] - $pair_gap}]
 }
 
 set macro_places {}

@@ -1,4 +1,9 @@
 include flow/settings.mk
+# A derivative's own settings are read after the block's and take their place.
+FLOW_SETTINGS_EXTRA ?=
+ifneq ($(FLOW_SETTINGS_EXTRA),)
+include $(FLOW_SETTINGS_EXTRA)
+endif
 
 # INPUTS
 export DESIGN_NAME = snc_router
@@ -38,8 +43,9 @@ flow_input_5_scan_swap = 4_grid
 flow_input_6_global_place = 5_scan_swap
 flow_input_7_scan_stitch = 6_global_place
 flow_input_8_place = 7_scan_stitch
-FLOW_COMMON = flow/setup.tcl flow/pin_plan.tcl flow/settings.mk flow/pin_order.tsv $(FLOW_SDC_FILES) $(PNR_HOOK)
-FLOW_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk)
+FLOW_COMMON = flow/setup.tcl flow/pin_plan.tcl flow/settings.mk $(FLOW_SETTINGS_EXTRA) flow/pin_order.tsv $(FLOW_SDC_FILES) \
+    $(PNR_HOOK)
+FLOW_SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' flow/settings.mk $(FLOW_SETTINGS_EXTRA) | awk '!seen[$$0]++')
 
 .PHONY: FORCE
 FORCE:
@@ -84,7 +90,8 @@ $(REPORTS_DIR)/8_place.png: $(RESULTS_DIR)/8_place.def flow/picture.tcl
 	@test -s $@
 
 # CHECKS
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --pin-order flow/pin_order.tsv \
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk $(FLOW_SETTINGS_EXTRA) \
+    --pin-order flow/pin_order.tsv \
     --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 PYTHON ?= python3
 

@@ -24,13 +24,18 @@ export BANK_APRON = 30
 export BANK_PAIR_GAP = 0.108
 # Rows between the north bank row and the east pairs below it.
 export BANK_ROW_GAP = 8.64
-# North pairs for each bank count. The other pairs stack on the east edge.
+# North pairs for each bank count. The other pairs stand in rows below the north row, against the east edge,
+# with this many pairs side by side in a row.
 export BANK_NORTH_PAIRS = 6:2 8:3 10:3
+export BANK_EAST_ROW_PAIRS = 6:1 8:1 10:2
 # Distance of the maps from the west edge, and the range allowed.
 export MAP_OFFSET = 25
 export MAP_OFFSET_RANGE = 25 35
 
 # PINS
+# Largest distance in um from an input pin to its first buffer, held from placement on. The release keeps
+# the placement it was built with, so it has none.
+export PORT_BUFFER_REACH =
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 # West edge from the north: request port 0, both decision ports, recall, credits, request port 1. The

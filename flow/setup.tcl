@@ -112,3 +112,46 @@ proc report_line {file args} {
     puts $file [join $args \t]
     puts [join $args " "]
 }
+
+# PORT BUFFERS
+# Distance in um from a port's pin to the first cell on its net, by the centres of both
+proc port_buffer_distance {bterm inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set cell [$inst getBBox]
+    set dx [expr {abs(([$pin xMin] + [$pin xMax]) - ([$cell xMin] + [$cell xMax])) / 2.0 / $dbu}]
+    set dy [expr {abs(([$pin yMin] + [$pin yMax]) - ([$cell yMin] + [$cell yMax])) / 2.0 / $dbu}]
+    return [expr {$dx + $dy}]
+}
+
+# Input ports whose first buffer stands further than PORT_BUFFER_REACH from the pin stop the stage. The
+# release is left as it was built, with an empty reach.
+proc check_port_buffer_reach {} {
+    set reach [setting PORT_BUFFER_REACH]
+    if {$reach eq ""} {
+        return
+    }
+    set far {}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+            [$bterm getName] in $clock_ports} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set distance [port_buffer_distance $bterm [$iterm getInst]]
+            if {$distance > $reach} {
+                lappend far "[$bterm getName] ([format %.1f $distance] um)"
+            }
+        }
+    }
+    if {[llength $far]} {
+        error "[llength $far] input ports have their first cell further than $reach um from the pin, such as [lrange $far 0 4]"
+    }
+}

@@ -239,6 +239,7 @@ proc restore_port_buffers {{keep 0}} {
         set_dont_touch [get_cells [lsort -unique $buffers]]
     }
     puts "[llength [lsort -unique $buffers]] port buffers"
+    check_port_buffer_reach
 }
 
 # ENDPOINT SLACKS

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set views [setting VIEWS_DIR]
 set corner [setting VIEW_CORNER]
 set mode [setting VIEW_MODE]
+set name [setting DESIGN_NAME]
 file mkdir $views
 
 # VIEW HEADER
@@ -35,11 +36,11 @@ if {$mode ne ""} {
         read_liberty -corner fast $lib
     }
     read_db $::results/[setting FLOW_INPUT].odb
-    read_spef -corner slow $views/snc_router_slow.spef
-    read_spef -corner fast $views/snc_router_fast.spef
+    read_spef -corner slow $views/${name}_slow.spef
+    read_spef -corner fast $views/${name}_fast.spef
     read_constraints
-    write_sdc $views/snc_router_$mode.sdc
-    stamp_view $views/snc_router_$mode.sdc \
+    write_sdc $views/${name}_$mode.sdc
+    stamp_view $views/${name}_$mode.sdc \
         "# Constraints of the $mode mode on the routed block, written by make views (flow/views.tcl)"
 } elseif {$corner ne ""} {
     # TIMING MODEL OF ONE CORNER
@@ -48,15 +49,15 @@ if {$mode ne ""} {
     load_checkpoint
     source [setting VIEW_HOOK]
     extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-    write_spef $views/snc_router_$corner.spef
-    read_spef $views/snc_router_$corner.spef
-    write_block_model $views/snc_router_$corner.lib snc_router_$corner
-    stamp_view $views/snc_router_$corner.lib \
+    write_spef $views/${name}_$corner.spef
+    read_spef $views/${name}_$corner.spef
+    write_block_model $views/${name}_$corner.lib ${name}_$corner
+    stamp_view $views/${name}_$corner.lib \
         "/* Timing model of the routed block at the $corner corner, written by make views (flow/views.tcl) */"
 } else {
     # ABSTRACT AND NETLIST
     load_checkpoint
-    write_abstract_lef -bloat_occupied_layers $views/snc_router.lef
-    stamp_view $views/snc_router.lef "# Abstract of the routed block, written by make views (flow/views.tcl)"
-    write_verilog -remove_cells [setting FILL_CELLS] $views/snc_router.v
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    stamp_view $views/$name.lef "# Abstract of the routed block, written by make views (flow/views.tcl)"
+    write_verilog -remove_cells [setting FILL_CELLS] $views/$name.v
 }

@@ -23,13 +23,14 @@ class Failures:
 
 # INPUTS
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match and not line.lstrip().startswith("#"):
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match and not line.lstrip().startswith("#"):
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -220,12 +221,31 @@ def check_macros(settings, sizes, layout, core, failures):
         gap = right[1] - left[3]
         if abs(left[2] - right[2]) > 1e-3 or abs(gap - channel) > 0.2:
             failures.add("macros", f"bank pair {pair} does not face a {channel} um channel (gap {gap:.2f} um)")
-        if abs(right[4] - core[3]) >= 0.1 and abs(right[3] - core[2]) >= 0.1:
-            failures.add("macros", f"bank pair {pair} lies along neither the north nor the east edge")
     north = [box for _, box in banks.values() if abs(box[4] - core[3]) < 0.1]
     if not north:
         failures.add("macros", "no bank lies along the north edge")
     pair_gap = float(settings["BANK_PAIR_GAP"])
+
+    # Pairs off the north edge stand in rows that end at the east edge, with no more pairs side by side
+    # than the plan gives for this bank count.
+    row_pairs = dict(entry.split(":") for entry in settings["BANK_EAST_ROW_PAIRS"].split())
+    allowed = int(row_pairs.get(str(len(banks)), 0))
+    rows = defaultdict(list)
+    for pair in range(len(banks) // 2):
+        if 2 * pair + 1 in banks and abs(banks[2 * pair + 1][1][4] - core[3]) >= 0.1:
+            rows[round(banks[2 * pair + 1][1][2], 2)].append(pair)
+    for y, pairs in sorted(rows.items()):
+        pairs.sort(key=lambda pair: banks[2 * pair][1][1])
+        if len(pairs) > allowed:
+            failures.add("macros", f"{len(pairs)} bank pairs stand side by side at y = {y} um, where the plan "
+                         f"allows {allowed} for {len(banks)} banks")
+        if abs(banks[2 * pairs[-1] + 1][1][3] - core[2]) >= 0.1:
+            failures.add("macros", f"the bank row at y = {y} um does not end at the east edge")
+        for first, second in zip(pairs, pairs[1:]):
+            gap = banks[2 * second][1][1] - banks[2 * first + 1][1][3]
+            if gap < pair_gap - 1e-3 or gap > pair_gap + 0.2:
+                failures.add("macros", f"bank pairs {first} and {second} stand {gap:.3f} um apart in a row, "
+                             f"not {pair_gap} um")
     north_pairs = sorted(pair for pair in range(len(banks) // 2)
                          if 2 * pair + 1 in banks and abs(banks[2 * pair][1][4] - core[3]) < 0.1)
     for first, second in zip(north_pairs, north_pairs[1:]):
@@ -497,7 +517,7 @@ def check_chains(settings, netlist_path, failures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files overriding earlier")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")

@@ -338,12 +338,12 @@ def covered(box, rectangles):
     return False
 
 
-def check_abstract(check, abstract, layout, layers, kit_vias, masters, def_path):
+def check_abstract(check, abstract, layout, layers, kit_vias, masters, def_path, top):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     scale = layout["scale"]
-    if abstract["name"] != "snc_router" or abstract["class"] != "BLOCK":
-        check.miss(f"the abstract is {abstract['name']} of class {abstract['class']}, not the BLOCK snc_router")
+    if abstract["name"] != top or abstract["class"] != "BLOCK":
+        check.miss(f"the abstract is {abstract['name']} of class {abstract['class']}, not the BLOCK {top}")
     if abstract["size"] != (width, height) or abstract["origin"] != (-die[0], -die[1]):
         check.miss(f"the abstract is {abstract['size'][0] / scale} x {abstract['size'][1] / scale} um at origin "
                    f"{abstract['origin']}, the die {width / scale} x {height / scale} um from {die[:2]}")
@@ -467,7 +467,7 @@ foreach lib {{{libraries}}} {{ read_liberty $lib }}
 puts "BEGIN"
 read_liberty {model}
 read_verilog {verilog}
-link_design snc_router_wrapper
+link_design {top}_wrapper
 
 # CLOCKS
 # The budgets count from virtual clocks that arrive when the flat layout's reference register is clocked,
@@ -529,7 +529,7 @@ def read_session(status, lines, log, strict):
     return ports, references, view_pins
 
 
-def wrapper_verilog(ports, model_pins):
+def wrapper_verilog(ports, model_pins, top):
     buses = defaultdict(dict)
     for name, (direction, _, _) in ports.items():
         if direction not in ("input", "output"):
@@ -549,8 +549,8 @@ def wrapper_verilog(ports, model_pins):
         if all(name in model_pins for name in names):
             connections.append(f"    .{base}({base})")
     header = ", ".join(sorted(buses))
-    return (f"module snc_router_wrapper ({header});\n" + "\n".join(declarations) +
-            "\n  snc_router u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+    return (f"module {top}_wrapper ({header});\n" + "\n".join(declarations) +
+            f"\n  {top} u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
 
 
 def wrapper_constraints(references):
@@ -604,10 +604,10 @@ def time_corner(arguments, corner, model, spef, libraries, view_pins, folder):
 
     model_pins = liberty_pins(model)
     verilog = folder / f"wrapper_{corner}.v"
-    verilog.write_text(wrapper_verilog(flat, model_pins))
+    verilog.write_text(wrapper_verilog(flat, model_pins, arguments.top))
     clocks, cases, derates, ports = wrapper_constraints(references)
     wrapper_script = folder / f"wrapper_{corner}.tcl"
-    wrapper_script.write_text(WRAPPER.format(libraries=" ".join(libraries), model=Path(model).resolve(),
+    wrapper_script.write_text(WRAPPER.format(top=arguments.top, libraries=" ".join(libraries), model=Path(model).resolve(),
                                              verilog=verilog.resolve(), clocks=clocks, cases=cases,
                                              derates=derates, driver=DRIVER, ports=ports, reset=RESET,
                                              reset_bound=RESET_BOUND))
@@ -700,6 +700,7 @@ def compare_corner(check, arguments, corner, flat, wrapped, references, view_arr
 
 def main():
     parser = argparse.ArgumentParser(description="The hand-off abstract and timing models against the routed layout.")
+    parser.add_argument("--top", default="snc_router", help="the block's module and abstract")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--model", nargs=3, action="append", required=True, metavar=("CORNER", "LIBERTY", "SPEF"),
@@ -747,7 +748,7 @@ def main():
         runs = {corner: pool.submit(time_corner, arguments, corner, model, spef, libraries[corner], view_pins, folder)
                 for corner, (model, spef) in corners.items()}
         try:
-            check_abstract(check, abstract, layout, layers, kit_vias, masters, arguments.layout)
+            check_abstract(check, abstract, layout, layers, kit_vias, masters, arguments.layout, arguments.top)
         except ValueError as error:
             check.abort(str(error))
         results = {}

@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--include", nargs="*", default=[])
     parser.add_argument("--models", nargs="*", default=[], help="models of the kit cells and SRAMs that the RTL uses")
     parser.add_argument("--bench", default=str(Path(__file__).with_name("four_state_tb.sv")))
+    parser.add_argument("--top", default="snc_router", help="module of the design, which the bench instantiates as dut")
     parser.add_argument("--simulator", required=True, help="the project's simulation command")
     parser.add_argument("--work", default="build/snc_router/targets/four_state")
     parser.add_argument("--timeout", type=int, default=600)
@@ -28,9 +29,17 @@ def main():
 
     folder = Path(arguments.work)
     folder.mkdir(parents=True, exist_ok=True)
+    # The bench names the block's module, which a derivative of the block renames.
+    bench_text = Path(arguments.bench).read_text()
+    instances = re.findall(r"^\s*(\w+) dut \(", bench_text, re.M)
+    if len(instances) != 1:
+        check.abort(f"the bench instantiates dut {len(instances)} times")
+    bench = folder / "four_state_tb.sv"
+    bench.write_text(re.sub(r"^(\s*)\w+ dut \(", lambda match: f"{match.group(1)}{arguments.top} dut (", bench_text,
+                            flags=re.M))
     files = folder / "files.f"
     files.write_text("\n".join([f"+incdir+{path}" for path in arguments.include] + arguments.models
-                               + arguments.rtl + [arguments.bench]) + "\n")
+                               + arguments.rtl + [str(bench)]) + "\n")
     log = folder / "simulation.log"
     command = [*arguments.simulator.split(), "--top", "four_state_tb", "--files", str(files)]
     try:

@@ -6,6 +6,7 @@ TARGET_NETLIST ?= build/snc_router/final/final.v
 TARGET_SPEF ?= build/snc_router/final/final.spef
 TARGET_FAST_SPEF ?=
 TARGET_SDC ?= constraints/func.sdc
+TARGET_TOP ?= snc_router
 SCAN_NETLIST ?= $(TARGET_NETLIST)
 SCAN_CHAINS ?= build/snc_router/pnr/7_scan_stitch.chains
 PYTHON ?= python3
@@ -65,22 +66,22 @@ target-clock-gating:
 
 target-power: $(CELL_MODELS)
 	@test -n "$(strip $(BENCH_FILES))" || { echo "power_ratios: design.json lists no bench files"; exit 1; }
-	@$(call run_target,scripts/power_ratios.py --netlist $(TARGET_NETLIST) $(power_parasitics) --sdc $(TARGET_SDC) \
+	@$(call run_target,scripts/power_ratios.py --top $(TARGET_TOP) --netlist $(TARGET_NETLIST) $(power_parasitics) --sdc $(TARGET_SDC) \
 	    --lef $(TARGET_LEF) --liberty-dir $(TARGET_LIB_DIR) --macro-liberty $(TARGET_MACRO_LIB) \
 	    --bench $(BENCH_FILES) --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/power,power)
 
 target-scan-shift: $(CELL_MODELS)
-	@$(call run_target,scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	@$(call run_target,scripts/scan_shift.py --top $(TARGET_TOP) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	    --models $(GATE_MODELS) --simulator $(SIMULATE) --work $(TARGETS_DIR)/scan_shift,scan_shift)
 
 .PHONY: target-scan-capture
 target-scan-capture: $(CELL_MODELS)
-	@$(call run_target,scripts/scan_capture.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	@$(call run_target,scripts/scan_capture.py --top $(TARGET_TOP) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	    --models $(GATE_MODELS) --macros $(call design_files,macros) --simulator $(SIMULATE) \
 	    --work $(TARGETS_DIR)/scan_capture,scan_capture)
 
 target-four-state:
-	@$(call run_target,scripts/four_state.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
+	@$(call run_target,scripts/four_state.py --top $(TARGET_TOP) --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
 	    --models $(wildcard tb/models/*.v) --simulator $(SIMULATE) --work $(TARGETS_DIR)/four_state,four_state)
 
 target-sram-enable: $(CELL_MODELS)
@@ -136,7 +137,7 @@ SCAN_LISTING ?= views/release-1.0/snc_router_scan_chains.csv
 test-targets: test-scan-chains
 
 scan-chains:
-	$(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --lef $(TARGET_LEF) \
+	$(PYTHON) scripts/scan_chains.py --top $(TARGET_TOP) --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --lef $(TARGET_LEF) \
 	    --output $(SCAN_LISTING)
 
 test-scan-chains:
