@@ -64,7 +64,13 @@ def main():
             copied += 1
     print(f"copied {copied} pin shapes to the drawing datatype")
 
-    layout.write(args.out)
+    # The writer stamps the library and every cell with the time of writing, so the stream would differ
+    # from run to run. Without the stamps the same DEF gives the same bytes, and a GDS can be named by its
+    # checksum.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: {sum(1 for _ in layout.each_cell())} cells, {len(empty)} without layout")
 
 
