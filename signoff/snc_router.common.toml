@@ -77,11 +77,3 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-
-# OUTLINE
-# Frozen with the RTL: a die of 188.784 x 126.360 um around a core of 186.624 x 124.200 um. The limits hold
-# the die area, and the core is held here.
-[[goal]]
-figure = "core_area_um2"
-min = 23178.6
-max = 23178.8

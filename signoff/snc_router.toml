@@ -7,6 +7,14 @@ synth = "build/snc_router/synth/synth.v"
 def = "build/snc_router/final/final.def"
 gds = "build/snc_router/final/final.gds"
 
+# OUTLINE
+# Frozen with the RTL: a die of 188.784 x 126.360 um around a core of 186.624 x 124.200 um. The limits hold
+# the die area, and the core is held here.
+[[goal]]
+figure = "core_area_um2"
+min = 23178.6
+max = 23178.8
+
 # FAULTS
 # No port shows an SRAM enabled during reset, so the bench cannot catch it (the mutant check's one
 # survivor). The project's SRAM enable check must.

@@ -9,6 +9,14 @@ synth = "build/snc_router_eco1/synth/synth.v"
 def = "build/snc_router_eco1/final/final.def"
 gds = "build/snc_router_eco1/final/final.gds"
 
+# OUTLINE
+# Frozen with the RTL: a die of 188.784 x 126.360 um around a core of 186.624 x 124.200 um. The limits hold
+# the die area, and the core is held here.
+[[goal]]
+figure = "core_area_um2"
+min = 23178.6
+max = 23178.8
+
 # FROZEN
 # The table is written by the ECO stage, with the new flops and removed cells as its exceptions.
 
