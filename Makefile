@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/finish.mk
 include scripts/targets.mk
 include flow/eco.mk
+include flow/derivative.mk
 include model/model.mk
 
 .PHONY: help ci refmodel-test function early equivalence-placed signoff ir-maps
@@ -20,7 +21,8 @@ help:
 	@echo "make place       floorplan, grid, scan and placement"
 	@echo "make model       the Murphi models (outside CI)"
 	@echo "make eco         the ECO on the routed release database, with its GDS and views"
-	@echo "make signoff     every stage to GDS, the ECO, then the sign-off command on both"
+	@echo "make b10-final   the ten-bank derivative's layout (b10-synth, b10-place, b10-views likewise)"
+	@echo "make signoff     every stage to GDS, the ECO and the derivative, then the sign-off command on all three"
 
 # REFERENCE MODEL
 refmodel-test:
@@ -46,8 +48,8 @@ equivalence-placed: $(RESULTS_DIR)/8_place.def
 # SIGN-OFF
 # From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts and view
 # check, the whole sign-off run, then the IR maps and the flow's slack at sign-off's worst endpoints; then the
-# same for the ECO on the release's database. The sign-off runs even when a target script fails, so that
-# both sets of figures stand. SIGNOFF_FLAGS takes --record or --release.
+# same for the ECO on the release's database and for the ten-bank derivative. The sign-off runs even when a
+# target script fails, so that every set of figures stands. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
@@ -58,6 +60,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k ir-maps timing-compare || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) b10-signoff || status=1; \
 	exit $$status
 
 # IR MAPS
@@ -71,14 +74,15 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VSS.voltage.csv --supply 0.7 --ground --out $(IR_MAP_DIR)/VSS.png
 
 # CI
-# Every landing: the model's tests, the function checks on the RTL and on the ECO's patched RTL, synthesis
-# and the layout through placement, the floorplan and scan check and the stage checks with their bad cases,
-# equivalence of the placed netlist with the RTL, and the early sign-off of the placed design.
+# Every landing: the model's tests, the function checks on the RTL, on the ECO's patched RTL and on the
+# derivative's, synthesis and the layout through placement of the block and of the derivative, the floorplan
+# and scan check and the stage checks with their bad cases, equivalence of the placed netlist with the RTL,
+# and the early sign-off of both placed designs. The function checks and the two early runs go side by side.
 ci:
 	$(MAKE) refmodel-test
-	$(MAKE) function
-	$(MAKE) eco-function
+	$(MAKE) -j 3 --output-sync=target function eco-function b10-function
 	$(MAKE) place
-	$(MAKE) check-floorplan test-check-floorplan test-flow-checks
+	$(MAKE) b10-place
+	$(MAKE) check-floorplan test-check-floorplan test-flow-checks b10-check-floorplan
 	$(MAKE) equivalence-placed
-	$(MAKE) early
+	$(MAKE) -j 2 --output-sync=target early b10-early

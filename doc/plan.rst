@@ -580,7 +580,7 @@ The rest of the floorplan is as follows.
   that faces it, and the other groups share the rest of the edge, so that only
   that port's pins face a map and the decision queues lie between the maps
   (run ``congestion``). The south edge carries AHB-Lite,
-  ``hclk``, ``hresetn`` and the test ports, 145 pins.
+  ``hclk``, ``hresetn`` and the test ports, 149 pins.
 - Signals route on M1 to M7. M8 and M9 carry only power.
 
 Clock
@@ -668,7 +668,7 @@ IR limit. The limit is 3% per rail at 1.25 times full-load power. Static drop
 is linear in current, so the same limit at full-load power is 3% / 1.25 = 2.4%,
 which is the figure the sign-off analysis checks. For the analysis every SRAM
 is active at once, at 2.5 mW a bank and 1.5 mW a map, 23 mW at 8 banks. A pair
-of banks puts 5 mW on 2,244 um2, over 2 W/mm2 before its logic, which is why the
+of banks puts 5 mW on 2,117 um2, 2.4 W/mm2 before its logic, which is why the
 grid is widened over the bank row. The drop inside this block adds to the drop
 above the bumps, so the chip's budget has to leave this block its 3%.
 
@@ -728,6 +728,121 @@ insertion and skew including the SRAM clock pins, the Vt mix, the clock-gated
 share, the two power ratios, a shift simulation through every chain, and a
 four-state simulation in which no control output is unknown after reset. The
 run table and the run records hold the figures as they are made.
+
+Derivative: ten shadow banks
+----------------------------
+
+``snc_router_b10`` is a second product of this design with ``SHADOW_BANKS`` =
+10. It tracks 2,560 sets instead of 2,048, and a uniform request finds its bank
+taken by the other port about one time in ten instead of one in eight. Its
+function is that of release 1.1, so it has the error log, and its ports, pin
+order, clocks, modes, budgets and targets are those of ``snc_router``. The
+level, its sign-off configuration and its hand-off cell carry the derivative's
+name, so that a chip can hold both blocks. It has twelve SRAM macros, ten banks
+and two maps.
+
+Sources. The RTL is that of release 1.1 with the parameter set and the top
+renamed, as the patch ``derivative/snc_router_b10.patch`` on top of the ECO's
+patch. A unit that turns out wrong at ten banks gets its fix in that patch,
+with the failing test as the reason; the released RTL stays as it is.
+
+Size. The first synthesis at ten banks (run ``b10-first-synthesis``) gave
+40,073 cells with 9,739 flops, against 36,437 and 8,849 at eight banks in
+release 1.1. Each bank adds about 1,800 cells and 445 flops. The placed count
+grew by 15% from synthesis to routing at eight banks (41,827 over 36,437), so
+we expect about 46,000 placed cells, close to the estimate of about 48,000.
+
+Outline. By the same rule as the block's, width 1.5 times height at 54%
+starting utilization, the 6,810.4 um2 of cells with their scan flops and the
+7,724.6 um2 of macros need 26,917 um2 of core. The outline is fixed at a core
+of 200.880 x 133.920 um (465 by 248 steps of 0.432 by 0.54 um, 26,901.9 um2,
+54.03%) in a die of 203.040 x 136.080 um (27,629.7 um2). The floorplan check
+and a sign-off goal on the die area hold it.
+
+Bank arrangement. The table of the Floorplan section shows that the block's
+arrangement has no room at ten banks, and the real outline confirms it. We
+worked three arrangements through the fixed outline, each with a 42 um bank
+row, 50.4 um pairs with their 17 um channels and a 30 um apron below the lowest
+row. The north row stands flush with the core's north edge, so its upper halo
+lies outside the core, and the apron is counted from the lowest row's edge, its
+2.2 um halo included. The maps stand 25 um in from the west edge, so with the
+map's 8.4 um and its halo the north row must start 35.5 um in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - east edge needed (um)
+     - north row needed (um)
+     - margins against 133.9 and 200.9 um
+   * - three north pairs, two pairs stacked on the east edge (the block's rule)
+     - 42 + 2 x (8.6 + 42) + 30 = 173.3
+     - 3 x 50.4 + 35.5 = 186.8
+     - -39.4 and +14.1
+   * - four north pairs, one pair on the east edge
+     - 42 + 8.6 + 42 + 30 = 122.6
+     - 4 x 50.4 + 35.5 = 237.1
+     - +11.3 and -36.2
+   * - three north pairs, and one row of two pairs side by side below the
+       two eastern north pairs, its east pair against the east edge
+     - 42 + 17.3 + 42 + 30 = 131.3
+     - 186.8
+     - +2.6 and +14.1
+
+The first misses the height by a whole bank and the second misses the width
+even without the maps (201.6 um for four pairs and the gaps between them). No arrangement of five pairs
+along the two edges alone fits, because a column of three rows on the east edge
+needs 126 um of macros plus the gaps and apron. Banks turned on their side to
+stand in an east column are not used, since their M4 pins would then lie along a
+horizontal edge, across the direction of the M4 tracks that reach them.
+
+We use the third. Six banks stand along the north edge and four in the east
+row, whose east pair stands against the east edge, and the row is 17.3 um below
+the north row. That gap serves the two eastern north pairs as their apron, since
+the east row covers the space below them, and it is as wide as a channel. The
+west pair of the east row (banks 8 and 9) is the only pair off the two edges.
+Both maps stand 25 um in from the west edge, each level with its request port,
+and the north row starts 16.3 um east of the north map's pin face. The clock enters at the
+south-west corner and the west edge keeps the block's pin order, with the pins
+of each request port spread over the height of its map.
+
+Channel room at the real cell area. Each bank adds 318 um2 of cells with scan
+flops, so a pair brings about 640 um2 to its 714 um2 channel, and 730 to
+760 um2 once the tree, repair and hold buffers have added 15 to 20%. At the
+placement density of 0.6 the channel holds about 430 um2, so each pair spills
+300 to 340 um2 into its apron or, for the two eastern north pairs, into the
+17.3 um gap that they share with the east row's channel mouths. The gap has
+1,340 um2 of rows between the halos for about 1,100 um2 of spill at that
+density, and the east row's pairs need about 11 um of their 30 um apron.
+
+Clock. The farthest bank clock pin (bank 5, at the north-east corner) is at
+least 318 um of route from the root, against about 294 um at eight banks, where
+insertion was 280 ps (run ``eco1``). At about 0.6 ps a micron on the trunk we
+expect about 295 ps against the limit of 350 ps. Each SRAM's gate still hangs
+at the end of its bank's trunk.
+
+Scan. The 9,739 flops fill the same 26 chains, with the ``hclk`` flops on one
+chain, so the ``clk`` chains hold about 386 flops each against the limit of 400.
+The spare chain of the block is used up, and a chain count change would change
+the ports.
+
+Power. The grid and the bump array follow the outline: twelve bumps in four
+columns and three rows at 50 um pitch, with the wider M8 and M9 over the banks,
+which now span from the east row up to the north edge. The SRAMs draw 28 mW for
+the IR analysis (ten banks at 2.5 mW and two maps at 1.5 mW), and the ten banks
+put 25 mW on the bank area. The bump array is centred on the die as the
+block's is, and the Integration notes give its centres for the chip's bump
+design to confirm, since fewer bumps land on the die if the chip's array is
+offset from them.
+
+Conflicts and walks. The workload's bank-conflict rate falls to about 1/10,
+and the throughput estimate rises from about 1.8 to about 1.85 requests a cycle.
+The hash folds the line address into six bits and takes them modulo the bank
+count, so banks 0 to 3 get 7/64 of the lines and banks 4 to 9 get 6/64, which
+raises the chance that both ports want one bank from 0.100 to 0.101.
+A walk reads 2,560 sets, at most one every 16 cycles in each bank, so an
+unloaded walk still takes about 4,096 cycles and the bound of
+``256 * (34 + N)`` cycles grows to 11,264.
 
 Open points
 -----------

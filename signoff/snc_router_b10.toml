@@ -1,0 +1,45 @@
+include = ["signoff/snc_router_b10.limits.toml", "signoff/snc_router_b10.power.toml",
+    "signoff/snc_router.common.toml"]
+design = "derivative/design.json"
+patience = 3
+
+[files]
+synth = "build/snc_router_b10/synth/synth.v"
+def = "build/snc_router_b10/final/final.def"
+gds = "build/snc_router_b10/final/final.gds"
+
+# OUTLINE
+# Fixed at the derivative's first synthesis: a die of 203.040 x 136.080 um around a core of 200.880 x
+# 133.920 um.
+[[goal]]
+figure = "die_area_um2"
+min = 27629.2
+max = 27630.2
+
+[[goal]]
+figure = "core_area_um2"
+min = 26901.8
+max = 26902.0
+
+# VIEWS
+# The derivative's views are kept in views/snc_router_b10/, and make b10-views-update copies them there from
+# the views that make b10-views has just built, which they must equal.
+[[rebuilt]]
+committed = "views/snc_router_b10/snc_router_b10.lef"
+built = "build/snc_router_b10/views/snc_router_b10.lef"
+
+[[rebuilt]]
+committed = "views/snc_router_b10/snc_router_b10_slow.lib"
+built = "build/snc_router_b10/views/snc_router_b10_slow.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_b10/snc_router_b10_fast.lib"
+built = "build/snc_router_b10/views/snc_router_b10_fast.lib"
+
+[[rebuilt]]
+committed = "views/snc_router_b10/snc_router_b10_func.sdc"
+built = "build/snc_router_b10/views/snc_router_b10_func.sdc"
+
+[[rebuilt]]
+committed = "views/snc_router_b10/snc_router_b10_shift.sdc"
+built = "build/snc_router_b10/views/snc_router_b10_shift.sdc"
