@@ -338,3 +338,71 @@ Figures are from run ``eco1``.
        rebuilt read multiplexer; repair of the new cells alone brought it to
        +38.4 ps in the layout flow.
      - ``slack``
+
+Review of the ten-bank derivative
+---------------------------------
+
+Before the derivative's layout, a reviewer who had no part in it received only
+the Interface specification and the plan with its section on the derivative.
+The reviewer worked through the floorplan's fit and channel room at the real
+cell area, clock insertion to the farthest bank, hold at the SRAM inputs, the
+scan chains, the grid under the bumps, and bank conflicts and the walk at ten
+banks. D1 is serious, the rest minor. Figures are from run ``b10-first``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 15
+
+   * - id
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - With a 2 um halo above the north row and below the east row, the east
+       edge needs 135.3 um against the 133.9 um core, and the block's check
+       still counted three rows on the east edge at ten banks.
+     - The north row stands flush with the core's north edge, so its upper
+       halo lies outside the core, and the apron is counted from the east
+       row's edge with its halo inside it. The floorplan stage reports 131.3 um
+       needed, and 30.5 um of rows remain below the east row's halo, where the
+       east row's pairs need about 11 um. The floorplan stage and check now
+       take east rows of side-by-side pairs from a table by bank count, and the
+       plan's table states how the halos are counted.
+     - floorplan stage and ``make b10-check-floorplan`` (7 of 7 rules pass)
+   * - D2
+     - The SRAM power for the IR analysis is 28 mW at ten banks, not 27.
+     - Corrected in the plan. Sign-off takes the SRAM figures from the limits
+       by macro, so its analysis was not affected.
+     - ``ir``
+   * - D3
+     - Twelve bumps land on the die only if the chip's bump array falls on the
+       centres the grid assumes; other offsets give 6 to 9 sites.
+     - As for the block, the array is centred on the die, and the Integration
+       notes give the derivative's bump centres for the chip's bump design to
+       confirm.
+     - ``ir`` with the 72 feed points of the grid stage
+   * - D4
+     - The bank power density used the planned 20 um channel (2,244 um2 a
+       pair); with 17 um it is 2.4 W/mm2.
+     - Corrected in the plan. The widened M8 and M9 cover both bank rows.
+     - ``ir``
+   * - D5
+     - Figures of the derivative's section: the map allowance differed between
+       rows, 4 x 50.4 um is 201.6 um, the north row starts 16.3 um from the
+       map's pin face, the channel alone would be over 100% full after repair,
+       the throughput estimate is 1.85, and the route to bank 5's clock pin is
+       at least 318 um.
+     - Corrected in the plan.
+     - ``workload``, ``clock_tree``
+   * - D6
+     - The south edge has 149 pins (26 scan chains), not 145.
+     - Corrected in the plan.
+     - floorplan check (pins)
+
+The reviewer also worked cases that held: the outline at 54.03%, the channel
+spill of 300 to 340 um2 a pair into a gap of 1,340 um2 of rows, a clock
+insertion of 294 to 326 ps by the plan's budget, hold at the SRAM inputs within
+two hold buffers at the fast corner, 17 chains of 386 and 8 of 385 flops, the
+hash's shares of 7/64 and 6/64 with a conflict chance of 0.101, a throughput of
+about 1.85 requests a cycle, and a loaded walk of about 4,175 cycles against
+the bound of 11,264.
