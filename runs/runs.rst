@@ -457,3 +457,29 @@ both.
      - 0
      - 23,179
      - 2026-12-21
+   * - `b10-first <b10-first.rst>`_
+     - 608be7f
+     - derivative ``snc_router_b10``: first synthesis, outline, layout to GDS and views, target scripts, view check and the whole sign-off command (28 passed; views not yet committed, no record row)
+     - +44.1
+     - 0
+     - +14.6
+     - 291.1
+     - 37.1
+     - 35.76%
+     - 0
+     - 0
+     - 26,902
+     - 2026-12-21
+   * - `gds-stream <gds-stream.rst>`_
+     - acd799b
+     - GDS stream of the release 1.0 final DEF, twice before and twice after the fix: time stamps were the cause
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,179
+     - 2026-12-21
