@@ -717,6 +717,50 @@ What the views leave out
 - Routing over the block. The LEF obstructs M1 to M9 over the whole outline,
   and its VDD and VSS pins are the M9 straps.
 
+Ten-bank derivative
+-------------------
+
+``snc_router_b10`` is the same design with ten shadow banks, for a chip that
+wants 2,560 tracked sets. It has the ports, pin order, clocks, modes, budgets
+and register map of ``snc_router`` at release 1.1, and ``ID`` reads
+0x534E010A. Its views carry its own name, so that a chip can hold both blocks,
+and are kept in ``views/snc_router_b10/``. Figures are from run ``b10-first``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``snc_router_b10``
+   * - die and core
+     - 203.040 x 136.080 um around a core of 200.880 x 133.920 um
+   * - west edge, pin centres from the south-west corner
+     - request port 0 91.9 to 133.9 um, decision port 0 77.9 to 91.0 um,
+       decision port 1 63.9 to 77.0 um, recall 52.5 to 63.0 um, credit
+       return 46.1 to 51.6 um, request port 1 3.2 to 45.2 um, ``clk`` and
+       ``rst_n`` 2.2 to 2.3 um
+   * - south edge, pin centres from the south-west corner
+     - ``hclk`` and ``hresetn`` 2.2 to 3.4 um, AHB-Lite 9.8 to 127.0 um, test
+       133.4 to 200.9 um
+   * - input ports
+     - each port's first buffer within 10 um of its pin, so the models and
+       flat timing agree within 0.9 ps at every port
+   * - ``clk`` insertion and skew
+     - 291.1 ps and 37.1 ps at the slow corner, 175.9 ps and 24.9 ps at the
+       fast one
+   * - scan
+     - 26 chains, the longest 386 flops, listed in
+       ``views/snc_router_b10/snc_router_b10_scan_chains.csv``
+   * - bumps over the block
+     - 12 in 4 columns and 3 rows at 50 um pitch, centred on the die:
+       x = 26.52, 76.52, 126.52 and 176.52 um, y = 18.04, 68.04 and
+       118.04 um, VDD at the south-west
+   * - full-load power, static drop
+     - 54.34 mW with the SRAMs at the figures of the limits (estimate), 1.875%
+       against 2.4%
+
+The chip's bump design is asked to confirm the bump centres above, as for
+the block, since an array that is offset from them puts fewer bumps on the die.
+
 Hand-off
 --------
 
