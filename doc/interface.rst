@@ -386,20 +386,49 @@ write keeps ``LOST``, and a write that follows a double error sets it. An entry
 that is written invalid is all zeros apart from ``LOST``. A write whose entry
 would not change leaves the SRAM disabled.
 
+Forwarding: a request (on either port) or a walker read takes its entry from
+the latest earlier request or walker operation on its set instead of the SRAM
+word when that operation's read slot lies one or two cycles before its own.
+It then sees the entry as that operation left it. For a lookup that is the entry
+it saw, where a word with a double error reads as an invalid entry with
+``LOST`` set. A request's read slot is two cycles after it leaves the hash
+stage, and no two operations read one bank in the same cycle. By the distance
+``d`` between the two read slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - earlier operation on the set
+     - ``d`` = 1 or 2
+     - ``d`` = 3
+     - ``d`` = 4 or more
+   * - update or walker read
+     - forwarded
+     - never granted (the bank's write slot)
+     - SRAM word
+   * - request that does not update
+     - forwarded
+     - SRAM word
+     - SRAM word
+
+A diagnostic command waits for three cycles without a grant on its bank, so no
+operation forwards across it.
+
 Error counting: a single error increments ``SEC_COUNT`` and a double error
 ``DED_COUNT``, once for each request lookup or walker read that takes its entry
-from the SRAM word. A lookup forwards, and counts nothing, when a request or
-walker operation on its set had its read slot one or two cycles earlier.
-Diagnostic reads count nothing.
+from the SRAM word. A forwarded operation counts nothing. A walker read
+forwarded from a lookup of a word with a double error sees an invalid entry, so
+it leaves that word in place, and the next operation that takes the word from
+the SRAM counts it again. Diagnostic reads count nothing.
 
 Error log (from release 1.1): ``ERR_LOG`` tells software where an error was
 found. It holds the first double error counted since the ``clk`` domain's reset
 or the last clear, or, if there was none, the first single error, with its bank
 and set. It logs exactly the errors that ``SEC_COUNT`` and ``DED_COUNT`` count,
-also when a counter is saturated, so a forwarded lookup and a diagnostic read
-log nothing. The counters and the log are cleared by their own writes, so after
-a clear of one alone they need not agree. While ``VALID`` is 0 every field
-reads 0.
+also when a counter is saturated, so a forwarded lookup or walker read and a
+diagnostic read log nothing. The counters and the log are cleared by their own
+writes, so after a clear of one alone they need not agree. While ``VALID`` is 0
+every field reads 0.
 
 Errors are logged at the rising edge of ``clk`` at which they are added to the
 counters. For a request lookup that is the seventh edge after the request
@@ -465,8 +494,9 @@ one. It reads every set of every bank once. A valid entry matches when the mode
 trigger is in the match set, or when its ``FB`` is valid and names a cluster in
 the match set. A matching entry is pushed as a recall (cause 0 when the mode
 trigger is in the match set, else 1) and written invalid, keeping ``LOST``. A
-word with a double error is counted, pushes nothing and is written invalid with
-``LOST`` set. The order of a walk's recalls in the queue is free.
+word with a double error that the walker reads from the SRAM is counted, pushes
+nothing and is written invalid with ``LOST`` set. The order of a walk's recalls
+in the queue is free.
 
 *Walk rate.* The walker uses read slots that no port was granted, at most one
 every 16 cycles in each bank, and never holds a port, except that after 16
@@ -709,8 +739,9 @@ Requests that meet
    * - both ports, one bank, one cycle
      - one is held a cycle by the tie rule; its lookup sees the winner's update
    * - request and walker on one set
-     - ordered by their read slots; a request after the walker's read sees the
-       invalidated entry and the queued recall
+     - ordered by their read slots, the later one seeing the earlier one's
+       entry (forwarded as Shadow operation states); a request after the
+       walker's read sees the invalidated entry and the queued recall
    * - request for a line whose recall is queued
      - the recall's owners are in the snoop vector
    * - map write and requests to that region

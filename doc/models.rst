@@ -82,6 +82,9 @@ are rules of their own between edges.
 - Stages read, decode, merge and write, with the SRAM word carried from read to
   merge. The merge takes the entry from the write stage, else from the last
   written entry, else from the SRAM word, when that source is on the same set.
+  As in the RTL, every request and walker operation is such a source, also one
+  that writes nothing, with the entry as it left it. A lookup of a word with a
+  double error leaves an invalid entry with ``LOST`` set and the word in place.
 - Two ports with ingress registers and the tie rule: a port held in the previous
   cycle wins, and otherwise the port that lost the last tie. A port is held for
   its bank slot, for a missing decision credit (chosen freely each cycle), or
@@ -97,17 +100,21 @@ are rules of their own between edges.
 
 Every merge is compared with a reference copy of each set that is updated in
 grant order. This checks that every lookup sees the latest update of its set. A
-read in a slot that a write holds, a push with no queue entry, a credit that is
-not conserved, and a walker refused more than ``STARVE_LIMIT + BLOCKED_SLOTS``
-consecutive cycles are all errors. Deadlock is checked as in the message model.
+ghost count of the cycles since the last grant on each set is kept at the hash
+stage, and every merge must take a forwarded entry exactly when its own grant
+came one or two cycles after that one. This is the forwarding window of the
+Interface specification (Shadow operation), which decides what ``SEC_COUNT``
+and ``DED_COUNT`` count. A read in a slot that a write holds, a push with no
+queue entry, a credit that is not conserved, and a walker refused more than
+``STARVE_LIMIT + BLOCKED_SLOTS`` consecutive cycles are all errors. Deadlock is
+checked as in the message model.
 
 The entry holds valid, tag, fallback tag and ``LOST``. Owners and state are left
 out. The forwarding select depends on the set alone, so a missed update that
 only changes owners has a twin trace in which the same update changes the tag,
-and that trace is caught. The model forwards only from operations that write. A
-lookup or an unmatched walker read leaves the set as the SRAM returns it, so
-forwarding from it (as the Interface specification, Shadow operation, does) gives
-the same entry and differs only in ``SEC_COUNT`` and ``DED_COUNT``.
+and that trace is caught. An entry kept for forwarding that no operation in the
+decode or merge stage can still take is dropped at the end of each cycle, so
+that states do not differ in it. The counters themselves are not modelled.
 
 Sizes and runs
 --------------
@@ -150,6 +157,29 @@ running (load average about 21 on 15 cores), took 3 min 42 s in all:
 All five pass. ``message REQUEST_CREDITS=2 QUEUE_DEPTH=3 MODE_SWITCHES=0`` (a
 queue of three with fallback and the double error) also passes, with 33,699,884
 states in 175 s, but it is run by hand and not by ``make model``.
+
+The table above predates forwarding from every operation and the window check.
+With them, the two pipeline runs were repeated on three cores, and the message
+model, which did not change, was not run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time on three cores
+   * - ``pipeline``
+     - 17,669,128
+     - 147 s
+   * - ``pipeline SET_COUNT=2 ...`` as above
+     - 29,260,774
+     - 646 s
+
+Both pass. The second run is three times its former size, and on three cores it
+ran past the 300 s that ``model/check.sh`` allows, so it was run with
+``MODEL_TIME_LIMIT=2400``. It has not been timed on the whole machine, and until
+it has, ``make model`` may stop it there. With ``STARVE_LIMIT=2`` it still has
+25,923,558 states (874 s on two cores), so that is no useful cut.
 
 What the sizes leave out
 ------------------------
@@ -219,8 +249,14 @@ Checks of the settled rules:
   cluster, which the models do not resolve, so both are kept. Scenarios 5 and 7
   below test them on a line whose slices lie in one cluster.
 - Forwarding from the write stage and from the last written entry are both
-  needed (2,457 and 6,211 states without them). A read is never granted in a
-  reserved write slot. Granting every slot without the check fails at once.
+  needed (2,457 and 6,211 states without them, with forwarding from writes
+  only). A read is never granted in a reserved write slot. Granting every slot
+  without the check fails at once. With forwarding from every operation, the
+  window check fails first when either is turned off, within about 6,000 states
+  without the write stage and 13,000 without the last written entry (the count
+  varies between runs with the checker's threads). The window is therefore one
+  or two cycles. A read three cycles after an update or walker read is never
+  granted, and a read three cycles after a lookup takes the SRAM word.
 - Case 5: without the forced slot the walker is refused forever. With it, a
   forced read can still meet two slots already reserved by updates granted just
   before. A walker read is therefore granted within 18 consecutive refused

@@ -425,8 +425,10 @@ Triggers and walks.
 - The walk reads every set of every bank once. An entry matches when the mode
   trigger is in the match set, or when its fallback tag names a cluster in the
   match set. A match is pushed as a recall (cause 0 for a mode switch, else 1)
-  and written invalid, keeping ``LOST``. A word with a double error is
-  counted, pushes nothing and is written invalid with ``LOST`` set.
+  and written invalid, keeping ``LOST``. A word with a double error that the
+  walker reads from the SRAM is counted, pushes nothing and is written invalid
+  with ``LOST`` set. One that it takes by forwarding from a lookup is left in
+  place, since the lookup has already reported all four clusters.
 - A walker operation passes through the bank pipeline like an update. Its
   write slot is reserved at read + 3 when the read is granted, the merge stage
   decides the match, and the SRAM stays disabled when there is none. Requests

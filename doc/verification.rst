@@ -80,14 +80,57 @@ the alternatives and lets later observations decide:
 The fallback flag is taken at the third edge after the decision or credit, as
 the specification states, so diversion is checked exactly.
 
-Error counts are kept as a range where forwarding or a walk makes a count
-uncertain, and the registers are compared with that range. Register values,
-STATUS flags, occupancy and cluster sums are compared when the router is quiet.
+Register values, STATUS flags, occupancy and cluster sums are compared when the
+router is quiet. Error counts are described below.
 
 A run ends with ``BENCH PASS`` when no check failed. Otherwise the bench prints
 the first 25 errors, each with time, port and expected against seen, and ends
 with ``BENCH FAIL``. ``+error_limit=N`` prints more, and a watchdog stops a run
-after 200,000 cycles (``+watchdog=N``).
+after 300,000 cycles (``+watchdog=N``).
+
+Error counts
+~~~~~~~~~~~~
+
+The model counts an error for every lookup and walker read that takes its entry
+from the SRAM word, by the forwarding rule of the Interface specification
+(Shadow operation). Each state of a set carries the counts that its own history
+made, as a range, because a state may not know whether a read was forwarded. A
+count becomes certain once every state of the set agrees on it. ``SEC_COUNT``
+and ``DED_COUNT`` are compared with the certain counts as the lower bound, and
+with the certain counts plus, for each set, the most that one of its states may
+add as the upper bound. Both bounds saturate at 0xFFFF. Every run prints the
+bounds that it checked last.
+
+The counts are exact in these cases:
+
+- A lookup whose grant and that of the last request on its set are both known.
+  Grants one or two cycles apart always forward, and three or more never do.
+- A walker read of a set that no request touched from the walk's earliest start
+  to its end. It always counts.
+- A walker read that lies between two known lookups of its set at most three
+  cycles apart. It always forwards, and so does the second lookup. A state that
+  puts the read after the last request on the set is dropped when the read's
+  recall appeared less than six cycles after that request, since the plan
+  pushes the recall at the merge stage, or when the request came after the
+  walk had ended.
+
+They stay a range in these cases:
+
+- A grant that the ports do not pin (decision back-pressure, or a decision that
+  waited behind an older one) within three cycles of the last request on its
+  set. The two grants may then be two or three cycles apart.
+- A lookup that may come one or two cycles after a walker read of its set, or a
+  walker read that may come one or two cycles after a request, while the
+  walker's position is not yet bounded by a recall, a later decision or the
+  end of the walk. A walker read of a word with a double error that a lookup
+  left in place keeps the word when it forwards and writes it invalid when it
+  does not, and the model keeps both states.
+- A lookup held by a walker read's write slot, when the ports do not show which
+  forced read was of its set (the second walk of ``ecc`` in Forwarding and
+  error counts).
+
+At the end of every run the counters are exact. ``ecc`` also checks them after
+each of its directed steps, exactly wherever the cases above allow.
 
 Runs
 ----
@@ -180,7 +223,8 @@ Runs
        written, ``SEC_COUNT`` of 64 in each bank; one count
        for each lookup that reads the word and none for a forwarded one; all
        clusters on a double error; ``LOST`` after the next write, until a
-       diagnostic write; raw words read back
+       diagnostic write; raw words read back; the forwarding cases in the table
+       below
      - m10, second review case 6
    * - ``resets``
      - ``rst_n`` alone during traffic and during a transfer waiting for its
@@ -220,6 +264,55 @@ Runs
 
 R8 to R11 are layout findings and are covered by flow runs, not by the
 testbench.
+
+Forwarding and error counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarding rule of the Interface specification (Shadow operation) is
+checked in these places. ``d`` is the distance between the read slots of an
+operation and the last earlier one on its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - check
+   * - lookup after a lookup, ``d`` from 1 to 4, on each of the four port
+       pairs
+     - ``ecc``
+     - ``SEC_COUNT`` exactly 1 for ``d`` of 1 and 2, and 2 for 3 and 4, with
+       the decisions ``d`` cycles apart
+   * - lookup one cycle after an update, either port
+     - ``hazards``, ``models`` (scenarios 8 and 9), ``ecc``
+     - the update's entry in the snoop vector; no count for the forwarded
+       lookup
+   * - lookup held by an update's write slot (``d`` never 3)
+     - ``models`` (scenario 9)
+     - the lookup decided a cycle late, with the update's entry
+   * - walker read one cycle after a lookup, forced in a bank that a port
+       looks up in every cycle, on a single and on a double error
+     - ``ecc``
+     - both counters exact after the walk, so neither read nor any later
+       lookup of the streamed sets counted; the recall of the single error's
+       line; the double error's word left in place, and counted again by the
+       next lookup
+   * - walker read two cycles after a lookup of its set, forced between
+       lookups of two sets of one bank on the two ports
+     - ``ecc``
+     - the double error's word left in place; the distance, taken from the
+       port held for the read, is printed
+   * - walker reads of sets with errors that no request touches
+     - ``ecc``
+     - counted, exactly
+   * - counters at 0xFFFF (release 1.1)
+     - ``saturate``
+     - see Saturated counters below
+
+The reference model's tests (``make refmodel-test``) cover every ``d`` for
+lookups after lookups and for walker reads after lookups, the read slot that an
+update or walker read holds for its write, and a diagnostic command, after
+which nothing forwards.
 
 Walker pace
 ~~~~~~~~~~~
@@ -331,6 +424,42 @@ control mutants caught (the survivor is the SRAM enable one below). The scan
 shift and capture tests and the SRAM enable check passed on the ECO's final
 netlist.
 
+Status with the forwarding checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the forwarding checks of ``ecc``, the exact counts and the ``saturate``
+run of the error log's bench (all described in this document), the bench was
+run on unchanged RTL as follows. Coverage, mutants, the gate-level runs and the
+rest of the sign-off were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - how
+     - result
+   * - release 1.0, 8 banks
+     - sign-off bench check (``signoff/snc_router.toml``)
+     - 16 of 16 items in 60 s, the twelve runs in 11.2 s of simulation
+   * - release 1.1 (ECO's patch), 8 banks
+     - sign-off bench check (``signoff/snc_router_eco1.toml``)
+     - 16 of 16 items in 62 s, the twelve runs in 11.6 s of simulation
+   * - release 1.1, 8 banks
+     - ``make bench-saturate`` and ``make test-bench-saturate``
+     - pass in 5.4 s of simulation, and the wrapping counter refused
+   * - derivative ``snc_router_b10`` (ECO's and derivative's patches)
+     - sign-off bench check (``signoff/snc_router_b10.toml``)
+     - 16 of 16 items in 64 s, the twelve runs in 14.2 s of simulation
+   * - derivative ``snc_router_b10``
+     - ``saturate`` in Verilator on ``make b10-sources``, built as the
+       sign-off builds the bench
+     - pass
+
+In ``ecc`` the forced walker read of the second walk came two cycles after a
+lookup of its set at 8 and at 10 banks. ``ecc`` now takes about 164,000 cycles
+at 8 banks and 186,000 at 10, which is why the watchdog moved to 300,000
+cycles.
+
 Error log (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -395,21 +524,45 @@ word is now ``ERR_LOG``, so the unlisted-address check moved to 0x064.
 Each new check was seen to fail on a deliberately wrong bench or model (14
 variants). Weaknesses that remain:
 
-- A saturated counter that still logs is not in the bench. Reaching 65,535
-  errors takes about 33,000 cycles, which adds 45% to the twelve runs, and the
-  mutant and gate checks repeat them. It passed once when tried.
 - That a forwarded lookup logs nothing can only be seen through the counters,
   since the forwarded entry comes from an operation that already logged the
   same error.
 - The edge at which a clear takes effect is only bounded from the ports.
 - With singles only from the ports and the walker, the bench checks that the
   log holds one of them, as the specification allows.
-- The specification does not say whether a walker read that follows a request
-  on its set by one or two cycles forwards, and so counts and logs nothing. The
-  bench avoids that case.
-- The reference model forwards up to three cycles after an operation on the
-  set, where the specification says one or two. This predates the error log,
-  which follows the counters there, and is not settled.
+
+The first walk of ``ecc`` (see Forwarding and error counts) also runs on the
+patched bench with ``ERR_LOG`` cleared after the first lookups of the streamed
+sets. The log must then hold the double error that the walker read in a set
+that no request touched, since the walker's reads of the streamed sets forward
+and log nothing.
+
+Saturated counters
+~~~~~~~~~~~~~~~~~~
+
+``+test=saturate`` is a thirteenth run of the patched bench, kept out of
+``design.json`` so that the twelve runs, which the mutant and gate checks
+repeat, keep their length. Port 0 looks up four sets with single errors and port
+1 four sets with double errors, each set in a bank of its own and each lookup
+four cycles after the last one of its set, so that every lookup counts. The run
+checks both counters at 0xFFFE, at 0xFFFF and 300 errors past it, and the log
+holding the first double error. It then clears ``ERR_LOG`` alone: the log takes
+the next single error and then a double one, while both counters stay at
+0xFFFF. Cleared by their own writes, the counters count again from zero and the
+log keeps its double error. The run takes about 73,000 cycles and 131,000
+decisions.
+
+``make bench-saturate`` applies the ECO's patch (``make eco-sources``) and runs
+it in the simulator through ``tools/simulate.sh``, and fails unless the run's
+last line is ``BENCH PASS``. ``make test-bench-saturate`` runs it on a copy with
+``tests/cases/saturate_bad/counter_wraps.patch``, in which ``SEC_COUNT`` wraps
+instead of saturating, and requires it to fail with the lines in
+``expected.txt``. Both are part of ``make ci``. On the wrapping counter the run
+reports::
+
+   ERROR at 72662.870 ns (cycle 72663): register 0x030 300 errors past saturation reads 0x0000012b, expected 0x0000ffff
+   ERROR at 72697.870 ns (cycle 72698): SEC_COUNT reads 299, expected 65535
+   BENCH FAIL saturate: 3 errors
 
 Late decisions behind the other port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

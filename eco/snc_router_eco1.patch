@@ -175,9 +175,9 @@
    always_ff @(posedge clk) begin
 --- a/tb/snc_router_tb.sv
 +++ b/tb/snc_router_tb.sv
-@@ -809,8 +809,28 @@
-       reg_check_range(REG_SEC_COUNT, model.sec_min, model.sec_max, "SEC_COUNT");
-       reg_check_range(REG_DED_COUNT, model.ded_min, model.ded_max, "DED_COUNT");
+@@ -825,8 +825,28 @@
+       reg_check_range(REG_SEC_COUNT, sec_low, sec_high, "SEC_COUNT");
+       reg_check_range(REG_DED_COUNT, ded_low, ded_high, "DED_COUNT");
        reg_check_range(REG_MAP_ERRORS, model.map_errors_min, model.map_errors_max, "MAP_ERRORS");
 +      check_err_log();
      endtask
@@ -204,7 +204,7 @@
      task automatic check_occupancy();
        for (int c = 0; c < 4; c++)
          reg_check(REG_CLUSTER_SUM + 12'(4 * c), 32'(model.cluster_sum(c)), $sformatf(" (CLUSTER_SUM[%0d])", c));
-@@ -1164,6 +1184,9 @@
+@@ -1188,6 +1208,9 @@
        for (int c = 0; c < 4; c++)
          reg_check(REG_THRESHOLD + 12'(4 * c), 32'h7ff);
        reg_check(REG_DIAG_SEL, 32'h0);
@@ -214,7 +214,7 @@
        reg_write(REG_ID, 32'h0);
        reg_write(REG_STATUS, 32'hffff_ffff);
        reg_write(REG_OCCUPANCY, 32'hff);
-@@ -1177,7 +1200,7 @@
+@@ -1201,7 +1224,7 @@
        reg_write(REG_DIAG_SEL, 32'hffff_f3a5);
        reg_check(REG_DIAG_SEL, 32'h0000_03a5, " (reserved bits)");
        begin
@@ -223,8 +223,26 @@
          foreach (holes[i]) begin
            reg_read(holes[i], data, 1);
            reg_write(holes[i], 32'h1, 1);
-@@ -2077,6 +2100,340 @@
-       cycles(12);
+@@ -2195,6 +2218,7 @@
+       stream_on[0] = 1;
+       stream_on[1] = 1;
+       cycles(24);
++      clear_log();
+       reg_write(REG_CTRL, {30'b0, flat, 1'b1});
+ 
+       // The recall of the single error's line shows that the walker has read its set, so
+@@ -2213,6 +2237,9 @@
+       if (seen == null || seen.owners != 4'b0010 || seen.cause != 2'd0)
+         fail("the walk over a streamed set with a single error did not recall its line with owners 0010");
+       expect_exact_counts("walker reads forced one cycle after lookups");
++
++      // after the clear only the walker's read of the untouched set counts a double error
++      reg_check(REG_ERR_LOG, logged(idle_double, 1), " after a walk whose reads of the streamed sets forwarded");
+       expect_word(double_line, tracked(double_line, 4'b1000, 2'd1), "a walker read forwarded from a lookup of a double error",
+                   double_flip);
+       one_request(0, lookup_of(double_line));
+@@ -2291,6 +2318,420 @@
+       clear_set(busy_line);
      endtask
  
 +    // ERROR LOG
@@ -561,12 +579,92 @@
 +        end
 +    endtask
 +
++    // SATURATED COUNTERS
++    // Port 0 looks up four sets with single errors and port 1 four with double errors, one
++    // request a cycle each and every set in a bank of its own, so that each lookup comes four
++    // cycles after the last one of its set and is counted. Both counters saturate at 0xFFFF
++    // and stay there, and ERR_LOG, cleared by a write, still takes the next error.
++    function automatic logic [45:0] line_in_set(logic [45:0] line);
++      logic [45:0] other;
++      other = random_line();
++      other[7:0] = line[7:0];
++      return line_in_bank(other, bank_of(line, model.banks), model.banks);
++    endfunction
++
++    task automatic saturate_counters(input logic [45:0] singles[$], input logic [45:0] doubles[$], input int count);
++      int sent;
++      sent = 0;
++      while (sent < count) begin
++        if (script0.size() < 4 && script1.size() < 4) begin
++          offer(0, lookup_of(line_in_set(singles[sent % singles.size()])));
++          offer(1, lookup_of(line_in_set(doubles[sent % doubles.size()])));
++          sent++;
++        end else
++          cycles(1);
++      end
++      wait_quiet();
++      cycles(12);
++    endtask
++
++    task automatic test_saturate();
++      logic [45:0] singles[$];
++      logic [45:0] doubles[$];
++      logic [45:0] late_single;
++      logic [45:0] late_double;
++      logic [31:0] first_double;
++      start_router(0, MAP_FLAT);
++      dec_ready_share[0] = 1000;
++      dec_ready_share[1] = 1000;
++      for (int k = 0; k < 4; k++) begin
++        singles.push_back(line_at((2 * k) % model.banks, 10 + k));
++        doubles.push_back(line_at((2 * k + 1) % model.banks, 20 + k));
++        inject_error(singles[k], 0);
++        inject_error(doubles[k], 1);
++      end
++      late_single = line_at(model.banks - 1, 200);
++      late_double = line_at(model.banks - 2, 201);
++      inject_error(late_single, 0);
++      inject_error(late_double, 1);
++      first_double = logged(doubles[0], 1);
++
++      // one short of saturation, then past it
++      saturate_counters(singles, doubles, 65534);
++      reg_check(REG_SEC_COUNT, 32'hfffe, " one count short of saturation");
++      reg_check(REG_DED_COUNT, 32'hfffe, " one count short of saturation");
++      check_counters();
++      saturate_counters(singles, doubles, 1);
++      reg_check(REG_SEC_COUNT, 32'hffff, " at saturation");
++      reg_check(REG_DED_COUNT, 32'hffff, " at saturation");
++      saturate_counters(singles, doubles, 300);
++      reg_check(REG_SEC_COUNT, 32'hffff, " 300 errors past saturation");
++      reg_check(REG_DED_COUNT, 32'hffff, " 300 errors past saturation");
++      check_counters();
++      expect_log(first_double, " after both counters saturated");
++
++      // a clear of the log alone: both counters stay saturated, and the next error is logged
++      clear_log();
++      log_after(0, late_single, logged(late_single, 0), " (first error after a clear with both counters saturated)");
++      reg_check(REG_SEC_COUNT, 32'hffff, " after a single error at saturation");
++      log_after(1, late_double, logged(late_double, 1), " (a double error after it, both counters saturated)");
++      reg_check(REG_DED_COUNT, 32'hffff, " after a double error at saturation");
++
++      // a clear of a saturated counter restarts it, and the log keeps its double error
++      reg_write(REG_SEC_COUNT, 32'h0);
++      reg_write(REG_DED_COUNT, 32'h0);
++      one_request(0, lookup_of(line_in_set(late_single)));
++      one_request(1, lookup_of(line_in_set(singles[1])));
++      reg_check(REG_SEC_COUNT, 32'h2, " after a clear and two single errors");
++      reg_check(REG_DED_COUNT, 32'h0, " after a clear");
++      expect_log(logged(late_double, 1), " after the counters were cleared");
++      finish_run();
++    endtask
++
      task automatic test_ecc();
        int saturation_steps [6] = '{2, -1, 2, -1, 2, 2};   // +2 pairs and single credits from 252
        logic [45:0] a;
-@@ -2258,6 +2615,10 @@
-       end
-       reg_write(REG_SEC_COUNT, 32'h0);
+@@ -2481,6 +2922,10 @@
+       walk_after_lookups(bank, 1);
+       forced_walk_after_lookups((bank + 2) % model.banks, 0);
  
 +      error_log_walks();
 +      error_log_order();
@@ -575,7 +673,7 @@
        // traffic over the injected sets and elsewhere, then the counters once more
        gen_kind = GEN_UNIFORM;
        gen_alloc = 300;
-@@ -2284,7 +2645,13 @@
+@@ -2507,7 +2952,13 @@
        bit error;
        longint lo;
        longint hi;
@@ -589,7 +687,7 @@
        credit_mask = '1;
        credit_share = 150;
        gen_kind = GEN_UNIFORM;
-@@ -2314,6 +2681,7 @@
+@@ -2537,6 +2988,7 @@
          end
        join
        reg_read(REG_CTRL, data, 1);
@@ -597,7 +695,7 @@
        cycles(10);
        release_clk_reset();
  
-@@ -2329,6 +2697,7 @@
+@@ -2552,6 +3004,7 @@
        reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff);
        reg_check(REG_THRESHOLD + 12'd4, 32'h7ff);
        reg_check(REG_DIAG_SEL, 32'h0);
@@ -605,7 +703,7 @@
        check_counters();
        check_occupancy();
        for (int k = 0; k < 8; k++)
-@@ -2336,6 +2705,11 @@
+@@ -2559,6 +3012,11 @@
        wait_init();
        cycles(50);
        reg_write(REG_THRESHOLD, 32'h7ff);
@@ -617,7 +715,7 @@
        reg_write(REG_CTRL, 32'h1);
        cycles(500);
  
-@@ -2348,6 +2722,7 @@
+@@ -2571,6 +3029,7 @@
        ahb_access(0, REG_CTRL, 32'h0, 3'd2, data, error, lo, hi, AHB_RELEASE);
        if (error || data !== 32'h1)
          fail($sformatf("read in the first cycle after hresetn: %s 0x%h", error ? "ERROR" : "OKAY", data));
@@ -625,7 +723,7 @@
        reg_read(REG_THRESHOLD + 12'd8, data);
        if (data !== 32'h7ff && data !== 32'h7fe)
          fail($sformatf("THRESHOLD[2] reads 0x%h after a write cut by hresetn", data));
-@@ -2370,6 +2745,7 @@
+@@ -2593,6 +3052,7 @@
        reg_check(REG_DIAG_FLIP0, 32'ha5a5_0f0f, " written after hresetn");
        reg_check(REG_DIAG_WDATA0, 32'h600d_cafe, " across hresetn");
        reg_check(REG_CTRL, 32'h1, " after hresetn");
@@ -633,7 +731,7 @@
        reg_write(REG_DIAG_FLIP1, 32'h5a5a_f0f0);
        reg_check(REG_DIAG_FLIP1, 32'h5a5a_f0f0, " written after hresetn");
        reg_write(REG_DIAG_WDATA0, 32'h0);
-@@ -2377,14 +2753,41 @@
+@@ -2600,14 +3060,41 @@
        reg_write(REG_DIAG_FLIP0, 32'h0);
        reg_write(REG_DIAG_FLIP1, 32'h0);
  
@@ -677,6 +775,14 @@
        cycles(20);
        reg_check(REG_CTRL, 32'h0, " after rst_n in idle");
        reg_check(REG_CLUSTER_SLICES, 32'hffff_ffff, " after rst_n in idle");
+@@ -2716,6 +3203,7 @@
+       "ecc":          tests.test_ecc();
+       "resets":       tests.test_resets();
+       "models":       tests.test_models();
++      "saturate":     tests.test_saturate();
+       default: begin
+         $display("BENCH FAIL unknown test %s", test);
+         $finish;
 --- a/tb/snc_tb_pkg.sv
 +++ b/tb/snc_tb_pkg.sv
 @@ -15,6 +15,7 @@
@@ -687,7 +793,7 @@
    localparam logic [11:0] REG_DIAG_SEL       = 12'h040;
    localparam logic [11:0] REG_DIAG_CMD       = 12'h044;
    localparam logic [11:0] REG_DIAG_WDATA0    = 12'h048;
-@@ -317,6 +318,35 @@
+@@ -363,6 +364,35 @@
      longint      hi;
    endclass
  
@@ -723,7 +829,7 @@
    typedef struct {
      bit         mode;
      logic [3:0] clusters;
-@@ -367,6 +397,11 @@
+@@ -413,6 +443,11 @@
      // counters
      int sec_min, sec_max, ded_min, ded_max, map_errors_min, map_errors_max;
  
@@ -735,7 +841,7 @@
      // requests and decisions
      Request  pending0[$];
      Request  pending1[$];
-@@ -449,6 +484,9 @@
+@@ -495,6 +530,9 @@
        sec_min = 0; sec_max = 0;
        ded_min = 0; ded_max = 0;
        map_errors_min = 0; map_errors_max = 0;
@@ -745,24 +851,24 @@
        pending0.delete();
        pending1.delete();
        decided0.delete();
-@@ -826,6 +864,8 @@
+@@ -877,6 +915,8 @@
+         data = decode(h.word, error);
          e = entry_t'(data);
-         if (error == 1)
-           sec_max++;
-+        if (error != 0)
+         h.count(error, forward);
++        if (error != 0 && forward != FWD_YES)
 +          log_error(set_number, error == 2, w.t_earliest, w.end_by >= 0 ? w.end_by + 8 : NEVER, 0, h.walks_done);
          if (error == 2) begin
            entry_t cleared;
-           ded_max++;
-@@ -922,6 +962,7 @@
-         REG_SEC_COUNT: begin sec_min = 0; sec_max = 0; end
-         REG_DED_COUNT: begin ded_min = 0; ded_max = 0; end
+           cleared = '0;
+@@ -1089,6 +1129,7 @@
+         REG_SEC_COUNT: begin sec_min = 0; sec_max = 0; clear_counts(1); end
+         REG_DED_COUNT: begin ded_min = 0; ded_max = 0; clear_counts(2); end
          REG_MAP_ERRORS: begin map_errors_min = 0; map_errors_max = 0; end
 +        REG_ERR_LOG: log_cleared(lo, hi);
          REG_DIAG_SEL: diag_sel = data[11:0];
          REG_DIAG_WDATA0: diag_wdata[31:0] = data;
          REG_DIAG_WDATA1: diag_wdata[63:32] = {7'b0, data[24:0]};
-@@ -974,6 +1015,128 @@
+@@ -1141,6 +1182,128 @@
        return value;
      endfunction
  
@@ -891,18 +997,48 @@
      // REQUEST PROCESSING
      function longint head_key(int port, output bit decided);
        Request r;
-@@ -1276,6 +1439,10 @@
-         ded_max++;
-         if (all_error2 && forwarded == 0) ded_min++;
-       end
-+      if (any_error1 && forwarded < 2)
-+        log_error(id, 0, r.h_lo + 8, r.h_hi + 8, all_error1 && forwarded == 0, -1);
-+      if (any_error2 && forwarded < 2)
-+        log_error(id, 1, r.h_lo + 8, r.h_hi + 8, all_error2 && forwarded == 0, -1);
-       s.last_op = r.t_hash;
-       s.last_op_exact = r.exact;
+@@ -1229,6 +1392,8 @@
+       logic [3:0]  late_may;
+       int          base_forward;
+       bit          close;
++      bit          may_log [3];       // by error kind: 1 single, 2 double
++      bit          certain_log [3];
+       bit          any_snoop;
  
-@@ -1490,6 +1657,7 @@
+       decisions_checked++;
+@@ -1339,6 +1504,8 @@
+       if (s.unjudged)
+         any_snoop = 1;
+       late_may = late_owners_may(r, line, id);
++      may_log = '{0, 0, 0};
++      certain_log = '{0, 1, 1};
+       foreach (s.hyps[i]) begin
+         int last_walk;
+         last_walk = s.hyps[i].walks_done;
+@@ -1407,6 +1574,12 @@
+                 after[a].count(error, forward);
+                 next.push_back(after[a]);
+                 option_used[j] = 1;
++                for (int kind = 1; kind <= 2; kind++) begin
++                  if (error == kind && forward != FWD_YES)
++                    may_log[kind] = 1;
++                  if (error != kind || forward != FWD_NO)
++                    certain_log[kind] = 0;
++                end
+               end
+             end
+           end
+@@ -1452,6 +1625,9 @@
+       end
+ 
+       settle_counts(s);
++      for (int kind = 1; kind <= 2; kind++)
++        if (may_log[kind])
++          log_error(id, kind == 2, r.h_lo + 8, r.h_hi + 8, certain_log[kind], -1);
+       s.last_op = r.t_hash;
+       s.last_op_lo = r.h_lo;
+       s.last_op_exact = r.exact;
+@@ -1680,6 +1856,7 @@
            s.hyps = kept;
            dedupe(s);
          end

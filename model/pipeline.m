@@ -45,6 +45,7 @@ type
     tag: tag_t;
     tagged: boolean;
     walk: walk_t;                 -- what a walker read matches
+    follows: 1..3;                -- cycles since the last grant on its set, 3 for three or more
   end;
 
   staged_t: record
@@ -53,6 +54,7 @@ type
   end;
 
   written_t: record
+    forwards: boolean;            -- a request or walker operation, which later reads may forward from
     reserved: boolean;            -- write slot held, SRAM enabled only when writes is set
     writes: boolean;
     set: set_t;
@@ -73,6 +75,7 @@ var
 
   sram: array [set_t] of word_t;
   reference: array [set_t] of entry_t;  -- each set after every merged operation, in grant order
+  grant_age: array [set_t] of 0..3;     -- cycles since the last grant on each set, 3 for three or more
 
   walking: boolean;
   walk_kind: walk_t;
@@ -97,6 +100,7 @@ end;
 procedure clear_written(var written: written_t);
 begin
   undefine written;
+  written.forwards := false;
   written.reserved := false;
   written.writes := false;
 end;
@@ -171,6 +175,7 @@ begin
     sram[s].corrupt := false;
     sram[s].entry := invalid_entry(false);
     reference[s] := invalid_entry(false);
+    grant_age[s] := 3;
   end;
   walking := false;
   undefine walk_kind;
@@ -200,6 +205,7 @@ var
   op: op_t;
   base: entry_t;
   unreadable: boolean;
+  forwarded: boolean;
   merged: entry_t;
   next_write: written_t;
   next_last: written_t;
@@ -240,18 +246,25 @@ begin
   clear_written(next_write);
   if op.kind != BUBBLE then
     unreadable := false;
-    -- Only operations that write are forwarded. A lookup or an unmatched walker read leaves
-    -- the set as the SRAM returns it, so forwarding it changes nothing but the error count.
-    if FORWARD_WRITE & write_stage.writes & write_stage.set = op.set then
+    forwarded := true;
+    -- Every request and walker operation is a source, also one that does not write. A lookup of
+    -- a word that cannot be decoded leaves the set invalid with LOST set and the word in place.
+    if FORWARD_WRITE & write_stage.forwards & write_stage.set = op.set then
       base := write_stage.entry;
-    elsif FORWARD_LAST & last_written.writes & last_written.set = op.set then
+    elsif FORWARD_LAST & last_written.forwards & last_written.set = op.set then
       base := last_written.entry;
     elsif merge_stage.word.corrupt then
+      forwarded := false;
       unreadable := true;
       base := invalid_entry(true);
     else
+      forwarded := false;
       base := merge_stage.word.entry;
     end;
+
+    -- The operation forwards exactly when the last grant on its set was one or two cycles
+    -- before its own, and then counts no error.
+    assert forwarded = (op.follows < 3) "forwarding outside the window of one or two cycles";
 
     -- A word that cannot be decoded loses its line here, so the reference loses it too.
     if unreadable then
@@ -292,8 +305,9 @@ begin
       end;
     end;
     reference[op.set] := merged;
-    if next_write.reserved then next_write.set := op.set; end;
-    if next_write.writes then next_write.entry := merged; end;
+    next_write.forwards := true;
+    next_write.set := op.set;
+    next_write.entry := merged;
   end;
 
   -- HASH STAGE
@@ -351,6 +365,15 @@ begin
     refused := 0;
   end;
 
+  -- GRANT AGES
+  for s: set_t do
+    if grant_age[s] < 3 then grant_age[s] := grant_age[s] + 1; end;
+  end;
+  if map_stage.kind != BUBBLE then
+    map_stage.follows := grant_age[map_stage.set];
+    grant_age[map_stage.set] := 0;
+  end;
+
   if DIRECT_OFFER then clear_op(ingress[0]); end;
   for p: port_t do
     held[p] := ingress[p].kind != BUBBLE;
@@ -366,6 +389,20 @@ begin
     sram[write_stage.set].entry := write_stage.entry;
   end;
   write_stage := next_write;
+
+  -- An entry kept for forwarding that no operation in decode or merge can take any more is
+  -- dropped, so that states do not differ in it.
+  if last_written.forwards
+     & (merge_stage.op.kind = BUBBLE | merge_stage.op.set != last_written.set) then
+    clear_written(last_written);
+  end;
+  if write_stage.forwards & !write_stage.writes
+     & (merge_stage.op.kind = BUBBLE | merge_stage.op.set != write_stage.set)
+     & (decode_stage.op.kind = BUBBLE | decode_stage.op.set != write_stage.set) then
+    write_stage.forwards := false;
+    undefine write_stage.entry;
+    if !write_stage.reserved then undefine write_stage.set; end;
+  end;
 end;
 end;
 

@@ -14,9 +14,14 @@ RECALL_DEPTH = 16
 DWELL_CYCLES = 4096
 INIT_CYCLES = 260
 
-# A lookup granted up to this many cycles after an update of its set takes
-# the entry from the bank's forwarding path instead of the SRAM word.
-FORWARD_CYCLES = 3
+# A request lookup or walker read whose read slot lies up to this many cycles
+# after that of a request or walker operation on its set takes that
+# operation's entry from the bank's forwarding path instead of the SRAM word.
+FORWARD_CYCLES = 2
+
+# An update or walker read writes three cycles after its read slot, so no read
+# of its bank is granted in that cycle.
+WRITE_SLOT_CYCLES = 3
 
 STATE_INVALID = 0
 STATE_SHARED = 1
@@ -209,6 +214,8 @@ class SncModel:
 
         self.words = [[0] * SETS for _ in range(self.banks)]
         self.forward_cycle = [[None] * SETS for _ in range(self.banks)]
+        self.forward_entry = [[None] * SETS for _ in range(self.banks)]
+        self.write_slot = [None] * self.banks
         self.init_done = False
         self.init_remaining = INIT_CYCLES
 
@@ -327,12 +334,11 @@ class SncModel:
 
     def _read_set(self, bank, set_index, count=True):
         """Entry seen by an operation, with its error flags and forwarding."""
-        data, status = hsiao.decode(self.words[bank][set_index])
         source = self.forward_cycle[bank][set_index]
-        forwarded = source is not None and self.cycle - source <= FORWARD_CYCLES
-        if forwarded:
-            return Entry.unpack(data), False, False, True
+        if source is not None and self.cycle - source <= FORWARD_CYCLES:
+            return self.forward_entry[bank][set_index], False, False, True
 
+        data, status = hsiao.decode(self.words[bank][set_index])
         corrected = status == hsiao.CORRECTED
         uncorrectable = status == hsiao.UNCORRECTABLE
         if count and corrected:
@@ -386,6 +392,13 @@ class SncModel:
     def _write_set(self, bank, set_index, entry):
         self.words[bank][set_index] = hsiao.encode(entry.pack())
 
+    def _leave_set(self, bank, set_index, entry, writes):
+        """Make an operation's entry the forwarding source of its set."""
+        self.forward_cycle[bank][set_index] = self.cycle
+        self.forward_entry[bank][set_index] = entry
+        if writes:
+            self.write_slot[bank] = self.cycle + WRITE_SLOT_CYCLES
+
     def entry(self, bank, set_index):
         """Decoded entry of a set, without counting or side effects."""
         data, _ = hsiao.decode(self.words[bank][set_index])
@@ -412,6 +425,9 @@ class SncModel:
         line = hashes.line_of(addr)
         requester = core >> 3
         global_slice = hashes.global_slice(line)
+        bank = hashes.bank_of(line, self.banks)
+        if self.write_slot[bank] == self.cycle:
+            raise PortHeld(f"read slot of bank {bank} reserved for a write")
 
         # map lookup
         map_word = self.maps[port][hashes.map_index(addr, self.granule)]
@@ -442,7 +458,6 @@ class SncModel:
         request_fb = (0x4 | home) if diverted else 0
 
         # shadow lookup
-        bank = hashes.bank_of(line, self.banks)
         set_index = hashes.set_of(line)
         tag = hashes.tag_of(line)
         entry, corrected, uncorrectable, forwarded = self._read_set(bank, set_index)
@@ -459,17 +474,21 @@ class SncModel:
                 snoop |= recall.owners
 
         # shadow update
+        # A lookup leaves the entry as it saw it, and a word with a double error
+        # as an invalid entry with LOST set.
         displaced = None
         written = False
+        left = Entry(lost=1) if uncorrectable else entry
         if update:
             new_entry, displaced = self._merge(entry, hit, uncorrectable, tag, requester,
                                                unique, request_fb, diverted, set_index)
             if uncorrectable or new_entry.pack() != entry.pack():
                 self._write_set(bank, set_index, new_entry)
                 written = True
-            self.forward_cycle[bank][set_index] = self.cycle
+            left = new_entry
             if displaced is not None:
                 self.recall_queue.append(displaced)
+        self._leave_set(bank, set_index, left, update)
 
         decision = Decision(
             port=port, addr=addr, core=core, opcode=opcode,
@@ -557,17 +576,22 @@ class SncModel:
 
         # The edge at which a walker read is counted is not visible at the
         # ports, so its error is logged in call order, which is one of the
-        # outcomes that the log rule leaves open.
+        # outcomes that the log rule leaves open. A read forwarded from a lookup
+        # of a word with a double error sees an invalid entry, so that word
+        # stays in place.
         entry, _, uncorrectable, _ = self._read_set(bank, set_index)
         recall = None
+        left = entry
         if uncorrectable:
-            self._write_set(bank, set_index, Entry(lost=1))
+            left = Entry(lost=1)
+            self._write_set(bank, set_index, left)
         elif walk.matches(entry):
             recall = Recall(hashes.line_from(entry.tag, set_index), entry.owners, walk.cause)
             self.recall_queue.append(recall)
             walk.recalls.append(recall)
-            self._write_set(bank, set_index, Entry(lost=entry.lost))
-        self.forward_cycle[bank][set_index] = self.cycle
+            left = Entry(lost=entry.lost)
+            self._write_set(bank, set_index, left)
+        self._leave_set(bank, set_index, left, True)
 
         if not walk.remaining:
             self.walk = None
@@ -710,19 +734,21 @@ class SncModel:
     def _diag_command(self, command):
         bank = self.diag_sel >> 8 & 0xF
         set_index = self.diag_sel & 0xFF
-        if bank >= self.banks:
+        if bank >= self.banks or command not in (reg.DIAG_READ, reg.DIAG_WRITE):
             return
+
+        # The command waits until its bank has had no grant for three cycles,
+        # so no later operation forwards from one before it, and an injected
+        # error is seen by the next lookup.
+        self.forward_cycle[bank] = [None] * SETS
+        self.write_slot[bank] = None
         if command == reg.DIAG_READ:
             word = self.words[bank][set_index]
             self.diag_rdata = [word & 0xFFFFFFFF, word >> 32]
-        elif command == reg.DIAG_WRITE:
+        else:
             data = self.diag_wdata[1] << 32 | self.diag_wdata[0]
             flip = self.diag_flip[1] << 32 | self.diag_flip[0]
             self.words[bank][set_index] = hsiao.encode(data) ^ flip
-
-            # Lookups after a diagnostic write decode the word as stored, so
-            # an injected error is seen by the next lookup.
-            self.forward_cycle[bank][set_index] = None
 
     def diag_write(self, bank, set_index, data, flip=0):
         """Program the window and write one word. Returns the last AHB response."""

@@ -147,6 +147,9 @@ module snc_router_tb;
   int          gen_pool_share;          // permille of requests taken from the pool
   int          gen_core_cluster;        // -1 for any core
   bit          gen_split_banks;         // port 0 on even banks, port 1 on odd ones
+  bit          stream_on [2];           // lookups in the set of stream_line, stream_gap idle cycles apart
+  logic [45:0] stream_line [2];
+  int          stream_gap;
   bit          have_next [2];
   stimulus_t   next_stimulus [2];
   int          idle_left [2];
@@ -275,6 +278,14 @@ module snc_router_tb;
     end
     if (port == 1 && script1.size() > 0) begin
       s = script1.pop_front();
+      return 1;
+    end
+    if (stream_on[port]) begin
+      logic [45:0] line;
+      line = random_line();
+      line[7:0] = stream_line[port][7:0];
+      s = lookup_of(line_in_bank(line, bank_of(stream_line[port], model.banks), model.banks));
+      s.gap = stream_gap;
       return 1;
     end
     if (gen_rate[port] > 0) begin
@@ -806,8 +817,13 @@ module snc_router_tb;
     endtask
 
     task automatic check_counters();
-      reg_check_range(REG_SEC_COUNT, model.sec_min, model.sec_max, "SEC_COUNT");
-      reg_check_range(REG_DED_COUNT, model.ded_min, model.ded_max, "DED_COUNT");
+      int sec_low;
+      int sec_high;
+      int ded_low;
+      int ded_high;
+      model.counter_bounds(sec_low, sec_high, ded_low, ded_high);
+      reg_check_range(REG_SEC_COUNT, sec_low, sec_high, "SEC_COUNT");
+      reg_check_range(REG_DED_COUNT, ded_low, ded_high, "DED_COUNT");
       reg_check_range(REG_MAP_ERRORS, model.map_errors_min, model.map_errors_max, "MAP_ERRORS");
     endtask
 
@@ -950,6 +966,14 @@ module snc_router_tb;
         wait_walks(20000, took);
       settle();
       check_counters();
+      begin
+        int sec_low;
+        int sec_high;
+        int ded_low;
+        int ded_high;
+        model.counter_bounds(sec_low, sec_high, ded_low, ded_high);
+        $display("SEC_COUNT expected %0d to %0d, DED_COUNT %0d to %0d", sec_low, sec_high, ded_low, ded_high);
+      end
       if (model.walks_open())
         fail("a walk the model expects never ran");
       $display("decisions checked %0d, recalls %0d (walk %0d, displacement %0d), AHB transfers %0d",
@@ -2087,6 +2111,186 @@ module snc_router_tb;
       cycles(12);
     endtask
 
+    // LOOKUPS BY READ DISTANCE
+    // Two lookups of one word with a single error, on every pair of ports, with their grants
+    // one to four cycles apart. Both ports are idle before, so the grants are those of the
+    // acceptances. The second one forwards, and counts nothing, at one and two cycles.
+    task automatic lookups_by_distance(input logic [45:0] line);
+      for (int distance = 1; distance <= 4; distance++)
+        for (int pair = 0; pair < 4; pair++) begin
+          stimulus_t first;
+          stimulus_t second;
+          int first_port;
+          int second_port;
+          int mark;
+          Decision seen[$];
+          first_port = pair % 2;
+          second_port = pair / 2;
+          first = lookup_of(line);
+          second = lookup_of(line);
+
+          // A port fetches its next request as it hands one over, the other port at once.
+          second.gap = (first_port == second_port) ? distance - 1 : distance;
+          reg_write(REG_SEC_COUNT, 32'h0);
+          mark = decision_log.size();
+          offer(first_port, first);
+          offer(second_port, second);
+          wait_quiet();
+          cycles(12);
+          for (int i = mark; i < decision_log.size(); i++)
+            if (decision_log[i].addr[51:6] == line)
+              seen.push_back(decision_log[i]);
+          if (seen.size() != 2 || seen[0].port != first_port || seen[1].t_first - seen[0].t_first != distance)
+            fail($sformatf("lookups on ports %0d and %0d were not decided %0d cycles apart", first_port, second_port, distance));
+          reg_check(REG_SEC_COUNT, distance <= 2 ? 32'h1 : 32'h2,
+                    $sformatf(" after lookups on ports %0d and %0d, %0d cycles apart", first_port, second_port, distance));
+          expect_exact_counts($sformatf("lookups %0d cycles apart", distance));
+        end
+    endtask
+
+    // WALKER READS AFTER LOOKUPS
+    task automatic expect_exact_counts(input string what);
+      int sec_low;
+      int sec_high;
+      int ded_low;
+      int ded_high;
+      model.counter_bounds(sec_low, sec_high, ded_low, ded_high);
+      if (sec_low != sec_high || ded_low != ded_high)
+        fail($sformatf("%s: SEC_COUNT expected %0d to %0d and DED_COUNT %0d to %0d, not one value",
+                       what, sec_low, sec_high, ded_low, ded_high));
+      check_counters();
+    endtask
+
+    // A mode walk while port 0 looks up a set with a single error in every cycle and port 1 a
+    // set with a double error, each set 0 of its bank. With no free slot in either bank the
+    // walker forces its reads, each one cycle after a lookup of the set, so both reads of
+    // the two sets forward and count nothing, and every lookup after the first forwards too.
+    // The read of the double error takes the invalid entry that the lookup saw, so the word
+    // stays in place. Two sets with errors that no request touches are counted by the walker
+    // as usual.
+    task automatic walk_after_lookups(input int bank, input bit flat);
+      logic [45:0] single_line;
+      logic [45:0] double_line;
+      logic [45:0] idle_single;
+      logic [45:0] idle_double;
+      logic [63:0] double_flip;
+      int rmark;
+      longint took;
+      SeenRecall seen;
+      single_line = line_at(bank, 0);
+      double_line = line_at((bank + 1) % model.banks, 0);
+      idle_single = line_at(bank, 5);
+      idle_double = line_at((bank + 1) % model.banks, 6);
+      double_flip = 64'h3 << $urandom_range(62);
+      diag_write(single_line, tracked(single_line, 4'b0010, 2'd1), 64'h1 << $urandom_range(63));
+      diag_write(double_line, tracked(double_line, 4'b1000, 2'd1), double_flip);
+      diag_write(idle_single, '0, 64'h1 << $urandom_range(63));
+      diag_write(idle_double, '0, 64'h3 << $urandom_range(62));
+      reg_write(REG_SEC_COUNT, 32'h0);
+      reg_write(REG_DED_COUNT, 32'h0);
+      rmark = recall_log.size();
+      stream_line[0] = single_line;
+      stream_line[1] = double_line;
+      stream_gap = 0;
+      stream_on[0] = 1;
+      stream_on[1] = 1;
+      cycles(24);
+      reg_write(REG_CTRL, {30'b0, flat, 1'b1});
+
+      // The recall of the single error's line shows that the walker has read its set, so
+      // port 0 stops soon after it. The word with the double error gives no recall, so port 1
+      // goes on until the walk has ended.
+      seen = null;
+      for (int waited = 0; waited < 256 * (34 + model.banks) && seen == null; waited++) begin
+        cycles(1);
+        seen = recall_of(single_line, rmark);
+      end
+      cycles(16);
+      stream_on[0] = 0;
+      wait_walks(256 * (34 + model.banks) + 500, took);
+      stream_on[1] = 0;
+      settle();
+      if (seen == null || seen.owners != 4'b0010 || seen.cause != 2'd0)
+        fail("the walk over a streamed set with a single error did not recall its line with owners 0010");
+      expect_exact_counts("walker reads forced one cycle after lookups");
+      expect_word(double_line, tracked(double_line, 4'b1000, 2'd1), "a walker read forwarded from a lookup of a double error",
+                  double_flip);
+      one_request(0, lookup_of(double_line));
+      expect_exact_counts("a lookup of the double error that the walk left in place");
+      clear_set(double_line);
+    endtask
+
+    // A mode walk while port 1 looks up a set with a double error every other cycle and port
+    // 0 another set of the same bank in the cycles between, so the bank has no free slot.
+    // The walker forces each read, one cycle after a lookup of either set and so one or two
+    // cycles after a lookup of the set with the error, and the port that wanted the slot
+    // shows it by a decision one cycle late. The read forwards the invalid entry that the
+    // lookup saw, so the word stays in place. Which forced read was of this set, and so
+    // whether the lookup held by its write slot reads the word again, is not visible, and
+    // the model keeps DED_COUNT as a range of one.
+    task automatic forced_walk_after_lookups(input int bank, input bit flat);
+      logic [45:0] busy_line;
+      logic [45:0] other_line;
+      logic [63:0] double_flip;
+      longint last_first [2];
+      longint took;
+      longint mode_written_at;
+      int mark;
+      int held;
+      longint held_grant;
+      busy_line = line_at(bank, 0);
+      other_line = line_at(bank, 9);
+      double_flip = 64'h3 << $urandom_range(62);
+      diag_write(busy_line, tracked(busy_line, 4'b0100, 2'd1), double_flip);
+      reg_write(REG_SEC_COUNT, 32'h0);
+      reg_write(REG_DED_COUNT, 32'h0);
+
+      // port 1 starts one cycle after port 0
+      stream_line[0] = other_line;
+      stream_line[1] = busy_line;
+      stream_gap = 1;
+      begin
+        stimulus_t first;
+        first = lookup_of(busy_line);
+        first.gap = 2;
+        offer(1, first);
+      end
+      stream_on[0] = 1;
+      stream_on[1] = 1;
+      cycles(24);
+      mark = decision_log.size();
+      mode_written_at = cycle;
+      reg_write(REG_CTRL, {30'b0, flat, 1'b1});
+      wait_walks(256 * (34 + model.banks) + 500, took);
+      stream_on[0] = 0;
+      stream_on[1] = 0;
+      settle();
+
+      // the first late decision after the mode write marks the first forced read
+      held = -1;
+      held_grant = -1;
+      last_first[0] = -1;
+      last_first[1] = -1;
+      for (int i = mark; i < decision_log.size() && held < 0; i++) begin
+        int p;
+        p = decision_log[i].port;
+        if (last_first[p] >= 0 && decision_log[i].t_first - last_first[p] == 3) begin
+          held = p;
+          held_grant = decision_log[i].t_first - 8;
+        end
+        last_first[p] = decision_log[i].t_first;
+      end
+      if (held < 0)
+        fail("no port was held for the walker on the busy bank");
+      else
+        $display("first forced walker read in bank %0d %0d cycles after the mode write, %0d cycles after a lookup of the set with the error",
+                 bank, held_grant - 1 - mode_written_at, held == 1 ? 2 : 1);
+      check_counters();
+      expect_word(busy_line, tracked(busy_line, 4'b0100, 2'd1), "a forced walker read after lookups of a double error",
+                  double_flip);
+      clear_set(busy_line);
+    endtask
+
     task automatic test_ecc();
       int saturation_steps [6] = '{2, -1, 2, -1, 2, 2};   // +2 pairs and single credits from 252
       logic [45:0] a;
@@ -2268,6 +2472,15 @@ module snc_router_tb;
       end
       reg_write(REG_SEC_COUNT, 32'h0);
 
+      // lookups and walker reads that follow lookups of their sets
+      a = line_apart(bank, 66, 4'b0000);
+      diag_write(a, tracked(a, 4'b0001, 2'd1), 64'h1 << $urandom_range(63));
+      lookups_by_distance(a);
+      clear_set(a);
+      rcl_ready_share = 1000;
+      walk_after_lookups(bank, 1);
+      forced_walk_after_lookups((bank + 2) % model.banks, 0);
+
       // traffic over the injected sets and elsewhere, then the counters once more
       gen_kind = GEN_UNIFORM;
       gen_alloc = 300;
@@ -2423,7 +2636,7 @@ module snc_router_tb;
   // WATCHDOG AND RUN SELECTION
   initial begin
     longint limit_cycles;
-    limit_cycles = 200000;
+    limit_cycles = 300000;
     void'($value$plusargs("watchdog=%d", limit_cycles));
     wait (cycle > limit_cycles);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit_cycles));
@@ -2447,6 +2660,7 @@ module snc_router_tb;
       req_opcode[p] = '0;
       dec_ready[p] = 1'b1;
       gen_rate[p] = 0;
+      stream_on[p] = 0;
       have_next[p] = 0;
       idle_left[p] = 0;
       dec_ready_share[p] = 1000;

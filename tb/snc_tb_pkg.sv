@@ -267,14 +267,27 @@ package snc_tb_pkg;
     longint      t_accept;
   endclass
 
+  // Forwarding of an operation from the one before it on its set
+  localparam int FWD_NO    = 0;
+  localparam int FWD_MAYBE = 1;
+  localparam int FWD_YES   = 2;
+
+  // The plan pushes a walker read's recall at its merge stage, four cycles after its grant,
+  // so the recall is seen at the port six cycles after the grant at the earliest.
+  localparam int WALKER_RECALL_CYCLES = 6;
+
   // One possible content of a shadow set, with the recalls it has pushed since the last drain
-  // and the number of walks that have passed it.
+  // and the number of walks that have passed it. It also carries the errors that its own
+  // history of lookups and walker reads counted on the set and that the model has not yet
+  // taken as certain, as a range by kind (1 single, 2 double).
   class Hyp;
     logic [63:0] word;
     bit          known;
     int          walks_done;
     recall_t     recalls[$];
     longint      producers[$];   // hash-stage cycle of the request that pushed each recall, -1 for a walk
+    int          count_low [3];
+    int          count_high [3];
 
     function Hyp copy();
       Hyp other;
@@ -284,6 +297,8 @@ package snc_tb_pkg;
       other.walks_done = walks_done;
       other.recalls = recalls;
       other.producers = producers;
+      other.count_low = count_low;
+      other.count_high = count_high;
       return other;
     endfunction
 
@@ -297,6 +312,36 @@ package snc_tb_pkg;
           return 0;
       return 1;
     endfunction
+
+    // An operation that read an error of the given kind (0 for none) counts it once, unless
+    // it was forwarded.
+    function void count(int error, int forward);
+      if (error == 0 || forward == FWD_YES)
+        return;
+      count_high[error]++;
+      if (forward == FWD_NO)
+        count_low[error]++;
+    endfunction
+
+    function void take_count(int kind, int amount);
+      count_low[kind] -= amount;
+      count_high[kind] -= amount;
+    endfunction
+
+    function void clear_count(int kind);
+      count_low[kind] = 0;
+      count_high[kind] = 0;
+    endfunction
+
+    // Another state with the same content: keep the union of the two count ranges.
+    function void join_counts(Hyp other);
+      for (int kind = 1; kind <= 2; kind++) begin
+        if (other.count_low[kind] < count_low[kind])
+          count_low[kind] = other.count_low[kind];
+        if (other.count_high[kind] > count_high[kind])
+          count_high[kind] = other.count_high[kind];
+      end
+    endfunction
   endclass
 
   typedef Hyp hyp_queue_t[$];
@@ -305,6 +350,7 @@ package snc_tb_pkg;
     Hyp        hyps[$];
     SeenRecall seen[$];
     longint    last_op;
+    longint    last_op_lo;
     bit        last_op_exact;
     bit        unjudged;       // set after an error on the set, whose state the model then no longer knows
   endclass
@@ -470,6 +516,7 @@ package snc_tb_pkg;
         sets[i] = new;
         sets[i].hyps.push_back(init_hyp());
         sets[i].last_op = -100;
+        sets[i].last_op_lo = -100;
       end
     endfunction
 
@@ -813,9 +860,14 @@ package snc_tb_pkg;
       return w.mode || (e.fb[2] && w.clusters[e.fb[1:0]]);
     endfunction
 
-    // Applies the walk layers up to count (absolute) to a hypothesis. Returns 0 when a recall
-    // it pushes contradicts the recalls seen for the set.
-    function bit apply_walks(Hyp h, int set_number, SetModel s, int count);
+    // Applies the walk layers up to count (absolute) to a hypothesis. The first layer's read
+    // is forwarded as given (FWD_NO or FWD_YES), the later ones never, because walks lie far
+    // apart. A forwarded read of a word with a double error comes from a lookup, which saw an
+    // invalid entry, so it leaves the word in place. Returns 0 when a recall it pushes
+    // contradicts the recalls seen for the set.
+    function bit apply_walks(Hyp h, int set_number, SetModel s, int count, int first_forward = FWD_NO);
+      int forward;
+      forward = first_forward;
       while (h.walks_done < count) begin
         walk_t w;
         logic [56:0] data;
@@ -824,14 +876,13 @@ package snc_tb_pkg;
         w = walks[h.walks_done - walk_base];
         data = decode(h.word, error);
         e = entry_t'(data);
-        if (error == 1)
-          sec_max++;
+        h.count(error, forward);
         if (error == 2) begin
           entry_t cleared;
-          ded_max++;
           cleared = '0;
           cleared.lost = 1'b1;
-          h.word = encode(57'(cleared));
+          if (forward != FWD_YES)
+            h.word = encode(57'(cleared));
         end else if (walk_matches(w, e)) begin
           recall_t r;
           entry_t cleared;
@@ -845,8 +896,124 @@ package snc_tb_pkg;
           h.word = encode(57'(cleared));
         end
         h.walks_done++;
+        forward = FWD_NO;
       end
       return 1;
+    endfunction
+
+    // The hypotheses that walk layers up to count give, with the first layer's read forwarded
+    // as given. A read that may be forwarded gives both outcomes where they differ.
+    function hyp_queue_t walk_variants(Hyp prior, int set_number, SetModel s, int count, int forward);
+      hyp_queue_t result;
+      Hyp plain;
+      Hyp passed;
+      bit plain_fits;
+      bit passed_fits;
+      plain = prior.copy();
+      if (count <= prior.walks_done) begin
+        result.push_back(plain);
+        return result;
+      end
+      if (forward != FWD_MAYBE) begin
+        if (apply_walks(plain, set_number, s, count, forward))
+          result.push_back(plain);
+        return result;
+      end
+      passed = prior.copy();
+      plain_fits = apply_walks(plain, set_number, s, count, FWD_NO);
+      passed_fits = apply_walks(passed, set_number, s, count, FWD_YES);
+      if (plain_fits && passed_fits && plain.same(passed)) begin
+        plain.count_low = passed.count_low;
+        result.push_back(plain);
+        return result;
+      end
+      if (plain_fits)
+        result.push_back(plain);
+      if (passed_fits)
+        result.push_back(passed);
+      return result;
+    endfunction
+
+    // Walker reads that a hypothesis places after the last request on the set, p, must have
+    // pushed their recalls (from index first on) late enough to be seen when they were.
+    function bit walker_recalls_fit(Hyp h, SetModel s, int first);
+      if (s.unjudged)
+        return 1;
+      for (int k = first; k < h.recalls.size() && k < s.seen.size(); k++)
+        if (h.producers[k] == -1 && s.seen[k].t_seen < s.last_op_lo + 1 + WALKER_RECALL_CYCLES)
+          return 0;
+      return 1;
+    endfunction
+
+    // A walker read of a set follows the last request on it, p. It is forwarded when it
+    // comes one or two cycles after p, and it cannot come before the walk's earliest start.
+    function int walker_after(SetModel s, int walk_number);
+      if (s.last_op + 2 < walks[walk_number - walk_base].t_earliest)
+        return FWD_NO;
+      return FWD_MAYBE;
+    endfunction
+
+    // ERROR COUNTS
+    // sec_min and sec_max (ded_ likewise) hold the errors counted for certain. What a set's
+    // states still hold is moved there once every state agrees on it.
+    function void settle_counts(SetModel s);
+      for (int kind = 1; kind <= 2; kind++) begin
+        int common;
+        common = s.hyps.size() > 0 ? s.hyps[0].count_low[kind] : 0;
+        foreach (s.hyps[i])
+          if (s.hyps[i].count_low[kind] < common)
+            common = s.hyps[i].count_low[kind];
+        foreach (s.hyps[i])
+          s.hyps[i].take_count(kind, common);
+        if (kind == 1) begin
+          sec_min += common;
+          sec_max += common;
+        end else begin
+          ded_min += common;
+          ded_max += common;
+        end
+      end
+    endfunction
+
+    function void clear_counts(int kind);
+      foreach (sets[id])
+        foreach (sets[id].hyps[i])
+          sets[id].hyps[i].clear_count(kind);
+    endfunction
+
+    // Bounds of the counters: the certain counts, then for each set the most that one of its
+    // states may still have counted, and once more for each open walk that has not yet passed
+    // a state holding an error. The registers saturate at 0xFFFF.
+    function void counter_bounds(output int sec_low, output int sec_high, output int ded_low, output int ded_high);
+      sec_low = sec_min;
+      sec_high = sec_max;
+      ded_low = ded_min;
+      ded_high = ded_max;
+      foreach (sets[id]) begin
+        int most [3];
+        most = '{0, 0, 0};
+        foreach (sets[id].hyps[i]) begin
+          Hyp h;
+          int error;
+          int pending;
+          h = sets[id].hyps[i];
+          void'(decode(h.word, error));
+          pending = walk_base + walks.size() - h.walks_done;
+          for (int kind = 1; kind <= 2; kind++)
+            if (h.count_high[kind] + (error == kind ? pending : 0) > most[kind])
+              most[kind] = h.count_high[kind] + (error == kind ? pending : 0);
+        end
+        sec_high += most[1];
+        ded_high += most[2];
+      end
+      sec_low = saturated(sec_low);
+      sec_high = saturated(sec_high);
+      ded_low = saturated(ded_low);
+      ded_high = saturated(ded_high);
+    endfunction
+
+    function int saturated(int count);
+      return (count > 32'hffff) ? 32'hffff : count;
     endfunction
 
     function bit push_recall(Hyp h, SetModel s, recall_t r, longint producer);
@@ -919,8 +1086,8 @@ package snc_tb_pkg;
         REG_CLUSTER_SLICES: cluster_slices = data;
         REG_THRESHOLD, REG_THRESHOLD + 4, REG_THRESHOLD + 8, REG_THRESHOLD + 12:
           threshold[(addr - REG_THRESHOLD) / 4] = data[10:0];
-        REG_SEC_COUNT: begin sec_min = 0; sec_max = 0; end
-        REG_DED_COUNT: begin ded_min = 0; ded_max = 0; end
+        REG_SEC_COUNT: begin sec_min = 0; sec_max = 0; clear_counts(1); end
+        REG_DED_COUNT: begin ded_min = 0; ded_max = 0; clear_counts(2); end
         REG_MAP_ERRORS: begin map_errors_min = 0; map_errors_max = 0; end
         REG_DIAG_SEL: diag_sel = data[11:0];
         REG_DIAG_WDATA0: diag_wdata[31:0] = data;
@@ -1060,11 +1227,8 @@ package snc_tb_pkg;
       Hyp          next[$];
       bit          option_used[$];
       logic [3:0]  late_may;
-      bit          any_error1;
-      bit          all_error1;
-      bit          any_error2;
-      bit          all_error2;
-      int          forwarded;
+      int          base_forward;
+      bit          close;
       bit          any_snoop;
 
       decisions_checked++;
@@ -1163,11 +1327,18 @@ package snc_tb_pkg;
       foreach (fitting[i])
         option_used.push_back(0);
 
+      // Forwarding from the last request on the set, p: certain within two cycles, and ruled
+      // out beyond them, both only when the two grants are known.
+      if (!r.exact || !s.last_op_exact)
+        base_forward = (r.h_lo - s.last_op > 2) ? FWD_NO : FWD_MAYBE;
+      else
+        base_forward = (r.t_hash - s.last_op <= 2) ? FWD_YES : FWD_NO;
+      close = r.exact && s.last_op_exact && r.t_hash - s.last_op <= 3;
+
       // shadow lookup and update in every possible state of the set
       if (s.unjudged)
         any_snoop = 1;
       late_may = late_owners_may(r, line, id);
-      any_error1 = 0; all_error1 = 1; any_error2 = 0; all_error2 = 1;
       foreach (s.hyps[i]) begin
         int last_walk;
         last_walk = s.hyps[i].walks_done;
@@ -1175,51 +1346,68 @@ package snc_tb_pkg;
           if (walk_base + k >= s.hyps[i].walks_done && walks[k].t_earliest <= r.t_hash + 3)
             last_walk = walk_base + k + 1;
         for (int count = s.hyps[i].walks_done; count <= last_walk; count++) begin
-          Hyp prior;
-          logic [56:0] data;
-          entry_t e;
-          int error;
-          prior = s.hyps[i].copy();
-          if (!apply_walks(prior, id, s, count))
-            continue;
-          data = decode(prior.word, error);
-          e = entry_t'(data);
-          foreach (fitting[j]) begin
-            logic [3:0] must;
-            logic [3:0] may;
-            bit hit;
-            Hyp after[$];
-            hit = error != 2 && e.state != 0 && e.tag == line[45:8];
-            must = '0;
-            may = '0;
-            if (error == 2 || e.lost)
-              must = 4'hf;
-            else if (hit)
-              must = e.owners;
-            if (fitting[j].diverted)
-              must[fitting[j].home] = 1'b1;
-            foreach (prior.recalls[k])
-              if (prior.recalls[k].line == line) begin
-                if (k >= s.seen.size() || s.seen[k].t_accept >= r.h_hi + 7)
-                  must |= prior.recalls[k].owners;
-                else if (s.seen[k].t_accept >= r.h_lo)
-                  may |= prior.recalls[k].owners;
+          Hyp variants[$];
+          int forward;
+          int walker_forward;
+
+          // A walker read between p and this request: with the two grants at most three
+          // cycles apart it is forwarded from p, and this request from it.
+          forward = base_forward;
+          walker_forward = FWD_NO;
+          if (count > s.hyps[i].walks_done) begin
+            walker_forward = close ? FWD_YES : walker_after(s, s.hyps[i].walks_done);
+            if (close)
+              forward = FWD_YES;
+            else if (forward == FWD_NO)
+              forward = FWD_MAYBE;
+          end
+          variants = walk_variants(s.hyps[i], id, s, count, walker_forward);
+          foreach (variants[v]) begin
+            Hyp prior;
+            logic [56:0] data;
+            entry_t e;
+            int error;
+            prior = variants[v];
+            if (!walker_recalls_fit(prior, s, s.hyps[i].recalls.size()))
+              continue;
+            data = decode(prior.word, error);
+            e = entry_t'(data);
+            foreach (fitting[j]) begin
+              logic [3:0] must;
+              logic [3:0] may;
+              bit hit;
+              Hyp after[$];
+              hit = error != 2 && e.state != 0 && e.tag == line[45:8];
+              must = '0;
+              may = '0;
+              if (error == 2 || e.lost)
+                must = 4'hf;
+              else if (hit)
+                must = e.owners;
+              if (fitting[j].diverted)
+                must[fitting[j].home] = 1'b1;
+              foreach (prior.recalls[k])
+                if (prior.recalls[k].line == line) begin
+                  if (k >= s.seen.size() || s.seen[k].t_accept >= r.h_hi + 7)
+                    must |= prior.recalls[k].owners;
+                  else if (s.seen[k].t_accept >= r.h_lo)
+                    may |= prior.recalls[k].owners;
+                end
+              after = apply_request(prior, e, error, hit, r, fitting[j], id, s);
+              foreach (after[a]) begin
+                logic [3:0] late;
+                logic [56:0] later_data;
+                entry_t later;
+                int later_error;
+                later_data = decode(after[a].word, later_error);
+                later = entry_t'(later_data);
+                late = (later.state != 0 && later.tag == line[45:8]) ? (later.owners & late_may) : 4'h0;
+                if (!any_snoop && ((d.snoop & must) != must || (d.snoop & ~(must | may | late)) != 0))
+                  continue;
+                after[a].count(error, forward);
+                next.push_back(after[a]);
+                option_used[j] = 1;
               end
-            after = apply_request(prior, e, error, hit, r, fitting[j], id, s);
-            foreach (after[a]) begin
-              logic [3:0] late;
-              logic [56:0] later_data;
-              entry_t later;
-              int later_error;
-              later_data = decode(after[a].word, later_error);
-              later = entry_t'(later_data);
-              late = (later.state != 0 && later.tag == line[45:8]) ? (later.owners & late_may) : 4'h0;
-              if (!any_snoop && ((d.snoop & must) != must || (d.snoop & ~(must | may | late)) != 0))
-                continue;
-              next.push_back(after[a]);
-              option_used[j] = 1;
-              if (error == 1) any_error1 = 1; else all_error1 = 0;
-              if (error == 2) any_error2 = 1; else all_error2 = 0;
             end
           end
         end
@@ -1263,20 +1451,9 @@ package snc_tb_pkg;
           void'(s.hyps.pop_back());
       end
 
-      // error counters
-      if (!r.exact || !s.last_op_exact)
-        forwarded = (r.h_lo - s.last_op > 2) ? ((walks.size() > 0) ? 1 : 0) : 1;
-      else
-        forwarded = (r.t_hash - s.last_op <= 2) ? 2 : (walks.size() > 0) ? 1 : 0;
-      if (any_error1 && forwarded < 2) begin
-        sec_max++;
-        if (all_error1 && forwarded == 0) sec_min++;
-      end
-      if (any_error2 && forwarded < 2) begin
-        ded_max++;
-        if (all_error2 && forwarded == 0) ded_min++;
-      end
+      settle_counts(s);
       s.last_op = r.t_hash;
+      s.last_op_lo = r.h_lo;
       s.last_op_exact = r.exact;
 
       // map errors and change windows
@@ -1377,6 +1554,7 @@ package snc_tb_pkg;
       return 8'(id % 256);
     endfunction
 
+    // States with one content are merged, and their count ranges joined.
     function void dedupe(SetModel s);
       Hyp kept[$];
       foreach (s.hyps[i]) begin
@@ -1384,6 +1562,7 @@ package snc_tb_pkg;
         found = 0;
         foreach (kept[k])
           if (kept[k].same(s.hyps[i])) begin
+            kept[k].join_counts(s.hyps[i]);
             found = 1;
             break;
           end
@@ -1391,6 +1570,7 @@ package snc_tb_pkg;
           kept.push_back(s.hyps[i]);
       end
       s.hyps = kept;
+      settle_counts(s);
     endfunction
 
     // RECALLS
@@ -1426,21 +1606,26 @@ package snc_tb_pkg;
               kept.push_back(h);
           end else if (seen.index == h.recalls.size()) begin
             int last;
+            bit found;
+
             last = h.walks_done;
             foreach (walks[k])
               if (walks[k].t_earliest <= seen.t_seen)
                 last = walk_base + k + 1;
-            for (int count = h.walks_done + 1; count <= last; count++) begin
-              Hyp walked;
-              walked = h.copy();
-              if (!apply_walks(walked, seen.set_id, s, count))
+            found = 0;
+            for (int count = h.walks_done + 1; count <= last && !found; count++) begin
+              Hyp variants[$];
+              variants = walk_variants(h, seen.set_id, s, count, walker_after(s, h.walks_done));
+              if (variants.size() == 0)
                 break;
-              if (walked.recalls.size() > seen.index) begin
-                kept.push_back(walked);
+              foreach (variants[v])
+                if (variants[v].recalls.size() > seen.index && walker_recalls_fit(variants[v], s, seen.index)) begin
+                  kept.push_back(variants[v]);
+                  found = 1;
+                end
+              if (found)
                 for (int k = 0; k < count - walk_base; k++)
                   walks[k].started = 1;
-                break;
-              end
             end
           end
         end
@@ -1468,20 +1653,25 @@ package snc_tb_pkg;
     function void finish_walks();
       longint w;
       w = watermark();
-      while (walks.size() > 0 && walks[0].end_by >= 0 && walks[0].end_by <= w && unmatched.size() == 0) begin
+      while (walks.size() > 0 && walks[0].end_by >= 0 && walks[0].end_by + 3 <= w && unmatched.size() == 0) begin
         foreach (sets[id]) begin
           SetModel s;
           Hyp kept[$];
           s = sets[id];
+          // A state in which the walker has not yet read the set has it read after the last
+          // request, p, which cannot be when p came after the walk had ended.
           foreach (s.hyps[i]) begin
             Hyp h;
             h = s.hyps[i];
             if (h.walks_done <= walk_base) begin
-              h = h.copy();
-              if (!apply_walks(h, id, s, walk_base + 1))
+              Hyp variants[$];
+              if (s.last_op_lo >= walks[0].end_by && !s.unjudged)
                 continue;
-            end
-            kept.push_back(h);
+              variants = walk_variants(h, id, s, walk_base + 1, walker_after(s, h.walks_done));
+              foreach (variants[v])
+                kept.push_back(variants[v]);
+            end else
+              kept.push_back(h);
           end
           if (kept.size() == 0) begin
             fail($sformatf("walk end leaves no consistent state for set %0d of bank %0d", id % 256, id / 256));

@@ -505,6 +505,7 @@ def test_double_error_sets_lost_until_diagnostic_write(region_one):
     assert decision.uncorrectable and decision.snoop == 0xF and not decision.written
     assert model.reg_read(reg.DED_COUNT).rdata == 1
 
+    model.advance(4)
     decision = model.request(0, other << 6, core=16, opcode=RD_SHARED)
     assert decision.snoop == 0xF and decision.written and decision.displaced is None
     assert model.reg_read(reg.DED_COUNT).rdata == 2
@@ -537,20 +538,22 @@ def test_single_error_counting_and_raw_word(region_one):
         decision = model.request(0, ADDR, core=8, opcode=WRITE_BACK)
         assert decision.corrected and decision.hit and decision.snoop == 0b1000
         assert model.reg_read(reg.SEC_COUNT).rdata == count
+        model.advance(4)
 
     # an update that leaves the entry as it was keeps the SRAM disabled
     decision = model.request(0, ADDR, core=24, opcode=RD_SHARED)
     assert decision.update and not decision.written
     assert model.reg_read(reg.SEC_COUNT).rdata == 3
-    assert model.diag_read(7, 0xA5)[1] == clean ^ 1 << 40
-
     decision = model.request(0, ADDR, core=8, opcode=WRITE_BACK)
     assert decision.forwarded and not decision.corrected
+    assert model.diag_read(7, 0xA5)[1] == clean ^ 1 << 40
+
     model.advance(4)
     assert model.request(0, ADDR, core=8, opcode=WRITE_BACK).corrected
     assert model.reg_read(reg.SEC_COUNT).rdata == 4
 
     # this update reads the word again, then scrubs it
+    model.advance(4)
     assert model.request(0, ADDR, core=0, opcode=RD_SHARED).written
     assert model.reg_read(reg.SEC_COUNT).rdata == 5
     assert model.diag_read(7, 0xA5)[1] == hsiao.encode(Entry(tag=2, owners=0b1001, state=STATE_SHARED).pack())
@@ -587,6 +590,124 @@ def test_diagnostic_window_registers():
     model.reg_write(reg.DIAG_SEL, 0xC << 8 | 0x42)
     model.reg_write(reg.DIAG_CMD, 2)
     assert model.word(3, 0x42) == word
+
+
+# FORWARDING
+
+def tracked_with_error(model, bank, set_index, flip, owners=0b0010):
+    """Store a valid shared entry with the given flipped bits and return its line."""
+    line = line_in(bank, set_index)
+    entry = Entry(tag=line >> 8, owners=owners, state=STATE_SHARED)
+    assert model.diag_write(bank, set_index, entry.pack(), flip=flip).okay
+    return line
+
+
+@pytest.mark.parametrize("ports", [(0, 0), (0, 1), (1, 0)], ids=["port0_port0", "port0_port1", "port1_port0"])
+@pytest.mark.parametrize("distance, forwards", [(1, True), (2, True), (3, False), (4, False)])
+def test_lookup_after_lookup_by_read_distance(ports, distance, forwards):
+    model = enabled_model()
+    line = tracked_with_error(model, 3, 0x21, flip=1 << 20)
+    assert look_up(model, line << 6, port=ports[0]).corrected
+    model.advance(distance)
+    decision = look_up(model, line << 6, port=ports[1])
+    assert decision.forwarded == forwards and decision.corrected != forwards
+    assert decision.hit and decision.snoop == 0b0010
+    assert model.reg_read(reg.SEC_COUNT).rdata == (1 if forwards else 2)
+    assert read_log(model) == logged(3, 0x21)
+
+
+def test_lookup_forwards_from_lookup_of_double_error():
+    model = enabled_model()
+    line = tracked_with_error(model, 5, 0x33, flip=1 << 2 | 1 << 61)
+    assert look_up(model, line << 6).uncorrectable
+    model.advance(2)
+    decision = look_up(model, line << 6, port=1)
+    assert decision.forwarded and not decision.uncorrectable and decision.snoop == 0xF
+    assert model.reg_read(reg.DED_COUNT).rdata == 1
+
+    # an update forwarded from that lookup writes its line with LOST set
+    model.advance(1)
+    decision = model.request(0, line << 6, core=0, opcode=RD_SHARED)
+    assert decision.forwarded and decision.written and decision.snoop == 0xF
+    assert model.entry(5, 0x33) == Entry(tag=line >> 8, owners=0b0001, state=STATE_SHARED, lost=1)
+    assert model.reg_read(reg.DED_COUNT).rdata == 1
+
+
+@pytest.mark.parametrize("source", ["update", "walker"])
+def test_no_read_of_a_bank_in_its_write_slot(source):
+    model = enabled_model()
+    line = line_in(2, 0x40)
+    other = line_in(2, 0x41)
+    if source == "update":
+        assert model.request(0, line << 6, core=0, opcode=RD_SHARED).written
+    else:
+        model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+        model.start_walk()
+        model.walk_step(2, 0x40)
+    model.advance(3)
+    with pytest.raises(PortHeld):
+        look_up(model, other << 6, port=1)
+    model.advance(1)
+    assert not look_up(model, line << 6, port=1).forwarded
+
+
+@pytest.mark.parametrize("distance, forwards", [(1, True), (2, True), (3, False)])
+def test_walker_read_after_lookup_by_read_distance(distance, forwards):
+    model = enabled_model()
+    line = tracked_with_error(model, 6, 0x05, flip=1 << 9)
+    look_up(model, line << 6, port=1)
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+    model.start_walk()
+    model.advance(distance)
+    recall = model.walk_step(6, 0x05)
+    assert recall == Recall(line, 0b0010, CAUSE_MODE)
+    assert model.reg_read(reg.SEC_COUNT).rdata == (1 if forwards else 2)
+    assert model.word(6, 0x05) == hsiao.encode(Entry().pack())
+
+
+def test_walker_read_forwarded_from_lookup_of_double_error_leaves_word():
+    model = enabled_model()
+    line = tracked_with_error(model, 1, 0x70, flip=1 << 4 | 1 << 5)
+    stored = model.word(1, 0x70)
+    assert look_up(model, line << 6).uncorrectable
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+    model.start_walk()
+    model.advance(1)
+    assert model.walk_step(1, 0x70) is None
+    assert model.word(1, 0x70) == stored
+    assert model.reg_read(reg.DED_COUNT).rdata == 1
+
+    # the word still holds its error, so a later lookup counts it again
+    model.advance(4)
+    decision = look_up(model, line << 6)
+    assert decision.uncorrectable and decision.snoop == 0xF
+    assert model.reg_read(reg.DED_COUNT).rdata == 2
+
+
+def test_lookup_after_walker_read_forwards():
+    model = enabled_model()
+    line = tracked_with_error(model, 4, 0x12, flip=1 << 50)
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+    model.start_walk()
+    model.walk_step(4, 0x12)
+    model.advance(2)
+    decision = look_up(model, line << 6, port=1)
+    assert decision.forwarded and not decision.hit and decision.snoop == 0b0010
+    assert model.reg_read(reg.SEC_COUNT).rdata == 1
+
+
+@pytest.mark.parametrize("command", ["read", "write"])
+def test_diagnostic_command_ends_forwarding_in_its_bank(command):
+    model = enabled_model()
+    line = tracked_with_error(model, 0, 0x90, flip=1 << 33)
+    look_up(model, line << 6)
+    if command == "read":
+        model.diag_read(0, 0x91)
+    else:
+        model.diag_write(0, 0x91, 0)
+    decision = look_up(model, line << 6)
+    assert decision.corrected and not decision.forwarded
+    assert model.reg_read(reg.SEC_COUNT).rdata == 2
 
 
 # REGISTERS AND AHB-LITE
@@ -786,6 +907,7 @@ def test_err_log_holds_first_single_error():
     assert look_up(model, first).corrected
     assert read_log(model) == logged(5, 0x10)
 
+    model.advance(4)
     assert look_up(model, first).corrected
     assert look_up(model, second).corrected
     assert model.reg_read(reg.SEC_COUNT).rdata == 3
@@ -825,6 +947,7 @@ def test_err_log_double_kept_against_any_error():
     look_up(model, double)
     look_up(model, single)
     look_up(model, other_double)
+    model.advance(4)
     with model.one_edge():
         look_up(model, single, port=0)
         look_up(model, other_double, port=1)
