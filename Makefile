@@ -36,6 +36,39 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
+# SATURATED COUNTERS
+# The ECO's bench run that takes SEC_COUNT and DED_COUNT to 0xFFFF, about 70,000 cycles, on the patched RTL
+# in the simulator. It stands apart from the twelve runs of design.json so that they keep their length. It
+# passes only when its last line is BENCH PASS, and the same run on a copy whose SEC_COUNT wraps must fail
+# with the lines in the case's expected.txt.
+SATURATE_DIR = build/$(ECO_NAME)/saturate
+SATURATE_BAD = tests/cases/saturate_bad
+SATURATE_FILES = $(ECO_RTL) $(wildcard $(ECO_SOURCE_DIR)/tb/models/*.v) \
+    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+saturate_run = $(SIMULATE) --top snc_router_tb --files $(1)/files.f --threads $(TOOL_THREADS) +test=saturate \
+    +period_ns=1.0 > $(1)/saturate.log 2>&1
+
+.PHONY: bench-saturate test-bench-saturate
+
+bench-saturate: eco-sources
+	@mkdir -p $(SATURATE_DIR)
+	@printf '%s\n' $(SATURATE_FILES) > $(SATURATE_DIR)/files.f
+	@$(call saturate_run,$(SATURATE_DIR)); status=$$?; tail -n 3 $(SATURATE_DIR)/saturate.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(SATURATE_DIR)/saturate.log)" = "BENCH PASS"
+
+test-bench-saturate: eco-sources
+	@rm -rf $(SATURATE_DIR)/bad && mkdir -p $(SATURATE_DIR)/bad
+	@cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(SATURATE_DIR)/bad/
+	@patch -p1 -s -d $(SATURATE_DIR)/bad < $(SATURATE_BAD)/counter_wraps.patch
+	@printf '%s\n' $(patsubst $(ECO_SOURCE_DIR)/%,$(SATURATE_DIR)/bad/%,$(SATURATE_FILES)) > $(SATURATE_DIR)/bad/files.f
+	@if $(call saturate_run,$(SATURATE_DIR)/bad) && test "$$(tail -n 1 $(SATURATE_DIR)/bad/saturate.log)" = "BENCH PASS"; then \
+	    echo "bench-saturate: passed a counter that wraps"; exit 1; fi
+	@while read -r expected; do \
+	    grep -qF -- "$$expected" $(SATURATE_DIR)/bad/saturate.log \
+	        || { echo "bench-saturate: the bad case did not report: $$expected"; exit 1; }; \
+	done < $(SATURATE_BAD)/expected.txt
+	@echo "bench-saturate: the counter that wraps was refused"
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the placed design.
 early: $(RESULTS_DIR)/8_place.def
@@ -75,12 +108,14 @@ ir-maps:
 
 # CI
 # Every landing: the model's tests, the function checks on the RTL, on the ECO's patched RTL and on the
-# derivative's, synthesis and the layout through placement of the block and of the derivative, the floorplan
-# and scan check and the stage checks with their bad cases, equivalence of the placed netlist with the RTL,
-# and the early sign-off of both placed designs. The function checks and the two early runs go side by side.
+# derivative's, the saturated-counter run on the ECO's patched RTL with its bad case, synthesis and the layout
+# through placement of the block and of the derivative, the floorplan and scan check and the stage checks with
+# their bad cases, equivalence of the placed netlist with the RTL, and the early sign-off of both placed
+# designs. The function checks and the two early runs go side by side.
 ci:
 	$(MAKE) refmodel-test
 	$(MAKE) -j 3 --output-sync=target function eco-function b10-function
+	$(MAKE) bench-saturate test-bench-saturate b10-bench-saturate
 	$(MAKE) place
 	$(MAKE) b10-place
 	$(MAKE) check-floorplan test-check-floorplan test-flow-checks b10-check-floorplan
