@@ -165,6 +165,11 @@ module snc_router_tb;
   int          ties_checked;
 
   longint      accepted_total [2];
+  longint      offered_total [2];          // cycles with a request offered
+  longint      refused_total [2];          // of those, cycles with ready low
+  longint      recall_stalls;              // cycles with rcl_ready low
+  longint      paired_total;               // cycles in which both ports accepted a request
+  longint      same_bank_total;            // of those, cycles with both requests on one bank
   longint      handed_over [2];
   int          outstanding_max [2];
   longint      fallback_toggles;
@@ -326,12 +331,24 @@ module snc_router_tb;
       for (int p = 0; p < 2; p++) begin
         if (req_ready[p] === 1'b1 && !enable_maybe)
           fail($sformatf("req%0d_ready high while CTRL.ENABLE is clear", p));
+        if (req_valid[p]) begin
+          offered_total[p]++;
+          if (req_ready[p] === 1'b0)
+            refused_total[p]++;
+        end
         if (req_valid[p] && req_ready[p] === 1'b1) begin
           accepted[p] = 1;
           accepted_total[p]++;
           model.accept(p, req_addr[p], req_core[p], req_opcode[p]);
         end else if (req_ready[p] !== 1'b1 && req_ready[p] !== 1'b0)
           fail($sformatf("req%0d_ready is unknown", p));
+      end
+
+      // Requests accepted together meet at the hash stage, where two on one bank conflict.
+      if (accepted[0] && accepted[1]) begin
+        paired_total++;
+        if (bank_of(req_addr[0][51:6], model.banks) == bank_of(req_addr[1][51:6], model.banks))
+          same_bank_total++;
       end
 
       // decisions
@@ -455,6 +472,8 @@ module snc_router_tb;
     for (int p = 0; p < 2; p++)
       dec_ready[p] <= $urandom_range(999) < dec_ready_share[p];
     rcl_ready <= $urandom_range(999) < rcl_ready_share;
+    if (rcl_ready === 1'b0)
+      recall_stalls++;
     credits = credit_pulse;
     credit_pulse = '0;
     for (int s = 0; s < 32; s++)
@@ -990,15 +1009,28 @@ module snc_router_tb;
     // WORKLOAD
     task automatic measure(input int warmup, input int window, input string figure, output real rate);
       longint start_count;
+      longint start_offered;
+      longint start_refused;
+      longint start_paired;
+      longint start_same;
       realtime start_ns;
       cycles(warmup);
       start_count = accepted_total[0] + accepted_total[1];
+      start_offered = offered_total[0] + offered_total[1];
+      start_refused = refused_total[0] + refused_total[1];
+      start_paired = paired_total;
+      start_same = same_bank_total;
       start_ns = $realtime;
       cycles(window);
       rate = real'(accepted_total[0] + accepted_total[1] - start_count) / window;
       $display("FIGURE steady_start_ns %0.1f", start_ns);
       $display("FIGURE steady_end_ns %0.1f", $realtime);
       $display("FIGURE %s %0.3f", figure, rate);
+      $display("FIGURE %s_refusal_rate %0.3f", figure,
+               real'(refused_total[0] + refused_total[1] - start_refused) /
+               real'(offered_total[0] + offered_total[1] - start_offered + 1));
+      $display("FIGURE %s_bank_conflict_rate %0.3f", figure,
+               real'(same_bank_total - start_same) / real'(paired_total - start_paired + 1));
     endtask
 
     task automatic test_workload();
@@ -1361,6 +1393,7 @@ module snc_router_tb;
 
     task automatic test_walks();
       longint took;
+      longint stalls_before;
       longint switched;
       logic [31:0] status;
       int recalls_before;
@@ -1379,9 +1412,11 @@ module snc_router_tb;
       rcl_ready_share = 500;
       cycles(50);
       recalls_before = model.walk_recalls_seen;
+      stalls_before = recall_stalls;
       reg_write(REG_CTRL, 32'h3);
       wait_walks(256 * (34 + model.banks) + 6000, took);
-      $display("mode switch walk under load took %0d cycles", took);
+      $display("FIGURE walk_cycles %0d", took);
+      $display("FIGURE walk_bound_cycles %0d", 256 * (34 + model.banks) + recall_stalls - stalls_before);
       cycles(100);
       settle();
       if (model.walk_recalls_seen - recalls_before < 200)
