@@ -169,7 +169,8 @@ Runs
        lookup of its line on the other port a cycle later; both ports on one
        bank with lookups; updates on one set from both ports in one cycle
      - snoop vectors in grant order, forwarding, the tie rule (a port held in
-       the last cycle wins, else the last loser) on at least 200 ties
+       the last cycle wins, else the last loser) on at least 200 ties, and on
+       40 lone ties of single requests after idle cycles
      - m3, m6, second review case 2
    * - ``maps``
      - register resets, reserved bits, RO writes, unlisted and unaligned
@@ -184,11 +185,14 @@ Runs
        ``rcl_ready`` toggling; clusters 0 and 3 leaving fallback while a mode
        walk is stretched by holding recalls back; every set of every bank
        tracked, then a switch while both ports take one bank at a time, for
-       800 cycles each
+       800 cycles each, port 1 updating one line of it in half of its requests
+       and port 0 updating the set of every walk recall from another bank
      - every tracked line recalled once with its owners; both cluster triggers
-       pending in STATUS during the mode walk, then one walk for both; at most
-       27 walk recalls from the busy bank in each window (see Walker pace); the
-       refused walker ends within 256 x (34 + N) cycles
+       pending in STATUS during the mode walk, then one walk for both; from 17
+       to 27 walk recalls from the busy bank in each window, at most 34 + N
+       cycles apart (see Walker pace), and no second recall from a set that
+       the walk has passed; the refused walker ends within 256 x (34 + N)
+       cycles
      - R6, R7, m5, m9, second review case 5
    * - ``fallback``
      - a cluster pushed over its threshold by withheld credits with allocations
@@ -232,22 +236,28 @@ Runs
        its answer; each in idle too; an access in the first cycle after each
        reset; ``hresetn`` while a read waits for its answer, then writes and
        reads of different registers back to back from the first cycle after
-       the release
+       the release; writes that start during ``rst_n``, released zero to five
+       cycles after their address phase; ``hresetn`` from the first falling
+       ``hclk`` edge after the release of ``rst_n``, four times, after one to
+       four writes
      - ports idle at once under ``rst_n``; ERROR for transfers during it;
        register values after each reset, maps kept, ``INIT_DONE`` within 300
        cycles, no acceptance before ``CTRL.ENABLE``; AHB-Lite idle from the
        first edge of ``hresetn``, the first transfer after it accepted,
        routing unaffected,
        OKAY and the right data for every transfer after ``hresetn`` and no
-       trace of the cut read
+       trace of the cut read; ERROR for a write that started during
+       ``rst_n``, which is not applied; the last write before ``rst_n`` not
+       applied again
      - R2, R3, m7, m8
    * - ``models``
      - the directed scenarios of the Protocol models, on the addresses A, B and
        C given there: forwarding from the write stage and from the last written
        entry, line order across ports with ``dec1_ready`` low, a recall behind
-       an older decision (and not behind other lines), sixteen rounds of three
-       displacements with ``rcl_ready`` low and then a lookup of the last
-       displaced line held at port 1, a queued recall, a hit in a set marked
+       an older decision (and not behind other lines), 32 rounds of three
+       displacements against nine lookups held at port 0 and eight at port 1
+       (see Recalls against deep queues), a queued recall, a hit in a set
+       marked
        ``LOST``, a diverted request and a diverted allocation in the
        requester's own cluster with all four clusters in fallback, all four
        leaving it on one credit edge, lines kept in the requester's cluster by
@@ -255,7 +265,8 @@ Runs
        on one bank
      - the snoop vectors, entries read back through the diagnostic window,
        recall owners, causes and order, and the walk bound that the scenarios
-       name; the recall of the held line leaving before its younger decision;
+       name; recalls leaving before younger decisions on their line and after
+       older ones, and lookups at port 1 after the older ones at port 0;
        every cluster's dwell running in STATUS, with no trigger or walk, until
        30 cycles before its 4,096 have passed, and a trigger by 4,400; an
        unloaded walk lasting at least 4,000 cycles, since each bank is read at
@@ -317,15 +328,66 @@ which nothing forwards.
 Walker pace
 ~~~~~~~~~~~
 
-In the last walk of ``walks`` both ports send lookups to one bank in every
-cycle, so every read slot of that bank goes to a port. A walker read there
-comes after 16 cycles of pace and then 16 refused cycles, so two reads of the
-busy bank lie at least 32 cycles apart. A window of 800 cycles holds at most 25
-of them, and the recall of one read made just before the window can still
-appear in it. The bench therefore allows 800 / 32 + 2 = 27 walk recalls from the
-busy bank in each window. Every set holds a tracked line, so that each read
-pushes a recall and a walker that reads too fast shows. The RTL gives 25 in
-every window.
+In the last walk of ``walks`` both ports send requests to one bank in every
+cycle, so every read slot of that bank goes to a port. Port 0 sends lookups,
+and half of the requests of port 1 update one line of the bank, so that reserved
+write slots fall on the walker's forced reads. A walker read there comes after
+16 cycles of pace and then 16 refused cycles, so two reads of the busy bank lie
+at least 32 cycles apart. A window of 800 cycles holds at most 25 of them, and
+the recall of one read made just before the window can still appear in it. The
+bench therefore allows 800 / 32 + 2 = 27 walk recalls from the busy bank in
+each window. Every set holds a tracked line, so that each read pushes a recall
+and a walker that reads too fast shows.
+
+The walk bound of 256 x (34 + N) cycles gives each read at most 16 cycles of
+pace, 18 refused cycles and N cycles for the other banks. Two walk recalls of
+the busy bank may therefore lie at most 34 + N cycles apart, and a window must
+hold at least 800 / (34 + N) - 2 of them, which is 17 at eight banks. The RTL
+gives 25 in every window, at most 34 cycles apart.
+
+Each walk recall from another bank makes port 0 send an update to the same set
+at once, which places a new line there. The walk has passed that set, so the
+line must stay tracked, and a walker that read the set again would recall it.
+
+Recalls against deep queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 rounds in ``models`` starts with three tracked lines. With
+``rcl_ready`` low, port 0 displaces the second line behind one older lookup, and
+port 1 displaces the third behind three older lookups, which leave at once. The
+lookup at port 0 leaves 20 cycles later, so that the wait counts of the queued
+recalls run down while they wait. With both ``dec_ready`` low, port 0 then takes
+nine lookups, of the third and the second line and seven others, and port 1
+eight lookups of the same lines in another order, with the third line twice.
+Each lookup at port 1 must wait for the older one of its line at port 0. The
+first line is looked up at port 0 in the first 16 rounds and at port 1 in the
+others, and then displaced from port 1. With ``rcl_ready`` high, the recalls of
+the second and third lines must leave, since every lookup of their lines was
+queued after the push, and the recall of the first line must wait until its
+lookup has been accepted. A round pushes three recalls and takes eleven
+decisions at port 0 and thirteen at port 1, so each recall lands in every entry
+of the recall queue in each half, and the lookups take every place of both
+decision queues. Round nine takes one more lookup at port 0, which shifts the
+two queues against each other.
+
+The rounds keep every queue below ten decisions behind one that waits for the
+other port. A check after them does queue ten, and it fails on the RTL of
+release 1.0 and 1.1 (run ``queue-defect``). A port whose oldest decision waits
+for a decision on its line in the queue of the other port, rather than in its
+output register, keeps the output register empty, so its queue holds nine
+decisions, and a tenth overwrites the oldest. The decision of that oldest
+request is lost, where the specification gives the queue ten entries. A lookup
+of A at port 1 behind a lookup of A second in the queue of port 0, with nine
+more lookups at port 1 and both ``dec_ready`` low, shows it::
+
+   ERROR at 12561.500 ns (cycle 12561): port 1 accepted 0x90196ff25c7cd while 0xaa4e2825587b8 waited in its skid register
+   ERROR at 12604.500 ns (cycle 12604): port 1 decision out of order or lost: expected addr 0x0000000005000 core 8 opcode 5, seen addr 0x887080c0749b1 core 26 opcode 9
+   BENCH FAIL models: 2 errors
+
+The check stays in the ``models`` run as a listed miss of both released
+configurations (``signoff/pending``). With that run failing, the sign-off
+command judges no coverage, mutant draw or gate-level run on their RTL. The
+ten-bank derivative carries the fix, and every run passes on it.
 
 Status on the RTL
 -----------------
@@ -465,7 +527,7 @@ Error log (release 1.1)
 
 Release 1.1 adds ``ERR_LOG``. Its bench changes are part of the ECO's patch
 (``eco/snc_router_eco1.patch``), which make applies to copies of ``rtl/`` and
-``tb/``, so the bench in ``tb/`` stays the one of release 1.0. The model tracks
+``tb/``, so the bench in ``tb/`` holds no check of the error log. The model tracks
 the log and compares it wherever the counters are read: exactly when every
 error since the last clear was counted at a known edge, and otherwise by the
 looser rules of the specification (one of the errors counted since the clear, a
@@ -715,7 +777,9 @@ seen to fail with a wrong expected value or an inverted condition in a scratch
 copy of the bench. The checks added later against mutant survivors (the slave
 idle under ``hresetn``, a recall ahead of a younger decision on its line, the
 walker pace window and the dwell of every cluster) were each seen to fail on
-their mutant in the sign-off command's mutant check.
+their mutant in the sign-off command's mutant check. So were the checks added
+for the draws on release 1.1 (see Draws on release 1.1), each also in a
+simulation of the draw's mutated design with only its mutant switched on.
 
 Mutants
 -------
@@ -772,48 +836,194 @@ catches are these.
 The walker refusal count's reset, a survivor of an earlier draw, is now proved
 equivalent by the check itself.
 
-Other draws on release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Draws on release 1.1
+~~~~~~~~~~~~~~~~~~~~
 
 The mutant check draws its mutants from each expression's text, so one seed
-sees the same 50 mutants on every run. Two more draws were run on the patched
-RTL of release 1.1 (``signoff run signoff/snc_router_eco1.toml --only mutants
---seed N``). Seed 3 passed, and its one mutant in the error log (the address
-compare of the clearing write) was caught by ``ecc``. Seed 2 failed with 24 of
-30 caught, under the bar of 26. Its survivors all lie in logic that release 1.0
-already had, and they are open weaknesses of the bench:
+sees the same 50 mutants on every run. Five draws were run on the patched RTL
+of release 1.1 with the bench as this document describes it, by ``signoff run
+signoff/snc_router_eco1.toml --only mutants --seed N -j 6`` (runs ``mutants
+seed 1`` to ``mutants seed 5``). Each reaches both bars. Before the checks
+below, seed 2 caught 24 of 30 and 18 of 20, seed 3 27 of 30 and 17 of 20, and
+seed 5, with part of them, 23 of 30 and 16 of 20.
+
+With this bench the sign-off bench check passes 16 of 16 items on the patched
+RTL and on the RTL of release 1.0, with the same figures as before and 9.4 s
+and 8.5 s of simulation for the twelve runs. The mutant check of the release
+1.0 configuration, on its default draw, catches 29 of 30 and 20 of 20, and its
+survivor is the SRAM enable above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught, all (bar 26 of 30)
+     - caught, control (bar 14 of 20)
+     - survivors and their answers (below)
+   * - ``mutants seed 1``
+     - 28
+     - 19
+     - port reset synchronizer bypass (O1), scheduler gate (E7), egress 0 gate
+       (E6)
+   * - ``mutants seed 2``
+     - 27
+     - 20
+     - ``hrdata`` reset value (O2), port reset synchronizer bypass (O1),
+       walker lane of the recall gather (E1)
+   * - ``mutants seed 3``
+     - 27
+     - 18
+     - bank SRAM clock gate (E2), slave request (E3), port reset
+       synchronizer bypass (O1); control: egress 0 snoop return (E4),
+       egress 0 gate (E5)
+   * - ``mutants seed 4``
+     - 29
+     - 20
+     - refusal count of bank 7 (O4)
+   * - ``mutants seed 5``
+     - 26
+     - 16
+     - egress 1 gate (E5), walker entry check (O5), clk reset synchronizer
+       (O3), monitor gate (E8); control: error count after forwarding (O6),
+       recall wait count of entry 12 (E9), egress 1 head (O7), dwell count
+       (E10)
+
+These mutants survived an earlier run of the same draw and are caught now.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - survivor
-   * - seed 2
-     - ``snc_ahb_slave``: bit 26 of the constant that clears ``hrdata``
-   * - seed 2, seed 3
-     - ``snc_reset_sync``: ``test_mode`` stuck at 0 at the port reset
-       synchronizer's bypass (the bench holds ``test_mode`` low)
-   * - seed 2
-     - ``snc_bridge``: ``~hclk_reset_seen`` stuck at 1 in ``take``
-   * - seed 2
-     - ``snc_recall``: bit 2 of a port 0 recall's wait count stuck at 1
-   * - seed 2
-     - ``snc_recall``: bit 3 of the gathered push line stuck at 0
-   * - seed 2
-     - ``snc_recall``: a refusal count's reset value stuck at 1
-   * - seed 2 (control)
-     - ``snc_sched``: ``prefer1`` stuck at 1 in the tie loser
-   * - seed 2 (control)
-     - ``snc_recall``: ``~bank_done`` stuck at 1 in ``walker_want``
-   * - seed 3
-     - ``snc_clock_gate``: a bank SRAM gate's test enable stuck at 1
-   * - seed 3
-     - ``snc_ahb_slave``: ``state[1]`` stuck at 0 in the wait-state compare
-   * - seed 3 (control)
-     - ``snc_egress``: ``return_valid`` stuck at 1, and ``enable_q`` stuck at 1
-       in the unit gate's enable
-   * - seed 3 (control)
-     - ``snc_recall``: the blocking compare of port 1 stuck at 1
+     - mutant
+     - caught by
+     - what the run sees
+   * - 1
+     - bit 7 of the blocker mask of entry 0 read inverted (``snc_egress``,
+       port 1)
+     - ``models``
+     - a decision at port 1 never leaves, and the router does not go quiet
+   * - 1, 5
+     - a port 1 push's wait count for port 0 with bit 3 stuck at 1, and with
+       bit 0 inverted (``snc_recall``)
+     - ``models``
+     - rounds 0 and 9: a recall waits for younger decisions on its line
+   * - 1, 2, 5
+     - wait counts of recall queue entries: port 1's countdown of entry 10
+       written to entry 14, bit 2 of port 0's count of entry 13 stuck at 1,
+       bit 3 of port 1's count at the push into entry 4 stuck at 1
+       (``snc_recall``)
+     - ``models``
+     - rounds 13, 14 and 11: a recall waits for younger decisions on its line
+   * - 1 (control)
+     - an entry of the port 0 decision queue never marked valid
+       (``snc_egress``)
+     - ``models``
+     - round 2: a lookup at port 1 appears before the older one of its line
+       at port 0 is accepted
+   * - 2
+     - ``~hclk_reset_seen`` stuck at 1 in ``take`` (``snc_bridge``)
+     - ``resets``
+     - after ``rst_n`` and then ``hresetn``, the last write before ``rst_n``
+       is applied again (``THRESHOLD[1]`` reads 0x100)
+   * - 2
+     - the refusal count's clear value stuck at 1 (``snc_recall``)
+     - ``walks``
+     - 22 walk recalls from bank 3 in 800 cycles, up to 49 cycles apart
+   * - 2 (control)
+     - ``prefer1`` stuck at 1 in the tie loser (``snc_sched``)
+     - ``hazards``
+     - a lone tie goes to port 0 after port 1 lost the last tie
+   * - 2 (control)
+     - ``~bank_done`` stuck at 1 in ``walker_want`` (``snc_recall``)
+     - ``walks``
+     - bank 4 recalls a line placed in set 1 after the walk had passed it
+   * - 3, 4 (control)
+     - the blocking compare of one queue entry, of port 1 stuck at 1 and of
+       port 0 stuck at 0 (``snc_recall``)
+     - ``models``
+     - round 6: a recall waits for a younger decision; round 2: a recall
+       leaves while an older decision on its line waits
+   * - 4, 5
+     - the ``clk`` reset stuck at 0 in the ``hclk`` side's synchronizer, and
+       ``~issued`` stuck at 0 in the ERROR of a transfer not launched
+       (``snc_bridge``)
+     - ``resets``
+     - a write that starts during ``rst_n`` completes with OKAY
 
-They were found after the release 1.1 run had started, so no better test was
-written for them in this release.
+The remaining survivors change no output (E1 to E10), or change one that the
+specification leaves open or that no run reaches (O1 to O7). The proofs were
+made by hand from the RTL, since the check's own proof did not finish within
+its minute.
+
+- E1: walker reads reach the banks over the maintenance bus, one in a cycle,
+  and every bank pushes a walker read's recall the same number of edges after
+  its slot. At most one bank pushes on the walker lane in a cycle, so the line
+  gathered from the banks below, whose bit 3 the mutant clears, is zero
+  whenever this bank's push selects it.
+- E2: a bank SRAM's clock gate with its test enable stuck at 1 also clocks the
+  macro in cycles without an access. With its enable low the macro neither
+  reads nor writes, and the bank uses the read data only in the cycle after a
+  read, so only the macro's idle pins change.
+- E3: with ``state[1]`` stuck at 0, the slave's request to the bridge also
+  rises in the second cycle of an ERROR. The bridge's ``hclk`` flops run on the
+  slave's gate, which is open only in the wait state and in reset. Out of
+  reset no edge reaches them then. In reset the reset branches win, and the
+  held address and data that may load then are loaded again by the next
+  launch before the ``clk`` side can take them. The slave reads the response
+  only in the wait state.
+- E4: every lookup returns its bank's result in the cycle before its join, one
+  result for each join, so the snoop register loaded in every cycle holds the
+  same value in every cycle with a join, and no other cycle uses it.
+- E5: an egress gate that is always open. The original gate is closed only at
+  edges where no request of the port is between its grant and the acceptance
+  of its decision and none was accepted in the cycle before. At such an edge
+  every flop behind the gate loads only on a join, a pop, a result or an
+  accepted decision, none of which occurs, except the blocker masks of entries
+  that have left, which the next join of the entry overwrites before any read.
+- E6: with ``decision_fire`` inverted in its enable, the egress 0 gate differs
+  only while no request of the port is in flight. It then opens when no
+  decision was accepted, which changes nothing as in E5, and stays closed at
+  the edge after the last decision is accepted. Only the delayed accept flag
+  and the count of joined decisions would change there, and the count that the
+  recall engine reads subtracts the stale flag, so it is the same. Both are
+  updated at the next open edge, before any join.
+- E7: without ``granted4`` the scheduler's gate closes one edge early after
+  the last grant. Only the bank gate enables would change on that edge, so the
+  last bank's gate stays open until the scheduler's gate opens again. A bank
+  clocked with no operation in flight keeps every flop, since its valid flags
+  are zero, every other flop loads only behind a valid operation and its SRAM
+  has its own gate.
+- E8: the monitor's gate also opens while the dwell of cluster 2 is not
+  running. On those edges its flops load only on events, pending sums, changes
+  of a fallback flag or a running dwell, none of which is present.
+- E9: the countdown of queue entry 12 may then also write in a push cycle, but
+  it needs a valid entry, and a push always lands on an invalid one, since each
+  push reserved an entry.
+- E10: the value written with bit 5 inverted is the count at the end of a
+  dwell, which is read only while a dwell runs, and every dwell starts by
+  loading 1.
+- O1: the bypass of the port reset synchronizer, with ``test_mode`` stuck at 0
+  (seeds 2 and 3) or ``rst_n`` inverted at its AND term (seed 1). It shows only
+  with ``test_mode`` high, which the Interface specification leaves outside
+  functional operation. The bench holds ``test_mode`` low and the scan tests
+  hold ``rst_n`` high, so no check covers the bypass.
+- O2: bit 26 of the value that clears ``hrdata`` in reset. It shows on
+  ``hrdata`` from ``hresetn`` to the next read data phase, where AHB-Lite and
+  the Interface specification give no value, and the first read loads the
+  register.
+- O3: the first stage of the ``clk`` reset synchronizer without its reset. The
+  domain then leaves reset one edge earlier, and the specification bounds that
+  edge only from the ``hclk`` side, by three ``hclk`` cycles.
+- O4: bank 7's clear of its refusal count at its grant is written to bank 6.
+  It shows only when bank 7 is granted while bank 6 counts refusals, and in the
+  walk against one busy bank the other banks read right after each set
+  advance.
+- O5: port 1's allocating request left out of the entry check of a forced
+  walker read, which may then take the last free recall entry and hold port
+  1. No run has a forced read at the sixteenth entry.
+- O6: ``forward_last`` stuck at 0 in bank 6, which counts an error in a word
+  that a lookup takes from the last written entry. This belongs to the open
+  points on forwarding listed under Error log (release 1.1).
+- O7: the head compare of one entry of the port 1 queue stuck at 1, which lets
+  heads before that entry wait for its blockers. No run has shown a delay from
+  it.

@@ -163,6 +163,7 @@ module snc_router_tb;
 
   bit          enable_maybe;
   int          ties_checked;
+  bit          walk_follow;             // port 0 updates the set of each walk recall outside gen_bank
 
   longint      accepted_total [2];
   longint      offered_total [2];          // cycles with a request offered
@@ -421,6 +422,8 @@ module snc_router_tb;
           rcl_current = r;
           model.recall_seen(r);
           recall_log.push_back(r);
+          if (walk_follow && r.cause == 2'd0 && bank_of(r.line, model.banks) != gen_bank)
+            script0.push_front(flat_update_of(line_at(bank_of(r.line, model.banks), int'(r.line[7:0])), -1, 0));
         end
         last_recall_cycle = cycle;
         if (rcl_ready) begin
@@ -1194,6 +1197,27 @@ module snc_router_tb;
       if (ties_checked < 200)
         fail($sformatf("only %0d ties were seen", ties_checked));
 
+      // lone ties, with neither port held before, which the loser of the last tie must win
+      model.log_grants = 1;
+      model.granted_log.delete();
+      for (int k = 0; k < 40; k++) begin
+        int tie_bank;
+        stimulus_t first;
+        stimulus_t second;
+        tie_bank = $urandom_range(model.banks - 1);
+        first = lookup_of(line_at(tie_bank, $urandom_range(255)));
+        second = lookup_of(line_at(tie_bank, $urandom_range(255)));
+        first.gap = 3;
+        second.gap = 3;
+        offer(0, first);
+        offer(1, second);
+        wait (script0.size() == 0 && script1.size() == 0);
+      end
+      wait_quiet();
+      model.log_grants = 0;
+      if (model.check_ties() < 40)
+        fail("not every pair of lone requests to one bank met in a tie");
+
       // both ports on one set in one cycle, updates on both
       for (int k = 0; k < 60; k++) begin
         logic [45:0] line;
@@ -1475,25 +1499,47 @@ module snc_router_tb;
 
       // Each walker read in the busy bank follows 16 cycles of pace and then 16 refused cycles,
       // so a window holds at most one read per 32 cycles, one more, and the recall of a read
-      // made just before it.
+      // made just before it. Half of the requests of port 1 update one line of the busy bank,
+      // so that forced reads meet reserved write slots, and two walk recalls of the busy bank
+      // may then lie at most 34 + N cycles apart. Port 0 updates the set of every walk recall
+      // from another bank, which that walk must not read again.
+      walk_follow = 1;
       for (int b = 0; b < model.banks; b++) begin
         longint start;
+        longint last;
+        longint widest;
         int window;
         int recalls;
+        logic [45:0] merged;
+        window = 800;
         gen_bank = b;
+        merged = line_at(b, 255);
+        script1.delete();
+        for (int k = 0; k < window + 24; k++)
+          offer(1, $urandom_range(1) ? flat_update_of(merged, -1, $urandom_range(1)) : lookup_of(line_at(b, $urandom_range(254))));
         cycles(24);
         start = cycle;
-        window = 800;
         cycles(window);
         recalls = 0;
+        last = -1;
+        widest = 0;
         foreach (recall_log[i])
-          if (recall_log[i].t_seen >= start && recall_log[i].cause == 2'd0 && bank_of(recall_log[i].line, model.banks) == b)
+          if (recall_log[i].t_seen >= start && recall_log[i].cause == 2'd0 && bank_of(recall_log[i].line, model.banks) == b) begin
+            if (last >= 0 && recall_log[i].t_seen - last > widest)
+              widest = recall_log[i].t_seen - last;
+            last = recall_log[i].t_seen;
             recalls++;
-        $display("bank %0d busy for %0d cycles of the walk: %0d walk recalls", b, window, recalls);
+          end
+        $display("bank %0d busy for %0d cycles of the walk: %0d walk recalls, at most %0d cycles apart", b, window, recalls, widest);
         if (recalls > window / 32 + 2)
           fail($sformatf("the walker read bank %0d %0d times in %0d cycles against traffic on both ports, more than one read per 32 cycles allows",
                          b, recalls, window));
+        if (recalls < window / (34 + model.banks) - 2 || widest > 34 + model.banks)
+          fail($sformatf("the walker read bank %0d %0d times in %0d cycles against traffic on both ports, up to %0d cycles apart, slower than 34 + N cycles a read allows",
+                         b, recalls, window, widest));
       end
+      walk_follow = 0;
+      script1.delete();
       wait_walk_under_traffic("walker starved by one-bank traffic: still running", took);
       took = cycle - switched;
       $display("walk against one-bank traffic took %0d cycles", took);
@@ -1874,13 +1920,24 @@ module snc_router_tb;
       dec_ready_share[1] = 1000;
       wait_quiet();
 
-      // A recall does not wait for a decision on its line that was queued after its push. Each
-      // round pushes three recalls, so that over sixteen rounds the last one lands in every
-      // entry of the queue.
+      // Recalls and decisions against deep decision queues. Each round displaces the second and
+      // the third line with rcl_ready low, while three older lookups at port 1 leave and one at
+      // port 0 waits until both recalls are queued. It then queues nine lookups at port 0, of the
+      // third and the second line and seven others, and eight of the same lines in another order
+      // at port 1, the third line twice, with the first line in place of another line at port 0
+      // in the first sixteen rounds and at port 1 in the others, and displaces the first line
+      // from port 1. The recalls of the second and third lines must leave with every lookup of
+      // their lines still queued, since those were queued after the push, and the recall of the
+      // first line must wait for the lookup of it, as must each lookup at port 1 for the older
+      // one at port 0. A round pushes three recalls and takes eleven decisions at port 0 and
+      // thirteen at port 1, so that each recall lands in every entry of the recall queue in each
+      // half, and the lookups move through every place of both decision queues. Round nine takes
+      // one more lookup at port 0, which shifts the places of the two queues against each other.
       begin
         logic [45:0] held [3];
         int bank_of_set [3];
         int set_of [3];
+        int order [8] = '{0, 1, 3, 5, 8, 2, 4, 0};      // port 1's lookups, by place at port 0
         for (int k = 0; k < 3; k++) begin
           bank_of_set[k] = (bank + 1 + k) % model.banks;
           set_of[k] = 11 + k;
@@ -1888,33 +1945,100 @@ module snc_router_tb;
           clear_set(held[k]);
           one_request(k / 2, flat_update_of(held[k], -1, 0));
         end
-        for (int round = 0; round < 16; round++) begin
+        for (int round = 0; round < 32; round++) begin
           logic [45:0] next [3];
+          logic [45:0] looked [9];
+          longint first_accept [9];
+          stimulus_t second;
           for (int k = 0; k < 3; k++)
             next[k] = line_at(bank_of_set[k], set_of[k]);
+          looked[0] = held[2];
+          looked[1] = held[1];
+          looked[2] = round < 16 ? held[0] : line_at(bank, 22);
+          for (int k = 3; k < 9; k++)
+            looked[k] = line_at(bank, 20 + k);
           mark = decision_log.size();
           rmark = recall_log.size();
           rcl_ready_share = 0;
-          offer(0, flat_update_of(next[0], -1, 0));
+          dec_ready_share[0] = 0;
+          dec_ready_share[1] = 1000;
+          offer(0, lookup_of(line_at(bank, 40)));
+          for (int k = 0; k < 3; k++)
+            offer(1, lookup_of(line_at((bank + 4) % model.banks, 80 + k)));
           offer(0, flat_update_of(next[1], -1, 0));
+          second = flat_update_of(next[2], -1, 0);
+          second.gap = 1;
+          offer(1, second);
           cycles(20);
-          offer(1, flat_update_of(next[2], -1, 0));
-          cycles(40);
+          dec_ready_share[0] = 1000;
+          dec_ready_share[1] = 1000;
+          cycles(20);
+          dec_ready_share[0] = 0;
           dec_ready_share[1] = 0;
-          offer(1, lookup_of(held[2]));
+          for (int k = 0; k < 9; k++)
+            offer(0, lookup_of(looked[k]));
+          if (round == 9)
+            offer(0, lookup_of(line_at(bank, 120)));
+          cycles(20);
+          foreach (order[k])
+            offer(1, lookup_of(order[k] != 2 ? looked[order[k]] : round >= 16 ? held[0] : line_at(bank, 30)));
+          cycles(20);
+          offer(1, flat_update_of(next[0], -1, 0));
           cycles(30);
           rcl_ready_share = 1000;
           cycles(30);
-          d = last_decision(1, held[2], mark);
+          d = last_decision(0, held[2], mark);
           if (d == null || d.t_accept != NEVER)
-            fail("the lookup of the displaced line was not held at port 1");
-          if (recall_of(held[2], rmark) == null)
-            fail($sformatf("round %0d: the recall of line 0x%h waited for a younger decision on its line", round, held[2]));
+            fail("the lookups of the displaced lines were not held at port 0");
+          for (int k = 1; k < 3; k++)
+            if (recall_of(held[k], rmark) == null)
+              fail($sformatf("round %0d: the recall of line 0x%h waited for younger decisions on its line", round, held[k]));
+          if (recall_of(held[0], rmark) != null)
+            fail($sformatf("round %0d: the recall of line 0x%h left while older decisions on its line were queued", round, held[0]));
+          dec_ready_share[0] = 1000;
           dec_ready_share[1] = 1000;
+          cycles(16);
           wait_quiet();
+
+          for (int k = 0; k < 9; k++)
+            first_accept[k] = -1;
+          for (int i = mark; i < decision_log.size(); i++)
+            for (int k = 0; k < 9; k++)
+              if (decision_log[i].addr[51:6] == looked[k] && decision_log[i].port == 0 && decision_log[i].t_accept > first_accept[k])
+                first_accept[k] = decision_log[i].t_accept;
+          for (int i = mark; i < decision_log.size(); i++)
+            for (int k = 0; k < 9; k++)
+              if (decision_log[i].addr[51:6] == looked[k] && decision_log[i].port == 1 && decision_log[i].t_first <= first_accept[k])
+                fail($sformatf("round %0d: port 1's lookup of line 0x%h appeared before port 0's older lookup was accepted",
+                               round, looked[k]));
+          seen = recall_of(held[0], rmark);
+          if (seen == null)
+            fail($sformatf("round %0d: no recall of line 0x%h", round, held[0]));
+          else
+            for (int i = mark; i < decision_log.size(); i++)
+              if (decision_log[i].addr[51:6] == held[0] && seen.t_seen <= decision_log[i].t_accept)
+                fail($sformatf("round %0d: the recall of line 0x%h appeared before port %0d's older lookup was accepted",
+                               round, held[0], decision_log[i].port));
           held = next;
         end
       end
+
+      // ten decisions queued at port 1 behind one that waits for an older decision on its line,
+      // which is second in the queue of port 0
+      clear_set(a);
+      dec_ready_share[0] = 0;
+      dec_ready_share[1] = 0;
+      offer(0, lookup_of(c));
+      offer(0, ask(addr_a, 0, 5, 0));
+      cycles(20);
+      offer(1, ask(addr_a, 8, 5, 0));
+      for (int k = 0; k < 9; k++)
+        offer(1, lookup_of(line_at((bank + 1) % model.banks, 30 + k)));
+      cycles(40);
+      dec_ready_share[1] = 1000;
+      cycles(20);
+      dec_ready_share[0] = 1000;
+      wait_quiet();
 
       // a queued recall's owners are in the snoop vector
       clear_set(a);
@@ -2650,6 +2774,47 @@ module snc_router_tb;
       wait_init();
       reg_write(REG_CTRL, 32'h1);
 
+      // writes that start while rst_n is low and wait for their answer across its release, which
+      // comes zero to five cycles after the address phase
+      for (int round = 0; round < 6; round++) begin
+        assert_clk_reset();
+        cycles(12);
+        fork
+          begin
+            ahb_access(1, REG_THRESHOLD + 12'd8, 32'h0ab, 3'd2, data, error, lo, hi);
+            if (!error)
+              fail($sformatf("a write that started during rst_n completed with OKAY (round %0d)", round));
+          end
+          begin
+            wait (ahb_state == 1);
+            @(posedge hclk);
+            cycles(round);
+            release_clk_reset();
+          end
+        join
+        cycles(40);
+        reg_check(REG_THRESHOLD + 12'd8, 32'h7ff, $sformatf(" after a write that started during rst_n (round %0d)", round));
+      end
+
+      // hresetn from the first falling hclk edge after the release of rst_n, with a write as the
+      // last transfer before rst_n. Neither reset may bring the write back. Rounds differ in the
+      // number of transfers before rst_n.
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k <= round; k++)
+          reg_write(REG_THRESHOLD + 12'd4, 32'h100 + 32'(16 * round + k));
+        assert_clk_reset();
+        cycles(16);
+        release_clk_reset();
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (6) @(negedge hclk);
+        hresetn = 1'b1;
+        cycles(40);
+        reg_check(REG_THRESHOLD + 12'd4, 32'h7ff, $sformatf(" after rst_n and then hresetn (round %0d)", round));
+      end
+      wait_init();
+      reg_write(REG_CTRL, 32'h1);
+
       // hresetn alone while idle leaves the configuration as it was
       reg_write(REG_THRESHOLD + 12'd12, 32'h345);
       cycles(100);
@@ -2722,6 +2887,7 @@ module snc_router_tb;
     gen_split_banks = 0;
     enable_maybe = 0;
     ties_checked = 0;
+    walk_follow = 0;
     fallback_toggles = 0;
     rcl_waiting = 0;
     last_recall_cycle = 0;
