@@ -145,20 +145,25 @@ def clock_of(netlist, instance):
     return None
 
 
-# Every net of the scan enable tree
+# Every net of the scan enable tree that carries scan_en itself, through buffers and through the pairs of
+# inverters that repair puts on long nets
 def scan_enable_nets(netlist):
     loads = defaultdict(list)
     for instance, pins in netlist.pins.items():
-        if BUFFERS.match(netlist.cells[instance]) and "A" in pins and "Y" in pins:
-            loads[pins["A"]].append(pins["Y"])
-    nets = set()
-    pending = ["scan_en"]
+        if "A" not in pins or "Y" not in pins:
+            continue
+        if BUFFERS.match(netlist.cells[instance]):
+            loads[pins["A"]].append((pins["Y"], 0))
+        elif INVERTERS.match(netlist.cells[instance]):
+            loads[pins["A"]].append((pins["Y"], 1))
+    reached = set()
+    pending = [("scan_en", 0)]
     while pending:
-        net = pending.pop()
-        if net not in nets:
-            nets.add(net)
-            pending.extend(loads[net])
-    return nets
+        net, inverted = pending.pop()
+        if (net, inverted) not in reached:
+            reached.add((net, inverted))
+            pending.extend((load, inverted ^ flip) for load, flip in loads[net])
+    return {net for net, inverted in reached if not inverted}
 
 
 def main():
