@@ -175,11 +175,17 @@ model, which did not change, was not run again:
      - 29,260,774
      - 646 s
 
-Both pass. The second run is three times its former size, and on three cores it
-ran past the 300 s that ``model/check.sh`` allows, so it was run with
-``MODEL_TIME_LIMIT=2400``. It has not been timed on the whole machine, and until
-it has, ``make model`` may stop it there. With ``STARVE_LIMIT=2`` it still has
-25,923,558 states (874 s on two cores), so that is no useful cut.
+Both pass. The second run is three times its former size. In ``make model`` on
+the whole machine, with other runs beside it, all three message runs and the
+first pipeline run passed (60 s for the pipeline), and the second took 319 s,
+past the 300 s that ``model/check.sh`` allows. With ``STARVE_LIMIT=2`` it still
+has 25,923,558 states (874 s on two cores), and ``BLOCKED_SLOTS=1`` breaks the
+rule that a forced read can meet two reserved write slots, so neither is a
+cut. ``make model`` now runs it with ``REQUEST_CREDITS=1``: 12,217,866 states,
+144 s, pass. It then keeps one update in flight, so an update that follows
+another on its set within the forwarding window, with an error in the word, is
+left to the first pipeline run, which has two credits and no errors, and to the
+bench's ``ecc`` run.
 
 What the sizes leave out
 ------------------------
