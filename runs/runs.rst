@@ -483,3 +483,16 @@ both.
      - n/a
      - 23,179
      - 2026-12-21
+   * - `b10-final <b10-final.rst>`_
+     - 208579e
+     - derivative with the decision queue fix: synthesis, layout to GDS and views, target scripts, view check and the whole sign-off command with --record (SIGNOFF PASS, 29 passed)
+     - +39.3
+     - 0
+     - +14.2
+     - 285.4
+     - 34.9
+     - 35.91%
+     - 0
+     - 0
+     - 26,902
+     - 2026-12-21

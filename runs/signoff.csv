@@ -1,11 +1,19 @@
 name,figure,value
 snc_router,bench_hover_requests_per_cycle,1.821
+snc_router,bench_hover_requests_per_cycle_bank_conflict_rate,0.126
+snc_router,bench_hover_requests_per_cycle_refusal_rate,0.089
 snc_router,bench_quarter_requests_per_cycle,0.521
+snc_router,bench_quarter_requests_per_cycle_bank_conflict_rate,0
+snc_router,bench_quarter_requests_per_cycle_refusal_rate,0.002
 snc_router,bench_requests_per_cycle,1.81
+snc_router,bench_requests_per_cycle_bank_conflict_rate,0.126
+snc_router,bench_requests_per_cycle_refusal_rate,0.095
 snc_router,bench_steady_end_ns,8959.5
 snc_router,bench_steady_start_ns,5959.5
 snc_router,bench_uncontended_latency_cycles,8
 snc_router,bench_update_share,0.12
+snc_router,bench_walk_bound_cycles,15634
+snc_router,bench_walk_cycles,9698
 snc_router,bench_walk_requests_per_cycle,1.719
 snc_router,cell_area_um2,6619.64
 snc_router,core_area_um2,23178.7
@@ -20,13 +28,50 @@ snc_router,setup_slack_ns,0.04575
 snc_router,synth_cells,36345
 snc_router,timed_endpoints,37161
 snc_router,wire_length_um,429989
+snc_router_b10,bench_hover_requests_per_cycle,1.847
+snc_router_b10,bench_hover_requests_per_cycle_bank_conflict_rate,0.102
+snc_router_b10,bench_hover_requests_per_cycle_refusal_rate,0.077
+snc_router_b10,bench_quarter_requests_per_cycle,0.5
+snc_router_b10,bench_quarter_requests_per_cycle_bank_conflict_rate,0
+snc_router_b10,bench_quarter_requests_per_cycle_refusal_rate,0.002
+snc_router_b10,bench_requests_per_cycle,1.862
+snc_router_b10,bench_requests_per_cycle_bank_conflict_rate,0.097
+snc_router_b10,bench_requests_per_cycle_refusal_rate,0.069
+snc_router_b10,bench_steady_end_ns,8959.5
+snc_router_b10,bench_steady_start_ns,5959.5
+snc_router_b10,bench_uncontended_latency_cycles,8
+snc_router_b10,bench_update_share,0.12
+snc_router_b10,bench_walk_bound_cycles,16697
+snc_router_b10,bench_walk_cycles,10852
+snc_router_b10,bench_walk_requests_per_cycle,1.727
+snc_router_b10,cell_area_um2,7357.16
+snc_router_b10,core_area_um2,26901.8
+snc_router_b10,die_area_um2,27629.7
+snc_router_b10,excepted_endpoints,2498
+snc_router_b10,exceptions,10
+snc_router_b10,hold_slack_ns,0.014105
+snc_router_b10,max_delays_ns,1
+snc_router_b10,period_ns,1
+snc_router_b10,power_mw,54.3406
+snc_router_b10,setup_slack_ns,0.047788
+snc_router_b10,synth_cells,40237
+snc_router_b10,timed_endpoints,41122
+snc_router_b10,wire_length_um,504786
 snc_router_eco1,bench_hover_requests_per_cycle,1.821
+snc_router_eco1,bench_hover_requests_per_cycle_bank_conflict_rate,0.126
+snc_router_eco1,bench_hover_requests_per_cycle_refusal_rate,0.089
 snc_router_eco1,bench_quarter_requests_per_cycle,0.521
+snc_router_eco1,bench_quarter_requests_per_cycle_bank_conflict_rate,0
+snc_router_eco1,bench_quarter_requests_per_cycle_refusal_rate,0.002
 snc_router_eco1,bench_requests_per_cycle,1.81
+snc_router_eco1,bench_requests_per_cycle_bank_conflict_rate,0.126
+snc_router_eco1,bench_requests_per_cycle_refusal_rate,0.095
 snc_router_eco1,bench_steady_end_ns,8959.5
 snc_router_eco1,bench_steady_start_ns,5959.5
 snc_router_eco1,bench_uncontended_latency_cycles,8
 snc_router_eco1,bench_update_share,0.12
+snc_router_eco1,bench_walk_bound_cycles,15634
+snc_router_eco1,bench_walk_cycles,9698
 snc_router_eco1,bench_walk_requests_per_cycle,1.719
 snc_router_eco1,cell_area_um2,6666.41
 snc_router_eco1,core_area_um2,23178.7
