@@ -1022,8 +1022,65 @@ its minute.
   walker read, which may then take the last free recall entry and hold port
   1. No run has a forced read at the sixteenth entry.
 - O6: ``forward_last`` stuck at 0 in bank 6, which counts an error in a word
-  that a lookup takes from the last written entry. This belongs to the open
-  points on forwarding listed under Error log (release 1.1).
+  that a lookup takes from the last written entry two cycles after an
+  operation. The exact counts of ``ecc`` would show it, but its lookups at one
+  and two cycles' distance all read one bank, not bank 6.
 - O7: the head compare of one entry of the port 1 queue stuck at 1, which lets
   heads before that entry wait for its blockers. No run has shown a delay from
   it.
+
+Draws on the release 1.2 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of release 1.2 (the checks above, forwarding and exact counts,
+the saturated-counter run and the figures of the workload), the five draws were
+run again on both designs. On release 1.1 the queue check of Recalls against
+deep queues was taken out of a scratch copy, since the sign-off command judges
+no draw while a run fails without a mutant. On the derivative the bench is
+whole. The runs are ``signoff run CONFIG --only mutants --seed N``, named
+``mutants seed N`` on ``snc_router_eco1`` and ``snc_router_b10`` at commit
+d534eb3. Every draw reaches both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.1, all and control
+     - derivative, all and control
+     - survivors, release 1.1 (derivative's differences)
+   * - 1
+     - 28, 19
+     - 27, 18
+     - O1, E7, E6 (also N1, N2)
+   * - 2
+     - 27, 20
+     - 27, 20
+     - O2, O1, E1
+   * - 3
+     - 27, 18
+     - 27, 17
+     - E2, E3, O1, E4, E5 (also N3)
+   * - 4
+     - 29, 20
+     - 29, 20
+     - O4
+   * - 5
+     - 26, 16
+     - 26, 19
+     - E5, O5, O3, E8, O6, E9, O7, E10 (the derivative's draw has neither O6
+       nor O7 nor E10)
+
+The derivative's egress differs from release 1.1, and ten banks move some
+mutants to other places, so three survivors are its own. They are open.
+
+- N1: bit 7 of a blocker mask read inverted at the head of the port 1 queue.
+  In the derivative the head moves up with that mask and waits until port 0's
+  queue passes its entry 7, so the decision is late but not lost or reordered.
+  Every run keeps port 0 busy enough. A run in which port 0 stops short of that
+  entry and port 1 goes on alone would hang on it.
+- N2: ``s3_kind == KIND_PORT0`` stuck at 1 in the port flag of bank 0's read
+  stage (control). Not analysed yet.
+- N3: bit 3 of the recall engine's output wait count for port 0 inverted while
+  the output register is full (control). Not analysed yet; the rounds of
+  ``models`` kill its twins in the queue entries.
+
