@@ -724,7 +724,10 @@ Ten-bank derivative
 wants 2,560 tracked sets. It has the ports, pin order, clocks, modes, budgets
 and register map of ``snc_router`` at release 1.1, and ``ID`` reads
 0x534E010A. Its views carry its own name, so that a chip can hold both blocks,
-and are kept in ``views/snc_router_b10/``. Figures are from run ``b10-first``.
+and are kept in ``views/snc_router_b10/``. Its decision queue holds the ten
+decisions that the specification gives also while its head waits for the other
+port, which the released ``snc_router`` does not (``runs/queue-defect.rst``).
+Figures are from run ``b10-final``.
 
 .. list-table::
    :header-rows: 1
@@ -743,19 +746,19 @@ and are kept in ``views/snc_router_b10/``. Figures are from run ``b10-first``.
        133.4 to 200.9 um
    * - input ports
      - each port's first buffer within 10 um of its pin, so the models and
-       flat timing agree within 0.9 ps at every port
+       flat timing agree within 1.0 ps at every port
    * - ``clk`` insertion and skew
-     - 291.1 ps and 37.1 ps at the slow corner, 175.9 ps and 24.9 ps at the
+     - 285.4 ps and 34.9 ps at the slow corner, 171.9 ps and 27.0 ps at the
        fast one
    * - scan
-     - 26 chains, the longest 386 flops, listed in
+     - 26 chains, the longest 387 flops, listed in
        ``views/snc_router_b10/snc_router_b10_scan_chains.csv``
    * - bumps over the block
      - 12 in 4 columns and 3 rows at 50 um pitch, centred on the die:
        x = 26.52, 76.52, 126.52 and 176.52 um, y = 18.04, 68.04 and
        118.04 um, VDD at the south-west
    * - full-load power, static drop
-     - 54.34 mW with the SRAMs at the figures of the limits (estimate), 1.875%
+     - 54.34 mW with the SRAMs at the figures of the limits (estimate), 1.813%
        against 2.4%
 
 The chip's bump design is asked to confirm the bump centres above, as for
