@@ -17,6 +17,14 @@ and from run ``release-1.0`` (commit c7509e4) otherwise, whose layout was first
 built in run ``closure-2`` (commit c2ea4ee, see ``runs/closure-2.rst``). Each
 table names its run.
 
+Release 1.0 and 1.1 have one known functional defect. While the oldest
+decision in a port's queue waits for an older decision on its line that is
+still in the other port's queue, that queue holds nine decisions instead of
+ten, and a tenth overwrites the oldest, whose decision is lost
+(``runs/queue-defect.rst``). It needs both ports deciding on one line and the
+other port's decisions held back by its ``dec{p}_ready`` while ten decisions
+reach the waiting port. The ten-bank derivative carries the fix.
+
 Ports
 -----
 
