@@ -496,3 +496,16 @@ both.
      - 0
      - 26,902
      - 2026-12-21
+   * - `queue-defect <queue-defect.rst>`_
+     - d6a66b7
+     - bench check on release 1.0 and 1.1 RTL: a decision queue loses a decision while its head waits for the other port (functional defect, fixed in the derivative)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-21
