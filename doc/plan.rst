@@ -868,3 +868,8 @@ Open points
   track, 4 of them at the west bank of the east pair (run ``congestion``).
 - Latency. A transport register added after placement changes the
   specification's latency figures.
+- Decision queue. The egress holds its ten decisions in a nine-entry array
+  and the output register, and in release 1.0 and 1.1 a head that waits for
+  the other port's queue stays in the array, so the tenth decision overwrites
+  it (run ``queue-defect``). The derivative moves such a head up with its wait
+  mask. The released block keeps the defect.
