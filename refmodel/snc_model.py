@@ -625,6 +625,10 @@ class SncModel:
             return AhbResponse(ERROR)
         if size != 2 or not self._decodes(addr):
             return AhbResponse(ERROR)
+        # A diagnostic command for a bank that does not exist reaches no bank
+        if write and addr == reg.DIAG_CMD and wdata in (reg.DIAG_READ, reg.DIAG_WRITE) and \
+                self.diag_sel >> 8 & 0xF >= self.banks:
+            return AhbResponse(ERROR)
         if write:
             self._register_write(addr, wdata)
             return AhbResponse(OKAY)

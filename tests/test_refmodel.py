@@ -1103,3 +1103,61 @@ def test_scenario_runner_reports_wrong_expectation(tmp_path):
     path = tmp_path / "wrong.scn"
     path.write_text("write CTRL 1\nrequest 0 0xA940 0 RD_SHARED -> slice=17\n")
     assert run_file(path) == [f"{path}:2: slice is 0x10, expected 17"]
+
+
+# TEN BANKS
+
+def test_ten_bank_hash_shares():
+    counts = [0] * 10
+    for folded in range(64):
+        counts[folded % 10] += 1
+    assert counts == [7, 7, 7, 7, 6, 6, 6, 6, 6, 6]
+    assert {hashes.bank_of(line, 10) for line in range(0, 1 << 14, 7)} == set(range(10))
+
+
+@pytest.mark.parametrize("distance, forwards", [(1, True), (2, True), (3, False)])
+def test_ten_bank_forwarding_in_the_last_bank(distance, forwards):
+    model = enabled_model(banks=10)
+    line = line_in(9, 0x21, banks=10)
+    entry = Entry(tag=line >> 8, owners=0b0010, state=STATE_SHARED)
+    assert model.diag_write(9, 0x21, entry.pack(), flip=1 << 20).okay
+    assert look_up(model, line << 6).corrected
+    model.advance(distance)
+    decision = look_up(model, line << 6, port=1)
+    assert decision.forwarded == forwards and decision.hit and decision.snoop == 0b0010
+    assert model.reg_read(reg.SEC_COUNT).rdata == (1 if forwards else 2)
+    assert read_log(model) == logged(9, 0x21)
+
+
+def test_ten_bank_walk_visits_every_set():
+    model = enabled_model(banks=10)
+    line = line_in(8, 0x7F, banks=10)
+    entry = Entry(tag=line >> 8, owners=0b0100, state=STATE_SHARED)
+    assert model.diag_write(8, 0x7F, entry.pack()).okay
+    model.reg_write(reg.CTRL, reg.CTRL_ENABLE | reg.CTRL_MODE)
+    walk = model.run_walk()
+    assert walk.recalls == [Recall(line, 0b0100, CAUSE_MODE)]
+    assert model.word(8, 0x7F) == hsiao.encode(Entry().pack())
+
+
+def test_ten_bank_diagnostic_select_limit():
+    model = enabled_model(banks=10)
+    assert model.diag_write(9, 0x10, Entry(tag=3, state=STATE_SHARED).pack()).okay
+    response, word = model.diag_read(9, 0x10)
+    assert response.okay and word == hsiao.encode(Entry(tag=3, state=STATE_SHARED).pack())
+
+    # a command for bank 10 or above gets ERROR and reaches no bank
+    response, _ = model.diag_read(10, 0x10)
+    assert not response.okay
+    response, again = model.diag_read(9, 0x10)
+    assert response.okay and again == word
+
+
+@pytest.mark.parametrize("banks", [6, 8])
+def test_diagnostic_command_for_a_missing_bank(banks):
+    model = enabled_model(banks=banks)
+    assert model.reg_write(reg.DIAG_SEL, banks << 8 | 0x10).okay
+    assert model.reg_write(reg.DIAG_CMD, reg.DIAG_READ) == (ERROR, 0)
+    assert model.reg_write(reg.DIAG_CMD, reg.DIAG_WRITE) == (ERROR, 0)
+    assert model.reg_write(reg.DIAG_SEL, (banks - 1) << 8 | 0x10).okay
+    assert model.reg_write(reg.DIAG_CMD, reg.DIAG_READ).okay
