@@ -509,3 +509,16 @@ both.
      - n/a
      - n/a
      - 2026-12-21
+   * - `release-1.2 <release-1.2.rst>`_
+     - d534eb3
+     - make signoff from a clean checkout with --release: release 1.0, ECO 1 and the derivative rebuilt, three whole sign-off runs (derivative PASS; release 1.0 and 1.1 open on the decision queue defect), target scripts and view checks
+     - +39.3 (derivative)
+     - 0
+     - +14.2 (derivative)
+     - 285.4
+     - 34.9
+     - 35.91%
+     - 0
+     - 0
+     - 26,902
+     - 2026-12-21
