@@ -43,18 +43,21 @@ function:
 # with the lines in the case's expected.txt.
 SATURATE_DIR = build/$(ECO_NAME)/saturate
 SATURATE_BAD = tests/cases/saturate_bad
-SATURATE_FILES = $(ECO_RTL) $(wildcard $(ECO_SOURCE_DIR)/tb/models/*.v) \
-    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+# The kit models of a source folder, then the RTL and bench files of a design.json
+saturate_files = $(wildcard $(2)/tb/models/*.v) $(shell $(PYTHON) -c 'import json, sys; \
+    design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(1))
+SATURATE_FILES = $(call saturate_files,$(ECO_DESIGN),$(ECO_SOURCE_DIR))
 saturate_run = $(SIMULATE) --top snc_router_tb --files $(1)/files.f --threads $(TOOL_THREADS) +test=saturate \
     +period_ns=1.0 > $(1)/saturate.log 2>&1
+# The run in folder 1 on the files 2, which passes only with BENCH PASS as its last line
+saturate_check = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f && \
+    { $(call saturate_run,$(1)); status=$$?; tail -n 3 $(1)/saturate.log; \
+      test $$status -eq 0 && test "$$(tail -n 1 $(1)/saturate.log)" = "BENCH PASS"; }
 
 .PHONY: bench-saturate test-bench-saturate
 
 bench-saturate: eco-sources
-	@mkdir -p $(SATURATE_DIR)
-	@printf '%s\n' $(SATURATE_FILES) > $(SATURATE_DIR)/files.f
-	@$(call saturate_run,$(SATURATE_DIR)); status=$$?; tail -n 3 $(SATURATE_DIR)/saturate.log; \
-	test $$status -eq 0 && test "$$(tail -n 1 $(SATURATE_DIR)/saturate.log)" = "BENCH PASS"
+	@$(call saturate_check,$(SATURATE_DIR),$(SATURATE_FILES))
 
 test-bench-saturate: eco-sources
 	@rm -rf $(SATURATE_DIR)/bad && mkdir -p $(SATURATE_DIR)/bad

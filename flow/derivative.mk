@@ -77,14 +77,8 @@ b10-early: b10-place
 # SATURATED COUNTERS
 # The saturated-counter run of the bench, as for the ECO, on the derivative's RTL.
 B10_SATURATE_DIR = $(B10_DIR)/saturate
-B10_SATURATE_FILES = $(wildcard $(B10_SOURCE_DIR)/tb/models/*.v) \
-    $(shell $(PYTHON) -c 'import json; design = json.load(open("$(B10_DESIGN)")); \
-    print(" ".join(design["files"] + design["bench"]["files"]))')
 
 .PHONY: b10-bench-saturate
 
 b10-bench-saturate: b10-sources
-	@mkdir -p $(B10_SATURATE_DIR)
-	@printf '%s\n' $(B10_SATURATE_FILES) > $(B10_SATURATE_DIR)/files.f
-	@$(call saturate_run,$(B10_SATURATE_DIR)); status=$$?; tail -n 3 $(B10_SATURATE_DIR)/saturate.log; \
-	test $$status -eq 0 && test "$$(tail -n 1 $(B10_SATURATE_DIR)/saturate.log)" = "BENCH PASS"
+	@$(call saturate_check,$(B10_SATURATE_DIR),$(call saturate_files,$(B10_DESIGN),$(B10_SOURCE_DIR)))
