@@ -88,4 +88,4 @@ the release's listing is unchanged.
      - 1.0 ps (setup of ``dec0_opcode[1]``), 0.5 ps (setup of ``rcl_addr[13]``)
      -
 
-The layout picture is ``doc/layout_b10.png``, from run ``b10-first``; the fix moved no macro or pin.
+The layout picture is ``doc/layout_b10.png``, drawn from this layout.
