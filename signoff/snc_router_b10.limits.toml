@@ -72,5 +72,9 @@ min = 1.6
 figure = "bench_max_uncontended_latency_cycles"
 max = 10
 
-# OUTLINE: width 1.5 times height at 54% starting utilization with 10 shadow banks, fixed at the
-# derivative's first synthesis by the specification's rule and held by the project's floorplan check
+# OUTLINE, fixed at the derivative's first synthesis: 54% starting utilization at 10 shadow banks,
+# width 1.5 times height, a die of 203.040 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+min = 27629.2
+max = 27630.2

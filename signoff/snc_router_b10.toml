@@ -10,12 +10,7 @@ gds = "build/snc_router_b10/final/final.gds"
 
 # OUTLINE
 # Fixed at the derivative's first synthesis: a die of 203.040 x 136.080 um around a core of 200.880 x
-# 133.920 um.
-[[goal]]
-figure = "die_area_um2"
-min = 27629.2
-max = 27630.2
-
+# 133.920 um. The limits hold the die area, and the core is held here.
 [[goal]]
 figure = "core_area_um2"
 min = 26901.8
