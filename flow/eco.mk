@@ -1,10 +1,13 @@
 # ECO 1: FIRST-ERROR LOG
 # A late change to the routed release 1.0 database. The RTL and testbench change is the patch in eco/,
 # applied to copies in the ECO's build folder, and the layout stage edits the release's last checkpoint.
+# ECO 2 runs these rules in a make of its own, with the variables of ECO2_MAKE below.
 ECO_NAME = snc_router_eco1
 ECO_DIR = build/$(ECO_NAME)
 ECO_PATCH = eco/$(ECO_NAME).patch
+ECO_PATCHES = $(ECO_PATCH)
 ECO_DESIGN = eco/design.json
+ECO_FROZEN_DESIGN = design.json
 ECO_SOURCE_DIR = $(ECO_DIR)/src
 ECO_RESULTS = $(ECO_DIR)/pnr
 ECO_FINAL = $(ECO_DIR)/final
@@ -18,6 +21,11 @@ ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
 RELEASE_NETLIST := build/snc_router/synth/synth.v
 RELEASE_RESULTS := build/snc_router/pnr
 RELEASE_FINAL := build/snc_router/final
+ECO_START_DB = $(RELEASE_RESULTS)/11_finish.odb
+ECO_START_CHAINS = $(RELEASE_RESULTS)/7_scan_stitch.chains
+# The start layout's own netlist, whose cells a patch may reuse (none for ECO 1, which copies whole cones)
+ECO_REUSE_NETLIST =
+ECO_KEPT_VIEWS = views/release-1.1
 
 # Clock leaves are shared out so that no leaf of the balanced tree takes more than this many new flops.
 export ECO_LEAF_SINKS = 2
@@ -34,13 +42,13 @@ export ECO_FROZEN_KEEP = ports pins pin_order outline clock_tree placement
 # The copies are made again when the frozen sources or the patch change in content.
 $(ECO_SOURCE_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
+	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/inputs.sha256
 	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
 	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done
 	@touch $@
 
 eco-sources: $(ECO_SOURCE_DIR)/applied
@@ -61,9 +69,10 @@ ECO_BLACKBOXES = $(LIB_DIR_SLOW)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(LIB_DIR_SLOW)/$(BANK_MACRO).lib $(LIB_DIR_SLOW)/$(MAP_MACRO).lib
 LIB_DIR_SLOW = $(PLATFORM_DIR)/lib/NLDM
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-FROZEN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FROZEN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_FROZEN_DESIGN)"))["files"]))')
 
-ECO_PATCH_INPUTS = $(ECO_SYNTH_DIR)/synth.v $(RELEASE_NETLIST) scripts/eco_patch.py $(FROZEN_RTL) $(ECO_RTL)
+ECO_PATCH_INPUTS = $(ECO_SYNTH_DIR)/synth.v $(RELEASE_NETLIST) scripts/eco_patch.py $(FROZEN_RTL) $(ECO_RTL) \
+    $(ECO_REUSE_NETLIST)
 
 $(ECO_DIR)/patch.inputs: eco-synth $(RELEASE_NETLIST) FORCE
 	@sha256sum $(ECO_PATCH_INPUTS) > $@.new
@@ -73,12 +82,12 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	$(PYTHON) scripts/eco_patch.py --frozen $(RELEASE_NETLIST) --patched $(ECO_SYNTH_DIR)/synth.v \
 	    --lef $(SC_LEF) $(MACRO_LEF) --frozen-rtl $(FROZEN_RTL) --patched-rtl $(ECO_RTL) \
 	    --blackboxes $(ECO_BLACKBOXES) --work $(ECO_DIR)/compare --patch $@ --report $(ECO_DIR)/patch.txt \
-	    || { rm -f $@; exit 1; }
+	    $(if $(ECO_REUSE_NETLIST),--reuse $(ECO_REUSE_NETLIST)) || { rm -f $@; exit 1; }
 
 # LAYOUT
 # One stage on the release's routed checkpoint, redone when the content of its inputs changes.
-ECO_INPUTS = $(ECO_DIR)/patch.tcl $(RELEASE_RESULTS)/11_finish.odb $(RELEASE_FINAL)/final.spef \
-    $(RELEASE_RESULTS)/7_scan_stitch.chains flow/eco.tcl $(FINISH_COMMON)
+ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START_DB) $(RELEASE_FINAL)/final.spef \
+    $(ECO_START_CHAINS) flow/eco.tcl $(FINISH_COMMON)
 
 $(ECO_RESULTS)/$(ECO_STAGE).inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -91,8 +100,8 @@ $(ECO_RESULTS)/$(ECO_STAGE).odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(EC
 	@mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports $(ECO_FINAL)
 	@echo "layout stage $(ECO_STAGE)"
 	@RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports FINAL_DIR=$(ECO_FINAL) FLOW_SDC=$(FINISH_SDC) \
-	 FLOW_STAGE=$(ECO_STAGE) ECO_START=$(RELEASE_RESULTS)/11_finish.odb ECO_START_SPEF=$(RELEASE_FINAL)/final.spef \
-	 ECO_START_CHAINS=$(RELEASE_RESULTS)/7_scan_stitch.chains ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	 FLOW_STAGE=$(ECO_STAGE) ECO_START=$(ECO_START_DB) ECO_START_SPEF=$(RELEASE_FINAL)/final.spef \
+	 ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_PATCH=$(ECO_DIR)/patch.tcl \
 	    $(call pnr_run,flow/eco.tcl) > $(ECO_RESULTS)/logs/$(ECO_STAGE).log 2>&1 \
 	    || { rm -f $(ECO_RESULTS)/$(ECO_STAGE).odb; tail -n 25 $(ECO_RESULTS)/logs/$(ECO_STAGE).log; \
 	         echo "layout stage $(ECO_STAGE) failed, see $(ECO_RESULTS)/logs/$(ECO_STAGE).log"; exit 1; }
@@ -112,7 +121,7 @@ ECO_MAKE = $(MAKE) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports
     VIEWS_DIR=$(ECO_VIEWS) VIEW_STAGE=$(ECO_STAGE) VIEW_CHECK_DIR=$(ECO_DIR)/views_check TARGET_DESIGN=$(ECO_DESIGN) \
     TARGETS_DIR=$(ECO_DIR)/targets TARGET_DEF=$(ECO_FINAL)/final.def TARGET_NETLIST=$(ECO_FINAL)/final.v \
     TARGET_SPEF=$(ECO_FINAL)/final.spef SCAN_CHAINS=$(ECO_RESULTS)/$(ECO_STAGE).chains \
-    SCAN_LISTING=views/snc_router_scan_chains.csv KEPT_VIEWS_DIR=views
+    SCAN_LISTING=$(ECO_KEPT_VIEWS)/snc_router_scan_chains.csv KEPT_VIEWS_DIR=$(ECO_KEPT_VIEWS)
 
 eco: $(ECO_FINAL)/final.gds
 	$(ECO_MAKE) views
@@ -165,3 +174,31 @@ test-eco-patch:
 	@$(call expect_eco_refusal,gate_sinks)
 	@$(call expect_eco_refusal,flop_gone)
 	@$(call expect_eco_refusal,gate_enable)
+
+# ECO 2: DECISION QUEUE FIX
+# A second change, to the routed release 1.1 database, which ECO 1 builds. The eco-* rules run again in a
+# make of their own, on release 1.1 as start and with both patches applied in order. Each copied cell that
+# equals a cell of the start layout in function and inputs reuses that cell.
+ECO2_NAME = snc_router_eco2
+ECO2_MAKE = $(MAKE) ECO_NAME=$(ECO2_NAME) ECO_PATCHES="eco/snc_router_eco1.patch eco/$(ECO2_NAME).patch" \
+    ECO_DESIGN=eco/design_eco2.json ECO_FROZEN_DESIGN=eco/design.json ECO_STAGE=13_eco \
+    RELEASE_NETLIST=build/snc_router_eco1/synth/synth.v RELEASE_RESULTS=build/snc_router_eco1/pnr \
+    RELEASE_FINAL=build/snc_router_eco1/final ECO_START_DB=build/snc_router_eco1/pnr/12_eco.odb \
+    ECO_START_CHAINS=build/snc_router_eco1/pnr/12_eco.chains ECO_REUSE_NETLIST=build/snc_router_eco1/final/final.v \
+    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views
+
+.PHONY: eco2 eco2-sources eco2-synth eco2-function eco2-bench-saturate eco2-views eco2-targets eco2-check-views \
+    eco2-views-update eco2-scan-chains eco2-signoff eco2-doc-picture
+
+eco2-sources eco2-synth eco2-function:
+	$(ECO2_MAKE) $(patsubst eco2-%,eco-%,$@)
+
+eco2-bench-saturate:
+	$(ECO2_MAKE) bench-saturate test-bench-saturate
+
+# The layout starts from the ECO 1 layout, which is built first in this make.
+eco2: eco
+	$(ECO2_MAKE) eco
+
+eco2-views eco2-targets eco2-check-views eco2-views-update eco2-scan-chains eco2-signoff eco2-doc-picture: eco
+	$(ECO2_MAKE) $(patsubst eco2-%,eco-%,$@)

@@ -40,26 +40,26 @@ figure = "nets_rerouted"
 max = 2500
 
 # VIEWS
-# The views of the ECO layout are kept in views/, and make eco-views-update copies them there with the
-# frozen table, from the views that the ECO has just built, which they must equal.
+# The views of the ECO layout are kept in views/release-1.1/, and make eco-views-update copies them there
+# with the frozen table, from the views that the ECO has just built, which they must equal.
 [[rebuilt]]
-committed = "views/snc_router.lef"
+committed = "views/release-1.1/snc_router.lef"
 built = "build/snc_router_eco1/views/snc_router.lef"
 
 [[rebuilt]]
-committed = "views/snc_router_slow.lib"
+committed = "views/release-1.1/snc_router_slow.lib"
 built = "build/snc_router_eco1/views/snc_router_slow.lib"
 
 [[rebuilt]]
-committed = "views/snc_router_fast.lib"
+committed = "views/release-1.1/snc_router_fast.lib"
 built = "build/snc_router_eco1/views/snc_router_fast.lib"
 
 [[rebuilt]]
-committed = "views/snc_router_func.sdc"
+committed = "views/release-1.1/snc_router_func.sdc"
 built = "build/snc_router_eco1/views/snc_router_func.sdc"
 
 [[rebuilt]]
-committed = "views/snc_router_shift.sdc"
+committed = "views/release-1.1/snc_router_shift.sdc"
 built = "build/snc_router_eco1/views/snc_router_shift.sdc"
 
 [[rebuilt]]
