@@ -10,6 +10,8 @@ module snc_router_tb;
   logic   hclk;
   logic   rst_n;
   logic   hresetn;
+  logic   test_mode = 1'b0;
+  logic   test_mode_pin = 1'b0;
   longint cycle;
   bit     judge;
   string  test;
@@ -100,12 +102,18 @@ module snc_router_tb;
     .hresp        (hresp),
     .hrdata       (hrdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode_pin),
     .scan_in      (26'b0),
     .scan_out     (scan_out)
   );
 
   RouterModel model;
+
+  // The test pin is driven from a process that runs at every edge of rst_n and test_mode,
+  // because the simulator leaves logic that only the test program's tasks feed at its first
+  // value, and with test_mode high the reset bypass is such logic.
+  always @(posedge rst_n or negedge rst_n or posedge test_mode or negedge test_mode)
+    test_mode_pin <= test_mode;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1415,6 +1423,187 @@ module snc_router_tb;
       end
     endtask
 
+    // WALKS AT A FULL RECALL QUEUE
+    // The first sets of every bank tracked, so that every walker read pushes a recall
+    task automatic track_first_sets(input int sets);
+      for (int s = 0; s < sets; s++)
+        for (int b = 0; b < model.banks; b++)
+          offer(b % 2, flat_update_of(line_at(b, s), -1, 0));
+      wait_quiet();
+    endtask
+
+    // Accepts recalls of the full queue one at a time, and returns the cycle of the first.
+    task automatic free_entries(input int count, output longint freed);
+      int mark;
+      int accepted;
+      freed = NEVER;
+      accepted = 0;
+      for (int tries = 0; tries < 4 * count && accepted < count; tries++) begin
+        mark = recall_log.size();
+        @(negedge clk);
+        rcl_ready_share = 1000;
+        @(negedge clk);
+        rcl_ready_share = 0;
+        @(negedge clk);
+        for (int i = (mark > 0) ? mark - 1 : 0; i < recall_log.size(); i++)
+          if (recall_log[i].t_accept != NEVER && recall_log[i].t_accept >= cycle - 3) begin
+            accepted++;
+            if (freed == NEVER)
+              freed = recall_log[i].t_accept;
+          end
+      end
+    endtask
+
+    // Cycles after from that lack a port 0 decision, in a stream that has one in every cycle
+    function automatic void port0_gaps(longint from, longint to, ref longint gaps[$]);
+      bit seen [longint];
+      gaps.delete();
+      for (int i = decision_log.size() - 1; i >= 0 && decision_log[i].t_first > from; i--)
+        if (decision_log[i].port == 0)
+          seen[decision_log[i].t_first] = 1;
+      for (longint c = from + 1; c < to; c++)
+        if (!seen.exists(c) && seen.exists(c - 1))
+          gaps.push_back(c);
+    endfunction
+
+    // Requests the stimulus so that the port accepts it at cycle target. The port must take
+    // a request in every cycle before, or be idle.
+    task automatic place(input int port, input stimulus_t s, input longint target, output Request r);
+      Request pending[$];
+      while (cycle < target - 1)
+        @(negedge clk);
+      if (port == 0)
+        script0.push_front(s);
+      else
+        script1.push_front(s);
+      while (cycle < target + 2)
+        @(negedge clk);
+      r = null;
+      pending = (port == 0) ? model.pending0 : model.pending1;
+      foreach (pending[i])
+        if (pending[i].addr == s.addr)
+          r = pending[i];
+      if (r == null || r.t_accept != target)
+        fail($sformatf("the request of port %0d for 0x%h was not accepted at cycle %0d", port, s.addr, target));
+    endtask
+
+    // The recall queue is held full and freed one or three entries at a time, while port 0
+    // looks up bank 6 and port 1 bank 7 in every cycle. Each free entry then takes one walker
+    // read, the other banks first, and the read of bank 6 is forced. Port 0 is held for it,
+    // so its decisions skip a cycle at a fixed distance from the recall accepted. Once that
+    // distance is known, the bank 6 entry of a set after a regular one gets a trial:
+    //  - an allocating request of port 1 to bank 0 in the hash cycle of the forced read, which
+    //    must take the entry and leave at once, since the walker holds only the port on its bank
+    //  - three entries and an update of port 0 three cycles earlier, whose write slot lets the
+    //    read of bank 7 go first. Bank 6 keeps its refusals and must take the next slot.
+    task automatic walk_at_full_recall_queue();
+      int offset;
+      int since;
+      int sets;
+      int met [2];
+      int trials;
+      logic [45:0] allocated;
+      logic [45:0] updated;
+      offset = -1;
+      since = -1;
+      sets = 0;
+      met = '{0, 0};
+      trials = 0;
+      allocated = line_at(0, 0);
+      updated = line_at(6, 0);
+      track_first_sets(16);
+      rcl_ready_share = 0;
+      gen_kind = GEN_BANK;
+      gen_bank = 6;
+      gen_alloc = 0;
+      gen_rate[0] = 1000;
+      gen_rate[1] = 0;
+      stream_line[1] = line_at(7, 200);
+      stream_gap = 0;
+      stream_on[1] = 1;
+      cycles(20);
+      reg_write(REG_CTRL, 32'h1);
+      cycles(300);
+
+      for (int pulse = 0; pulse < 8 * model.banks && (met[0] == 0 || met[1] == 0) && model.errors == 0; pulse++) begin
+        longint freed;
+        longint gaps[$];
+        longint target;
+        int kind;
+        Request r;
+        kind = (sets >= 1 && offset >= 0 && since == model.banks - 1) ? 1 + trials % 2 : 0;
+        free_entries(kind == 2 ? 3 : 1, freed);
+        if (freed == NEVER) begin
+          fail("no recall was accepted while rcl_ready was high");
+          continue;
+        end
+
+        // port 1 allocates for the hash cycle of the forced read
+        r = null;
+        if (kind == 1) begin
+          stimulus_t s;
+          s = flat_update_of(allocated, 1, 0);
+          target = freed + offset - 9;
+          place(1, s, target, r);
+        end
+
+        // port 0 updates three cycles before it
+        if (kind == 2) begin
+          stimulus_t s;
+          s = flat_update_of(updated, 1, 0);
+          target = freed + offset - 12;
+          place(0, s, target, r);
+        end
+
+        while (cycle < freed + 82)
+          cycles(1);
+        port0_gaps(freed, freed + 80, gaps);
+        if (kind == 1 && r != null) begin
+          longint left;
+          bit reported;
+          left = (r.t_dec_first == NEVER) ? NEVER : r.t_dec_first - 8;
+          if (left == target + 1)
+            met[0]++;
+          reported = 0;
+          foreach (gaps[i])
+            if (!reported && gaps[i] - 8 > target && gaps[i] - 8 < left) begin
+              fail($sformatf("a forced walker read of bank 6 at cycle %0d took the last free recall entry while an allocating request of port 1 to bank 0 waited from cycle %0d",
+                             gaps[i] - 8, target + 1));
+              reported = 1;
+            end
+        end
+        if (kind == 2 && r != null) begin
+          longint late;
+          met[1]++;
+          late = NEVER;
+          foreach (gaps[i])
+            if (late == NEVER && gaps[i] > freed + offset + 5)
+              late = gaps[i];
+          if (gaps.size() == 0 || late != NEVER)
+            fail($sformatf("bank 6, refused from the recall accepted at cycle %0d, was read %0s, more than the two write slots that a forced read may meet allow",
+                           freed, (late == NEVER) ? "later" : $sformatf("%0d cycles after its 16th refusal", late - freed - offset)));
+        end
+        if (kind != 0)
+          trials++;
+
+        // a set is regular when the read of bank 6 takes the entry of every N-th pulse
+        if (gaps.size() > 0) begin
+          if (offset < 0)
+            offset = int'(gaps[0] - freed);
+          sets = (since == model.banks - 1 && kind == 0) ? sets + 1 : 0;
+          since = 0;
+        end else if (since >= 0)
+          since++;
+      end
+      $display("forced reads of bank 6 at a full recall queue, %0d cycles after a recall: %0d met by an allocating request of port 1, %0d by a write slot of port 0",
+               offset, met[0], met[1]);
+      if ((met[0] == 0 || met[1] == 0) && model.errors == 0)
+        fail("no forced read of bank 6 at a full recall queue met a request of port 1 or a write slot of port 0");
+      stream_on[1] = 0;
+      stop_traffic();
+      rcl_ready_share = 1000;
+    endtask
+
     task automatic test_walks();
       longint took;
       longint stalls_before;
@@ -1547,6 +1736,8 @@ module snc_router_tb;
         fail($sformatf("walker starved by one-bank traffic ran for %0d cycles", took));
       stop_traffic();
       wait_walks(1000, took);
+      walk_at_full_recall_queue();
+      wait_walks(256 * (34 + model.banks), took);
       finish_run();
     endtask
 
@@ -2195,6 +2386,9 @@ module snc_router_tb;
       $display("walk against unique updates on one bank took %0d cycles", took);
       stop_traffic();
       wait_walks(1000, took);
+
+      queue_heads();
+      diag_reads_under_lookups();
       finish_run();
     endtask
 
@@ -2305,6 +2499,49 @@ module snc_router_tb;
                     $sformatf(" after lookups on ports %0d and %0d, %0d cycles apart", first_port, second_port, distance));
           expect_exact_counts($sformatf("lookups %0d cycles apart", distance));
         end
+    endtask
+
+    // The same pairs in every bank, one and two cycles apart, first on a word with a single
+    // error and then on one with a double error. The first lookup of a pair counts the error
+    // and the second forwards from it, so each pair adds exactly one to one counter.
+    task automatic lookups_by_distance_every_bank();
+      for (int b = 0; b < model.banks; b++) begin
+        logic [45:0] line;
+        int first_bit;
+        line = line_apart(b, 140 + b, 4'b0000);
+        first_bit = $urandom_range(63);
+        for (int errors = 1; errors <= 2; errors++) begin
+          logic [63:0] flip;
+          flip = 64'h1 << first_bit;
+          if (errors == 2)
+            flip |= 64'h1 << ((first_bit + 1 + $urandom_range(62)) % 64);
+          diag_write(line, tracked(line, 4'b0010, 2'd1), flip);
+          for (int distance = 1; distance <= 2; distance++) begin
+            stimulus_t first;
+            stimulus_t second;
+            int first_port;
+            int second_port;
+            string what;
+            first_port = (b + distance) % 2;
+            second_port = (b / 2 + errors) % 2;
+            what = $sformatf("bank %0d, %0d-bit error, lookups on ports %0d and %0d %0d cycles apart",
+                             b, errors, first_port, second_port, distance);
+            first = lookup_of(line);
+            second = lookup_of(line);
+            second.gap = (first_port == second_port) ? distance - 1 : distance;
+            reg_write(REG_SEC_COUNT, 32'h0);
+            reg_write(REG_DED_COUNT, 32'h0);
+            offer(first_port, first);
+            offer(second_port, second);
+            wait_quiet();
+            cycles(12);
+            reg_check(REG_SEC_COUNT, errors == 1 ? 32'h1 : 32'h0, $sformatf(" (%s)", what));
+            reg_check(REG_DED_COUNT, errors == 2 ? 32'h1 : 32'h0, $sformatf(" (%s)", what));
+            expect_exact_counts(what);
+          end
+        end
+        clear_set(line);
+      end
     endtask
 
     // WALKER READS AFTER LOOKUPS
@@ -2636,6 +2873,7 @@ module snc_router_tb;
       diag_write(a, tracked(a, 4'b0001, 2'd1), 64'h1 << $urandom_range(63));
       lookups_by_distance(a);
       clear_set(a);
+      lookups_by_distance_every_bank();
       rcl_ready_share = 1000;
       walk_after_lookups(bank, 1);
       forced_walk_after_lookups((bank + 2) % model.banks, 0);
@@ -2650,6 +2888,156 @@ module snc_router_tb;
       wait_quiet();
       reg_write(REG_DED_COUNT, 32'h0);
       finish_run();
+    endtask
+
+    // QUEUE HEADS
+    // A decision that waits for nothing must not be held by the wait of another decision in
+    // its queue. Both ports hold their decisions while each queues a line L behind others,
+    // port 0 first. Port 1 is then released alone, so its decisions ahead of L must leave while
+    // L waits for port 0. In the second half port 0 is released first and then stays idle, so
+    // L at port 1 must leave as soon as it is released. Each round first brings both queues to
+    // new places, so that over 81 rounds L meets every pair of places in the two queues.
+    task automatic queue_heads();
+      int advanced [2];
+      advanced[0] = 0;
+      advanced[1] = 0;
+      for (int round = 0; round < 81; round++) begin
+        logic [45:0] line;
+        logic [45:0] ahead [4];
+        longint released;
+        int mark;
+        int fill;
+        Decision d;
+        Decision first;
+
+        // queue places
+        for (int p = 0; p < 2; p++) begin
+          fill = ((p == 0 ? round % 9 : round / 9) - advanced[p] % 9 + 9) % 9;
+          for (int k = 0; k < fill; k++)
+            offer(p, lookup_of(random_line()));
+          advanced[p] += fill;
+        end
+        wait_quiet();
+
+        // heads ahead of a waiting decision at port 1
+        line = random_line();
+        for (int k = 0; k < 4; k++)
+          ahead[k] = random_line();
+        mark = decision_log.size();
+        dec_ready_share[0] = 0;
+        dec_ready_share[1] = 0;
+        offer(0, lookup_of(random_line()));
+        offer(0, lookup_of(line));
+        cycles(12);
+        for (int k = 0; k < 4; k++)
+          offer(1, lookup_of(ahead[k]));
+        offer(1, lookup_of(line));
+        cycles(30);
+        dec_ready_share[1] = 1000;
+        released = cycle;
+        cycles(30);
+        for (int k = 0; k < 4; k++) begin
+          d = last_decision(1, ahead[k], mark);
+          if (d == null || d.t_accept == NEVER)
+            fail($sformatf("round %0d: decision %0d at port 1 not accepted 30 cycles after dec1_ready rose, behind nothing but a later decision that waits for port 0",
+                           round, k));
+        end
+        dec_ready_share[0] = 1000;
+        wait_quiet();
+        d = last_decision(1, line, mark);
+        first = last_decision(0, line, mark);
+        if (d != null && first != null && d.t_accept > first.t_accept + 12)
+          fail($sformatf("round %0d: decision at port 1 accepted %0d cycles after the older one on its line at port 0",
+                         round, d.t_accept - first.t_accept));
+
+        // a waiting decision at port 1 after port 0 has gone idle
+        line = random_line();
+        ahead[0] = random_line();
+        mark = decision_log.size();
+        dec_ready_share[0] = 0;
+        dec_ready_share[1] = 0;
+        offer(0, lookup_of(random_line()));
+        offer(0, lookup_of(line));
+        cycles(12);
+        offer(1, lookup_of(ahead[0]));
+        offer(1, lookup_of(line));
+        cycles(30);
+        dec_ready_share[0] = 1000;
+        cycles(20);
+        dec_ready_share[1] = 1000;
+        released = cycle;
+        cycles(30);
+        d = last_decision(1, line, mark);
+        if (d == null || d.t_accept == NEVER)
+          fail($sformatf("round %0d: decision at port 1 not accepted 30 cycles after dec1_ready rose (cycle %0d), with the older one on its line at port 0 accepted and port 0 idle",
+                         round, released));
+        wait_quiet();
+        advanced[0] += 4;
+        advanced[1] += 7;
+      end
+    endtask
+
+    // DIAGNOSTIC READS UNDER LOOKUPS
+    // A diagnostic read returns no snoop result. Each bank gets a word with LOST set, which a
+    // lookup would see as all clusters, and it is read while port 1 looks up another bank in
+    // every cycle, so that a stray result would join one of those decisions.
+    task automatic diag_reads_under_lookups();
+      for (int b = 0; b < model.banks; b++) begin
+        logic [45:0] marked;
+        entry_t e;
+        marked = line_at(b, 60 + b);
+        e = '0;
+        e.lost = 1'b1;
+        diag_write(marked, e, 64'h0);
+        gen_kind = GEN_BANK;
+        gen_bank = (b + 1) % model.banks;
+        gen_alloc = 0;
+        gen_rate[1] = 1000;
+        cycles(20);
+        diag_read_check(marked);
+        diag_read_check(marked);
+        stop_traffic();
+        wait_quiet();
+        clear_set(marked);
+      end
+    endtask
+
+    // TEST MODE
+    // With test_mode high, rst_n resets and releases the clk domain directly. The router is
+    // brought up, run, reset in mid-traffic and brought up again in that mode, with scan_en low.
+    task automatic test_mode_resets();
+      longint accepted_before;
+      stop_traffic();
+      wait_quiet();
+      assert_clk_reset();
+      test_mode = 1'b1;
+      cycles(8);
+      release_clk_reset();
+      for (int round = 0; round < 2; round++) begin
+        wait_init();
+        reg_check(REG_CTRL, 32'h0, " after rst_n with test_mode high");
+        reg_write(REG_CTRL, 32'h1);
+        accepted_before = accepted_total[0] + accepted_total[1];
+        gen_kind = GEN_UNIFORM;
+        gen_alloc = 300;
+        gen_rate[0] = 1000;
+        gen_rate[1] = 1000;
+        cycles(300);
+        if (accepted_total[0] + accepted_total[1] - accepted_before < 300)
+          fail($sformatf("%0d requests accepted in 300 cycles with test_mode high",
+                         accepted_total[0] + accepted_total[1] - accepted_before));
+        if (round == 0) begin
+          clk_reset_pulse(6);
+        end
+      end
+      stop_traffic();
+      wait_quiet();
+      assert_clk_reset();
+      test_mode = 1'b0;
+      cycles(8);
+      release_clk_reset();
+      wait_init();
+      reg_write(REG_CTRL, 32'h1);
     endtask
 
     // RESETS
@@ -2827,6 +3215,11 @@ module snc_router_tb;
       gen_rate[0] = 1000;
       gen_rate[1] = 1000;
       cycles(400);
+
+      test_mode_resets();
+      gen_rate[0] = 1000;
+      gen_rate[1] = 1000;
+      cycles(200);
       finish_run();
     endtask
   endclass
