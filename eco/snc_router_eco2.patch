@@ -1,12 +1,13 @@
 diff --git a/rtl/snc_egress.sv b/rtl/snc_egress.sv
-index 014f61f..2416edb 100644
+index 014f61f..5c6d948 100644
 --- a/rtl/snc_egress.sv
 +++ b/rtl/snc_egress.sv
-@@ -76,14 +76,14 @@ module snc_egress
+@@ -76,14 +76,15 @@ module snc_egress
  
    logic             out_valid;
    logic             out_blocked;
 +  logic [ARRAY_DEPTH:0] out_blockers;
++  logic [ARRAY_DEPTH:0] out_loaded;
    logic [WIDTH-1:0] out_word;
  
    logic [3:0]       queued;
@@ -19,7 +20,7 @@ index 014f61f..2416edb 100644
    logic [WIDTH-1:0]      head_word;
  
    // CREDITS
-@@ -161,20 +161,20 @@ module snc_egress
+@@ -161,20 +162,20 @@ module snc_egress
    end
  
    always_comb begin
@@ -45,7 +46,7 @@ index 014f61f..2416edb 100644
  
    always_ff @(posedge gated_clk) begin
      if (rst) begin
-@@ -232,24 +232,27 @@ module snc_egress
+@@ -232,13 +233,20 @@ module snc_egress
    end
  
    // OUTPUT REGISTER
@@ -58,24 +59,25 @@ index 014f61f..2416edb 100644
 +  // It then leaves on the edge after the last of them is accepted, as it would
 +  // from a free pipeline, and dec_ready of the other port stays off the queue
 +  // pop.
++  assign out_loaded = array_pop ? head_blockers : out_blockers;
++
++  // The wait flag is registered beside the mask, so dec_valid keeps its one
++  // flop. It equals the OR of the followed mask, since a bit that the other
++  // port pops moves to the top bit and only an accept clears it.
    always_ff @(posedge gated_clk) begin
      if (rst) begin
        out_valid <= 1'b0;
--      out_blocked <= 1'b0;
 +      out_blockers <= '0;
+       out_blocked <= 1'b0;
      end else begin
        if (array_pop) begin
-         out_valid <= 1'b1;
+@@ -246,7 +254,8 @@ module snc_egress
        end else if (dec_ready & ~out_blocked) begin
          out_valid <= 1'b0;
        end
 -      out_blocked <= (array_pop ? head_waits : out_blocked) & ~other_fire;
-+      out_blockers <= follow(array_pop ? head_blockers : out_blockers);
++      out_blockers <= follow(out_loaded);
++      out_blocked <= (|out_loaded[ARRAY_DEPTH-1:0]) | (out_loaded[ARRAY_DEPTH] & ~other_fire);
      end
    end
  
-+  assign out_blocked = |out_blockers;
-+
-   always_ff @(posedge gated_clk) begin
-     if (array_pop) begin
-       out_word <= head_word;

@@ -1,6 +1,6 @@
 # DERIVATIVE: TEN SHADOW BANKS
-# The release 1.1 RTL with SHADOW_BANKS = 10 under its own top, snc_router_b10. Its sources are the frozen
-# RTL and bench with the ECO's patch and then the derivative's own patch applied, in copies. The layout runs
+# The release 1.3 RTL with SHADOW_BANKS = 10 under its own top, snc_router_b10. Its sources are the frozen
+# RTL and bench with both ECO patches and then the derivative's own patch applied, in copies. The layout runs
 # the project's flow in a make of its own, pointed at the derivative's folders and settings.
 B10_NAME = snc_router_b10
 B10_DIR = build/$(B10_NAME)
@@ -8,19 +8,20 @@ B10_PATCH = derivative/$(B10_NAME).patch
 B10_DESIGN = derivative/design.json
 B10_SOURCE_DIR = $(B10_DIR)/src
 B10_SIGNOFF_CONFIG = signoff/$(B10_NAME).toml
+B10_ECO_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch
 
 .PHONY: b10-sources b10-synth b10-function b10-early
 
 # SOURCES
 $(B10_SOURCE_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(B10_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
+	@sha256sum $(B10_ECO_PATCHES) $(B10_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B10_SOURCE_DIR)/applied: $(B10_SOURCE_DIR)/inputs.sha256
 	rm -rf $(B10_SOURCE_DIR)/rtl $(B10_SOURCE_DIR)/tb
 	cp -r rtl tb $(B10_SOURCE_DIR)/
-	patch -p1 -s --no-backup-if-mismatch -d $(B10_SOURCE_DIR) < $(ECO_PATCH)
+	for patch in $(B10_ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(B10_SOURCE_DIR) < $$patch || exit 1; done
 	patch -p1 -s --no-backup-if-mismatch -d $(B10_SOURCE_DIR) < $(B10_PATCH)
 	@touch $@
 
@@ -55,6 +56,11 @@ B10_MAKE = $(MAKE) DESIGN_JSON=$(B10_DESIGN) FLOW_SETTINGS_EXTRA=derivative/sett
 b10-floorplan b10-place b10-final b10-views b10-targets b10-check-views b10-check-floorplan b10-scan-chains \
     b10-doc-picture: b10-sources
 	$(B10_MAKE) $(patsubst b10-%,%,$@)
+
+# The SRAM enable check on the derivative's RTL and netlist, which the sign-off fault check runs
+.PHONY: b10-target-sram-enable
+b10-target-sram-enable: b10-sources
+	$(B10_MAKE) target-sram-enable
 
 # The derivative's views and scan chain listing go to views/snc_router_b10/, held to the built ones.
 b10-views-update: b10-views

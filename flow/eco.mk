@@ -25,6 +25,8 @@ ECO_START_DB = $(RELEASE_RESULTS)/11_finish.odb
 ECO_START_CHAINS = $(RELEASE_RESULTS)/7_scan_stitch.chains
 # The start layout's own netlist, whose cells a patch may reuse (none for ECO 1, which copies whole cones)
 ECO_REUSE_NETLIST =
+# Names of the patch's cells and nets, which must not meet those of an earlier ECO
+export ECO_PREFIX = eco_
 ECO_KEPT_VIEWS = views/release-1.1
 
 # Clock leaves are shared out so that no leaf of the balanced tree takes more than this many new flops.
@@ -34,6 +36,9 @@ export ECO_LEAF_SINKS = 2
 # ECO's frozen table
 export ECO_FROZEN_START = build/snc_router/final/final.def
 export ECO_FROZEN_KEEP = ports pins pin_order outline clock_tree placement
+# What the frozen table's reason calls the new flops and the removed cells (ECO 1 hashes no such names)
+export ECO_NEW_FLOPS = flops of the error log
+export ECO_REMOVED_CELLS = cells of the old read multiplexer
 
 .PHONY: eco eco-sources eco-synth eco-views eco-function eco-targets eco-check-views eco-views-update \
     eco-scan-chains eco-signoff eco-doc-picture
@@ -68,6 +73,7 @@ ECO_BLACKBOXES = $(LIB_DIR_SLOW)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(LIB_DIR_SLOW)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
     $(LIB_DIR_SLOW)/$(BANK_MACRO).lib $(LIB_DIR_SLOW)/$(MAP_MACRO).lib
 LIB_DIR_SLOW = $(PLATFORM_DIR)/lib/NLDM
+ECO_FUNCTIONS = $(wildcard $(LIB_DIR_SLOW)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 FROZEN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_FROZEN_DESIGN)"))["files"]))')
 
@@ -75,14 +81,15 @@ ECO_PATCH_INPUTS = $(ECO_SYNTH_DIR)/synth.v $(RELEASE_NETLIST) scripts/eco_patch
     $(ECO_REUSE_NETLIST)
 
 $(ECO_DIR)/patch.inputs: eco-synth $(RELEASE_NETLIST) FORCE
-	@sha256sum $(ECO_PATCH_INPUTS) > $@.new
+	@{ echo 'ECO_PREFIX=$(ECO_PREFIX)'; sha256sum $(ECO_PATCH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	$(PYTHON) scripts/eco_patch.py --frozen $(RELEASE_NETLIST) --patched $(ECO_SYNTH_DIR)/synth.v \
 	    --lef $(SC_LEF) $(MACRO_LEF) --frozen-rtl $(FROZEN_RTL) --patched-rtl $(ECO_RTL) \
 	    --blackboxes $(ECO_BLACKBOXES) --work $(ECO_DIR)/compare --patch $@ --report $(ECO_DIR)/patch.txt \
-	    $(if $(ECO_REUSE_NETLIST),--reuse $(ECO_REUSE_NETLIST)) || { rm -f $@; exit 1; }
+	    $(if $(ECO_REUSE_NETLIST),--reuse $(ECO_REUSE_NETLIST) --functions $(ECO_FUNCTIONS) --prefix $(ECO_PREFIX)) \
+	    || { rm -f $@; exit 1; }
 
 # LAYOUT
 # One stage on the release's routed checkpoint, redone when the content of its inputs changes.
@@ -91,7 +98,7 @@ ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START_DB) $(RELEASE_FINAL)/final.spef \
 
 $(ECO_RESULTS)/$(ECO_STAGE).inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR,'$(name)=$($(name))'); \
+	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR ECO_PREFIX $(ECO_NOTES),'$(name)=$($(name))'); \
 	   sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -134,6 +141,11 @@ eco-targets eco-check-views eco-scan-chains eco-doc-picture: eco
 eco-views-update: eco
 	$(ECO_MAKE) views-update scan-chains
 	cp $(ECO_RESULTS)/$(ECO_STAGE).frozen.toml signoff/$(ECO_NAME).frozen.toml
+
+# The SRAM enable check on the patched RTL and the ECO's netlist, which the sign-off fault check runs
+.PHONY: eco-target-sram-enable
+eco-target-sram-enable: eco-sources
+	$(ECO_MAKE) target-sram-enable
 
 # The function checks on the patched RTL, as on the release's
 eco-function: eco-sources
@@ -185,12 +197,14 @@ ECO2_MAKE = $(MAKE) ECO_NAME=$(ECO2_NAME) ECO_PATCHES="eco/snc_router_eco1.patch
     RELEASE_NETLIST=build/snc_router_eco1/synth/synth.v RELEASE_RESULTS=build/snc_router_eco1/pnr \
     RELEASE_FINAL=build/snc_router_eco1/final ECO_START_DB=build/snc_router_eco1/pnr/12_eco.odb \
     ECO_START_CHAINS=build/snc_router_eco1/pnr/12_eco.chains ECO_REUSE_NETLIST=build/snc_router_eco1/final/final.v \
-    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views
+    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views ECO_PREFIX=eco2_ \
+    ECO_NEW_FLOPS="flops of the decision queue wait masks" \
+    ECO_REMOVED_CELLS="cells of the old queue pop, wait and mask logic" ECO_NOTES="ECO_NEW_FLOPS ECO_REMOVED_CELLS"
 
-.PHONY: eco2 eco2-sources eco2-synth eco2-function eco2-bench-saturate eco2-views eco2-targets eco2-check-views \
+.PHONY: eco2 eco2-sources eco2-synth eco2-function eco2-target-sram-enable eco2-bench-saturate eco2-views eco2-targets eco2-check-views \
     eco2-views-update eco2-scan-chains eco2-signoff eco2-doc-picture
 
-eco2-sources eco2-synth eco2-function:
+eco2-sources eco2-synth eco2-function eco2-target-sram-enable:
 	$(ECO2_MAKE) $(patsubst eco2-%,eco-%,$@)
 
 eco2-bench-saturate:

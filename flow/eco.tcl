@@ -134,9 +134,12 @@ proc patch_net {reference} {
                 error "the patch names a cell that the layout lacks: $cell"
             }
             set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "the patch names pin $pin of $cell, which its cell lacks"
+            }
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_]} $cell/$pin _]]
+                set net [odb::dbNet_create $block [setting ECO_PREFIX][regsub -all {[^A-Za-z0-9_]} $cell/$pin _]]
                 $iterm connect $net
             }
         }
@@ -156,9 +159,9 @@ proc patch_net {reference} {
         }
         tie {
             set master [[ord::get_db] findMaster [lindex $reference 1]x1_ASAP7_75t_R]
-            set inst [odb::dbInst_create $block $master eco_tie[incr ::ties]]
+            set inst [odb::dbInst_create $block $master [setting ECO_PREFIX]tie[incr ::ties]]
             lappend ::created $inst
-            set net [odb::dbNet_create $block eco_tie_net$::ties]
+            set net [odb::dbNet_create $block [setting ECO_PREFIX]tie_net$::ties]
             [$inst findITerm [expr {[lindex $reference 1] eq "TIEHI" ? "H" : "L"}]] connect $net
         }
         default {
@@ -221,7 +224,11 @@ foreach line $lines {
     switch -- [lindex $line 0] {
         rewire {
             lassign $line - name pin reference
-            set iterm [[$block findInst $name] findITerm $pin]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                error "the patch rewires $name/$pin, which the layout lacks"
+            }
+            set iterm [$inst findITerm $pin]
             touch [$iterm getNet]
             $iterm disconnect
             $iterm connect [patch_net $reference]
@@ -665,6 +672,6 @@ puts $file "\[frozen\]"
 puts $file "start = \"[setting ECO_FROZEN_START]\""
 puts $file "keep = [toml_list [setting ECO_FROZEN_KEEP]]"
 puts $file "except = [toml_list [concat [lsort [dict keys $registers]] [lsort $removed]]]"
-puts $file "reason = \"[llength [dict keys $registers]] flops of the error log are new sinks of the clock tree,\
-    and [llength $removed] cells of the old read multiplexer drive nothing after the patch and are removed\""
+puts $file "reason = \"[llength [dict keys $registers]] [setting ECO_NEW_FLOPS] are new sinks of the clock tree,\
+    and [llength $removed] [setting ECO_REMOVED_CELLS] drive nothing after the patch and are removed\""
 close $file

@@ -201,7 +201,7 @@ def elaborate(script, sources, name, liberty):
     script += [f"hierarchy -top {TOP}", "proc", "memory", "flatten", "opt_clean", f"rename {TOP} {name}"]
 
 
-def changed_in_rtl(frozen_sources, patched_sources, liberty, work):
+def changed_in_rtl(frozen_sources, patched_sources, liberty, work, outputs):
     os.makedirs(work, exist_ok=True)
     libraries = []
     for path in liberty:
@@ -241,10 +241,14 @@ def changed_in_rtl(frozen_sources, patched_sources, liberty, work):
     if set(ports) != {"frozen", "patched"}:
         raise ValueError(f"unexpected modules in {exposed}: {sorted(ports)}")
     missing = set(ports["frozen"]) - set(ports["patched"])
-    if missing:
-        raise ValueError(f"flops or ports of the frozen RTL are gone: {sorted(missing)[:5]}")
+    # A removed flop's points stand unconnected in the patched design, so that its input is unproven.
+    removed = {name for name in missing if re.search(r"\.[qdc]$", name)}
+    if missing - removed:
+        raise ValueError(f"ports of the frozen RTL are gone: {sorted(missing - removed)[:5]}")
     script += [f"add -{kind} \\{name} {width} frozen" for name, (kind, width) in ports["patched"].items()
                if name not in ports["frozen"]]
+    script += [f"add -{kind} \\{name} {width} patched" for name, (kind, width) in ports["frozen"].items()
+               if name in removed]
     script += ["rename -hide frozen/w:* frozen/x:* %d", "rename -hide patched/w:* patched/x:* %d",
                "equiv_make frozen patched compare", "hierarchy -top compare", "equiv_simple", "equiv_status"]
     text = run("compare", script)
@@ -256,6 +260,7 @@ def changed_in_rtl(frozen_sources, patched_sources, liberty, work):
     if len(lines) != int(summary.group(3)):
         raise ValueError("unparsed lines in the RTL comparison")
     unproven = set()
+    changed_outputs = set()
     for signals in lines:
         # Inputs of the SRAMs and instantiated cells are compared where the cells pair up, and
         # such a point carries the name of the net, not of a port.
@@ -263,10 +268,14 @@ def changed_in_rtl(frozen_sources, patched_sources, liberty, work):
         if not point:
             raise ValueError(f"unproven input of an SRAM or instantiated cell: {signals.split()[0].lstrip(chr(92))}")
         name, bit = point.groups()
+        port = f"{name}[{bit}]" if bit else name
+        if port in outputs:
+            changed_outputs.add(port)
+            continue
         if not re.search(r"\.[dc]$", name):
             raise ValueError(f"unproven point {name} is no flop input")
         unproven.add((name[:-2], bit or ""))
-    return unproven
+    return unproven, changed_outputs
 
 
 def rtl_name(cell):
@@ -277,8 +286,263 @@ def rtl_name(cell):
     return match.group(1), match.group(2) or ""
 
 
+def align_register_names(frozen, patched):
+    """Gives a patched register the frozen name of its RTL flop and bit, where synthesis named the
+    inferred flop type differently (a reset folded into the data logic or not)."""
+    frozen_names = {rtl_name(name): name for name, (master, _) in frozen.cells.items() if is_register(master)}
+    renamed = {}
+    for name, (master, _) in list(patched.cells.items()):
+        old = frozen_names.get(rtl_name(name))
+        if is_register(master) and old is not None and old != name:
+            if old in patched.cells:
+                raise ValueError(f"registers {name} and {old} share an RTL flop")
+            renamed[name] = old
+    for name, old in renamed.items():
+        patched.cells[old] = patched.cells.pop(name)
+    for net, driver in patched.driver.items():
+        if driver[0] in renamed:
+            patched.driver[net] = (renamed[driver[0]], driver[1])
+    for net, loads in patched.loads.items():
+        patched.loads[net] = [(renamed.get(cell, cell), pin) for cell, pin in loads]
+    return renamed
+
+
 def data_pins(master, pins, directions):
     return sorted(p for p in pins if directions[master][p] == "INPUT" and p not in ("CLK",))
+
+
+# REUSE
+# A cone cell whose function and inputs equal those of a cell of the start layout is not copied: its
+# loads take that cell's output. The layout's buffers (repair, hold and port buffers) are looked through,
+# so a net is known by the first driver behind them.
+SYMMETRIC = re.compile(r"(N?AND|N?OR|XN?OR)\d$")
+
+
+def is_buffer(master):
+    return re.match(r"(BUF|HB\d)x", master) is not None
+
+
+class Layout:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.exact = {}
+        self.symmetric = {}
+        for name, (master, pins) in netlist.cells.items():
+            if is_buffer(master) or is_register(master) or is_macro(master) or is_clock_gate(master) or is_tie(master):
+                continue
+            inputs = [(pin, self.source(net)) for pin, net in pins.items()
+                      if netlist.directions[master][pin] != "OUTPUT"]
+            if any(source is None for _, source in inputs):
+                continue
+            self.exact.setdefault((function(master), tuple(sorted(inputs))), name)
+            if SYMMETRIC.match(function(master)):
+                self.symmetric.setdefault((function(master), tuple(sorted(s for _, s in inputs))), name)
+
+    def source(self, net):
+        for _ in range(64):
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PORT":
+                return net
+            master, pins = self.netlist.cells[driver[0]]
+            if not is_buffer(master):
+                return net
+            net = pins["A"]
+        return None
+
+    def find(self, master, inputs):
+        found = self.exact.get((function(master), tuple(sorted(inputs))))
+        if found is None and SYMMETRIC.match(function(master)):
+            found = self.symmetric.get((function(master), tuple(sorted(s for _, s in inputs))))
+        return found
+
+
+def reuse(cone, patched, patched_cones, layout):
+    """The cone cells that a layout cell stands for, and the layout net of every net that they drive."""
+    directions = patched.directions
+    nets = {}
+    matched = {}
+
+    def layout_net(net):
+        if net in nets:
+            return nets[net]
+        outside = patched_cones.boundary(net)
+        if outside is None:
+            cell = patched.driver[net][0]
+            if cell in cone and match(cell):
+                return nets[net]
+            return None
+        if outside[0] == "port":
+            return layout.source(outside[1]) if outside[1] in layout.netlist.driver else None
+        if outside[0] == "pin" and outside[1] in layout.netlist.cells:
+            return layout.source(layout.netlist.cells[outside[1]][1].get(outside[2], ""))
+        return None
+
+    def match(cell):
+        if cell in matched:
+            return matched[cell] is not None
+        matched[cell] = None
+        master, pins = patched.cells[cell]
+        inputs = []
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                continue
+            source = layout_net(net)
+            if source is None:
+                return False
+            inputs.append((pin, source))
+        found = layout.find(master, inputs)
+        if found is None:
+            return False
+        layout_master, layout_pins = layout.netlist.cells[found]
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                if pin not in layout_pins:
+                    return False
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                nets[net] = layout_pins[pin]
+                references[net] = ["pin", found, pin]
+        matched[cell] = found
+        return True
+
+    references = {}
+    for cell in sorted(cone):
+        match(cell)
+    return {cell: found for cell, found in matched.items() if found is not None}, references, layout_net
+
+
+# FUNCTIONS
+# A net's function over the registers, ports and macro pins that feed it, as a truth table, where it
+# has few enough of them. Cells are evaluated from their Liberty functions.
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+?)\"?\s*\)", line)
+                if match:
+                    cell = re.sub(r"_ASAP7_75t_\w+$", "", match.group(1))
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if match and cell and pin:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    if not re.fullmatch(r"[\w\s~&|^()]*", expression):
+                        raise ValueError(f"{path}: cannot read function of {cell}/{pin}: {match.group(1)}")
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+class Truth:
+    """Truth tables of nets over their boundary, for supports of at most LIMIT inputs."""
+    LIMIT = 16
+
+    def __init__(self, netlist, boundary, functions):
+        self.netlist = netlist
+        self.boundary = boundary
+        self.functions = functions
+
+    def support(self, net, found=None, seen=None):
+        found = set() if found is None else found
+        seen = set() if seen is None else seen
+        stack = [net]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            outside = self.boundary(net)
+            if outside is not None:
+                if outside[0] != "tie":
+                    found.add(tuple(outside))
+                if len(found) > self.LIMIT:
+                    return None
+                continue
+            master, pins = self.netlist.cells[self.netlist.driver[net][0]]
+            stack.extend(n for p, n in pins.items() if self.netlist.directions[master][p] != "OUTPUT")
+        return found
+
+    def table(self, net, order):
+        size = 1 << len(order)
+        mask = (1 << size) - 1
+        patterns = {}
+        for index, variable in enumerate(order):
+            pattern = 0
+            for row in range(size):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            patterns[variable] = pattern
+        values = {}
+
+        def value(net):
+            if net in values:
+                return values[net]
+            outside = self.boundary(net)
+            if outside is not None:
+                if outside[0] == "tie":
+                    result = mask if outside[1] == "TIEHI" else 0
+                else:
+                    result = patterns[tuple(outside)]
+            else:
+                cell, pin = self.netlist.driver[net]
+                master, pins = self.netlist.cells[cell]
+                expression = self.functions[function_base(master)][pin]
+                names = {p: value(n) for p, n in pins.items() if self.netlist.directions[master][p] != "OUTPUT"}
+                result = eval(expression, {"__builtins__": {}}, names) & mask
+            values[net] = result
+            return result
+
+        return value(net)
+
+
+def function_base(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def same_function(first, first_net, second, second_net):
+    """True when both nets have one small support and equal tables, False when they differ, None when the
+    supports are too large to tell."""
+    support = first.support(first_net)
+    other = second.support(second_net)
+    if support is None or other is None:
+        return None
+    if support != other:
+        return False
+    order = sorted(support)
+    return first.table(first_net, order) == second.table(second_net, order)
+
+
+def rewire_target(layout, cell, pin):
+    """The pin to rewire for a register input or an output port: the input of the buffers that serve it
+    alone (hold and port buffers), which stay in place."""
+    netlist = layout.netlist
+    if cell is None:
+        target = None
+        net = pin
+        loads = lambda net: len(netlist.loads.get(net, [])) + (net in netlist.outputs)
+    else:
+        target = (cell, pin)
+        net = netlist.cells[cell][1][pin]
+        loads = lambda net: len(netlist.loads.get(net, []))
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "PORT" or loads(net) != 1:
+            break
+        master, pins = netlist.cells[driver[0]]
+        if not is_buffer(master):
+            break
+        target = (driver[0], "A")
+        net = pins["A"]
+    if target is None:
+        raise ValueError(f"output {pin} has no buffer of its own in the start layout")
+    return target, layout.source(net)
 
 
 def main():
@@ -292,11 +556,15 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
     parser.add_argument("--patch", required=True, help="patch for the layout step (Tcl lists)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--reuse", help="netlist of the start layout, whose equal cells the patch reuses")
+    parser.add_argument("--functions", nargs="+", default=[], help="Liberty files that give the cells' functions")
+    parser.add_argument("--prefix", default="eco_", help="name prefix of the patch's cells and nets")
     args = parser.parse_args()
 
     directions = read_lef_pins(args.lef)
     frozen = Netlist(args.frozen, directions)
     patched = Netlist(args.patched, directions)
+    renamed = align_register_names(frozen, patched)
     frozen_cones = Cones(frozen)
     patched_cones = Cones(patched)
 
@@ -332,12 +600,24 @@ def main():
             continue
         if any(new_pins[pin] in reads_new for pin in data_pins(new_master, new_pins, directions)):
             changed.append(name)
-    unproven = changed_in_rtl(args.frozen_rtl, args.patched_rtl, args.blackboxes, args.work)
-    # A point without a bit is a flop's enable, which stands for all its bits.
+    unproven, changed_outputs = changed_in_rtl(args.frozen_rtl, args.patched_rtl, args.blackboxes, args.work,
+                                               patched.outputs)
+    changed_outputs = sorted(changed_outputs)
+    # A point without a bit is a flop's enable, which stands for all its bits. An array of vectors
+    # (name[i][j]) is one flop name[0] to the RTL comparison, with its entries' bits in a row.
+    widths = defaultdict(int)
+    for name in new_registers:
+        match = re.match(r"(.*)\[(\d+)\]\[(\d+)\]\$_\w+_$", name)
+        if match:
+            widths[match.group(1)] = max(widths[match.group(1)], int(match.group(3)) + 1)
     matched = set()
     for name in new_registers:
         flop, bit = rtl_name(name)
         hits = {(flop, bit), (flop, "")} & unproven
+        match = re.match(r"(.*)\[(\d+)\]\[(\d+)\]\$_\w+_$", name)
+        if match:
+            base, entry, index = match.group(1), int(match.group(2)), int(match.group(3))
+            hits |= {(base + "[0]", str(entry * widths[base] + index)), (base + "[0]", "")} & unproven
         if hits:
             matched |= hits
             if name in old_registers:
@@ -360,6 +640,50 @@ def main():
     old_gates = gates(frozen, frozen_cones)
     new_gates = gates(patched, patched_cones)
     gate_faults = []
+    if args.reuse:
+        # Against the start layout itself, since the two syntheses may group unchanged registers under
+        # other inferred gates: each changed register keeps its clock source, and each new one has a
+        # source that the layout has.
+        layout_netlist = Netlist(args.reuse, directions)
+        def layout_clock(cell, pin="CLK"):
+            net = layout_netlist.cells[cell][1][pin]
+            for _ in range(64):
+                driver = layout_netlist.driver.get(net)
+                if driver is None:
+                    return None
+                if driver[0] == "PORT":
+                    return ("port", net)
+                master, pins = layout_netlist.cells[driver[0]]
+                if is_clock_gate(master):
+                    return ("pin", driver[0], driver[1])
+                if not is_buffer(master):
+                    return None
+                net = pins["A"]
+            return None
+        # Inferred gates are numbered anew by each synthesis, so a gate is known by its registers.
+        layout_sinks = defaultdict(set)
+        for name, (master, _) in layout_netlist.cells.items():
+            if is_register(master):
+                layout_sinks[layout_clock(name)].add(name)
+        patched_sinks = defaultdict(set)
+        for name, (master, pins) in patched.cells.items():
+            if is_register(master):
+                patched_sinks[patched_cones.boundary(pins["CLK"])].add(name)
+        for name in changed:
+            source = patched_cones.boundary(new_registers[name][1]["CLK"])
+            if patched_sinks[source] - set(added) != layout_sinks[layout_clock(name)]:
+                gate_faults.append(f"register {name} is clocked from {source} in the patch with other registers "
+                                   f"than from {layout_clock(name)} in the layout")
+        clock_map = {}
+        for name in added:
+            source = patched_cones.boundary(new_registers[name][1]["CLK"])
+            known = [clock for clock, sinks in layout_sinks.items()
+                     if clock is not None and sinks == patched_sinks[source] - set(added)]
+            if len(known) != 1:
+                gate_faults.append(f"new register {name} is clocked from {source}, which has no twin in the layout")
+            else:
+                clock_map[source] = known[0]
+        new_gates = {}
     for sinks, (name, enable) in new_gates.items():
         known = [registers for registers in old_gates if set(registers) & set(sinks)]
         if not known:
@@ -370,17 +694,106 @@ def main():
             gate_faults.append(f"clock gate {name} clocks another set of registers")
 
     # PATCH CONES
-    # Each changed or new register keeps its own cell; only its data cone is copied.
+    # Each changed or new register keeps its own cell; only its data cone is copied. With the start
+    # layout at hand, a register input or gate enable whose function is unchanged keeps its logic, and a
+    # changed one is rewired ahead of the buffers that serve it alone.
+    rewires = []
+    unchanged_pins = 0
+    undecided_pins = 0
+    if args.reuse:
+        functions = read_functions(args.functions)
+
+        def layout_boundary(net):
+            driver = layout_netlist.driver.get(net)
+            if driver is None:
+                raise ValueError(f"layout net {net} has no driver")
+            if driver[0] == "PORT":
+                return ("port", driver[1])
+            cell, pin = driver
+            master = layout_netlist.cells[cell][0]
+            if is_register(master) or is_macro(master) or is_clock_gate(master) or \
+                    (cell in patched.cells and not GENERATED.match(cell)):
+                return ("pin", cell, pin)
+            if is_tie(master):
+                return ("tie", function(master))
+            return None
+
+        patched_truth = Truth(patched, patched_cones.boundary, functions)
+        layout_truth = Truth(layout_netlist, layout_boundary, functions)
+
+        def decide(patched_net, layout_cell, layout_pin):
+            nonlocal unchanged_pins, undecided_pins
+            same = same_function(patched_truth, patched_net, layout_truth,
+                                 layout_netlist.cells[layout_cell][1][layout_pin])
+            if same:
+                unchanged_pins += 1
+                return
+            if same is None:
+                undecided_pins += 1
+            target, _ = rewire_target(layout, layout_cell, layout_pin)
+            rewires.append((patched_net, target))
+
+        layout = Layout(layout_netlist)
+        gate_pairs = {}
+        for name in changed:
+            master, pins = new_registers[name]
+            for pin in data_pins(master, pins, directions):
+                decide(pins[pin], name, pin)
+            source = patched_cones.boundary(pins["CLK"])
+            if source[0] == "pin" and is_clock_gate(patched.cells[source[1]][0]):
+                gate_pairs[layout_clock(name)[1]] = source[1]
+        # A gate's test enable is the flow's, so only its enable is compared.
+        for layout_gate, patched_gate in sorted(gate_pairs.items()):
+            decide(patched.cells[patched_gate][1]["ENA"], layout_gate, "ENA")
+        for port in changed_outputs:
+            target, _ = rewire_target(layout, None, port)
+            rewires.append((port, target))
+    else:
+        for name in changed:
+            master, pins = new_registers[name]
+            rewires.extend((pins[p], (name, p)) for p in data_pins(master, pins, directions))
+        if changed_outputs:
+            raise ValueError(f"outputs {changed_outputs[:3]} changed, which a patch without the start layout "
+                             f"cannot rewire")
+
     roots = []
     for name in changed + added:
         master, pins = new_registers[name]
         roots.extend(pins[p] for p in data_pins(master, pins, directions))
-    cone = patched_cones.cone_cells(roots)
+    cone = patched_cones.cone_cells(roots + [net for net, _ in rewires])
+    needed = len(cone)
+    roots = [net for net, _ in rewires]
+    for name in added:
+        master, pins = new_registers[name]
+        roots.extend(pins[p] for p in data_pins(master, pins, directions))
+
+    reused = {}
+    references = {}
+    if args.reuse:
+        reused, references, layout_net = reuse(cone, patched, patched_cones, layout)
+        # Only the cells that the copied ones still read are brought in.
+        copied = set()
+        stack = list(roots)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net in references or patched_cones.boundary(net) is not None:
+                continue
+            seen.add(net)
+            cell = patched.driver[net][0]
+            copied.add(cell)
+            master, pins = patched.cells[cell]
+            stack.extend(n for p, n in pins.items() if directions[master][p] != "OUTPUT")
+        cone = copied
+    else:
+        cone = patched_cones.cone_cells(roots)
 
     def reference(net):
+        if net in references:
+            return references[net]
         outside = patched_cones.boundary(net)
         if outside is None:
-            return ["net", "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net)]
+            return ["net", args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net)]
         return list(outside)
 
     lines = []
@@ -389,22 +802,22 @@ def main():
         connections = []
         for pin in sorted(pins):
             connections.extend([pin, reference(pins[pin])])
-        lines.append(["cell", "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", cell), master, connections])
+        lines.append(["cell", args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", cell), master, connections])
     for name in added:
         master, pins = new_registers[name]
         clock = patched_cones.boundary(pins["CLK"])
         if clock is None:
             raise ValueError(f"new register {name} is clocked by logic")
+        if args.reuse:
+            clock = clock_map[clock]
         connections = []
         for pin in sorted(pins):
             if pin == "CLK":
                 continue
             connections.extend([pin, reference(pins[pin])])
         lines.append(["register", name, master, list(clock), connections])
-    for name in changed:
-        master, pins = new_registers[name]
-        for pin in data_pins(master, pins, directions):
-            lines.append(["rewire", name, pin, reference(pins[pin])])
+    for net, (cell, pin) in rewires:
+        lines.append(["rewire", cell, pin, reference(net)])
     for name in removed:
         lines.append(["remove", name])
 
@@ -426,6 +839,8 @@ def main():
     for cell in cone:
         kinds[function(patched.cells[cell][0])] += 1
     with open(args.report, "w") as handle:
+        if renamed:
+            handle.write(f"registers renamed to their frozen names {len(renamed)}\n")
         handle.write(f"registers changed {len(changed)}\n")
         for name in changed:
             handle.write(f"  changed {name}\n")
@@ -435,6 +850,15 @@ def main():
         handle.write(f"registers removed {len(removed)}\n")
         for name in removed:
             handle.write(f"  removed {name}\n")
+        if args.reuse:
+            handle.write(f"outputs changed {len(changed_outputs)}\n")
+            for port in changed_outputs:
+                handle.write(f"  changed output {port}\n")
+            handle.write(f"cells of the changed cones {needed}\n")
+            handle.write(f"cells reused from the start layout {len(reused)}\n")
+            handle.write(f"register and gate inputs whose function is unchanged {unchanged_pins}\n")
+            handle.write(f"register and gate inputs rewired {len(rewires)}, {undecided_pins} of them with too "
+                         f"many inputs to compare\n")
         handle.write(f"cone cells {len(cone)}\n")
         for kind, count in sorted(kinds.items(), key=lambda item: -item[1]):
             handle.write(f"  {kind} {count}\n")

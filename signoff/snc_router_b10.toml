@@ -16,6 +16,16 @@ figure = "core_area_um2"
 min = 26901.8
 max = 26902.0
 
+# FAULTS
+# No port shows an SRAM enabled during reset, so the bench cannot catch it. The project's SRAM enable
+# check must, on the derivative's RTL and netlist.
+[[fault]]
+name = "sram_enable_in_reset"
+patch = "tests/faults/sram_enable_in_reset.patch"
+command = "make b10-target-sram-enable"
+says = "reset cycles"
+needs = ["build/snc_router_b10/final/final.v"]
+
 # VIEWS
 # The derivative's views are kept in views/snc_router_b10/, and make b10-views-update copies them there from
 # the views that make b10-views has just built, which they must equal.

@@ -20,16 +20,27 @@ max = 23178.8
 # FROZEN
 # The table is written by the ECO stage, with the new flops and removed cells as its exceptions.
 
+# FAULTS
+# No port shows an SRAM enabled during reset, so the bench cannot catch it. The project's SRAM enable
+# check must, on the patched RTL and the ECO's netlist.
+[[fault]]
+name = "sram_enable_in_reset"
+patch = "tests/faults/sram_enable_in_reset.patch"
+command = "make eco2-target-sram-enable"
+says = "reset cycles"
+needs = ["build/snc_router_eco2/final/final.v"]
+
 # ECO GOALS
-# Sized from the patch before layout (runs/eco1.rst): 763 cells and 1,635 nets, with room for the repair
-# buffers and for the router's changes to neighbouring wires. No release cell may move.
+# Sized from the patch before layout (runs/eco2.rst): @ADDED@ cells, and the old logic of @REWIRED@ rewired
+# register and gate inputs, with room for repair buffers and for the router's changes to neighbouring
+# wires. No release cell may move.
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 2300
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 1700
 
 [[goal]]
 figure = "cells_moved"
@@ -37,31 +48,31 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 6000
 
 # VIEWS
-# The views of the ECO layout are kept in views/release-1.1/, and make eco-views-update copies them there
-# with the frozen table, from the views that the ECO has just built, which they must equal.
+# The views of release 1.3 are kept in views/, and make eco2-views-update copies them there with the
+# frozen table, from the views that the ECO has just built, which they must equal.
 [[rebuilt]]
-committed = "views/release-1.1/snc_router.lef"
+committed = "views/snc_router.lef"
 built = "build/snc_router_eco2/views/snc_router.lef"
 
 [[rebuilt]]
-committed = "views/release-1.1/snc_router_slow.lib"
+committed = "views/snc_router_slow.lib"
 built = "build/snc_router_eco2/views/snc_router_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/snc_router_fast.lib"
+committed = "views/snc_router_fast.lib"
 built = "build/snc_router_eco2/views/snc_router_fast.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/snc_router_func.sdc"
+committed = "views/snc_router_func.sdc"
 built = "build/snc_router_eco2/views/snc_router_func.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.1/snc_router_shift.sdc"
+committed = "views/snc_router_shift.sdc"
 built = "build/snc_router_eco2/views/snc_router_shift.sdc"
 
 [[rebuilt]]
 committed = "signoff/snc_router_eco2.frozen.toml"
-built = "build/snc_router_eco2/pnr/12_eco.frozen.toml"
+built = "build/snc_router_eco2/pnr/13_eco.frozen.toml"
