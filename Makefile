@@ -20,9 +20,10 @@ help:
 	@echo "make synth       synthesis of the RTL in design.json"
 	@echo "make place       floorplan, grid, scan and placement"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make eco         the ECO on the routed release database, with its GDS and views"
+	@echo "make eco         ECO 1 on the routed release 1.0 database (release 1.1), with its GDS and views"
+	@echo "make eco2        ECO 2 on the routed release 1.1 database (release 1.3), with its GDS and views"
 	@echo "make b10-final   the ten-bank derivative's layout (b10-synth, b10-place, b10-views likewise)"
-	@echo "make signoff     every stage to GDS, the ECO and the derivative, then the sign-off command on all three"
+	@echo "make signoff     every stage to GDS, both ECOs and the derivative, then sign-off of release 1.3 and the derivative"
 
 # REFERENCE MODEL
 refmodel-test:
@@ -82,20 +83,20 @@ equivalence-placed: $(RESULTS_DIR)/8_place.def
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/8_place.v EQ_NAME=placed
 
 # SIGN-OFF
-# From a clean checkout: every stage to GDS and the hand-off views, the project's own target scripts and view
-# check, the whole sign-off run, then the IR maps and the flow's slack at sign-off's worst endpoints; then the
-# same for the ECO on the release's database and for the ten-bank derivative. The sign-off runs even when a
-# target script fails, so that every set of figures stands. SIGNOFF_FLAGS takes --record or --release.
+# From a clean checkout: release 1.0 to GDS and ECO 1 on it, both held byte-identical to their runs as the
+# starts of ECO 2, and the bad cases of the project's target scripts and view check; then for each product in
+# force, release 1.3 (ECO 2) and the ten-bank derivative, its layout and views, the target scripts and view
+# check, the whole sign-off run and the IR maps. Release 1.0 and 1.1 are not signed off again: both keep the
+# decision queue defect. The sign-off runs even when a target script fails, so that every set of figures
+# stands. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) views
+	$(MAKE) views check-starts
 	@status=0; \
-	$(MAKE) -k targets test-targets check-views test-check-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k ir-maps timing-compare || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k test-targets test-check-views || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) b10-signoff || status=1; \
 	exit $$status
 
@@ -110,15 +111,16 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VSS.voltage.csv --supply 0.7 --ground --out $(IR_MAP_DIR)/VSS.png
 
 # CI
-# Every landing: the model's tests, the function checks on the RTL, on the ECO's patched RTL and on the
-# derivative's, the saturated-counter run on the ECO's patched RTL with its bad case, synthesis and the layout
-# through placement of the block and of the derivative, the floorplan and scan check and the stage checks with
-# their bad cases, equivalence of the placed netlist with the RTL, and the early sign-off of both placed
-# designs. The function checks and the two early runs go side by side.
+# Every landing: the model's tests, the function checks on the RTL of release 1.3 (both ECO patches) and of
+# the derivative, and on the superseded RTL of release 1.0 and 1.1, the saturated-counter run on release 1.3
+# and the derivative with its bad case, synthesis and the layout through placement of the block and of the
+# derivative, the floorplan and scan check and the stage checks with their bad cases, equivalence of the
+# placed netlist with the RTL, and the early sign-off of both placed designs. The function checks and the two
+# early runs go side by side.
 ci:
 	$(MAKE) refmodel-test
-	$(MAKE) -j 3 --output-sync=target function eco-function b10-function
-	$(MAKE) bench-saturate test-bench-saturate b10-bench-saturate
+	$(MAKE) -j 4 --output-sync=target eco2-function b10-function function eco-function
+	$(MAKE) eco2-bench-saturate b10-bench-saturate
 	$(MAKE) place
 	$(MAKE) b10-place
 	$(MAKE) check-floorplan test-check-floorplan test-flow-checks b10-check-floorplan

@@ -406,3 +406,83 @@ two hold buffers at the fast corner, 17 chains of 386 and 8 of 385 flops, the
 hash's shares of 7/64 and 6/64 with a conflict chance of 0.101, a throughput of
 about 1.85 requests a cycle, and a loaded walk of about 4,175 cycles against
 the bound of 11,264.
+
+Review of the decision queue fix (ECO 2)
+----------------------------------------
+
+Before the patch went into the layout, a reviewer who had no part in it
+received only the Interface specification, the plan and the ECO's plan
+(ECO 2: decision queue fix), and worked cases through them: both heads waiting
+on each other's entries, a mask following entries while the other queue
+moves, ``dec{p}_ready`` low while the head waits, a ``clk`` reset with both
+queues full, scan and clock gating of the new flops, the new path from one
+port's ``dec{p}_ready`` into the other port's masks at the frozen placement,
+and the room beside the egress. Cases that held: no cycle of waits can form,
+since only the younger of two decisions on one line waits; ten credits fill
+nine entries and the output register without overwriting; reset clears the
+masks with every gate open; a new chain stays below 400 flops; the unit gate
+is open while a mask is non-zero. R2-1 to R2-4 are serious, the rest minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 15
+
+   * - id
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R2-1
+     - A new mask flop hung on a leaf below a finer gate gets no edge when its
+       bit must clear, so a decision waits until that gate opens. And where the
+       new netlist puts a changed flop behind an inferred gate whose enable
+       changed, copying only the data cone keeps the old enable.
+     - Each new flop takes the leaf of a flop behind the gate that clocks it in
+       the new netlist, and that gate must have a twin in the layout with the
+       same registers. For every changed register the patch compares its
+       clock gate's enable with the layout's, by truth table, and rewires the
+       enable where it differs (the output registers' and queue entries'
+       inferred gates).
+     - patch report (gate inputs rewired), ``rtl`` and ``equiv`` of
+       ``snc_router_eco2``, gate-level runs of the whole bench
+   * - R2-2
+     - ``dec{p}_valid`` is an output driven by logic, and a cone comparison of
+       flop inputs alone would leave its old function, with the removed wait
+       flop.
+     - The wait flag stays a register beside the mask, so ``dec{p}_valid``,
+       ``decision_fire`` and all their readers keep their function. The patch
+       tool also compares output ports and rewires any that changed.
+     - patch report (0 outputs changed), ``equiv``
+   * - R2-3
+     - Where both queues move at one edge, a mask loaded from the head must
+       also take the other port's pop and accept of that edge.
+     - The RTL applies the follow step to the loaded value: the output mask
+       takes ``follow(pop ? head mask : held mask)``, and a joining entry
+       ``follow(join mask)``. The ECO's plan states it.
+     - ``models`` and ``hazards`` runs, with both ``dec{p}_ready`` random
+   * - R2-4
+     - The path from ``dec{p}_ready`` through the pop into the masks, read at
+       -208.8 ps in the derivative's synthesis, may not close at the frozen
+       placement, and registering ``dec{p}_ready`` would break the latency of
+       a decision that joins at the edge the other is accepted.
+     - Repair of the new cells closed it on the global routes (setup
+       -573.3 ps before repair, +9.8 ps after); the constraints and latency
+       are unchanged.
+     - ECO stage report, sign-off ``slack``, ``latency`` run
+   * - R2-5
+     - Sign-off's placement comparison would fail on the new logic cells and
+       repair buffers, which the exceptions do not name.
+     - No fix: the frozen placement compares the start layout's cells alone,
+       as for ECO 1, so new cells need no exception.
+     - sign-off ``frozen``
+   * - R2-6
+     - The plan still said that the released block keeps the defect and that
+       the derivative has the function of release 1.1.
+     - The plan now gives release 1.3 as the function of both products.
+     - this document set
+   * - R2-7
+     - A new sink on the leaf of the release's worst hold path would delay its
+       capture clock, with no room to repair the old data cells.
+     - The ECO holds every release cell and repairs hold on the new cells only,
+       with a margin under the release's own worst slack. Sign-off hold must
+       stay at least +10 ps.
+     - sign-off ``slack`` at the fast corner

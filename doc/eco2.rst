@@ -39,14 +39,25 @@ output register bit clears when that decision is accepted.
      - one flop, set when the head's only blocker is the other port's output
        register, cleared when that decision is accepted
      - the head's whole mask (10 bits), which follows the other port's entries
-       as they leave
+       as they leave, and the wait flop beside it
    * - ``dec{p}_valid``
-     - output register valid and not blocked
-     - unchanged in form: output register valid and no mask bit set
+     - output register valid and the wait flop clear
+     - unchanged
 
-The change adds 20 flops (the two 10-bit masks) and removes 2 (the two wait
-flops), all in the ``clk`` domain behind each egress unit gate, like the flops
-beside them. The egress gate's enable is unchanged: a mask is non-zero only
+The mask loaded into the output register is ``follow(pop ? head mask : held
+mask)``, so the other port's pop and accept at the same edge apply to it as
+well, and a joining entry takes ``follow`` of its join mask in the same way.
+The wait flop is kept and loaded with the OR of the followed mask, which
+reduces to the OR of the loaded mask's entry bits and its output register bit
+unless the other port accepts at that edge. A bit that the other port pops
+moves to the output register bit, and only an accept clears that, so the flop
+equals the OR of the mask at every edge. ``dec{p}_valid`` and everything that
+reads it (the monitor's occupancy counts, the recall engine's waits) therefore
+keep their function, and the patch stays inside the egress and the recall
+engine's copies of the queue state.
+
+The change adds 20 flops (the two 10-bit masks), all in the ``clk`` domain
+behind each egress unit gate, like the flops beside them. The egress gate's enable is unchanged: a mask is non-zero only
 while a decision of the port is queued, and the port's credit count is then
 non-zero, so the gate is open.
 
@@ -77,11 +88,26 @@ The patch is taken as for ECO 1 (``scripts/eco_patch.py``): the patched RTL
 is synthesized with the release's script, the changed and new registers are
 found by proving each flop input of the two RTL versions against its twin, and
 their fan-in cones are taken from the new netlist. ECO 1 copied whole cones.
-This patch brings in only the logic that differs: working up from the cone's
-inputs, a copied cell whose function and inputs equal those of a cell of the
-release 1.1 layout (through its buffers) reuses that cell, and only the rest is
-added. The patch report gives the cells that the change's logic needs, from a
-synthesis of the patched egress alone, beside the cells that the ECO adds.
+This patch is held to the release 1.1 layout itself, and brings in only the
+logic that differs:
+
+- Registers are paired by their RTL name and bit. The two syntheses name some
+  unchanged flops by another inferred type (a reset folded into the data
+  logic or not), which is not a change.
+- Each changed register's data input, and the enable of the clock gate that
+  clocks it, is compared with the layout's by truth table over the registers,
+  ports and macro pins that feed it (at most 16). An input found equal keeps
+  its logic. The output registers' data inputs are such: their payload
+  multiplexer is unchanged, and only the enable of their inferred gate, the
+  queue pop, changed.
+- A gate in the new netlist is paired with the layout's gate that clocks the
+  same registers, since each synthesis numbers inferred gates anew. The new
+  flops go on the layout gate paired with theirs.
+- Working up from the cone's inputs, a cone cell whose function and inputs
+  equal those of a layout cell (looking through the layout's buffers) reuses
+  that cell, and only the rest is added.
+- A changed input is rewired ahead of the hold and port buffers that serve it
+  alone, which stay.
 
 Layout
 ------
@@ -91,10 +117,10 @@ database with its parasitics and scan chain listing (``make eco2``).
 
 - New flops are scan flops (``SDFH``), clocked from the leaf net of the nearest
   flop behind the same egress gate, at most two new flops a leaf.
-- Removed flops leave their scan chain, whose neighbours are joined, and the
-  new flops join the ``clk`` chain nearest their middle, which must stay at 400
-  flops or fewer. The chain listing is written again, and scan capture must
+- The new flops join the ``clk`` chain nearest their middle, which must stay at
+  400 flops or fewer. The chain listing is written again, and scan capture must
   still clock every flop.
+- The patch's cells and nets are named apart from ECO 1's (``eco2_``).
 - The new cells are legalized with every release cell locked. Both egress units
   sit at the west edge beside the decision pins.
 - Repair runs with every release cell held, as for ECO 1.
@@ -119,6 +145,7 @@ What is kept
 
 Sign-off compares the patched layout with the final DEF of release 1.1
 (``signoff/snc_router_eco2.toml``). Ports, pins, pin order, outline, clock tree
-and placement must be unchanged. The exceptions are the new flops, which are
+and placement must be unchanged. Placement compares the release's cells alone,
+so new cells need no exception. The exceptions are the new flops, which are
 new sinks of the tree, and the removed cells. The stage writes that table, and
 sign-off holds the committed copy to the one just built.

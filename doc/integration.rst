@@ -17,13 +17,25 @@ and from run ``release-1.0`` (commit c7509e4) otherwise, whose layout was first
 built in run ``closure-2`` (commit c2ea4ee, see ``runs/closure-2.rst``). Each
 table names its run.
 
-Release 1.0 and 1.1 have one known functional defect. While the oldest
-decision in a port's queue waits for an older decision on its line that is
-still in the other port's queue, that queue holds nine decisions instead of
-ten, and a tenth overwrites the oldest, whose decision is lost
-(``runs/queue-defect.rst``). It needs both ports deciding on one line and the
-other port's decisions held back by its ``dec{p}_ready`` while ten decisions
-reach the waiting port. The ten-bank derivative carries the fix.
+Release 1.0 and 1.1 have one known functional defect, which release 1.3 fixes
+(ECO 2: decision queue fix). While the oldest decision in a port's queue waits
+for an older decision on its line that is still in the other port's queue,
+that queue holds nine decisions instead of ten, and a tenth overwrites the
+oldest, whose decision is lost (``runs/queue-defect.rst``). A chip can meet it
+only when all of the following hold:
+
+- both request ports send requests for one line within a few cycles, so that
+  the later one waits for the earlier one at the other decision port,
+- the mesh holds the other port's decisions back with its ``dec{p}_ready``
+  until the earlier decision has moved up to that port's output register, and
+- nine more decisions join the waiting port's queue before the other port's
+  decision is accepted, which takes a steady stream of requests on the waiting
+  port while the other port is held.
+
+A mesh stop that keeps both ``dec{p}_ready`` high never meets it. A chip that
+integrated release 1.0 or 1.1 takes release 1.3, which keeps the outline,
+pins, pin order, clock tree and placement of release 1.1. The ten-bank
+derivative has the same fix.
 
 Ports
 -----

@@ -163,6 +163,9 @@ AHB-Lite slave (``hclk``): ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
 Test: ``scan_en``, ``test_mode``, ``scan_in[25:0]`` in, ``scan_out[25:0]`` out.
 In functional operation ``scan_en`` and ``test_mode`` are 0. In the RTL the scan
 outputs are tied low; the scan chains are stitched by the layout flow.
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
+asserts and releases the ``clk`` domain directly, and with ``scan_en`` low the
+router otherwise behaves as in functional operation.
 
 Opcodes
 -------
@@ -501,7 +504,11 @@ in the queue is free.
 *Walk rate.* The walker uses read slots that no port was granted, at most one
 every 16 cycles in each bank, and never holds a port, except that after 16
 consecutive refused cycles in one bank it takes that bank's next read slot and
-the competing port is held for one cycle. Every walker read also reserves a
+the competing port is held for one cycle. The walker reads a set in every bank
+before it reads the next set in any bank, and a bank's count of refused cycles
+is kept while the walker reads other banks. When an allocating request and a
+forced walker read compete for the last free recall entry, the request takes
+it. Every walker read also reserves a
 write slot, so the pace is kept low to leave the ports their throughput during a
 walk. A forced read can still meet two write slots that were reserved before it,
 so each read is granted within 18 refused cycles. A walk therefore ends within
@@ -543,7 +550,13 @@ Throughput and latency
   decisions on one set is their grant order.
 - Decisions leave each port in the order in which its requests were accepted.
 - A decision waits until every decision on the same line that is older in grant
-  order and queued at the other port has been accepted.
+  order and queued at the other port has been accepted, and for nothing else
+  but the decision ahead of it at its own port. It is offered from the cycle
+  after the last of those decisions is accepted.
+- Each port holds up to ten decisions that are not yet accepted, one for each
+  credit of its decision queue. While the oldest of them waits for the other
+  port, ``dec{p}_valid`` stays low and the others stay queued behind it in
+  order, so no decision is lost or overwritten.
 - A recall waits until every decision on its line that was queued before the
   recall was pushed has been accepted.
 - The sustained workload (uniform addresses, one update in eight, ``dec_ready``

@@ -737,15 +737,16 @@ Derivative: ten shadow banks
 ``snc_router_b10`` is a second product of this design with ``SHADOW_BANKS`` =
 10. It tracks 2,560 sets instead of 2,048, and a uniform request finds its bank
 taken by the other port about one time in ten instead of one in eight. Its
-function is that of release 1.1, so it has the error log, and its ports, pin
+function is that of release 1.3, so it has the error log and the decision
+queue fix, and its ports, pin
 order, clocks, modes, budgets and targets are those of ``snc_router``. The
 level, its sign-off configuration and its hand-off cell carry the derivative's
 name, so that a chip can hold both blocks. It has twelve SRAM macros, ten banks
 and two maps.
 
-Sources. The RTL is that of release 1.1 with the parameter set and the top
-renamed, as the patch ``derivative/snc_router_b10.patch`` on top of the ECO's
-patch. A unit that turns out wrong at ten banks gets its fix in that patch,
+Sources. The RTL is that of release 1.3 with the parameter set and the top
+renamed, as the patch ``derivative/snc_router_b10.patch`` on top of both ECO
+patches. A unit that turns out wrong at ten banks gets its fix in that patch,
 with the failing test as the reason; the released RTL stays as it is.
 
 Size. The first synthesis at ten banks (run ``b10-first-synthesis``) gave
@@ -871,5 +872,5 @@ Open points
 - Decision queue. The egress holds its ten decisions in a nine-entry array
   and the output register, and in release 1.0 and 1.1 a head that waits for
   the other port's queue stays in the array, so the tenth decision overwrites
-  it (run ``queue-defect``). The derivative moves such a head up with its wait
-  mask. The released block keeps the defect.
+  it (run ``queue-defect``). Release 1.3 and the derivative move such a head
+  up with its wait mask (ECO 2: decision queue fix).

@@ -1003,10 +1003,14 @@ its minute.
   dwell, which is read only while a dwell runs, and every dwell starts by
   loading 1.
 - O1: the bypass of the port reset synchronizer, with ``test_mode`` stuck at 0
-  (seeds 2 and 3) or ``rst_n`` inverted at its AND term (seed 1). It shows only
-  with ``test_mode`` high, which the Interface specification leaves outside
-  functional operation. The bench holds ``test_mode`` low and the scan tests
-  hold ``rst_n`` high, so no check covers the bypass.
+  (seeds 2 and 3) or ``rst_n`` inverted at its AND term (seed 1). With
+  ``rst_n`` inverted, ``resets`` now catches it: it brings the router up, runs
+  traffic, resets it in mid-traffic and brings it up again, all with
+  ``test_mode`` high, and the ports must stay not ready during ``rst_n`` and
+  accept requests after it. With ``test_mode`` stuck at 0 the bypass becomes
+  ``rst_n | second_qn``, and ``rst_n`` low forces the synchronizer's second
+  stage low, so that equals ``rst_n``: the mutant changes no output (proof by
+  hand).
 - O2: bit 26 of the value that clears ``hrdata`` in reset. It shows on
   ``hrdata`` from ``hresetn`` to the next read data phase, where AHB-Lite and
   the Interface specification give no value, and the first read loads the
@@ -1015,19 +1019,33 @@ its minute.
   domain then leaves reset one edge earlier, and the specification bounds that
   edge only from the ``hclk`` side, by three ``hclk`` cycles.
 - O4: bank 7's clear of its refusal count at its grant is written to bank 6.
-  It shows only when bank 7 is granted while bank 6 counts refusals, and in the
-  walk against one busy bank the other banks read right after each set
-  advance.
+  ``walks`` now catches it. At the end of the run the recall queue is held
+  full and entries are freed one at a time while ports 0 and 1 look up banks 6
+  and 7 in every cycle, so both banks count refusals from the same freed entry.
+  An update of port 0 reserves the write slot that the forced read of bank 6
+  would take, so bank 7 is read first, and bank 6 must take the next slot. With
+  the mutant its count starts again and the read comes 17 cycles late.
 - O5: port 1's allocating request left out of the entry check of a forced
   walker read, which may then take the last free recall entry and hold port
-  1. No run has a forced read at the sixteenth entry.
+  1. ``walks`` now catches it, in the same part: at the entry freed for the
+  forced read of bank 6, port 1 offers an allocating request to bank 0 for the
+  hash cycle of that read, which must take the last entry and be decided 8
+  cycles after its acceptance.
 - O6: ``forward_last`` stuck at 0 in bank 6, which counts an error in a word
   that a lookup takes from the last written entry two cycles after an
-  operation. The exact counts of ``ecc`` would show it, but its lookups at one
-  and two cycles' distance all read one bank, not bank 6.
+  operation. ``ecc`` now catches it: every bank gets pairs of lookups one and
+  two cycles apart, on a word with a single error and then on one with a
+  double error, with ``SEC_COUNT`` and ``DED_COUNT`` cleared before each pair
+  and checked exactly after it. With the mutant the pair two cycles apart in
+  bank 6 counts 2.
 - O7: the head compare of one entry of the port 1 queue stuck at 1, which lets
-  heads before that entry wait for its blockers. No run has shown a delay from
-  it.
+  heads before that entry wait for its blockers. ``models`` now ends with 81
+  rounds in which both decision ports are held: port 0 queues a lookup of a
+  line L behind another lookup, port 1 queues four lookups and then L, and
+  port 1 is released alone. Its four lookups wait for nothing and must be
+  accepted within 30 cycles while L waits. Between rounds, lone requests shift
+  both queues, so L takes every pair of places. The same compare planted in
+  the release 1.3 egress, where it feeds the head's mask, is caught there.
 
 Draws on the release 1.2 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1071,16 +1089,25 @@ d534eb3. Every draw reaches both bars.
        nor O7 nor E10)
 
 The derivative's egress differs from release 1.1, and ten banks move some
-mutants to other places, so three survivors are its own. They are open.
+mutants to other places, so three survivors were its own.
 
 - N1: bit 7 of a blocker mask read inverted at the head of the port 1 queue.
-  In the derivative the head moves up with that mask and waits until port 0's
-  queue passes its entry 7, so the decision is late but not lost or reordered.
-  Every run keeps port 0 busy enough. A run in which port 0 stops short of that
-  entry and port 1 goes on alone would hang on it.
+  The head moves up with that mask and waits until port 0's queue passes its
+  entry 7, so the decision is late but not lost or reordered. ``models`` now
+  catches it: in the second half of each held round port 0 is released first
+  and then stays idle, so its lookup of L leaves while port 1's L is still
+  queued, and port 1's L must be accepted within 30 cycles of ``dec1_ready``
+  rising.
 - N2: ``s3_kind == KIND_PORT0`` stuck at 1 in the port flag of bank 0's read
-  stage (control). Not analysed yet.
-- N3: bit 3 of the recall engine's output wait count for port 0 inverted while
-  the output register is full (control). Not analysed yet; the rounds of
-  ``models`` kill its twins in the queue entries.
+  stage (control). Bank 0 then marks its walker and diagnostic reads as port
+  lookups, which send a snoop result, and a diagnostic read raises the bank's
+  error events. ``models`` now writes a word with ``LOST`` set into every bank
+  and reads it through ``DIAG_CMD`` while port 1 looks up another bank in
+  every cycle, and the stray all-clusters snoop joins a port 1 decision.
+- N3: bit 3 of the recall engine's output wait count for port 0 inverted on
+  the hold input of the ``out_valid`` multiplexer. That input is taken only
+  while ``out_valid`` is low, the count is read only through ``blocked0``,
+  which acts only while ``out_valid`` is high, and ``out_valid`` rises only on
+  a pop, which reloads the count. The mutant changes no output (proof by
+  hand).
 

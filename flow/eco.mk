@@ -142,6 +142,12 @@ eco-views-update: eco
 	$(ECO_MAKE) views-update scan-chains
 	cp $(ECO_RESULTS)/$(ECO_STAGE).frozen.toml signoff/$(ECO_NAME).frozen.toml
 
+# EGRESS ALONE
+# The decision egress synthesized alone from the ECO's sources, for the cells that a change there needs
+.PHONY: eco-egress-synth
+eco-egress-synth: eco-sources
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_TOP=snc_egress SYNTH_SDC=constraints/egress.sdc SYNTH_DIR=$(ECO_DIR)/egress
+
 # The SRAM enable check on the patched RTL and the ECO's netlist, which the sign-off fault check runs
 .PHONY: eco-target-sram-enable
 eco-target-sram-enable: eco-sources
@@ -187,6 +193,17 @@ test-eco-patch:
 	@$(call expect_eco_refusal,flop_gone)
 	@$(call expect_eco_refusal,gate_enable)
 
+# STARTS
+# Release 1.0 and ECO 1 are rebuilt as the starts of ECO 2, and their final DEFs must be byte-identical to
+# those of runs release-1.0 and eco1.
+RELEASE_1_0_DEF_SHA256 = ca71fe561ba65bbc59b69c257516cf27cd2e4a8b277877d889ff881a67aa3931
+RELEASE_1_1_DEF_SHA256 = 2f6f536ed30f2e74553342af746f22812f3ee6994d79ee0517d7e69ff3db1a9f
+
+.PHONY: check-starts
+check-starts: eco
+	@echo "$(RELEASE_1_0_DEF_SHA256)  build/snc_router/final/final.def" | sha256sum -c -
+	@echo "$(RELEASE_1_1_DEF_SHA256)  build/snc_router_eco1/final/final.def" | sha256sum -c -
+
 # ECO 2: DECISION QUEUE FIX
 # A second change, to the routed release 1.1 database, which ECO 1 builds. The eco-* rules run again in a
 # make of their own, on release 1.1 as start and with both patches applied in order. Each copied cell that
@@ -201,10 +218,10 @@ ECO2_MAKE = $(MAKE) ECO_NAME=$(ECO2_NAME) ECO_PATCHES="eco/snc_router_eco1.patch
     ECO_NEW_FLOPS="flops of the decision queue wait masks" \
     ECO_REMOVED_CELLS="cells of the old queue pop, wait and mask logic" ECO_NOTES="ECO_NEW_FLOPS ECO_REMOVED_CELLS"
 
-.PHONY: eco2 eco2-sources eco2-synth eco2-function eco2-target-sram-enable eco2-bench-saturate eco2-views eco2-targets eco2-check-views \
+.PHONY: eco2 eco2-sources eco2-synth eco2-function eco2-target-sram-enable eco2-egress-synth eco2-bench-saturate eco2-views eco2-targets eco2-check-views \
     eco2-views-update eco2-scan-chains eco2-signoff eco2-doc-picture
 
-eco2-sources eco2-synth eco2-function eco2-target-sram-enable:
+eco2-sources eco2-synth eco2-function eco2-target-sram-enable eco2-egress-synth:
 	$(ECO2_MAKE) $(patsubst eco2-%,eco-%,$@)
 
 eco2-bench-saturate:

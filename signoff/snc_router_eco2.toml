@@ -31,16 +31,16 @@ says = "reset cycles"
 needs = ["build/snc_router_eco2/final/final.v"]
 
 # ECO GOALS
-# Sized from the patch before layout (runs/eco2.rst): @ADDED@ cells, and the old logic of @REWIRED@ rewired
-# register and gate inputs, with room for repair buffers and for the router's changes to neighbouring
-# wires. No release cell may move.
+# Sized from the patch (runs/eco2.rst): 1,737 cells and 20 flops added, 224 register and gate inputs
+# rewired, 4,535 nets routed again before repair. The first stage run added 942 repair buffers and removed
+# 1,486 cells of the old logic; the limits leave room above both. No release cell may move.
 [[goal]]
 figure = "cells_added"
-max = 2300
+max = 3000
 
 [[goal]]
 figure = "cells_removed"
-max = 1700
+max = 1600
 
 [[goal]]
 figure = "cells_moved"
@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 8000
 
 # VIEWS
 # The views of release 1.3 are kept in views/, and make eco2-views-update copies them there with the
