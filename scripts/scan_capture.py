@@ -30,6 +30,7 @@ module {bench};
 
 {clock_declarations}
   logic scan_en = 1'b1;
+{reset_declarations}
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   logic [LONGEST-1:0] captured [CHAINS];
@@ -54,6 +55,7 @@ module {bench};
     case (pattern)
 {stimulus}
     endcase
+{reset_pulse}
     #({half_period});
     case (pattern)
 {pulses}
@@ -205,6 +207,8 @@ def main():
                         help="backtracks allowed to open the clock gates of one group of flops")
     parser.add_argument("--shift-period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--pin-reset", nargs=2, metavar=("PORT", "CLOCK"), default=["rst_n", "clk"],
+                        help="reset that the tester drives from its pin in test mode, and the clock of its domain")
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the two simulations")
     parser.add_argument("--work", default="build/snc_router/targets/scan_capture")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -237,6 +241,12 @@ def main():
     held = {reset["port"]: "1'b0" if reset["active"] == "high" else "1'b1" for reset in resets}
     held.update({"test_mode": "1'b1", "scan_en": "scan_en", "scan_in": "scan_in", "scan_out": "scan_out"})
     held.update({clock: clock for clock in periods})
+    pin_reset, pin_reset_clock = arguments.pin_reset
+    pin_reset_active = next((reset["active"] for reset in resets if reset["port"] == pin_reset), None)
+    if pin_reset_active is None or pin_reset not in ports or pin_reset_clock not in periods:
+        check.abort(f"{pin_reset} is not a reset input of {arguments.top} in {arguments.design}, "
+                    f"or {pin_reset_clock} is not its clock")
+    held[pin_reset] = f"pin_{pin_reset}"
     inputs = {}
     connections = []
     for name, (direction, bus) in sorted(ports.items()):
@@ -387,14 +397,27 @@ def main():
         top=arguments.top, connections=",\n".join(connections), half_period=arguments.shift_period_ns / 2,
         clocks_high="\n".join(f"    {clock} = 1'b1;" for clock in periods),
         clocks_low="\n".join(f"    {clock} = 1'b0;" for clock in periods),
-        stimulus="\n".join(stimulus), pulses="\n".join(pulses))
+        stimulus="\n".join(stimulus), pulses="\n".join(pulses),
+        reset_declarations=f"  logic pin_{pin_reset} = 1'b{int(pin_reset_active == 'low')};")
+
+    # In test mode the tester resets a domain from its pin, past the synchronizer, and its first
+    # capture may follow at once. The capture run therefore asserts and releases the reset before each
+    # capture on its clock, with no edge between, and the reference run does not: a domain still held
+    # in reset by its synchronizer shows as wrong bits.
+    idle_level = int(pin_reset_active == "low")
+    pulsed = [str(index) for index, pattern in enumerate(patterns) if pattern.clock == pin_reset_clock]
+    reset_pulse = (f"    case (pattern)\n      {', '.join(pulsed)}: begin\n"
+                   f"        pin_{pin_reset} = 1'b{1 - idle_level};\n        #1;\n"
+                   f"        pin_{pin_reset} = 1'b{idle_level};\n        #1;\n      end\n"
+                   f"      default: ;\n    endcase") if pulsed else ""
     flops = [(chain, position, verilog_name(flop)) for chain in range(width) for position, _, flop in chains[chain]]
     folder = Path(arguments.work)
     folder.mkdir(parents=True, exist_ok=True)
     benches = {
-        "capture": CAPTURE_BENCH.format(bench="scan_capture_tb", **common),
+        "capture": CAPTURE_BENCH.format(
+            bench="scan_capture_tb", **common, reset_pulse=reset_pulse),
         "reference": REFERENCE_BENCH.format(
-            bench="scan_reference_tb", **common,
+            bench="scan_reference_tb", **common, reset_pulse="",
             forces="\n".join(f"    force dut.{name}.{STATE_INPUT} = loading[{chain}][{position - 1}];"
                              for chain, position, name in flops),
             releases="\n".join(f"    release dut.{name}.{STATE_INPUT};" for chain, position, name in flops),
@@ -529,6 +552,7 @@ def main():
     check.figure("scan_capture_flops_clocked", f"{len(ever_clocked)}/{len(flops)}")
     check.figure("scan_capture_flops_never_clocked", len(flops) - len(ever_clocked))
     check.figure("scan_capture_bits_compared", compared)
+    check.figure("scan_capture_pin_resets", f"{len(pulsed)} ({pin_reset} before each capture on {pin_reset_clock})")
     check.figure("scan_capture_mismatches", wrong + unknown)
     check.finish()
 

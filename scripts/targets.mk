@@ -119,6 +119,9 @@ test-targets: $(CELL_MODELS)
 	@$(call expect_failure,scripts/scan_capture.py --netlist $(TARGET_CASES)/scan_capture_gating_bad/netlist.v \
 	    --chains $(TARGET_CASES)/scan_capture_gating_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_capture_gating,scan_capture_gating)
+	@$(call expect_failure,scripts/scan_capture.py --netlist $(TARGET_CASES)/scan_capture_reset_bad/netlist.v \
+	    --chains $(TARGET_CASES)/scan_capture_reset_bad/chains.tsv --top scan_case --models $(CELL_MODELS) \
+	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/scan_capture_reset,scan_capture_reset)
 	@$(call expect_failure,scripts/four_state.py --rtl $(TARGET_CASES)/four_state_bad/snc_router.sv \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/four_state,four_state)
 	@$(call expect_failure,scripts/power_ratios.py --netlist $(TARGET_CASES)/power_bad/netlist.v --no-spef \
