@@ -15,6 +15,9 @@ read_liberty {*}$::env(SYNTH_MACRO_LIBERTY)
 # Inferred clock gates take the cell of the unit gates and no other.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 unset_dont_use ICGx1_ASAP7_75t_L
+if {$::env(SYNTH_DONT_USE_MORE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE_MORE)
+}
 
 # The leakiest flavour counts as this much larger, which holds SLVT near a quarter of the cells.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
