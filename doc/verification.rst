@@ -1010,7 +1010,14 @@ its minute.
   accept requests after it. With ``test_mode`` stuck at 0 the bypass becomes
   ``rst_n | second_qn``, and ``rst_n`` low forces the synchronizer's second
   stage low, so that equals ``rst_n``: the mutant changes no output (proof by
-  hand).
+  hand). What the bypass serves is the scan test, which resets the ``clk``
+  domain from its pin in test mode and may capture at once after the release.
+  The scan capture script on the final netlist now asserts and releases
+  ``rst_n`` before each capture on ``clk``, with no edge between, and compares
+  against a run without the pulse. On the derivative's final netlist with the
+  bypass's ``test_mode`` input swapped for its inverse (stuck at 0 in test
+  mode), 12,454 of 175,662 captured bits were wrong, and the unchanged netlist
+  gave none.
 - O2: bit 26 of the value that clears ``hrdata`` in reset. It shows on
   ``hrdata`` from ``hresetn`` to the next read data phase, where AHB-Lite and
   the Interface specification give no value, and the first read loads the
@@ -1111,3 +1118,46 @@ mutants to other places, so three survivors were its own.
   a pop, which reloads the count. The mutant changes no output (proof by
   hand).
 
+Draws on the release 1.3 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.3 adds the checks named above for O1, O4 to O7 and N1
+and N2, each seen to fail on its mutant planted by hand in the release 1.3 and
+the derivative's RTL and to pass without it. The five draws were run again with
+the whole bench on both products, ``signoff run CONFIG --only mutants --seed
+N`` on ``snc_router_eco2`` and ``snc_router_b10`` at commit a21599c, whose RTL
+and bench are those of release 1.3. Every draw reaches both bars, and every
+survivor has a proof above (E1 to E10, O1 with ``test_mode`` stuck at 0, N3) or
+its reason (O2, O3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.3, all and control
+     - derivative, all and control
+     - survivors (both designs unless marked)
+   * - 1
+     - 29, 19
+     - 29, 19
+     - E7, E6
+   * - 2
+     - 27, 20
+     - 27, 20
+     - O2, O1, E1
+   * - 3
+     - 28, 17
+     - 28, 17
+     - E3, O1, N3, E4, E5
+   * - 4
+     - 30, 20
+     - 30, 20
+     - none
+   * - 5
+     - 27, 18
+     - 27, 19
+     - E5, O3, E8, E9, E10 (the derivative's draw has no E10)
+
+A mutant that makes a run hang counts as caught, as the sign-off command counts
+it (one in draw 3 on both designs, and one control mutant in draw 4 on release
+1.3).
