@@ -108,6 +108,10 @@ logic that differs:
   that cell, and only the rest is added.
 - A changed input is rewired ahead of the hold and port buffers that serve it
   alone, which stay.
+- The patched RTL is synthesized without full adders. The block's timing model
+  leaves out the full adder's arc from ``CON`` to ``SN``, which its Liberty
+  gives from an output pin, so a port path through one reads optimistic in the
+  hand-off view, and the queue counts lie behind ``dec{p}_ready``.
 
 Layout
 ------
@@ -115,8 +119,11 @@ Layout
 The stage is ECO 1's (``flow/eco.tcl``), started from the routed release 1.1
 database with its parasitics and scan chain listing (``make eco2``).
 
-- New flops are scan flops (``SDFH``), clocked from the leaf net of the nearest
-  flop behind the same egress gate, at most two new flops a leaf.
+- New flops are scan flops (``SDFH``). Each takes the leaf net, behind the same
+  egress gate, whose buffer lies nearest, at most four new flops a leaf, and a
+  flop more than 12 um from that buffer moves toward it. The egress gates have
+  few leaves near the new flops, and a long branch at the end of a leaf breaks
+  the clock slew limit at its sink.
 - The new flops join the ``clk`` chain nearest their middle, which must stay at
   400 flops or fewer. The chain listing is written again, and scan capture must
   still clock every flop.

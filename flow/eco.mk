@@ -31,6 +31,11 @@ ECO_KEPT_VIEWS = views/release-1.1
 
 # Clock leaves are shared out so that no leaf of the balanced tree takes more than this many new flops.
 export ECO_LEAF_SINKS = 2
+# Cells that the patched netlist may not use, beyond the release's own list
+ECO_DONT_USE =
+
+# Farthest place of a new flop from its leaf's buffer, in um (empty: the flop stays where placement put it)
+export ECO_LEAF_REACH =
 
 # What sign-off holds unchanged from the release's final layout, written with the exceptions into the
 # ECO's frozen table
@@ -63,7 +68,7 @@ eco-sources: $(ECO_SOURCE_DIR)/applied
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
 eco-synth: eco-sources
-	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_DONT_USE_MORE='$(ECO_DONT_USE)'
 
 # PATCH
 # The changed and new registers and their cones, from the two synthesized netlists and the two RTL
@@ -98,7 +103,7 @@ ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START_DB) $(RELEASE_FINAL)/final.spef \
 
 $(ECO_RESULTS)/$(ECO_STAGE).inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR ECO_PREFIX $(ECO_NOTES),'$(name)=$($(name))'); \
+	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_LEAF_REACH ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR ECO_PREFIX $(ECO_NOTES),'$(name)=$($(name))'); \
 	   sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -207,14 +212,19 @@ check-starts: eco
 # ECO 2: DECISION QUEUE FIX
 # A second change, to the routed release 1.1 database, which ECO 1 builds. The eco-* rules run again in a
 # make of their own, on release 1.1 as start and with both patches applied in order. Each copied cell that
-# equals a cell of the start layout in function and inputs reuses that cell.
+# equals a cell of the start layout in function and inputs reuses that cell. The egress gates have few
+# leaves near the new flops, and a flop hung on a leaf 28 to 58 um away broke the clock slew limit at its
+# pin (92 ps, and 73 ps at four flops a leaf): each flop now takes the leaf with the nearest buffer and
+# moves to within 12 um of it. The block's timing model leaves out the full adder's arc from CON to SN, so a
+# port path through one reads optimistic in the Liberty view: the queue counts behind dec{p}_ready did, by
+# 12.6 ps, and the patched netlist is mapped without full adders.
 ECO2_NAME = snc_router_eco2
 ECO2_MAKE = $(MAKE) ECO_NAME=$(ECO2_NAME) ECO_PATCHES="eco/snc_router_eco1.patch eco/$(ECO2_NAME).patch" \
     ECO_DESIGN=eco/design_eco2.json ECO_FROZEN_DESIGN=eco/design.json ECO_STAGE=13_eco \
     RELEASE_NETLIST=build/snc_router_eco1/synth/synth.v RELEASE_RESULTS=build/snc_router_eco1/pnr \
     RELEASE_FINAL=build/snc_router_eco1/final ECO_START_DB=build/snc_router_eco1/pnr/12_eco.odb \
     ECO_START_CHAINS=build/snc_router_eco1/pnr/12_eco.chains ECO_REUSE_NETLIST=build/snc_router_eco1/final/final.v \
-    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views ECO_PREFIX=eco2_ \
+    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views ECO_PREFIX=eco2_ ECO_LEAF_SINKS=4 ECO_LEAF_REACH=12 ECO_DONT_USE='FAx1_ASAP7*' \
     ECO_NEW_FLOPS="flops of the decision queue wait masks" \
     ECO_REMOVED_CELLS="cells of the old queue pop, wait and mask logic" ECO_NOTES="ECO_NEW_FLOPS ECO_REMOVED_CELLS"
 

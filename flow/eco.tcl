@@ -336,7 +336,10 @@ check_placement -verbose
 # CLOCKS
 # A new flop takes the leaf net of the nearest flop behind the same clock source, the ungated clock or
 # a unit gate, which is found by tracing the clock pin back through the tree's buffers. A leaf takes at
-# most ECO_LEAF_SINKS new flops, so that no branch of the balanced tree gets much later.
+# most ECO_LEAF_SINKS new flops, so that no branch of the balanced tree gets much later. With
+# ECO_LEAF_REACH set, the leaf with the nearest buffer is taken instead, and a flop farther than that
+# from the buffer moves toward it, because a long branch at the end of a leaf breaks the clock slew
+# limit at its sink.
 proc clock_source {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
@@ -371,6 +374,8 @@ foreach inst [$block getInsts] {
     }
 }
 set leaf_sinks {}
+set reach [expr {[setting ECO_LEAF_REACH] eq "" ? 0 : [setting ECO_LEAF_REACH] * $dbu}]
+set moved {}
 dict for {name entry} $registers {
     lassign $entry inst clock
     if {![dict exists $flops_by_source $clock]} {
@@ -383,12 +388,52 @@ dict for {name entry} $registers {
             lappend open $flop
         }
     }
-    lassign [nearest [location $inst] $open] nearest best
-    set leaf [[$nearest findITerm CLK] getNet]
+    if {$reach == 0} {
+        lassign [nearest [location $inst] $open] nearest best
+        set leaf [[$nearest findITerm CLK] getNet]
+        puts [format "%s clocked with %s (%.1f um)" $name [$nearest getName] [expr {$best / $dbu}]]
+    } else {
+        set buffers {}
+        foreach flop $open {
+            set buffer [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+            if {[lsearch -exact $buffers $buffer] < 0} {
+                lappend buffers $buffer
+            }
+        }
+        lassign [nearest [location $inst] $buffers] buffer best
+        set leaf [[$buffer findITerm Y] getNet]
+        puts [format "%s clocked from %s (%.1f um)" $name [$buffer getName] [expr {$best / $dbu}]]
+        if {$best > $reach} {
+            lassign [location $inst] x y
+            lassign [location $buffer] bx by
+            set scale [expr {$reach / $best}]
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            $inst setLocation [expr {round($bx + ($x - $bx) * $scale - $width / 2.0)}] \
+                [expr {round($by + ($y - $by) * $scale - $height / 2.0)}]
+            lappend moved $inst
+            puts [format "%s moved %.1f um toward %s" $name [expr {($best - $reach) / $dbu}] [$buffer getName]]
+        }
+    }
     dict incr leaf_sinks [$leaf getName]
     [$inst findITerm CLK] connect $leaf
     touch $leaf
-    puts [format "%s clocked with %s (%.1f um)" $name [$nearest getName] [expr {$best / $dbu}]]
+}
+
+# Moved flops are legalized with every other cell locked.
+if {[llength $moved]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
 
 # SCAN

@@ -35,18 +35,19 @@ The first patch, computed as for ECO 1, was not kept:
 - The first gate comparison also took the gates' test enables, which synthesis ties low and the
   layout joins to ``scan_en``, and would have tied them low. Only the enable is compared now.
 
-The kept patch, from ``build/snc_router_eco2/patch.txt``::
+The kept patch, from ``build/snc_router_eco2/patch.txt``, with the patched RTL synthesized without
+full adders (see Timing model below)::
 
     registers renamed to their frozen names 324
     registers changed 364
     registers added 20
     registers removed 0
     outputs changed 0
-    cells of the changed cones 3647
+    cells of the changed cones 3688
     cells reused from the start layout 1244
     register and gate inputs whose function is unchanged 166
     register and gate inputs rewired 224, 224 of them with too many inputs to compare
-    cone cells 1717
+    cone cells 1714
 
 The 364 changed registers are the two egresses' output words (146), queue entry masks (180), entry
 valid flags (18), pointers and counts (15), output valid and wait flags (4), and the recall
@@ -65,39 +66,141 @@ smaller. The patch tool does not look for such nets, and this was not tried.
 Layout
 ------
 
-From the stage log::
+From the stage log of the kept run::
 
     start: setup 38.4 ps, hold 11.6 ps
-    patch: 1737 cells added, 1486 removed, 224 register inputs rewired
-    scan: 20 flops after u_recall.released$_SDFFE_PP0P_, chain 11 of 369 flops
-    patch: 4535 nets to route again before repair
-    global routes: setup -573.3 ps, hold -11.8 ps, hold margin of the repair 11.1 ps
-    [INFO RSZ-0038] Inserted 539 buffers in 538 nets.
-    [INFO RSZ-0040] Inserted 419 buffers.
-    [INFO RSZ-0051] Resized 1732 instances: 316 up, 0 up match, 411 down, 1005 VT
-    [INFO RSZ-0032] Inserted 16 hold buffers.
-    repaired: setup 9.8 ps, hold 13.7 ps
-    routed: setup 10.1 ps, hold 11.9 ps
-    cells_added 2699 cells_removed 1486 cells_moved 0 nets_rerouted 5506
+    patch: 1734 cells added, 1489 removed, 224 register inputs rewired
+    u_egress1.out_blockers[9]$_SDFF_PP0_ moved 22.1 um toward clkbuf_leaf_17__09424_
+    scan: 20 flops after u_egress0.queue_valid\[1\]$_SDFFE_PP0P_, chain 5 of 369 flops
+    patch: 4521 nets to route again before repair
+    global routes: setup -573.6 ps, hold 2.5 ps, hold margin of the repair 11.1 ps
+    [INFO RSZ-0038] Inserted 575 buffers in 575 nets.
+    [INFO RSZ-0040] Inserted 433 buffers.
+    [INFO RSZ-0051] Resized 1777 instances: 344 up, 0 up match, 404 down, 1029 VT
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    repaired: setup 4.1 ps, hold 13.2 ps
+    routed: setup 11.5 ps, hold 11.9 ps
+    cells_added 2752 cells_removed 1489 cells_moved 0 nets_rerouted 5552
     route_markers 0 wiring_faults 0
+    setup_ps 11.8 hold_ps 11.6
 
 The copied cells come as synthesized and unsized, and the new path from ``dec{p}_ready`` through
-the pop into the masks read -573.3 ps on the global routes. Repair of the new cells alone, with
-every release cell held, closed it: it inserted 974 buffers and resized 1,732 new cells, and 942
-repair cells remain beside the patch's 1,757. The
-new flops took leaves of flops behind their egress gates, two a leaf; the farthest leaf is 58.2 um
-from its flop (``u_egress1.out_blockers[8]``).
+the pop into the masks read -573.6 ps on the global routes. Repair of the new cells alone, with
+every release cell held, closed it: it inserted 1,027 buffers and resized 1,777 new cells, and
+1,018 cells remain beyond the patch's 1,734. Detailed routing took 40 passes to reach no marker.
+The stage ran in 13 minutes, and the release 1.1 stage, rerun before it because the stage script
+changed, gave its DEF again (``2f6f536e...``).
 
-The incremental global route of the changed nets left 1,491 gcell edges over capacity after repair
-(ECO 1 left the release's 6), each by up to 8 tracks, over the egresses at the west edge where the
-new logic and its buffers replaced the old. Detailed routing still ended with no marker. The stage
-ran in 7 minutes.
+The incremental global route of the changed nets leaves the release's own routes in place, and its
+congestion report after repair lists 1,353 gcell edges over capacity, by up to 8 tracks, over the
+egresses at the west edge where the new logic and its buffers replaced the old (ECO 1 left the
+release's 6). Detailed routing still ended with no marker. This stays listed.
 
-The goals of ``signoff/snc_router_eco2.toml`` were set from the patch and from this first stage
-run: at most 3,000 cells added (1,757 in the patch and 942 repair cells), 1,600 removed (1,486), 0
-moved and 8,000 nets rerouted (4,535 before repair).
+The goals of ``signoff/snc_router_eco2.toml`` were set from the patch and from the first stage
+run: at most 3,000 cells added (1,737 in the patch and about 950 repair cells), 1,600 removed
+(1,486), 0 moved and 8,000 nets rerouted (4,535 before repair).
+
+What failed on the way
+----------------------
+
+Clock leaves
+~~~~~~~~~~~~
+
+The first layout hung each new flop on the leaf of the nearest flop behind the same egress gate,
+at most two new flops a leaf. Its sign-off run (``--record``) passed every check up to DRC but
+``clocks``::
+
+    FAIL  clocks
+            fail slew/func/TT: 91.97 ps (at most 60), u_egress1.out_blockers[8]$_SDFF_PP0_/CLK; 8 of 8873 pins over
+
+The egress gates have few leaves near the new flops, so the last flops went to leaves 28 to 58 um
+away (``u_delay0`` and ``u_egress1`` leaves), and the long branch at the end of the leaf broke the
+slew limit at its sinks. Four flops a leaf (a ``--only clocks`` run) still left two flops 28 and 35
+um from their nearest leaf sink::
+
+    fail slew/func/TT: 73.331 ps (at most 60), u_egress1.out_blockers[9]$_SDFF_PP0_/CLK; 7 of 8873 pins over
+
+Each new flop now takes the leaf, behind its gate, whose buffer is nearest, at most four a leaf,
+and a flop more than 12 um from that buffer moves toward it, with every other cell locked
+(``ECO_LEAF_REACH``). In the kept run four flops moved, by 1.9 to 22.1 um, and every new flop lies
+within 13.5 um of its leaf buffer. The ``clocks`` check then passed.
+
+Timing model
+~~~~~~~~~~~~
+
+With the new leaves, every target script passed, but the view check failed::
+
+    miss: slow: setup slack of port dec1_ready is 33.4 ps by the model and 20.9 ps flat, +12.6 ps apart
+    miss: fast: setup slack of port dec0_ready is 282.6 ps by the model and 273.6 ps flat, +9.0 ps apart
+
+The worst flat path from ``dec1_ready`` ran through the queue count's adder, a chain of three
+``FAx1`` cells from ``CON`` to ``CON`` and out at ``SN``, into ``u_egress1.array_count[2]`` (20.9
+ps). With the full adders' ``CON`` to ``SN`` arcs disabled in the flat session, that path read
+34.9 ps and the port's worst became ``u_egress1.out_blocked`` at 33.6 ps, against the model's 33.4
+ps. The block's timing model leaves that arc out, since the Liberty gives it from an output pin, so
+a port path through a full adder reads optimistic in the Liberty view. The view check of
+release 1.1 showed no such gap. The patched RTL is now synthesized without full adders
+(``ECO_DONT_USE``), which changed the patch by a few cells (1,714 cone cells against 1,717), and
+the view check passed: its largest gap is again at ``req0_addr[44]``.
 
 Sign-off
 --------
 
-To be written from the sign-off run.
+``signoff run signoff/snc_router_eco2.toml --record`` on the kept layout, in the working build folder
+(33 minutes on 8 cores)::
+
+    PASS  frozen       7 of 7 items passed, 423 s
+            note: clock_tree: frozen.except allows 20 changes
+            note: placement: frozen.except allows 1489 changes
+    PASS  slack        39 of 39 items passed, 409 s
+    PASS  clocks       16 of 16 items passed, 984 s
+    PASS  equiv        6 of 6 items passed, 1456 s
+    PASS  rtl          7 of 7 items passed, 1917 s
+    FAIL  goals        9 of 10 items passed, 0 s
+            fail nets_rerouted: 8207 (at most 8000)
+    PASS  faults       1 of 1 items passed, 24 s
+    SIGNOFF FAIL snc_router_eco2 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, record
+
+The frozen check's items: ports, pins, pin order, outline, clock tree and placement each with 0
+changes beyond the exceptions, and no exception that matches no change. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run ``eco1``)
+     - release 1.3 (this run)
+   * - sign-off setup, worst of both modes (slow)
+     - +45.7 ps
+     - +21.6 ps, ``dec1_ready`` to ``u_egress1.out_blockers[9]``
+   * - sign-off hold, worst of both modes (fast)
+     - +10.4 ps
+     - +10.4 ps, the same AHB-Lite write data path
+   * - ``clk`` insertion and skew, slow (clock tree script)
+     - 280.1 ps, 33.5 ps
+     - 290.0 ps, 43.3 ps
+   * - flops, gated share
+     - 8,849, 98.3%
+     - 8,873, 98.3%
+   * - placed cells, synthesized cells
+     - 41,827, 36,437
+     - 43,090, 37,295
+   * - SLVT share
+     - 3.6%
+     - 3.8%
+   * - idle and quarter over full load
+     - 3.41%, 36.13%
+     - 3.25%, 35.44%
+   * - sign-off power at full load, static drop
+     - 47.81 mW, 1.516%
+     - 48.57 mW, 1.544%
+   * - scan chains, longest
+     - 26, 377 flops
+     - 26, 377 flops (chain 5 has 369)
+
+The goal on nets rerouted was sized from the nets that the stage drops and routes again (4,535 before
+repair, 5,552 in the kept run with the repair's nets). Sign-off counts every net whose wiring differs
+from the release 1.1 DEF, which also takes in the nets that detailed routing moved to clear its
+markers: the route started from 7,477 markers, mostly shorts and spacing on M2 over the egresses, and
+took 40 passes, and 2,655 untouched nets changed. The miss stays in ``signoff/pending`` until a
+layout that disturbs fewer neighbours meets the goal.

@@ -44,19 +44,19 @@ snc_router_b10,bench_update_share,0.12
 snc_router_b10,bench_walk_bound_cycles,16697
 snc_router_b10,bench_walk_cycles,10852
 snc_router_b10,bench_walk_requests_per_cycle,1.727
-snc_router_b10,cell_area_um2,7357.16
+snc_router_b10,cell_area_um2,7366.05
 snc_router_b10,core_area_um2,26901.8
 snc_router_b10,die_area_um2,27629.7
-snc_router_b10,excepted_endpoints,2498
+snc_router_b10,excepted_endpoints,2502
 snc_router_b10,exceptions,10
-snc_router_b10,hold_slack_ns,0.014105
+snc_router_b10,hold_slack_ns,0.013875
 snc_router_b10,max_delays_ns,1
 snc_router_b10,period_ns,1
-snc_router_b10,power_mw,54.3406
-snc_router_b10,setup_slack_ns,0.047788
-snc_router_b10,synth_cells,40237
-snc_router_b10,timed_endpoints,41122
-snc_router_b10,wire_length_um,504786
+snc_router_b10,power_mw,54.4107
+snc_router_b10,setup_slack_ns,0.019941
+snc_router_b10,synth_cells,40307
+snc_router_b10,timed_endpoints,41130
+snc_router_b10,wire_length_um,501651
 snc_router_eco1,bench_hover_requests_per_cycle,1.821
 snc_router_eco1,bench_hover_requests_per_cycle_bank_conflict_rate,0.126
 snc_router_eco1,bench_hover_requests_per_cycle_refusal_rate,0.089
@@ -86,3 +86,32 @@ snc_router_eco1,setup_slack_ns,0.045688
 snc_router_eco1,synth_cells,36437
 snc_router_eco1,timed_endpoints,37271
 snc_router_eco1,wire_length_um,435707
+snc_router_eco2,bench_hover_requests_per_cycle,1.821
+snc_router_eco2,bench_hover_requests_per_cycle_bank_conflict_rate,0.126
+snc_router_eco2,bench_hover_requests_per_cycle_refusal_rate,0.089
+snc_router_eco2,bench_quarter_requests_per_cycle,0.521
+snc_router_eco2,bench_quarter_requests_per_cycle_bank_conflict_rate,0
+snc_router_eco2,bench_quarter_requests_per_cycle_refusal_rate,0.002
+snc_router_eco2,bench_requests_per_cycle,1.81
+snc_router_eco2,bench_requests_per_cycle_bank_conflict_rate,0.126
+snc_router_eco2,bench_requests_per_cycle_refusal_rate,0.095
+snc_router_eco2,bench_steady_end_ns,8959.5
+snc_router_eco2,bench_steady_start_ns,5959.5
+snc_router_eco2,bench_uncontended_latency_cycles,8
+snc_router_eco2,bench_update_share,0.12
+snc_router_eco2,bench_walk_bound_cycles,15634
+snc_router_eco2,bench_walk_cycles,9698
+snc_router_eco2,bench_walk_requests_per_cycle,1.719
+snc_router_eco2,cell_area_um2,6756.14
+snc_router_eco2,core_area_um2,23178.7
+snc_router_eco2,die_area_um2,23854.7
+snc_router_eco2,excepted_endpoints,2406
+snc_router_eco2,exceptions,10
+snc_router_eco2,hold_slack_ns,0.010422
+snc_router_eco2,max_delays_ns,1
+snc_router_eco2,period_ns,1
+snc_router_eco2,power_mw,48.5749
+snc_router_eco2,setup_slack_ns,0.021639
+snc_router_eco2,synth_cells,37295
+snc_router_eco2,timed_endpoints,37351
+snc_router_eco2,wire_length_um,501999

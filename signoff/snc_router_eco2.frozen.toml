@@ -41,6 +41,7 @@ except = [
     "_41025_",
     "_41028_",
     "_41029_",
+    "_41030_",
     "_41041_",
     "_41060_",
     "_41114_",
@@ -601,6 +602,8 @@ except = [
     "_43497_",
     "_43500_",
     "_43501_",
+    "_43502_",
+    "_43503_",
     "_43509_",
     "_44535_",
     "_44536_",
@@ -1517,4 +1520,4 @@ except = [
     "remap5913",
     "remap5981",
 ]
-reason = "20 flops of the decision queue wait masks are new sinks of the clock tree, and 1486 cells of the old queue pop, wait and mask logic drive nothing after the patch and are removed"
+reason = "20 flops of the decision queue wait masks are new sinks of the clock tree, and 1489 cells of the old queue pop, wait and mask logic drive nothing after the patch and are removed"
