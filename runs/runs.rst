@@ -522,3 +522,16 @@ both.
      - 0
      - 26,902
      - 2026-12-21
+   * - `eco2 <eco2.rst>`_
+     - 4f344ff
+     - ECO 2 (decision queue fix) on the release 1.1 database: patch, stage, views, target scripts, view check and the whole sign-off command with --record (30 passed; the nets-rerouted goal fails at 8,207 against 8,000)
+     - +11.8
+     - 0
+     - +11.6
+     - 290.0
+     - 43.3
+     - 35.44%
+     - 1,353 (incremental global route after repair)
+     - 0
+     - 23,179
+     - 2026-12-21
