@@ -204,3 +204,13 @@ from the release 1.1 DEF, which also takes in the nets that detailed routing mov
 markers: the route started from 7,477 markers, mostly shorts and spacing on M2 over the egresses, and
 took 40 passes, and 2,655 untouched nets changed. The miss stays in ``signoff/pending`` until a
 layout that disturbs fewer neighbours meets the goal.
+
+One trial to disturb fewer neighbours was run in a scratch checkout of commit e1c928f and not kept.
+The markers are mostly shorts and spacing on M2, where the new cells sit packed among the release's
+pins, so the patch's logic cells kept a free site on each side in legalization, and a route that
+stops with markers was called again from its wires. The first route then started from 5,854 markers
+instead of 7,477, stopped after 7 passes at 846 markers ("the count no longer falls"), and the second
+call ended with none. The stage added 2,812 cells (60 more), and ``signoff run --only frozen,goals``
+counted 8,185 nets rerouted, 22 fewer than the kept layout and still over the goal. Making the patch
+itself smaller is the fix left: the queue masks' update logic is copied whole wherever its pop input
+changed (Patch, above), where moving the loads of the old pop nets would touch far fewer nets.
