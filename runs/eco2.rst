@@ -209,7 +209,7 @@ One trial to disturb fewer neighbours was run in a scratch checkout of commit e1
 The markers are mostly shorts and spacing on M2, where the new cells sit packed among the release's
 pins, so the patch's logic cells kept a free site on each side in legalization, and a route that
 stops with markers was called again from its wires. The first route then started from 5,854 markers
-instead of 7,477, stopped after 7 passes at 846 markers ("the count no longer falls"), and the second
+instead of 7,477, stopped after 7 passes at 846 markers, since the count no longer fell, and the second
 call ended with none. The stage added 2,812 cells (60 more), and ``signoff run --only frozen,goals``
 counted 8,185 nets rerouted, 22 fewer than the kept layout and still over the goal. Making the patch
 itself smaller is the fix left: the queue masks' update logic is copied whole wherever its pop input
