@@ -320,18 +320,23 @@ foreach inst $created {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $created $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Only the given cells move: every other placed cell is locked while they are legalized.
+proc legalize {movable} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+legalize $created
 
 # CLOCKS
 # A new flop takes the leaf net of the nearest flop behind the same clock source, the ungated clock or
@@ -420,20 +425,8 @@ dict for {name entry} $registers {
     touch $leaf
 }
 
-# Moved flops are legalized with every other cell locked.
 if {[llength $moved]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    legalize $moved
 }
 
 # SCAN
