@@ -535,3 +535,16 @@ both.
      - 0
      - 23,179
      - 2026-12-21
+   * - `b10-eco2 <b10-eco2.rst>`_
+     - b38c8e3, 0be2941
+     - derivative with both ECO patches: layout to GDS and views on a fresh build folder, target scripts, view check and the whole sign-off command with --record (SIGNOFF PASS, 30 passed)
+     - +19.9 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 283.4
+     - 25.6
+     - 35.87%
+     - 65
+     - 0
+     - 26,902
+     - 2026-12-21
