@@ -29,6 +29,12 @@ help:
 refmodel-test:
 	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_refmodel.py
 
+# PATCH TOOL
+# The proof of functional twins, on a pair of nets that random simulation cannot tell apart (needs z3)
+.PHONY: eco-patch-test
+eco-patch-test:
+	FLOW_HOME=$(FLOW_HOME) $(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_eco_patch.py
+
 # FUNCTION
 # Lock, design.json and every bench run on the RTL, the mutants, and line and branch coverage, which joined
 # at RTL freeze.
@@ -118,7 +124,7 @@ ir-maps:
 # placed netlist with the RTL, and the early sign-off of both placed designs. The function checks and the two
 # early runs go side by side.
 ci:
-	$(MAKE) refmodel-test
+	$(MAKE) refmodel-test eco-patch-test
 	$(MAKE) -j 4 --output-sync=target eco2-function b10-function function eco-function
 	$(MAKE) eco2-bench-saturate b10-bench-saturate
 	$(MAKE) place

@@ -191,7 +191,7 @@ expect_eco_refusal = mkdir -p $(TARGET_TESTS)/eco_patch_$(1) && \
 .PHONY: test-eco-patch
 test-targets: test-eco-patch
 
-test-eco-patch:
+test-eco-patch: eco-patch-test
 	@$(call expect_eco_refusal,output_port)
 	@$(call expect_eco_refusal,new_clock_gate)
 	@$(call expect_eco_refusal,gate_sinks)

@@ -545,6 +545,225 @@ def rewire_target(layout, cell, pin):
     return target, layout.source(net)
 
 
+# FUNCTIONAL TWINS
+# Two syntheses of nearly the same RTL share logic in different ways, so a cone cell often has no cell of
+# equal function and inputs in the layout although a layout net computes its output. Nets are simulated
+# in both netlists on the same random values of the boundary (registers, ports, macro and instantiated
+# pins), and a cone net whose values equal those of a layout net with the same support is proved equal
+# to it by the SMT solver z3. Only a proved twin is used; an unproved or undecided one is copied.
+class Simulation:
+    PATTERNS = 2048
+
+    def __init__(self, netlist, boundary, functions, variables):
+        self.netlist = netlist
+        self.boundary = boundary
+        self.functions = functions
+        self.variables = variables
+        self.mask = (1 << self.PATTERNS) - 1
+        self.values = {}
+        self.supports = {}
+
+    def value(self, root):
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            outside = self.boundary(net)
+            if outside is not None:
+                if outside[0] == "tie":
+                    self.values[net] = self.mask if outside[1] == "TIEHI" else 0
+                    self.supports[net] = 0
+                else:
+                    index, pattern = self.variables(tuple(outside))
+                    self.values[net] = pattern
+                    self.supports[net] = 1 << index
+                stack.pop()
+                continue
+            cell, pin = self.netlist.driver[net]
+            master, pins = self.netlist.cells[cell]
+            inputs = {p: n for p, n in pins.items() if self.netlist.directions[master][p] != "OUTPUT"}
+            missing = [n for n in inputs.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            expression = self.functions[function_base(master)][pin]
+            names = {p: self.values[n] for p, n in inputs.items()}
+            self.values[net] = eval(expression, {"__builtins__": {}}, names) & self.mask
+            support = 0
+            for n in inputs.values():
+                support |= self.supports[n]
+            self.supports[net] = support
+            stack.pop()
+        return self.values[root], self.supports[root]
+
+
+def smt_expression(expression, pins):
+    """A cell function in the Liberty's operators (~ & ^ |, as Python reads them) as an SMT-LIB term."""
+    tokens = re.findall(r"\w+|[~&|^()]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def binary(operator, name, lower):
+        terms = [lower()]
+        while peek() == operator:
+            take()
+            terms.append(lower())
+        return terms[0] if len(terms) == 1 else f"({name} {' '.join(terms)})"
+
+    def unary():
+        token = take()
+        if token == "~":
+            return f"(not {unary()})"
+        if token == "(":
+            term = disjunction()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {expression}")
+            return term
+        if token in pins:
+            return pins[token]
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        raise ValueError(f"unknown term {token} in {expression}")
+
+    def conjunction():
+        return binary("&", "and", unary)
+
+    def exclusive():
+        return binary("^", "xor", conjunction)
+
+    def disjunction():
+        return binary("|", "or", exclusive)
+
+    term = disjunction()
+    if position != len(tokens):
+        raise ValueError(f"cannot read function {expression}")
+    return term
+
+
+class Prover:
+    """Equality of nets of two netlists over shared boundary variables, by one z3 session."""
+    def __init__(self, sides, functions):
+        self.sides = sides            # side name -> (netlist, boundary)
+        self.functions = functions
+        self.defined = set()
+        self.lines = ["(set-option :timeout 20000)"]
+
+    def name(self, side, net):
+        outside = self.sides[side][1](net)
+        if outside is not None:
+            if outside[0] == "tie":
+                return "true" if outside[1] == "TIEHI" else "false"
+            key = "|b:" + ":".join(outside[1:]).replace("|", "/") + "|"
+            if key not in self.defined:
+                self.defined.add(key)
+                self.lines.append(f"(declare-const {key} Bool)")
+            return key
+        return "|" + side + ":" + net.replace("|", "/") + "|"
+
+    def define(self, side, root):
+        netlist = self.sides[side][0]
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            key = self.name(side, net)
+            if key in self.defined or not key.startswith("|" + side + ":"):
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[net]
+            master, pins = netlist.cells[cell]
+            inputs = {p: n for p, n in pins.items() if netlist.directions[master][p] != "OUTPUT"}
+            missing = [n for n in inputs.values()
+                       if self.name(side, n).startswith("|" + side + ":") and self.name(side, n) not in self.defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            term = smt_expression(self.functions[function_base(master)][pin],
+                                  {p: self.name(side, n) for p, n in inputs.items()})
+            self.lines.append(f"(define-fun {key} () Bool {term})")
+            self.defined.add(key)
+            stack.pop()
+        return self.name(side, root)
+
+    def prove(self, pairs):
+        """pairs: (side, net, side, net); returns one answer a pair: 'unsat' is a proof of equality."""
+        queries = []
+        for first_side, first, second_side, second in pairs:
+            a = self.define(first_side, first)
+            b = self.define(second_side, second)
+            queries.append(f"(push 1)\n(assert (not (= {a} {b})))\n(check-sat)\n(pop 1)")
+        script = "\n".join(self.lines + queries) + "\n"
+        result = subprocess.run(["z3", "-in", "-smt2"], input=script, capture_output=True, text=True)
+        answers = result.stdout.split()
+        if result.returncode not in (0, 1) or len(answers) != len(pairs) or \
+                any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+            raise RuntimeError(f"z3 gave no answer to each query: {result.stdout[:200]} {result.stderr[:200]}")
+        return answers
+
+
+def functional_twins(nets, patched, patched_boundary, layout_netlist, layout_boundary, layout, functions, seed=1):
+    """The layout net, proved equal, of each given patched net that has one."""
+    import random
+    generator = random.Random(seed)
+    variables = {}
+
+    def variable(key):
+        if key not in variables:
+            variables[key] = (len(variables), generator.getrandbits(Simulation.PATTERNS))
+        return variables[key]
+
+    # A cell without a Liberty function (a latch, say) is taken as a boundary.
+    def with_functions(netlist, boundary):
+        def inner(net):
+            outside = boundary(net)
+            if outside is not None:
+                return outside
+            cell, pin = netlist.driver[net]
+            if pin not in functions.get(function_base(netlist.cells[cell][0]), {}):
+                return ("pin", cell, pin)
+            return None
+        return inner
+
+    patched_boundary = with_functions(patched, patched_boundary)
+    layout_boundary = with_functions(layout_netlist, layout_boundary)
+    patched_simulation = Simulation(patched, patched_boundary, functions, variable)
+    layout_simulation = Simulation(layout_netlist, layout_boundary, functions, variable)
+    # Candidates are the layout's unbuffered nets, known by their values and support.
+    table = {}
+    for net, driver in sorted(layout_netlist.driver.items()):
+        if driver[0] == "PORT" or layout.source(net) != net:
+            continue
+        if layout_boundary(net) is not None:
+            continue
+        value, support = layout_simulation.value(net)
+        table.setdefault((value, support), []).append(net)
+    candidates = []
+    for net in sorted(nets):
+        value, support = patched_simulation.value(net)
+        found = table.get((value, support), [])
+        if found:
+            candidates.append((net, found[:4]))
+    prover = Prover({"p": (patched, patched_boundary), "l": (layout_netlist, layout_boundary)}, functions)
+    queries = [("p", net, "l", other) for net, found in candidates for other in found]
+    answers = prover.prove(queries) if queries else []
+    twins = {}
+    undecided = 0
+    for (_, net, _, other), answer in zip(queries, answers):
+        if answer == "unsat" and net not in twins:
+            twins[net] = other
+        elif answer == "unknown":
+            undecided += 1
+    return twins, len(candidates), undecided
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
@@ -771,6 +990,28 @@ def main():
     references = {}
     if args.reuse:
         reused, references, layout_net = reuse(cone, patched, patched_cones, layout)
+        # Nets of the cones that a layout net computes, although no layout cell equals their driver
+        open_nets = set()
+        for cell in cone:
+            master, pins = patched.cells[cell]
+            open_nets.update(n for p, n in pins.items() if directions[master][p] == "OUTPUT" and n not in references)
+        twins, twin_candidates, twins_undecided = functional_twins(
+            open_nets, patched, patched_cones.boundary, layout_netlist, layout_boundary, layout, functions)
+        for net, other in twins.items():
+            driver = layout_netlist.driver[other]
+            references[net] = ["port", other] if driver[0] == "PORT" else ["pin", driver[0], driver[1]]
+        # A register input whose new function is already on its pin keeps its net.
+        kept_rewires = []
+        for net, (cell, pin) in rewires:
+            if net in twins and twins[net] == layout.source(layout_netlist.cells[cell][1][pin]):
+                unchanged_pins += 1
+                continue
+            kept_rewires.append((net, (cell, pin)))
+        rewires = kept_rewires
+        roots = [net for net, _ in rewires]
+        for name in added:
+            master, pins = new_registers[name]
+            roots.extend(pins[p] for p in data_pins(master, pins, directions))
         # Only the cells that the copied ones still read are brought in.
         copied = set()
         stack = list(roots)
@@ -856,11 +1097,13 @@ def main():
                 handle.write(f"  changed output {port}\n")
             handle.write(f"cells of the changed cones {needed}\n")
             handle.write(f"cells reused from the start layout {len(reused)}\n")
+            handle.write(f"nets of the cones proved equal to a layout net {len(twins)} of {twin_candidates} "
+                         f"with equal simulation, {twins_undecided} undecided\n")
             handle.write(f"register and gate inputs whose function is unchanged {unchanged_pins}\n")
             handle.write(f"register and gate inputs rewired {len(rewires)}, {undecided_pins} of them with too "
                          f"many inputs to compare\n")
         handle.write(f"cone cells {len(cone)}\n")
-        for kind, count in sorted(kinds.items(), key=lambda item: -item[1]):
+        for kind, count in sorted(kinds.items(), key=lambda item: (-item[1], item[0])):
             handle.write(f"  {kind} {count}\n")
         handle.write(f"RTL flops changed without a register of their name {len(unmatched)}\n")
         for name, bit in unmatched:
