@@ -612,10 +612,73 @@ proc release_old_cells {held} {
     }
 }
 
+# A release cell that now drives new cells far from it is held in its size, so repair cannot mend the
+# slew or load on its net. The new loads of such a net get a buffer beside the driver, which repair may
+# size and move. The nets that this changes are returned.
+set drive_buffers {}
+proc buffer_held_drivers {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+        }
+        if {$inst eq "NULL"} {
+            error "limit report names $name/$pin, which the layout lacks"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set changed {}
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![dict exists $::start_places [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![dict exists $::start_places [[$driver getInst] getName]] || ![llength $loads]} {
+            continue
+        }
+        set index [llength $::drive_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+            [setting ECO_PREFIX]drive$index]
+        set output [odb::dbNet_create $block [setting ECO_PREFIX]drive_net$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend ::created $buffer
+        lappend ::drive_buffers $buffer
+        touch $net
+        touch $output
+        lappend changed $net $output
+        puts "repair: [[$driver getInst] getName] drives [llength $loads] new loads through [$buffer getName]"
+    }
+    return $changed
+}
+
 set before [net_shapes]
 global_route -start_incremental
 set held [hold_old_cells]
 repair_design
+if {[llength [buffer_held_drivers]]} {
+    repair_design
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -640,6 +703,28 @@ read_port_references $results/$stage.routed.spef
 set routed_setup [worst_slack -max -scene slow]
 set routed_hold [worst_slack -min -scene fast]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+
+# The global routes' estimate can hide a held driver's slew, which the extracted wires then show. Its
+# new loads get a buffer, which is legalized and routed with the two nets that it changes alone.
+set first_buffer [llength $drive_buffers]
+set nets [buffer_held_drivers]
+if {[llength $nets]} {
+    legalize [lrange $drive_buffers $first_buffer end]
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
+    extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+    write_spef $results/$stage.routed.spef
+    read_port_references $results/$stage.routed.spef
+    set routed_setup [worst_slack -max -scene slow]
+    set routed_hold [worst_slack -min -scene fast]
+    puts [format "routed again: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+}
 if {$routed_setup < 0 || $routed_hold < $hold_margin} {
     set held [hold_old_cells]
     repair_routed 0 $hold_margin
