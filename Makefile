@@ -117,12 +117,12 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --voltages $(IR_DIR)/VSS.voltage.csv --supply 0.7 --ground --out $(IR_MAP_DIR)/VSS.png
 
 # CI
-# Every landing: the model's tests, the function checks on the RTL of release 1.3 (both ECO patches) and of
-# the derivative, and on the superseded RTL of release 1.0 and 1.1, the saturated-counter run on release 1.3
-# and the derivative with its bad case, synthesis and the layout through placement of the block and of the
-# derivative, the floorplan and scan check and the stage checks with their bad cases, equivalence of the
-# placed netlist with the RTL, and the early sign-off of both placed designs. The function checks and the two
-# early runs go side by side.
+# Every landing: the model's and the patch script's tests, the function checks on the RTL of release 1.3
+# (both ECO patches) and of the derivative, and on the superseded RTL of release 1.0 and 1.1, the
+# saturated-counter run on release 1.3 and the derivative with its bad case, synthesis and the layout
+# through placement of the block and of the derivative, the floorplan and scan check and the stage checks
+# with their bad cases, equivalence of the placed netlist with the RTL, and the early sign-off of both
+# placed designs. The function checks and the two early runs go side by side.
 ci:
 	$(MAKE) refmodel-test eco-patch-test
 	$(MAKE) -j 4 --output-sync=target eco2-function b10-function function eco-function

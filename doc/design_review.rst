@@ -465,7 +465,7 @@ is open while a mask is non-zero. R2-1 to R2-4 are serious, the rest minor.
        placement, and registering ``dec{p}_ready`` would break the latency of
        a decision that joins at the edge the other is accepted.
      - Repair of the new cells closed it on the global routes (setup
-       -573.6 ps before repair, +4.1 ps after, +11.5 ps routed, run
+       -535.5 ps before repair, +21.3 ps after, +25.5 ps routed, run
        ``eco2``); the constraints and latency are unchanged.
      - ECO stage report, sign-off ``slack``, ``latency`` run
    * - R2-5

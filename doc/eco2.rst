@@ -105,7 +105,16 @@ logic that differs:
   flops go on the layout gate paired with theirs.
 - Working up from the cone's inputs, a cone cell whose function and inputs
   equal those of a layout cell (looking through the layout's buffers) reuses
-  that cell, and only the rest is added.
+  that cell.
+- A cone net that some layout net computes, though no layout cell matches its
+  driver, is taken from that layout net. Both netlists are simulated on the
+  same 2,048 random values of the registers, ports and macro pins, a net with
+  the values and the support of a layout net is a candidate, and the SMT
+  solver z3 must prove the two equal. Random values alone would pair nets that
+  differ only in rare cases, such as two line compares, so a candidate without
+  a proof is copied. Only the logic between these nets and the changed
+  registers is added: mostly one cell a mask bit, where the other port's pop
+  enters.
 - A changed input is rewired ahead of the hold and port buffers that serve it
   alone, which stay.
 - The patched RTL is synthesized without full adders. The block's timing model
@@ -130,7 +139,9 @@ database with its parasitics and scan chain listing (``make eco2``).
 - The patch's cells and nets are named apart from ECO 1's (``eco2_``).
 - The new cells are legalized with every release cell locked. Both egress units
   sit at the west edge beside the decision pins.
-- Repair runs with every release cell held, as for ECO 1.
+- Repair runs with every release cell held, as for ECO 1. A held release cell
+  whose net then breaks the slew or load limit, because the patch hung new
+  cells on it, gives those new loads a buffer beside it, which repair may size.
 
 Timing
 ------

@@ -37,13 +37,12 @@ integrated release 1.0 or 1.1 takes release 1.3, which keeps the outline,
 pins, pin order, clock tree and placement of release 1.1. The ten-bank
 derivative has the same fix.
 
-The layout of release 1.3 (run ``eco2``) adds 2,752 cells and removes 1,489,
+The layout of release 1.3 (run ``eco2``) adds 718 cells and removes 417,
 moves none, and adds 20 flops to the tree and to scan chain 5, which grows to
 369 flops (8,869 scan cells in all). Its views in ``views/`` replace those of
 release 1.1, which are kept in ``views/release-1.1/``. At the ports, the
 decision ready inputs now reach both egresses' queue masks: their setup slack
-is +21.6 ps at the slow corner in sign-off, the block's worst path. Release 1.3
-is not yet signed off (see the README).
+is +36.9 ps at the slow corner in sign-off, the block's worst path.
 
 Ports
 -----

@@ -523,15 +523,15 @@ both.
      - 26,902
      - 2026-12-21
    * - `eco2 <eco2.rst>`_
-     - 4f344ff
-     - ECO 2 (decision queue fix) on the release 1.1 database: patch, stage, views, target scripts, view check and the whole sign-off command with --record (30 passed; the nets-rerouted goal fails at 8,207 against 8,000)
-     - +11.8
+     - 512aee4
+     - ECO 2 (decision queue fix) on the release 1.1 database: patch with proved twins (582 cells), stage, views, target scripts, view check and the whole sign-off command with --record (SIGNOFF PASS, 31 passed, 2,004 nets rerouted). The first patch (4f344ff, 1,714 cells) failed the nets-rerouted goal at 8,207
+     - +25.4 (+36.9 sign-off)
      - 0
-     - +11.6
-     - 290.0
-     - 43.3
-     - 35.44%
-     - 1,353 (incremental global route after repair)
+     - +11.6 (+10.4 sign-off)
+     - 292.8
+     - 46.1
+     - 36.05%
+     - 204 (incremental global route after repair)
      - 0
      - 23,179
      - 2026-12-21

@@ -102,7 +102,7 @@ snc_router_eco2,bench_update_share,0.12
 snc_router_eco2,bench_walk_bound_cycles,15634
 snc_router_eco2,bench_walk_cycles,9698
 snc_router_eco2,bench_walk_requests_per_cycle,1.719
-snc_router_eco2,cell_area_um2,6756.14
+snc_router_eco2,cell_area_um2,6695.73
 snc_router_eco2,core_area_um2,23178.7
 snc_router_eco2,die_area_um2,23854.7
 snc_router_eco2,excepted_endpoints,2406
@@ -110,8 +110,8 @@ snc_router_eco2,exceptions,10
 snc_router_eco2,hold_slack_ns,0.010422
 snc_router_eco2,max_delays_ns,1
 snc_router_eco2,period_ns,1
-snc_router_eco2,power_mw,48.5749
-snc_router_eco2,setup_slack_ns,0.021639
+snc_router_eco2,power_mw,47.9764
+snc_router_eco2,setup_slack_ns,0.036932
 snc_router_eco2,synth_cells,37295
 snc_router_eco2,timed_endpoints,37351
-snc_router_eco2,wire_length_um,501999
+snc_router_eco2,wire_length_um,447199

@@ -31,9 +31,10 @@ says = "reset cycles"
 needs = ["build/snc_router_eco2/final/final.v"]
 
 # ECO GOALS
-# Sized from the patch (runs/eco2.rst): 1,737 cells and 20 flops added, 224 register and gate inputs
-# rewired, 4,535 nets routed again before repair. The first stage run added 942 repair buffers and removed
-# 1,486 cells of the old logic; the limits leave room above both. No release cell may move.
+# Sized from the first patch (runs/eco2.rst): 1,737 cells and 20 flops added, 224 register and gate
+# inputs rewired, 4,535 nets routed again before repair. The first stage run added 942 repair buffers and
+# removed 1,486 cells of the old logic; the limits leave room above both. No release cell may move. The
+# goals stand as sized, for the smaller patch that replaced that one.
 [[goal]]
 figure = "cells_added"
 max = 3000
