@@ -548,3 +548,16 @@ both.
      - 0
      - 26,902
      - 2026-12-21
+   * - `release-1.3 <release-1.3.rst>`_
+     - e906c66
+     - make signoff from a clean checkout with --release: release 1.0 and ECO 1 rebuilt as starts (byte-identical), ECO 2 and the derivative built, their target scripts, view checks and whole sign-off runs (both SIGNOFF PASS, nothing open)
+     - +36.9 (release 1.3), +19.9 (derivative)
+     - 0
+     - +10.4 (release 1.3), +13.9 (derivative)
+     - 292.8
+     - 46.1
+     - 36.05%
+     - 204 (ECO 2's incremental route)
+     - 0
+     - 23,179
+     - 2026-12-21
