@@ -694,15 +694,20 @@ global_route -end_incremental -congestion_report_file $reports/$stage.congestion
 estimate_parasitics -global_routing
 puts [format "repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 
-detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
+# Detailed routing of what lacks wires, then extraction, whose parasitics the later repair reads
+proc route_and_extract {label} {
+    global reports results stage
+    detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
+    extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+    write_spef $results/$stage.routed.spef
+    read_port_references $results/$stage.routed.spef
+    set slacks [list [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+    puts [format "$label: setup %.1f ps, hold %.1f ps" {*}$slacks]
+    return $slacks
+}
 
 # On extracted wires, what is left is repaired with the same margins.
-extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-write_spef $results/$stage.routed.spef
-read_port_references $results/$stage.routed.spef
-set routed_setup [worst_slack -max -scene slow]
-set routed_hold [worst_slack -min -scene fast]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+lassign [route_and_extract routed] routed_setup routed_hold
 
 # The global routes' estimate can hide a held driver's slew, which the extracted wires then show. Its
 # new loads get a buffer, which is legalized and routed with the two nets that it changes alone.
@@ -717,13 +722,7 @@ if {[llength $nets]} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter [setting ROUTE_DRC_ITERATIONS] -verbose 1
-    extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-    write_spef $results/$stage.routed.spef
-    read_port_references $results/$stage.routed.spef
-    set routed_setup [worst_slack -max -scene slow]
-    set routed_hold [worst_slack -min -scene fast]
-    puts [format "routed again: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+    lassign [route_and_extract "routed again"] routed_setup routed_hold
 }
 if {$routed_setup < 0 || $routed_hold < $hold_margin} {
     set held [hold_old_cells]
