@@ -71,8 +71,8 @@ Cases
 - The head waits on an entry of the other port's array: it moves up to the
   output register with ``dec{p}_valid`` low. When the other port pops that
   entry, the bit moves to the output register bit, and when that decision is
-  accepted, the bit clears. ``dec{p}_valid`` rises at the edge after the last
-  bit clears.
+  accepted, the bit clears. ``dec{p}_valid`` rises at the edge at which that
+  decision is accepted, or with several such entries, the last of them.
 - ``dec{p}_ready`` low while the head waits: the output register keeps the
   decision and its mask, and the array fills behind it up to its nine entries.
   The credits (ten a port) never let in an eleventh decision, so nothing is

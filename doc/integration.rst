@@ -284,9 +284,10 @@ Handshakes with the mesh stop
 - The mesh must apply the decisions of both ports and the accepted recalls on
   one line in the order of their handshakes. The router's own order rules
   rely on it.
-- Software flushes an address region before a map write that changes its
-  ``HOME`` or ``SLICES``, because such a write moves the home of cached lines
-  without a walk.
+- A map write that changes ``HOME`` or ``SLICES`` of a usable entry or makes
+  an entry usable, and a write that changes ``CTRL.GRANULE`` or makes a
+  cluster's ``CLUSTER_SLICES`` byte non-zero, move the home of lines already
+  cached without a walk, so software flushes the regions concerned first.
 - A line that moves between two slices of one cluster is not tracked by the
   shadow. The cluster's own coherence must handle such a move.
 - Recalls are part of normal traffic. Once the shadow is full, almost every

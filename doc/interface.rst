@@ -152,9 +152,10 @@ decision ports, because allocating requests are held while the recall queue has
 no free entry. The mesh must apply the decisions of both ports and the accepted
 recalls on one line in the order of their handshakes.
 
-A map write that changes ``HOME`` or ``SLICES`` of a region moves the home of
-lines already cached there without a walk, so software flushes the region
-before such a write.
+A map write that changes ``HOME`` or ``SLICES`` of a usable entry or makes an
+entry usable, and a write that changes ``CTRL.GRANULE`` or makes a cluster's
+``CLUSTER_SLICES`` byte non-zero, move the home of lines already cached without
+a walk, so software flushes the regions concerned first.
 
 AHB-Lite slave (``hclk``): ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
 ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
@@ -261,8 +262,9 @@ copies, and software writes both at once through the map window. An entry is a
      - even parity over bits 13:0, computed by the router on every write
    * - 31:15
      - reserved
-     - written as zero, read as zero
+     - written as zero, read as zero after the first write
 
+An entry is undefined, reserved bits included, until it is first written.
 An entry is *usable* when ``VALID`` is 1 and its parity holds. A parity failure
 increments ``MAP_ERRORS`` once for each request that reads the entry in SNC mode,
 whatever its ``VALID`` bit.
@@ -467,7 +469,8 @@ write's AHB-Lite transfer. Errors logged before the transfer starts are
 cleared, errors logged after it completes are kept, and for an error logged
 while it is in progress either can occur. A double error logged between a read
 of ``ERR_LOG`` and the clearing write is cleared with the rest, so software that
-must not miss one reads ``DED_COUNT`` before the read and after the clear.
+must not miss one reads ``DED_COUNT``, which must be below 0xFFFF, before the
+read and after the clear.
 ``BANK`` and ``SET`` have the layout of ``DIAG_SEL``, so the low half of
 ``ERR_LOG`` can be written to ``DIAG_SEL`` to read the word back.
 
@@ -482,30 +485,34 @@ saturates at 0 and 255. Each cluster's sum is the sum of its eight counters.
 *Fallback.* Cluster ``c`` is in fallback while its sum is greater than
 ``THRESHOLD[c]``. The flag changes at the third rising edge of ``clk`` after the
 edge that accepted the decision or sampled the credit (``OCCUPANCY`` follows at
-the first and ``CLUSTER_SUM`` at the second).
+the first and ``CLUSTER_SUM`` at the second). After a ``THRESHOLD`` write the
+flag changes at the edge after the one at which the write takes effect.
 
 *Triggers.* A write to ``CTRL`` that changes ``MODE`` sets the mode trigger.
 When cluster ``c`` leaves fallback and then stays out of it for 4096 cycles (the
-dwell), the trigger of cluster ``c`` is set. Re-entering fallback during the
-dwell cancels it.
+dwell), the trigger of cluster ``c`` is set. The trigger is set at the 4097th
+rising edge after the flag falls (``STATUS`` shows it from that edge), unless
+the flag rises again at one of the 4095 edges after it falls. A rise at the
+4096th edge does not cancel it.
 
-*Walks.* When no walk is running and a trigger is set, a walk starts no earlier
-than eight cycles after the latest trigger, so that every request bound to the
-old mode has written the shadow. The walk takes the set triggers as its match
-set and clears them, and triggers that arrive during the walk wait for the next
-one. It reads every set of every bank once. A valid entry matches when the mode
-trigger is in the match set, or when its ``FB`` is valid and names a cluster in
-the match set. A matching entry is pushed as a recall (cause 0 when the mode
-trigger is in the match set, else 1) and written invalid, keeping ``LOST``. A
-word with a double error that the walker reads from the SRAM is counted, pushes
-nothing and is written invalid with ``LOST`` set. The order of a walk's recalls
-in the queue is free.
+*Walks.* A walk starts as soon as ``STATUS.INIT_DONE`` is set, no walk is
+running, a trigger is set and eight cycles have passed since the latest trigger.
+The eight cycles let every request bound to the old mode write the shadow. The
+walk takes the set triggers as its match set and clears them, and triggers that
+arrive during the walk wait for the next one. It reads every set of every bank
+once. A valid entry matches when the mode trigger is in the match set, or when
+its ``FB`` is valid and names a cluster in the match set. A matching entry is
+pushed as a recall (cause 0 when the mode trigger is in the match set, else 1)
+and written invalid, keeping ``LOST``. A word with a double error that the
+walker reads from the SRAM is counted, pushes nothing and is written invalid
+with ``LOST`` set. The order of a walk's recalls in the queue is free.
 
 *Walk rate.* The walker uses read slots that no port was granted, at most one
 every 16 cycles in each bank, and never holds a port, except that after 16
 consecutive refused cycles in one bank it takes that bank's next read slot and
 the competing port is held for one cycle. The walker reads a set in every bank
-before it reads the next set in any bank, and a bank's count of refused cycles
+before it reads the next set in any bank, in increasing set order from set 0,
+and a bank's count of refused cycles
 is kept while the walker reads other banks. When an allocating request and a
 forced walker read compete for the last free recall entry, the request takes
 it. Every walker read also reserves a
@@ -557,8 +564,10 @@ Throughput and latency
   credit of its decision queue. While the oldest of them waits for the other
   port, ``dec{p}_valid`` stays low and the others stay queued behind it in
   order, so no decision is lost or overwritten.
-- A recall waits until every decision on its line that was queued before the
-  recall was pushed has been accepted.
+- A recall waits until every decision on its line whose request left the hash
+  stage in an earlier cycle than the operation that pushed the recall has been
+  accepted. A walker read counts as leaving the hash stage two cycles before its
+  read slot, as a request does.
 - The sustained workload (uniform addresses, one update in eight, ``dec_ready``
   and ``rcl_ready`` high) must average at least 1.6 requests per cycle over both
   ports.
@@ -676,7 +685,8 @@ transfer completes. Reserved bits read as zero.
      - ``MAP[i]``
      - RW
      - none
-     - affinity entry ``i``
+     - affinity entry ``i``, undefined, reserved bits included, until it is
+       first written
 
 A diagnostic command waits until the selected bank has had no grant for three
 cycles, then takes its next free slot, so it is ordered with requests on that
@@ -730,10 +740,14 @@ Resets
   its answer is discarded.
 - Routing, configuration, the counters, the error log and the shadow are not
   affected.
-- A transfer in the first cycle after ``hresetn`` is released is accepted.
-- A transfer whose request had not reached the ``clk`` side when ``hresetn`` was
-  asserted is dropped there. Within about three ``clk`` cycles of its start
-  either outcome can occur.
+- A transfer in the first cycle after ``hresetn`` is released is accepted. A
+  register transfer after the release takes wait states until one that had
+  already crossed has completed.
+- A register transfer is completed on the ``clk`` side when ``hresetn`` is still
+  high at the first rising edge of ``hclk`` after the edge that samples its
+  address phase, and is dropped otherwise. While a transfer that had already
+  crossed is still running, that edge is instead the first one after the
+  answer of the earlier transfer has returned to the ``hclk`` side.
 
 *Reset widths.* ``rst_n`` must be held low for at least four ``hclk`` cycles
 with both clocks running, and ``hresetn`` for at least four ``hclk`` cycles. At
@@ -780,6 +794,9 @@ Requests that meet
        which one is free, and a double error when any was counted
    * - error counted at the edge at which a write clears ``ERR_LOG``
      - the write clears what was logged before, and the error is logged
+   * - error or parity failure counted at the edge at which a write clears its
+       counter
+     - the count is lost, and a shadow error is still logged in ``ERR_LOG``
    * - ``ERR_LOG`` valid when ``rst_n`` is asserted alone
      - cleared; a read that completes with OKAY after the release returns 0,
        and a read while the ``clk`` side is in reset gets ERROR
