@@ -141,6 +141,10 @@ pnr_run = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1)
 # The stages from the clock tree on take the router's own commands and options from this hook, by proc.
 export ROUTE_HOOK = $(TOOLS_DIR)/route_hooks.tcl
 
+# ECO REPAIR
+# An ECO stage whose make names this hook takes the router's own repair settings from it, by proc.
+ECO_REPAIR_HOOK_FILE = $(TOOLS_DIR)/eco_hooks.tcl
+
 # VIEWS
 # The hand-off views take the router's own commands from this hook, by proc. It is kept apart from the
 # route hook, whose sums the layout stages hold, so that a change to the views redoes only the views.
