@@ -1,6 +1,6 @@
 # DERIVATIVE: TEN SHADOW BANKS
-# The release 1.3 RTL with SHADOW_BANKS = 10 under its own top, snc_router_b10. Its sources are the frozen
-# RTL and bench with both ECO patches and then the derivative's own patch applied, in copies. The layout runs
+# The release 1.4 RTL with SHADOW_BANKS = 10 under its own top, snc_router_b10. Its sources are the frozen
+# RTL and bench with the three ECO patches and then the derivative's own patch applied, in copies. The layout runs
 # the project's flow in a make of its own, pointed at the derivative's folders and settings.
 B10_NAME = snc_router_b10
 B10_DIR = build/$(B10_NAME)
@@ -8,7 +8,7 @@ B10_PATCH = derivative/$(B10_NAME).patch
 B10_DESIGN = derivative/design.json
 B10_SOURCE_DIR = $(B10_DIR)/src
 B10_SIGNOFF_CONFIG = signoff/$(B10_NAME).toml
-B10_ECO_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch
+B10_ECO_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch eco/snc_router_eco3.patch
 
 .PHONY: b10-sources b10-synth b10-function b10-early
 
@@ -48,7 +48,8 @@ B10_MAKE = $(MAKE) DESIGN_JSON=$(B10_DESIGN) FLOW_SETTINGS_EXTRA=derivative/sett
     TARGET_DESIGN=$(B10_DESIGN) TARGET_TOP=$(B10_NAME) TARGETS_DIR=$(B10_DIR)/targets \
     TARGET_DEF=$(B10_FINAL)/final.def TARGET_NETLIST=$(B10_FINAL)/final.v TARGET_SPEF=$(B10_FINAL)/final.spef \
     SCAN_CHAINS=$(B10_RESULTS)/7_scan_stitch.chains SCAN_LISTING=$(B10_KEPT_VIEWS)/$(B10_NAME)_scan_chains.csv \
-    KEPT_VIEWS_DIR=$(B10_KEPT_VIEWS) SIGNOFF_OUT=build/signoff/$(B10_NAME) DOC_PICTURE=doc/layout_b10.png
+    KEPT_VIEWS_DIR=$(B10_KEPT_VIEWS) SIGNOFF_OUT=build/signoff/$(B10_NAME) DOC_PICTURE=doc/layout_b10.png \
+    SRAM_LATE_RESET=fakeram7_256x32
 
 .PHONY: b10-floorplan b10-place b10-final b10-views b10-targets b10-check-views b10-views-update b10-check-floorplan \
     b10-signoff b10-doc-picture b10-scan-chains

@@ -25,6 +25,8 @@ ECO_START_DB = $(RELEASE_RESULTS)/11_finish.odb
 ECO_START_CHAINS = $(RELEASE_RESULTS)/7_scan_stitch.chains
 # The start layout's own netlist, whose cells a patch may reuse (none for ECO 1, which copies whole cones)
 ECO_REUSE_NETLIST =
+# Options of the patch script (ECO 3 has z3 compare the inputs that a truth table cannot)
+ECO_PATCH_OPTIONS =
 # Names of the patch's cells and nets, which must not meet those of an earlier ECO
 export ECO_PREFIX = eco_
 ECO_KEPT_VIEWS = views/release-1.1
@@ -36,6 +38,9 @@ ECO_DONT_USE =
 
 # Farthest place of a new flop from its leaf's buffer, in um (empty: the flop stays where placement put it)
 export ECO_LEAF_REACH =
+
+# Hook with the router's repair settings for the stage (empty: the repair's defaults)
+export ECO_REPAIR_HOOK =
 
 # What sign-off holds unchanged from the release's final layout, written with the exceptions into the
 # ECO's frozen table
@@ -86,7 +91,7 @@ ECO_PATCH_INPUTS = $(ECO_SYNTH_DIR)/synth.v $(RELEASE_NETLIST) scripts/eco_patch
     $(ECO_REUSE_NETLIST)
 
 $(ECO_DIR)/patch.inputs: eco-synth $(RELEASE_NETLIST) FORCE
-	@{ echo 'ECO_PREFIX=$(ECO_PREFIX)'; sha256sum $(ECO_PATCH_INPUTS); } > $@.new
+	@{ echo 'ECO_PREFIX=$(ECO_PREFIX)'; echo 'ECO_PATCH_OPTIONS=$(ECO_PATCH_OPTIONS)'; sha256sum $(ECO_PATCH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
@@ -94,16 +99,17 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	    --lef $(SC_LEF) $(MACRO_LEF) --frozen-rtl $(FROZEN_RTL) --patched-rtl $(ECO_RTL) \
 	    --blackboxes $(ECO_BLACKBOXES) --work $(ECO_DIR)/compare --patch $@ --report $(ECO_DIR)/patch.txt \
 	    $(if $(ECO_REUSE_NETLIST),--reuse $(ECO_REUSE_NETLIST) --functions $(ECO_FUNCTIONS) --prefix $(ECO_PREFIX)) \
+	    $(ECO_PATCH_OPTIONS) \
 	    || { rm -f $@; exit 1; }
 
 # LAYOUT
 # One stage on the release's routed checkpoint, redone when the content of its inputs changes.
 ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START_DB) $(RELEASE_FINAL)/final.spef \
-    $(ECO_START_CHAINS) flow/eco.tcl $(FINISH_COMMON)
+    $(ECO_START_CHAINS) flow/eco.tcl $(FINISH_COMMON) $(ECO_REPAIR_HOOK)
 
 $(ECO_RESULTS)/$(ECO_STAGE).inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_LEAF_REACH ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR ECO_PREFIX $(ECO_NOTES),'$(name)=$($(name))'); \
+	@{ printf '%s\n' $(foreach name,$(FINISH_SETTINGS) ECO_LEAF_SINKS ECO_LEAF_REACH ECO_REPAIR_HOOK ECO_FROZEN_START ECO_FROZEN_KEEP PLATFORM_DIR ECO_PREFIX $(ECO_NOTES),'$(name)=$($(name))'); \
 	   sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -188,9 +194,9 @@ expect_eco_refusal = mkdir -p $(TARGET_TESTS)/eco_patch_$(1) && \
     done < $(ECO_CASES)/$(1)/expected.txt && \
     echo "eco_patch $(1): fails its bad input as expected"
 
+# The ECO flows are outside make signoff and CI since release 1.4 was laid out anew; make test-eco-patch
+# runs these bad cases and the patch script's test.
 .PHONY: test-eco-patch
-test-targets: test-eco-patch
-
 test-eco-patch: eco-patch-test
 	@$(call expect_eco_refusal,output_port)
 	@$(call expect_eco_refusal,new_clock_gate)
@@ -199,15 +205,17 @@ test-eco-patch: eco-patch-test
 	@$(call expect_eco_refusal,gate_enable)
 
 # STARTS
-# Release 1.0 and ECO 1 are rebuilt as the starts of ECO 2, and their final DEFs must be byte-identical to
-# those of runs release-1.0 and eco1.
+# Release 1.0, ECO 1 and ECO 2 are rebuilt as the starts of ECO 3, and their final DEFs must be
+# byte-identical to those of runs release-1.0, eco1 and eco2.
 RELEASE_1_0_DEF_SHA256 = ca71fe561ba65bbc59b69c257516cf27cd2e4a8b277877d889ff881a67aa3931
 RELEASE_1_1_DEF_SHA256 = 2f6f536ed30f2e74553342af746f22812f3ee6994d79ee0517d7e69ff3db1a9f
+RELEASE_1_3_DEF_SHA256 = ae69915d7fd0f34639169ed69339f20b21167c295f2500161275e20c14d88630
 
 .PHONY: check-starts
-check-starts: eco
+check-starts: eco eco2
 	@echo "$(RELEASE_1_0_DEF_SHA256)  build/snc_router/final/final.def" | sha256sum -c -
 	@echo "$(RELEASE_1_1_DEF_SHA256)  build/snc_router_eco1/final/final.def" | sha256sum -c -
+	@echo "$(RELEASE_1_3_DEF_SHA256)  build/snc_router_eco2/final/final.def" | sha256sum -c -
 
 # ECO 2: DECISION QUEUE FIX
 # A second change, to the routed release 1.1 database, which ECO 1 builds. The eco-* rules run again in a
@@ -224,7 +232,7 @@ ECO2_MAKE = $(MAKE) ECO_NAME=$(ECO2_NAME) ECO_PATCHES="eco/snc_router_eco1.patch
     RELEASE_NETLIST=build/snc_router_eco1/synth/synth.v RELEASE_RESULTS=build/snc_router_eco1/pnr \
     RELEASE_FINAL=build/snc_router_eco1/final ECO_START_DB=build/snc_router_eco1/pnr/12_eco.odb \
     ECO_START_CHAINS=build/snc_router_eco1/pnr/12_eco.chains ECO_REUSE_NETLIST=build/snc_router_eco1/final/final.v \
-    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views ECO_PREFIX=eco2_ ECO_LEAF_SINKS=4 ECO_LEAF_REACH=12 ECO_DONT_USE='FAx1_ASAP7*' \
+    ECO_FROZEN_START=build/snc_router_eco1/final/final.def ECO_KEPT_VIEWS=views/release-1.3 ECO_PREFIX=eco2_ ECO_LEAF_SINKS=4 ECO_LEAF_REACH=12 ECO_DONT_USE='FAx1_ASAP7*' \
     ECO_NEW_FLOPS="flops of the decision queue wait masks" \
     ECO_REMOVED_CELLS="cells of the old queue pop, wait and mask logic" ECO_NOTES="ECO_NEW_FLOPS ECO_REMOVED_CELLS"
 
@@ -243,3 +251,37 @@ eco2: eco
 
 eco2-views eco2-targets eco2-check-views eco2-views-update eco2-scan-chains eco2-signoff eco2-doc-picture: eco
 	$(ECO2_MAKE) $(patsubst eco2-%,eco-%,$@)
+
+# ECO 3: RECALL QUEUE, PORT GRANTS AND MAP COPIES IN RESET
+# A third change, to the routed release 1.3 database, which ECO 2 builds. The eco-* rules run again in a
+# make of their own, on release 1.3 as start and with the three patches applied in order. Its layout
+# rerouted more nets than its goal allows, so release 1.4 is a new layout of the same sources instead
+# (flow/release.mk, runs/eco3.rst); these rules stay outside make signoff and CI.
+ECO3_NAME = snc_router_eco3
+ECO3_MAKE = $(MAKE) ECO_NAME=$(ECO3_NAME) \
+    ECO_PATCHES="eco/snc_router_eco1.patch eco/snc_router_eco2.patch eco/$(ECO3_NAME).patch" \
+    ECO_DESIGN=eco/design_eco3.json ECO_FROZEN_DESIGN=eco/design_eco2.json ECO_STAGE=14_eco \
+    RELEASE_NETLIST=build/snc_router_eco2/synth/synth.v RELEASE_RESULTS=build/snc_router_eco2/pnr \
+    RELEASE_FINAL=build/snc_router_eco2/final ECO_START_DB=build/snc_router_eco2/pnr/13_eco.odb \
+    ECO_START_CHAINS=build/snc_router_eco2/pnr/13_eco.chains ECO_REUSE_NETLIST=build/snc_router_eco2/final/final.v \
+    ECO_FROZEN_START=build/snc_router_eco2/final/final.def ECO_KEPT_VIEWS=views ECO_PREFIX=eco3_ ECO_LEAF_SINKS=4 \
+    ECO_LEAF_REACH=12 ECO_DONT_USE='FAx1_ASAP7*' SRAM_LATE_RESET=fakeram7_256x32 ECO_PATCH_OPTIONS=--prove-undecided \
+    ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK_FILE) \
+    ECO_NEW_FLOPS="flops of the recall order check and map reset" \
+    ECO_REMOVED_CELLS="cells of the old recall release and order check" ECO_NOTES="ECO_NEW_FLOPS ECO_REMOVED_CELLS"
+
+.PHONY: eco3 eco3-sources eco3-synth eco3-function eco3-target-sram-enable eco3-bench-saturate eco3-views eco3-targets \
+    eco3-check-views eco3-views-update eco3-scan-chains eco3-signoff eco3-doc-picture
+
+eco3-sources eco3-synth eco3-function eco3-target-sram-enable:
+	$(ECO3_MAKE) $(patsubst eco3-%,eco-%,$@)
+
+eco3-bench-saturate:
+	$(ECO3_MAKE) bench-saturate test-bench-saturate
+
+# The layout starts from the ECO 2 layout, which is built first in this make.
+eco3: eco2
+	$(ECO3_MAKE) eco
+
+eco3-views eco3-targets eco3-check-views eco3-views-update eco3-scan-chains eco3-signoff eco3-doc-picture: eco2
+	$(ECO3_MAKE) $(patsubst eco3-%,eco-%,$@)

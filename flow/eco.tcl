@@ -220,6 +220,7 @@ foreach line $lines {
     }
 }
 set rewired 0
+set dropped {}
 foreach line $lines {
     switch -- [lindex $line 0] {
         rewire {
@@ -235,7 +236,7 @@ foreach line $lines {
             incr rewired
         }
         remove {
-            error "the patch removes register [lindex $line 1], which this stage does not do"
+            lappend dropped [lindex $line 1]
         }
         register - cell {}
         default {
@@ -244,9 +245,63 @@ foreach line $lines {
     }
 }
 
+# REMOVED REGISTERS
+# A removed register leaves its scan chain: the scan input of the next flop, or the hold buffers in front
+# of it, take the removed one's scan input. What only the register read goes with the dead cells below.
+proc scan_only {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB\d)x} [[$inst getMaster] getName]] || ![scan_only [[$inst findITerm Y] getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set removed {}
+set unchained {}
+foreach name $dropped {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+    if {$inst eq "NULL" || [kind_of $inst] ne "flop"} {
+        error "the patch removes register $name, which the layout lacks"
+    }
+    set scan_in [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    set moved_on 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" ||
+            ([regexp {^(BUF|HB\d)x} [[$load getMaster] getName]] && [scan_only [[$load findITerm Y] getNet]])} {
+            $iterm disconnect
+            $iterm connect $scan_in
+            incr moved_on
+        }
+    }
+    if {$moved_on != 1} {
+        error "removed register $name passes its scan chain on to $moved_on pins"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            touch $net
+        }
+    }
+    lappend removed $name
+    lappend unchained [$inst getName]
+    odb::dbInst_destroy $inst
+}
+
 # DEAD CELLS
 # What only the old cones read is removed, round by round, and nothing that was dead before the patch.
-set removed {}
 while 1 {
     set round {}
     foreach inst [$block getInsts] {
@@ -497,7 +552,7 @@ foreach inst $order {
 }
 $follower connect $link
 
-# The chain listing of the release, with the new flops in their place
+# The chain listing of the release, with the new flops in their place and the removed ones left out
 set file [open [setting ECO_START_CHAINS]]
 set records [lrange [split [string trim [read $file]] \n] 1 end]
 close $file
@@ -511,6 +566,10 @@ foreach record $records {
     if {$number ne $chain} {
         set chain $number
         set shift 0
+    }
+    if {[lsearch -exact $unchained $flop] >= 0} {
+        incr shift -1
+        continue
     }
     puts $file [join [list $number [expr {$position + $shift}] $domain $flop] \t]
     dict incr lengths $number
@@ -670,6 +729,13 @@ proc buffer_held_drivers {} {
         puts "repair: [[$driver getInst] getName] drives [llength $loads] new loads through [$buffer getName]"
     }
     return $changed
+}
+
+# A change whose new logic holds the worst paths asks the repair for more effort, by the hook's settings,
+# which the design keeps for the repair on extracted wires too.
+if {[setting ECO_REPAIR_HOOK] ne ""} {
+    source [setting ECO_REPAIR_HOOK]
+    eco_repair_effort
 }
 
 set before [net_shapes]

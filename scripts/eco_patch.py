@@ -261,12 +261,14 @@ def changed_in_rtl(frozen_sources, patched_sources, liberty, work, outputs):
         raise ValueError("unparsed lines in the RTL comparison")
     unproven = set()
     changed_outputs = set()
+    instance_inputs = []
     for signals in lines:
         # Inputs of the SRAMs and instantiated cells are compared where the cells pair up, and
-        # such a point carries the name of the net, not of a port.
+        # such a point carries the name of the net, not of a port. The netlists tell which pins they are.
         point = re.match(r"\\(\S+)_gold(?: \[(\d+)\])? ", signals)
         if not point:
-            raise ValueError(f"unproven input of an SRAM or instantiated cell: {signals.split()[0].lstrip(chr(92))}")
+            instance_inputs.append(signals.split()[0].lstrip(chr(92)))
+            continue
         name, bit = point.groups()
         port = f"{name}[{bit}]" if bit else name
         if port in outputs:
@@ -275,7 +277,7 @@ def changed_in_rtl(frozen_sources, patched_sources, liberty, work, outputs):
         if not re.search(r"\.[dc]$", name):
             raise ValueError(f"unproven point {name} is no flop input")
         unproven.add((name[:-2], bit or ""))
-    return unproven, changed_outputs
+    return unproven, changed_outputs, instance_inputs
 
 
 def rtl_name(cell):
@@ -309,6 +311,13 @@ def align_register_names(frozen, patched):
 
 def data_pins(master, pins, directions):
     return sorted(p for p in pins if directions[master][p] == "INPUT" and p not in ("CLK",))
+
+
+def instance_data_pins(master, pins, directions):
+    """Inputs of an SRAM or instantiated cell other than its clock; a clock gate's test enable is the flow's."""
+    if is_clock_gate(master):
+        return ["ENA"]
+    return sorted(p for p in pins if directions[master][p] == "INPUT" and p not in ("CLK", "clk"))
 
 
 # REUSE
@@ -709,6 +718,19 @@ class Prover:
         return answers
 
 
+# A cell without a Liberty function (a latch, say) is taken as a boundary.
+def with_functions(netlist, boundary, functions):
+    def inner(net):
+        outside = boundary(net)
+        if outside is not None:
+            return outside
+        cell, pin = netlist.driver[net]
+        if pin not in functions.get(function_base(netlist.cells[cell][0]), {}):
+            return ("pin", cell, pin)
+        return None
+    return inner
+
+
 def functional_twins(nets, patched, patched_boundary, layout_netlist, layout_boundary, layout, functions, seed=1):
     """The layout net, proved equal, of each given patched net that has one."""
     import random
@@ -720,20 +742,8 @@ def functional_twins(nets, patched, patched_boundary, layout_netlist, layout_bou
             variables[key] = (len(variables), generator.getrandbits(Simulation.PATTERNS))
         return variables[key]
 
-    # A cell without a Liberty function (a latch, say) is taken as a boundary.
-    def with_functions(netlist, boundary):
-        def inner(net):
-            outside = boundary(net)
-            if outside is not None:
-                return outside
-            cell, pin = netlist.driver[net]
-            if pin not in functions.get(function_base(netlist.cells[cell][0]), {}):
-                return ("pin", cell, pin)
-            return None
-        return inner
-
-    patched_boundary = with_functions(patched, patched_boundary)
-    layout_boundary = with_functions(layout_netlist, layout_boundary)
+    patched_boundary = with_functions(patched, patched_boundary, functions)
+    layout_boundary = with_functions(layout_netlist, layout_boundary, functions)
     patched_simulation = Simulation(patched, patched_boundary, functions, variable)
     layout_simulation = Simulation(layout_netlist, layout_boundary, functions, variable)
     # Candidates are the layout's unbuffered nets, known by their values and support.
@@ -778,6 +788,8 @@ def main():
     parser.add_argument("--reuse", help="netlist of the start layout, whose equal cells the patch reuses")
     parser.add_argument("--functions", nargs="+", default=[], help="Liberty files that give the cells' functions")
     parser.add_argument("--prefix", default="eco_", help="name prefix of the patch's cells and nets")
+    parser.add_argument("--prove-undecided", action="store_true",
+                        help="compare register and gate inputs with too many inputs for a truth table by z3")
     args = parser.parse_args()
 
     directions = read_lef_pins(args.lef)
@@ -819,8 +831,11 @@ def main():
             continue
         if any(new_pins[pin] in reads_new for pin in data_pins(new_master, new_pins, directions)):
             changed.append(name)
-    unproven, changed_outputs = changed_in_rtl(args.frozen_rtl, args.patched_rtl, args.blackboxes, args.work,
-                                               patched.outputs)
+    unproven, changed_outputs, instance_inputs = changed_in_rtl(args.frozen_rtl, args.patched_rtl, args.blackboxes,
+                                                                args.work, patched.outputs)
+    if instance_inputs and not args.reuse:
+        raise ValueError(f"unproven input of an SRAM or instantiated cell: {instance_inputs[0]}, which a patch "
+                         f"without the start layout cannot rewire")
     changed_outputs = sorted(changed_outputs)
     # A point without a bit is a flop's enable, which stands for all its bits. An array of vectors
     # (name[i][j]) is one flop name[0] to the RTL comparison, with its entries' bits in a row.
@@ -888,16 +903,46 @@ def main():
         for name, (master, pins) in patched.cells.items():
             if is_register(master):
                 patched_sinks[patched_cones.boundary(pins["CLK"])].add(name)
-        for name in changed:
-            source = patched_cones.boundary(new_registers[name][1]["CLK"])
-            if patched_sinks[source] - set(added) != layout_sinks[layout_clock(name)]:
-                gate_faults.append(f"register {name} is clocked from {source} in the patch with other registers "
-                                   f"than from {layout_clock(name)} in the layout")
+        # Synthesis splits the registers of one enable over several gates, differently each time. So each
+        # layout gate that clocks a changed register must find every register it keeps (the removed ones
+        # leave) clocked in the patch by gates of one enable function, which its enable then takes.
+        gate_functions = read_functions(args.functions)
+        gate_truth = Truth(patched, patched_cones.boundary, gate_functions)
+        gate_prover = Prover({"p": (patched, with_functions(patched, patched_cones.boundary, gate_functions))},
+                             gate_functions)
+        for clock in sorted({layout_clock(name) for name in changed}, key=str):
+            members = layout_sinks[clock] - set(removed)
+            missing = sorted(members - set(new_registers))
+            if clock is None or missing:
+                gate_faults.append(f"layout clock {clock} of changed registers has registers without a twin in the "
+                                   f"patch: {missing[:3]}")
+                continue
+            sources = sorted({patched_cones.boundary(new_registers[name][1]["CLK"]) for name in members}, key=str)
+            if len(sources) == 1:
+                continue
+            if clock[0] != "pin" or any(source[0] != "pin" or not is_clock_gate(patched.cells[source[1]][0])
+                                        for source in sources):
+                gate_faults.append(f"registers of layout clock {clock} are clocked from {sources[:3]} in the patch")
+                continue
+            enables = [patched.cells[source[1]][1]["ENA"] for source in sources]
+            open_pairs = []
+            for other in enables[1:]:
+                same = same_function(gate_truth, enables[0], gate_truth, other)
+                if same is None:
+                    open_pairs.append(("p", enables[0], "p", other))
+                elif not same:
+                    gate_faults.append(f"registers of layout gate {clock[1]} are clocked in the patch by gates of "
+                                       f"other enables: {sources[0][1]} and {patched.driver[other][0]}")
+                    break
+            else:
+                if open_pairs and any(answer != "unsat" for answer in gate_prover.prove(open_pairs)):
+                    gate_faults.append(f"registers of layout gate {clock[1]} are clocked in the patch by gates whose "
+                                       f"enables z3 did not prove equal: {[source[1] for source in sources][:3]}")
         clock_map = {}
         for name in added:
             source = patched_cones.boundary(new_registers[name][1]["CLK"])
             known = [clock for clock, sinks in layout_sinks.items()
-                     if clock is not None and sinks == patched_sinks[source] - set(added)]
+                     if clock is not None and sinks - set(removed) == patched_sinks[source] - set(added)]
             if len(known) != 1:
                 gate_faults.append(f"new register {name} is clocked from {source}, which has no twin in the layout")
             else:
@@ -919,6 +964,7 @@ def main():
     rewires = []
     unchanged_pins = 0
     undecided_pins = 0
+    proved_pins = 0
     if args.reuse:
         functions = read_functions(args.functions)
 
@@ -940,6 +986,10 @@ def main():
         patched_truth = Truth(patched, patched_cones.boundary, functions)
         layout_truth = Truth(layout_netlist, layout_boundary, functions)
 
+        # With --prove-undecided, a pin with too many inputs for a truth table goes to z3, and keeps its
+        # logic when proved unchanged; otherwise such a pin is rewired.
+        deferred = []
+
         def decide(patched_net, layout_cell, layout_pin):
             nonlocal unchanged_pins, undecided_pins
             same = same_function(patched_truth, patched_net, layout_truth,
@@ -947,10 +997,32 @@ def main():
             if same:
                 unchanged_pins += 1
                 return
+            if same is None and args.prove_undecided:
+                deferred.append((patched_net, layout_cell, layout_pin))
+                return
             if same is None:
                 undecided_pins += 1
             target, _ = rewire_target(layout, layout_cell, layout_pin)
             rewires.append((patched_net, target))
+
+        def prove_deferred():
+            nonlocal unchanged_pins, undecided_pins, proved_pins
+            if not deferred:
+                return
+            prover = Prover({"p": (patched, with_functions(patched, patched_cones.boundary, functions)),
+                             "l": (layout_netlist, with_functions(layout_netlist, layout_boundary, functions))},
+                            functions)
+            answers = prover.prove([("p", net, "l", layout_netlist.cells[cell][1][pin]) for net, cell, pin in deferred])
+            for (net, cell, pin), answer in zip(deferred, answers):
+                if answer == "unsat":
+                    unchanged_pins += 1
+                    proved_pins += 1
+                    continue
+                if answer == "unknown":
+                    undecided_pins += 1
+                target, _ = rewire_target(layout, cell, pin)
+                rewires.append((net, target))
+            deferred.clear()
 
         layout = Layout(layout_netlist)
         gate_pairs = {}
@@ -964,9 +1036,47 @@ def main():
         # A gate's test enable is the flow's, so only its enable is compared.
         for layout_gate, patched_gate in sorted(gate_pairs.items()):
             decide(patched.cells[patched_gate][1]["ENA"], layout_gate, "ENA")
+        prove_deferred()
         for port in changed_outputs:
             target, _ = rewire_target(layout, None, port)
             rewires.append((port, target))
+
+        # SRAM AND INSTANTIATED CELL INPUTS
+        # Where the RTL comparison finds such an input changed, every data input of the SRAMs and of the
+        # cells that the RTL instantiates is compared with its layout pin, by truth table or else by z3,
+        # and a changed one is rewired like a register input. An undecided pin stops the patch.
+        instance_pins = []
+        if instance_inputs:
+            pairs = []
+            for name in sorted(set(patched.cells) & set(layout_netlist.cells)):
+                master, pins = patched.cells[name]
+                # Inferred gates are numbered anew by each synthesis, so only RTL names pair up.
+                if GENERATED.match(name) or "$" in name or is_register(master):
+                    continue
+                for pin in instance_data_pins(master, pins, directions):
+                    same = same_function(patched_truth, pins[pin], layout_truth,
+                                         layout_netlist.cells[name][1][pin])
+                    if same is None:
+                        pairs.append((name, pin))
+                    elif not same:
+                        instance_pins.append((name, pin))
+            if pairs:
+                prover = Prover({"p": (patched, with_functions(patched, patched_cones.boundary, functions)),
+                                 "l": (layout_netlist, with_functions(layout_netlist, layout_boundary, functions))},
+                                functions)
+                answers = prover.prove([("p", patched.cells[name][1][pin], "l", layout_netlist.cells[name][1][pin])
+                                        for name, pin in pairs])
+                for (name, pin), answer in zip(pairs, answers):
+                    if answer == "unknown":
+                        raise ValueError(f"z3 could not decide whether input {pin} of {name} changed")
+                    if answer == "sat":
+                        instance_pins.append((name, pin))
+            if not instance_pins:
+                raise ValueError(f"the RTL comparison finds {len(instance_inputs)} changed inputs of SRAMs or "
+                                 f"instantiated cells, and the netlists none")
+            for name, pin in sorted(instance_pins):
+                target, _ = rewire_target(layout, name, pin)
+                rewires.append((patched.cells[name][1][pin], target))
     else:
         for name in changed:
             master, pins = new_registers[name]
@@ -1050,6 +1160,8 @@ def main():
         if clock is None:
             raise ValueError(f"new register {name} is clocked by logic")
         if args.reuse:
+            if clock not in clock_map:
+                continue
             clock = clock_map[clock]
         connections = []
         for pin in sorted(pins):
@@ -1100,8 +1212,13 @@ def main():
             handle.write(f"nets of the cones proved equal to a layout net {len(twins)} of {twin_candidates} "
                          f"with equal simulation, {twins_undecided} undecided\n")
             handle.write(f"register and gate inputs whose function is unchanged {unchanged_pins}\n")
+            if args.prove_undecided:
+                handle.write(f"register and gate inputs proved unchanged by z3 {proved_pins}\n")
             handle.write(f"register and gate inputs rewired {len(rewires)}, {undecided_pins} of them with too "
                          f"many inputs to compare\n")
+            handle.write(f"SRAM and instantiated cell inputs changed {len(instance_pins)}\n")
+            for name, pin in sorted(instance_pins):
+                handle.write(f"  changed input {name}/{pin}\n")
         handle.write(f"cone cells {len(cone)}\n")
         for kind, count in sorted(kinds.items(), key=lambda item: (-item[1], item[0])):
             handle.write(f"  {kind} {count}\n")

@@ -189,25 +189,33 @@ class Counts:
         self.first.setdefault(kind, time)
 
 
-def count(trace, path, in_reset, window):
+# A macro whose gate takes the reset from a register on the clock stops one edge later than the reset
+# itself: its reset cycles are those after a cycle in reset. Its enable is unknown until the first edge
+# has loaded that register, so its cycles start at edge 1, and edges before it are not judged.
+def count(trace, path, in_reset, window, late=False):
     clock = trace.clock
     enable = sample(trace.enables[path], clock)
+    first = 1 if late else 0
+    if late:
+        in_reset = [False] + in_reset[:-1]
     edges = [0] * len(clock)
     early = 0
     for time in trace.edges[path]:
         cycle = bisect_right(clock, time) - 1
         if cycle < 0:
-            early += 1
-        else:
+            early += 0 if late else 1
+        elif cycle >= first:
             edges[cycle] += 1
 
     counts = Counts()
-    counts.cycles = len(clock)
+    counts.cycles = len(clock) - first
     counts.edges = sum(edges) + early
     counts.edges_without_enable = early
     if early:
         counts.note("edge", trace.edges[path][0])
     for k, time in enumerate(clock):
+        if k < first:
+            continue
         value = enable[k]
         if value == "1":
             counts.enables += 1
@@ -320,7 +328,7 @@ def check_design(check, arguments, design, release_edges=0):
         results = {}
         for path, module in instances.items():
             name = path[len(scope) + 1:].removesuffix(f".{PROBE_NAME}")
-            counts = results[name] = count(trace, path, in_reset, window)
+            counts = results[name] = count(trace, path, in_reset, window, module in arguments.late_reset)
             print(f"  {name:34} {module:16} {counts.cycles:7} {counts.enables:8} {counts.edges:7} "
                   f"{counts.reset_enables:9} {counts.mismatches():11}"
                   + (f" {counts.window_enables:8}" if window else ""))
@@ -371,6 +379,8 @@ def main():
     parser.add_argument("--reset-sync", default="snc_reset_sync", help="module of the reset synchronizer")
     parser.add_argument("--reset-sync-output", default="rst_sync_n")
     parser.add_argument("--macros", nargs="+", default=["fakeram_256x64", "fakeram7_256x32"])
+    parser.add_argument("--late-reset", nargs="*", default=[],
+                        help="macros whose gate takes the reset from a register, one edge after the reset")
     parser.add_argument("--macro-clock", default="clk")
     parser.add_argument("--macro-enable", default="ce_in")
     parser.add_argument("--runs", nargs="+", default=["idle", "workload", "resets"])
@@ -393,6 +403,11 @@ def main():
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         check.abort(f"missing {missing[0]}")
+    unknown = [module for module in arguments.late_reset if module not in arguments.macros]
+    if unknown:
+        check.abort(f"--late-reset names {unknown[0]}, which is not among the macros")
+    if arguments.late_reset:
+        print(f"reset taken one edge late, from the second edge on: {', '.join(arguments.late_reset)}")
 
     rtl = Design("rtl", [f"+incdir+{path}" for path in arguments.include] + arguments.models + arguments.rtl,
                  gates=False, synchronizer=True)

@@ -87,6 +87,7 @@ target-four-state:
 target-sram-enable: $(CELL_MODELS)
 	@$(call run_target,scripts/sram_enable.py --rtl $(RTL_FILES) --include $(RTL_INCLUDES) \
 	    --models $(wildcard tb/models/*.v) --bench $(BENCH_FILES) --macros $(call design_files,macros) \
+	    $(if $(SRAM_LATE_RESET),--late-reset $(SRAM_LATE_RESET)) \
 	    --netlist $(TARGET_NETLIST) --netlist-models $(GATE_MODELS) --simulator $(SIMULATE) \
 	    --work $(TARGETS_DIR)/sram_enable,sram_enable)
 
@@ -131,6 +132,9 @@ test-targets: $(CELL_MODELS)
 	@$(call expect_failure,scripts/sram_enable.py --rtl $(TARGET_CASES)/sram_enable_bad/design.sv \
 	    --bench $(TARGET_CASES)/sram_enable_bad/bench.sv --bench-top sram_case_tb --macros fakeram_256x64 --runs idle \
 	    --simulator $(SIMULATE) --work $(TARGET_TESTS)/sram_enable,sram_enable)
+	@$(call expect_failure,scripts/sram_enable.py --rtl $(TARGET_CASES)/sram_enable_bad/design.sv \
+	    --bench $(TARGET_CASES)/sram_enable_bad/bench.sv --bench-top sram_case_tb --macros fakeram_256x64 --runs idle \
+	    --late-reset fakeram_256x64 --simulator $(SIMULATE) --work $(TARGET_TESTS)/sram_enable_late,sram_enable_late)
 
 # SCAN CHAIN LISTING
 # The chains in scan order for chip-level pattern generation, committed in views/ with the integration notes.

@@ -52,26 +52,26 @@ figure = "nets_rerouted"
 max = 8000
 
 # VIEWS
-# The views of release 1.3 are kept in views/, and make eco2-views-update copies them there with the
-# frozen table, from the views that the ECO has just built, which they must equal.
+# The views of release 1.3 are kept in views/release-1.3/, and make eco2-views-update copies them there
+# with the frozen table, from the views that the ECO has just built, which they must equal.
 [[rebuilt]]
-committed = "views/snc_router.lef"
+committed = "views/release-1.3/snc_router.lef"
 built = "build/snc_router_eco2/views/snc_router.lef"
 
 [[rebuilt]]
-committed = "views/snc_router_slow.lib"
+committed = "views/release-1.3/snc_router_slow.lib"
 built = "build/snc_router_eco2/views/snc_router_slow.lib"
 
 [[rebuilt]]
-committed = "views/snc_router_fast.lib"
+committed = "views/release-1.3/snc_router_fast.lib"
 built = "build/snc_router_eco2/views/snc_router_fast.lib"
 
 [[rebuilt]]
-committed = "views/snc_router_func.sdc"
+committed = "views/release-1.3/snc_router_func.sdc"
 built = "build/snc_router_eco2/views/snc_router_func.sdc"
 
 [[rebuilt]]
-committed = "views/snc_router_shift.sdc"
+committed = "views/release-1.3/snc_router_shift.sdc"
 built = "build/snc_router_eco2/views/snc_router_shift.sdc"
 
 [[rebuilt]]
