@@ -236,12 +236,15 @@ Each is now settled in the Interface specification.
      - Steady traffic to one bank could refuse the walker every cycle and stop
        a walk indefinitely.
      - After 16 refused cycles the walker takes the bank's next read slot and
-       holds the competing port for one cycle. A walk then ends within
-       256 x (34 + N) cycles at the pace of one read in 16 cycles, plus recall
-       back-pressure.
+       holds the competing port for one cycle. A refused cycle counts also
+       when no recall entry is free, and while the walker wants a read the
+       ports leave it the last free entry. A walk then ends within
+       256 x (34 + N) cycles at the pace of one read in 16 cycles, plus one
+       cycle for each cycle that the recall port sends nothing.
      - ``walks``
-     - Fixed in the specification and the RTL. The run passes at commit
-       a94ff43.
+     - Fixed in the specification and the RTL at commit a94ff43. Allocating
+       traffic on both ports still stopped a walk in release 1.3; the entry
+       rules of release 1.4 (ECO 3) close that.
    * - 6
      - A write after a double-bit error dropped the damaged entry, so a
        detected error turned into stale data.
@@ -486,3 +489,97 @@ is open while a mask is non-zero. R2-1 to R2-4 are serious, the rest minor.
        with a margin under the release's own worst slack. Sign-off hold must
        stay at least +10 ps.
      - sign-off ``slack`` at the fast corner
+
+Review of the recall queue and map reset fix (ECO 3)
+----------------------------------------------------
+
+Before the layout was judged, a reviewer who had no part in the change
+received only the plan, the Interface specification with the new rules and
+the ECO's plan (ECO 3: recall queue, port grants and map copies in reset), and
+worked cases through them: both ports allocating into the walker's next bank,
+the walker wanting a read with one or two entries free, a forced read meeting
+reserved writes, entry and bank ties alternating, ``rcl_ready`` toggling, a
+recall waiting for a decision held back by ``dec{p}_ready``, the flush before
+``rst_n`` alone, ``rst_n`` at several points of a map write and read, and the
+walk bound. Cases that held: the tie rule starves no port; a set of a walk
+takes at most 36 cycles in the worst case built, within ``34 + N``; both map
+copies take a write or neither; a map read cannot make the copies differ; no
+map access can arrive in the extra gated edge after the release. R3-1 and
+R3-2 were reported as serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 15
+
+   * - id
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R3-1
+     - A request accepted before the flush and held at the hash stage at a
+       full queue can leave it after the walker has passed its set, since the
+       walker now takes the freed entries first. The walk then ends, and
+       ``rst_n`` drops that line's tracking.
+     - The flush in the integration notes now waits until a decision has been
+       accepted for every request accepted on each port before it writes
+       ``CTRL``. A request held at the hash stage across a mode switch is a
+       new-mode request, as before.
+     - ``resets`` (the flush round waits for every decision first)
+   * - R3-2
+     - If a recall's check saw only decisions already queued at its push, a
+       decision of a request that left the hash stage a cycle or two before
+       the pushing operation would join later and be passed.
+     - No fault: the count is taken at the edge that gathers the push and
+       includes the decisions joining at that edge, which are all the earlier
+       grants. The ECO's plan now says so.
+     - ``models`` and ``hazards`` (recall order against decisions on both
+       ports)
+   * - R3-3
+     - The clock and scan chain of the maps' reset register were not stated;
+       behind a gate open only in reset it would stay set and drop the first
+       map write after the release.
+     - The register runs on the ungated clock (plan, Clock) and joins a
+       ``clk`` chain like every new flop of an ECO.
+     - every run (all 256 map entries written right after the power-up
+       reset, then routing checked), ``resets``, scan capture
+   * - R3-4
+     - The flush notes did not say why ``rcl_valid`` low means an empty queue
+       in release 1.4, where a recall just entering an empty queue is not yet
+       offered.
+     - The notes now state that ``STATUS.WALK_ACTIVE`` falls eight cycles
+       after the walk's last read, when its last recall has been offered.
+     - ``resets``
+   * - R3-5
+     - A recall's wait for a decision with ``dec{p}_ready`` high can last four
+       cycles, not one or two.
+     - The specification now says at most four.
+     - none (a figure of the bound's additions)
+   * - R3-6
+     - The walk bound's additions missed the two cycles after a recall enters
+       an empty queue, and diagnostic commands were not placed against a
+       forced read.
+     - Both are now in Walk rate: those cycles count, and a diagnostic
+       command never takes a forced read's slot.
+     - ``walks`` (bound under allocating traffic)
+   * - R3-7
+     - Whether the port register counts as queued was not stated.
+     - The specification now says that a recall at the port is one of the
+       sixteen and counts as queued.
+     - none
+   * - R3-8
+     - Whether a port held for another reason takes part in a tie, and what a
+       forced read on a bank that both ports want does, were not stated.
+     - Only a port that no other rule holds takes part in a tie, and such a
+       forced read holds both ports without a tie.
+     - ``walks``, ``backpressure``
+   * - R3-9
+     - How many walker reads a cycle, and in which bank first, was not stated.
+     - At most one read a cycle, in the lowest-numbered bank that it may read,
+       a forced one first.
+     - ``walks``
+   * - R3-10
+     - The plan still stated the old rules (the request takes the last entry,
+       ties of one bank only, SRAM enables in reset, the derivative's
+       function).
+     - The plan now states the rules of release 1.4.
+     - this document set

@@ -39,10 +39,28 @@ derivative has the same fix.
 
 The layout of release 1.3 (run ``eco2``) adds 718 cells and removes 417,
 moves none, and adds 20 flops to the tree and to scan chain 5, which grows to
-369 flops (8,869 scan cells in all). Its views in ``views/`` replace those of
-release 1.1, which are kept in ``views/release-1.1/``. At the ports, the
-decision ready inputs now reach both egresses' queue masks: their setup slack
-is +36.9 ps at the slow corner in sign-off, the block's worst path.
+369 flops (8,869 scan cells in all). Its views are kept in
+``views/release-1.3/``.
+
+Release 1.0 to 1.3 have four more faults, which release 1.4 fixes (ECO 3:
+recall queue, port grants and map copies in reset). The recall port sends at
+most one recall in two cycles, so a flush that asserts ``rst_n`` at the first
+cycle with ``rcl_valid`` low can drop queued recalls; allocating traffic on
+both ports can stop a walk for as long as it lasts; two ports that allocate in
+different banks at a full recall queue can hold one of them for good; and
+``rst_n`` falling within the skew of the map copies' reset arrival at the
+``clk`` edge of a map write can leave the copies different. The flush before
+``rst_n`` alone, walks under allocating traffic and a reset during map writes
+are safe only on release 1.4.
+
+Release 1.4 is the same RTL with the three patches laid out anew by the
+release's flow (run ``r14``): the outline, pins and pin order are those of
+release 1.0, and the placement, clock tree, scan chains (26 chains, at most
+351 flops, 8,863 scan cells) and views are new. Its views are in ``views/``,
+and a chip that integrated release 1.3 takes them with new timing. Its worst
+setup slack at sign-off is +42.8 ps and its hold slack +14.1 ps. The map
+copies now stop one ``clk`` edge after ``rst_n`` falls, so a map write whose
+transfer ends in ERROR because of the reset can have been applied to both.
 
 Ports
 -----
@@ -437,7 +455,8 @@ recalls. Every AHB-Lite transfer during it ends with ERROR. The system must
 therefore flush the lines that the shadow tracks before it asserts ``rst_n``
 alone. One way that follows from the Interface specification is as follows.
 
-1. Stop sending requests to this router.
+1. Stop sending requests to this router, and wait until a decision has been
+   accepted for every request that it accepted on each port.
 2. Write ``CTRL`` with ``MODE`` changed. The mode switch starts a walk that
    recalls every valid entry.
 3. Wait until ``STATUS`` shows neither a pending mode trigger nor an active
@@ -445,7 +464,13 @@ alone. One way that follows from the Interface specification is as follows.
 4. Assert ``rst_n``.
 
 The block has no register that reports an empty recall queue, so step 3 uses
-``rcl_valid``.
+``rcl_valid``. ``STATUS.WALK_ACTIVE`` falls eight cycles after the walk's last
+read, by when its last recall has entered the queue and, with nothing ahead
+of it, been offered. A queued recall waits only for decisions on its line, so
+once every decision has been accepted and ``STATUS`` shows the walk ended,
+``rcl_valid`` is low only when the recall queue is empty. A request that is
+still held at the hash stage when the walk starts can leave it after the
+walker has passed its set, so step 1 must see every decision first.
 
 A set whose ``LOST`` bit is set reports all four clusters on every miss. After
 a flush, software clears the bit with a diagnostic write of an invalid entry.

@@ -508,26 +508,46 @@ walker reads from the SRAM is counted, pushes nothing and is written invalid
 with ``LOST`` set. The order of a walk's recalls in the queue is free.
 
 *Walk rate.* The walker uses read slots that no port was granted, at most one
-every 16 cycles in each bank, and never holds a port, except that after 16
-consecutive refused cycles in one bank it takes that bank's next read slot and
-the competing port is held for one cycle. The walker reads a set in every bank
-before it reads the next set in any bank, in increasing set order from set 0,
-and a bank's count of refused cycles
-is kept while the walker reads other banks. When an allocating request and a
-forced walker read compete for the last free recall entry, the request takes
-it. Every walker read also reserves a
-write slot, so the pace is kept low to leave the ports their throughput during a
-walk. A forced read can still meet two write slots that were reserved before it,
-so each read is granted within 18 refused cycles. A walk therefore ends within
-``256 * (34 + N)`` cycles plus the time that
-``rcl_ready`` is low, and an unloaded walk takes about 4096 cycles, which is also
-the dwell.
+every 16 cycles in each bank. It reads a set in every bank before it reads the
+next set in any bank, in increasing set order from set 0. A cycle in which a
+bank wants its read and is not granted it is a refused cycle, also when no
+recall entry is free, and a bank's count of refused cycles is kept while the
+walker reads other banks. After 16 consecutive refused cycles the bank takes its
+next read slot that no reserved write holds, as soon as a recall entry is free,
+and the port that wants that bank in that cycle is held for one cycle. A forced
+read can meet up to three write slots reserved before it, so a bank that is the
+only one forced is read within 19 refused cycles once an entry is free. While
+the walker wants a read in any bank, an allocating request is held at the hash
+stage when taking an entry would leave no free recall entry, so the ports always
+leave the walker one entry, and a walker read, forced or not, takes it ahead of
+them. The walker makes at most one read a cycle, in the lowest-numbered bank
+that it may read, a forced one first, and a diagnostic command never takes the
+slot of a forced read. Every walker read also reserves a write slot, so the pace
+is kept low to leave the ports their throughput during a walk.
+
+A walk ends within ``256 * (34 + N)`` cycles of its start, whatever the request
+ports carry, plus one cycle for each cycle in which recalls are queued or no
+entry is free and the recall port sends nothing. Those are the cycles in which
+``rcl_ready`` is low, the cycles in which the oldest queued recall waits for a
+decision on its line, up to the second cycle after the last of those decisions
+is accepted (at most four cycles with ``dec{p}_ready`` high, plus the cycles for
+which ``dec{p}_ready`` holds such a decision back), and the two cycles after a
+recall enters an empty queue. An unloaded walk takes about 4096 cycles, which is
+also the dwell.
 
 *Recall queue.* Sixteen entries, sent in push order. An allocating request
 reserves an entry when it leaves the hash stage and releases it if it displaced
 nothing. The walker reserves one for each read. Nothing is reserved past the
 sixteenth entry: an allocating request then waits at the hash stage, and the
-walker pauses.
+walker pauses. A recall at the recall port is one of the sixteen and counts as
+queued. A recall moves to the recall port only when it waits for no decision
+(Throughput and latency), so ``rcl_valid`` is high in every cycle while recalls
+are queued and the oldest of them waits for none, and with ``rcl_ready`` high
+the port sends a recall in every such cycle. While a recall is queued,
+``rcl_valid`` is low only while the oldest queued recall waits for a decision,
+and in the cycle in which a recall enters an empty queue and the next one. A
+recall that waited is offered from the third cycle after the last of its
+decisions is accepted.
 
 *Initialization.* After ``rst_n`` is released, the router writes every set of
 every bank invalid, with ``LOST`` clear, within 300 cycles, and then sets
@@ -548,9 +568,17 @@ Throughput and latency
 - A port is held at the hash stage when its bank's read slot goes to the other
   port, to a reserved write or to the walker, when its decision queue (ten
   entries) has no room for another request, when it allocates and the recall
-  queue has no free entry, and for one cycle for each map access from AHB-Lite.
-- When both ports want one bank in one cycle, a port held in the previous cycle
-  wins, and otherwise the port that lost the last tie wins.
+  queue has no free entry for it (one entry stays for the walker while it wants
+  a read, see Walk rate), and for one cycle for each map access from AHB-Lite.
+- Two ports tie when both want one bank in one cycle, or when both allocate in
+  different banks and exactly one recall entry is free for them. Only a port
+  that no other rule holds takes part in a tie (decision queue room, recall
+  entry, map access, reserved write or forced walker read on its bank), and a
+  forced read on a bank that both ports want holds both without a tie. One
+  port is granted and the other is held for that cycle. A port held in the previous
+  cycle wins. When both or neither were held, the port that lost the last tie,
+  of either kind, wins. Port 0 wins the first tie after the ``clk`` domain's
+  reset.
 - Uncontended, ``dec{p}_valid`` rises eight cycles after the edge that accepted
   the request (limit 10). With ``dec{p}_ready`` high, a decision leaves exactly
   seven cycles after its request left the hash stage, so the order in time of two
@@ -722,6 +750,11 @@ Resets
 - Every ``clk``-domain register returns to its reset value: configuration,
   counters, the error log, queues and walks. Requests in flight, decisions and recalls not yet
   accepted are dropped. The maps keep their contents, but ``CTRL.ENABLE`` is 0.
+- A map access under way when ``rst_n`` falls completes at the next ``clk``
+  edge in both copies (at the second edge when ``rst_n`` falls within a setup
+  time of the first), and neither copy is accessed after that edge, so both
+  copies hold the same entry, old or new. A map write whose transfer ends in
+  ERROR because of the reset can therefore have been applied.
 - After the release, the shadow is initialized (all tracking is dropped without
   recalls) and the request ports stay not ready until software sets
   ``CTRL.ENABLE``. A request offered in the first cycle after the release is not

@@ -60,7 +60,9 @@ Resets work as follows.
 - All other logic uses synchronous resets, because the ASAP7 scan flops have
   no reset pin.
 - While a domain is in reset, every clock gate of that domain is held open so
-  that the reset reaches every flop, and every SRAM enable is held low.
+  that the reset reaches every flop, and every SRAM enable is held low. The
+  map copies take their enable from one register that samples the reset on
+  ``clk``, so both stop at the same edge, one edge after the rest.
 - ``req{p}_ready`` is ANDed with the synchronizer output, which falls with
   ``rst_n`` without waiting for an edge. No request is taken on the edge that
   resets the ingress.
@@ -268,17 +270,20 @@ Pipeline
   a request can wait. A port waits there when its bank's read slot has gone to
   the other port, to a reserved write or to the walker, when its decision
   queue has no credit, when it allocates and the recall queue has no free
-  entry, and for one cycle when a map access is pending. Nothing after the
+  entry for it (the walker keeps one while it wants a read), and for one
+  cycle when a map access is pending. Nothing after the
   hash stage stalls, so no stall signal has to cross the die.
 - A map write from AHB-Lite holds both ports at the hash stage for one cycle
   and writes both copies on the same edge, so the copies never differ. A map
   read takes a cycle in the same way and reads copy 0.
 - The routing mode and the fallback flags are bound to a request as it leaves
   the hash stage.
-- When both ports want one bank in one cycle, a port that was held in the
-  previous cycle wins. Otherwise the port that lost the last tie wins. The
-  loser waits a cycle and sees the winner's update through forwarding, and the
-  order of two requests on one set is the order of their grants.
+- When both ports want one bank in one cycle, or both allocate in different
+  banks and only one recall entry is free for them, a port that was held in
+  the previous cycle wins. Otherwise the port that lost the last tie of either
+  kind wins, and port 0 wins the first. The loser waits a cycle and sees the
+  winner's update through forwarding, and the order of two requests on one set
+  is the order of their grants.
 - An update is visible to a lookup of its set in the next cycle. The set
   compare and the forwarding from the merge stage, the write stage and the last
   written entry stay inside each bank.
@@ -434,9 +439,12 @@ Triggers and walks.
   decides the match, and the SRAM stays disabled when there is none. Requests
   forward from it as from any update.
 - The walker takes read slots that no port was granted, at most one every 16
-  cycles in each bank. After 16 refused cycles in one bank it takes that bank's
-  next read slot and the competing port is held for one cycle. A walk therefore
-  ends within 256 x (34 + N) cycles plus the time that ``rcl_ready`` is low.
+  cycles in each bank. A cycle in which a bank wants its read and is not
+  granted it is refused, also when no recall entry is free. After 16 refused
+  cycles in one bank it takes that bank's next read slot and the competing
+  port is held for one cycle. A walk therefore ends within 256 x (34 + N)
+  cycles plus one cycle for each cycle that ``rcl_ready`` is low or the oldest
+  queued recall waits for a decision.
 
 Recall queue. The queue holds sixteen entries and sends them in push order.
 An allocating request reserves an entry as it leaves the hash stage and frees
@@ -445,8 +453,10 @@ each port, the four stages from map to merge hold at most eight entries. The
 walker reserves an entry for each read and frees it at the merge stage on a
 miss. A walker read holds its entry for about four cycles, so the other eight
 entries carry about two walker reads a cycle, and more when fewer requests
-allocate. The pool is shared. When a request and the walker want the last
-entry in one cycle, the request takes it.
+allocate. The pool is shared, except that while the walker wants a read the
+ports leave it the last free entry, so that allocating traffic cannot stop a
+walk. A recall moves to the recall port once it waits for no decision, so the
+port sends one in every cycle while recalls are queued and none waits.
 With ``rcl_ready`` low the queue fills, allocating requests wait at the hash
 stage and the walker pauses before its next read, never between a read and
 its write, so nothing is lost.
@@ -600,7 +610,9 @@ Inputs that can arrive without warning are sampled on the ungated clock. These
 are both ingress payload registers, the 32 credit flops, the AHB-Lite address
 phase and the bridge synchronizers. The recall engine's reservation counts also
 run on it, so that its gate opens only once an allocating grant has taken an
-entry (run ``closure``). Together they are about 215 flops or 2.5% of the total.
+entry (run ``closure``), and so does the register of the maps' reset, which
+must follow the reset every cycle. Together they are about 215 flops or 2.5% of
+the total.
 The enables of the ingress and monitor gates are derived from these samplers.
 With the delay lines behind the egress gates and loading only valid data,
 about 98% of flops are expected behind a gate against the required 92%. Finer
@@ -737,16 +749,16 @@ Derivative: ten shadow banks
 ``snc_router_b10`` is a second product of this design with ``SHADOW_BANKS`` =
 10. It tracks 2,560 sets instead of 2,048, and a uniform request finds its bank
 taken by the other port about one time in ten instead of one in eight. Its
-function is that of release 1.3, so it has the error log and the decision
-queue fix, and its ports, pin
+function is that of release 1.4, so it has the error log, the decision
+queue fix and the recall queue and map reset fixes, and its ports, pin
 order, clocks, modes, budgets and targets are those of ``snc_router``. The
 level, its sign-off configuration and its hand-off cell carry the derivative's
 name, so that a chip can hold both blocks. It has twelve SRAM macros, ten banks
 and two maps.
 
-Sources. The RTL is that of release 1.3 with the parameter set and the top
-renamed, as the patch ``derivative/snc_router_b10.patch`` on top of both ECO
-patches. A unit that turns out wrong at ten banks gets its fix in that patch,
+Sources. The RTL is that of release 1.4 with the parameter set and the top
+renamed, as the patch ``derivative/snc_router_b10.patch`` on top of the three
+ECO patches. A unit that turns out wrong at ten banks gets its fix in that patch,
 with the failing test as the reason; the released RTL stays as it is.
 
 Size. The first synthesis at ten banks (run ``b10-first-synthesis``) gave
@@ -874,3 +886,11 @@ Open points
   the other port's queue stays in the array, so the tenth decision overwrites
   it (run ``queue-defect``). Release 1.3 and the derivative move such a head
   up with its wait mask (ECO 2: decision queue fix).
+- Recall queue and map reset. Release 1.3 sends at most one recall in two
+  cycles, lets allocating traffic stop a walk, can starve one of two ports
+  that allocate in different banks at a full queue, and can leave the map
+  copies different when ``rst_n`` falls during a map write. Release 1.4 mends
+  all four (ECO 3: recall queue, port grants and map copies in reset), and is
+  the same sources laid out anew with this plan's floorplan, since as an ECO
+  on the release 1.3 database the change rerouted more nets than its goal
+  (run ``eco3``).

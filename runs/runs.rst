@@ -561,3 +561,29 @@ both.
      - 0
      - 23,179
      - 2026-12-21
+   * - `eco3 <eco3.rst>`_
+     - 95e9781
+     - ECO 3 on the routed release 1.3 database to GDS and views; sign-off slack, electrical, frozen and goals only (nets rerouted 11,848 over the goal of 11,000, not taken)
+     - +16.6 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - flow
+     - flow
+     - n/a
+     - 2,740 after repair (ECO 3's incremental route)
+     - 0
+     - 23,179
+     - 2026-12-22
+   * - `r14 <r14.rst>`_
+     - 2a9ee7d
+     - release 1.4 laid out anew to GDS and views, target scripts, view check and sign-off with --record (SIGNOFF PASS)
+     - +42.8 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 286.9
+     - 36.4
+     - 35.82%
+     - 13
+     - 0
+     - 23,179
+     - 2026-12-22
