@@ -64,7 +64,9 @@ join their queue at that edge. All of them are therefore queued when the check
 first runs, and they can only leave. So the check may run a cycle ahead on the
 entry that will be popped next. A recall that
 waits for a decision is offered a cycle later than in release 1.3, from the
-third cycle after the last of its decisions is accepted.
+third cycle after the last of its decisions is accepted, or the fourth when a
+later decision of the same port on its line follows the accepted one at the
+port (Interface specification, Recall queue).
 
 The walk bound holds for any requests on both ports. Every bank wants its read
 of a set within 16 cycles of the last read of the previous set, and is forced

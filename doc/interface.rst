@@ -529,10 +529,10 @@ A walk ends within ``256 * (34 + N)`` cycles of its start, whatever the request
 ports carry, plus one cycle for each cycle in which recalls are queued or no
 entry is free and the recall port sends nothing. Those are the cycles in which
 ``rcl_ready`` is low, the cycles in which the oldest queued recall waits for a
-decision on its line, up to the second cycle after the last of those decisions
-is accepted (at most four cycles with ``dec{p}_ready`` high, plus the cycles for
-which ``dec{p}_ready`` holds such a decision back), and the two cycles after a
-recall enters an empty queue. An unloaded walk takes about 4096 cycles, which is
+decision on its line, up to the cycle before it is offered (at most five cycles
+with ``dec{p}_ready`` high, plus the cycles for which ``dec{p}_ready`` holds
+such a decision back), and the two cycles after a recall enters an empty
+queue. An unloaded walk takes about 4096 cycles, which is
 also the dwell.
 
 *Recall queue.* Sixteen entries, sent in push order. An allocating request
@@ -547,7 +547,10 @@ the port sends a recall in every such cycle. While a recall is queued,
 ``rcl_valid`` is low only while the oldest queued recall waits for a decision,
 and in the cycle in which a recall enters an empty queue and the next one. A
 recall that waited is offered from the third cycle after the last of its
-decisions is accepted.
+decisions is accepted, or from the fourth when the next decision of that port,
+which takes the accepted one's place at the port in the following cycle, is on
+the recall's line too. The recall counts its decisions down a cycle after each
+is accepted, and until then the later decision at the port holds it.
 
 *Initialization.* After ``rst_n`` is released, the router writes every set of
 every bank invalid, with ``LOST`` clear, within 300 cycles, and then sets

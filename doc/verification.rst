@@ -1161,3 +1161,85 @@ its reason (O2, O3).
 A mutant that makes a run hang counts as caught, as the sign-off command counts
 it (one in draw 3 on both designs, and one control mutant in draw 4 on release
 1.3).
+
+Draws on the release 1.4 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recall port, walker and grant changes of release 1.4 moved the logic that
+several earlier checks reached: the order check now runs on the queue entry
+that is popped next, and the walker's checks in ``walks`` were rewritten for
+the new entry rules, so O4 was no longer caught. The five draws and the
+default draw were run on both products with the bench before the checks below
+(``signoff run CONFIG --only mutants --seed N`` on ``snc_router_eco3``, whose
+RTL and bench are release 1.4's, and on ``snc_router_b10``). Draw 5 fell below
+the bar of 26 on both (25 and 24 of 30).
+
+The bench of release 1.4 adds three checks, each seen to fail on its mutants
+planted by hand in copies of both products' RTL and to pass without them:
+
+- In ``models``, the recall that waits for a lookup held at a decision port now
+  runs with the lookup held at each port in turn, must not be offered while
+  the decision waits, and must be offered exactly in the third cycle after it
+  is accepted (D-90, the output register's term of the order check stuck at
+  0). With a younger lookup of the line right behind the older one at the same
+  port, it must be offered exactly in the fourth (Interface specification,
+  Recall queue).
+- ``recalls_behind_waiting_recall`` in ``models`` (128 rounds, and 32 rounds
+  with the other port accepting a decision in every cycle): three recalls pushed
+  around lookups held at both ports, with the younger and older lookups placed
+  at both ends of the wait count, in every one of the 16 queue entries. Each
+  recall must be offered exactly when the order rule allows. It catches the
+  wait count mutants D-28/29, S1-9, S1-23, S1-29, S1-95, S2-26/27, S2-98/99,
+  S5-2 and S5-23.
+- ``refusals_kept_across_banks`` in ``walks``: port 0 keeps one bank busy and
+  port 1 its neighbour, and the first bank must still be read every 32 cycles
+  (O4, written to bank 6 from bank 7's grant).
+
+Each draw's mutated designs were then built again as the sign-off's bench
+check builds them, with the new bench, and run with each survivor switched on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.4, all and control (old bench)
+     - with the new bench
+     - survivors left (both designs unless marked)
+   * - 1
+     - 26, 17 (derivative 26, 18)
+     - 29, 19
+     - E7, E6
+   * - 2
+     - 26, 19
+     - 27, 20
+     - O2, O1, E1
+   * - 3
+     - 28, 18
+     - 28, 18
+     - E3, O1, E4, E5
+   * - 4
+     - 29, 20
+     - 30, 20
+     - none
+   * - 5
+     - 25, 18 (derivative 24, 19)
+     - 27, 18 (derivative 26, 19)
+     - E5, O3, E8, E9, E10 (release 1.4), E11 (derivative)
+   * - default
+     - 28, 19
+     - 29, 20
+     - the SRAM enable in reset (the fault check's case)
+
+The proofs above still hold for the survivors left: release 1.4 changes none
+of their logic, except that the recall engine's count of waits also moves on
+the late ``decision_fire_q`` for E6 and E9, which changes nothing for the same
+reasons. One survivor is new:
+
+- E11: ``map_rst`` stuck at 0 in the map wrapper's gating. Whenever
+  ``map_rst`` is 1, ``rst`` was sampled at the edge before, and that edge
+  reset the map slot state and started the initialization, so the map SRAM
+  enable is 0 in every such cycle, also at the release; ``scan_en`` still gates
+  shift. The mutant changes no output.
+
+The counts with the new bench come from these rebuilt runs. The sign-off's own
+mutant check on the final bench runs in the release run.
