@@ -1242,4 +1242,5 @@ reasons. One survivor is new:
   shift. The mutant changes no output.
 
 The counts with the new bench come from these rebuilt runs. The sign-off's own
-mutant check on the final bench runs in the release run.
+mutant check on the final bench ran in run ``release-1.4`` (default draw) on
+both products and passed, with the SRAM enable in reset as its one survivor.

@@ -587,3 +587,16 @@ both.
      - 0
      - 23,179
      - 2026-12-22
+   * - `release-1.4 <release-1.4.rst>`_
+     - 035b9ed
+     - make signoff from a clean checkout with --release: release 1.4 and the derivative built from synthesis, their target scripts, view checks and whole sign-off runs (both SIGNOFF PASS, nothing open)
+     - +42.8 (release 1.4), +47.3 (derivative)
+     - 0
+     - +14.1 (release 1.4), +14.8 (derivative)
+     - 286.9
+     - 36.4
+     - 35.82%
+     - 13 (release 1.4), 53 (derivative)
+     - 0
+     - 23,179
+     - 2026-12-22
