@@ -78,7 +78,7 @@ r14-early: r14-place
 	signoff run $(R14_SIGNOFF_CONFIG) --early $(R14_RESULTS)/8_place.def --out build/signoff/$(R14_NAME)_early
 
 r14-equivalence-placed: r14-place
-	$(R14_MAKE) equivalence EQ_NETLIST=$(R14_RESULTS)/8_place.v EQ_NAME=placed EQ_DIR=$(R14_DIR)/eqcheck/placed
+	$(R14_MAKE) equivalence EQ_NETLIST=$(R14_RESULTS)/8_place.v EQ_NAME=placed EQ_DIR=$(R14_DIR)/equivalence/placed
 
 # SATURATED COUNTERS
 # The saturated-counter run of the bench on the release's RTL, with its bad case, as for the ECOs.
