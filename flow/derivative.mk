@@ -13,17 +13,7 @@ B10_ECO_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch eco/snc_ro
 .PHONY: b10-sources b10-synth b10-function b10-early
 
 # SOURCES
-$(B10_SOURCE_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(B10_ECO_PATCHES) $(B10_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(B10_SOURCE_DIR)/applied: $(B10_SOURCE_DIR)/inputs.sha256
-	rm -rf $(B10_SOURCE_DIR)/rtl $(B10_SOURCE_DIR)/tb
-	cp -r rtl tb $(B10_SOURCE_DIR)/
-	for patch in $(B10_ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(B10_SOURCE_DIR) < $$patch || exit 1; done
-	patch -p1 -s --no-backup-if-mismatch -d $(B10_SOURCE_DIR) < $(B10_PATCH)
-	@touch $@
+$(eval $(call patched_sources,$(B10_SOURCE_DIR),$(B10_ECO_PATCHES) $(B10_PATCH)))
 
 b10-sources: $(B10_SOURCE_DIR)/applied
 
@@ -41,15 +31,9 @@ b10-function: b10-sources
 B10_RESULTS = $(B10_DIR)/pnr
 B10_FINAL = $(B10_DIR)/final
 B10_KEPT_VIEWS = views/$(B10_NAME)
-B10_MAKE = $(MAKE) DESIGN_JSON=$(B10_DESIGN) FLOW_SETTINGS_EXTRA=derivative/settings.mk DESIGN_NAME=$(B10_NAME) \
-    FLOW_NETLIST=$(B10_DIR)/synth/synth.v RESULTS_DIR=$(B10_RESULTS) REPORTS_DIR=$(B10_RESULTS)/reports \
-    FLOW_LOGS=$(B10_RESULTS)/logs FINAL_DIR=$(B10_FINAL) VIEWS_DIR=$(B10_DIR)/views \
-    VIEW_CHECK_DIR=$(B10_DIR)/views_check COMPARE_DIR=$(B10_DIR)/timing_compare \
-    TARGET_DESIGN=$(B10_DESIGN) TARGET_TOP=$(B10_NAME) TARGETS_DIR=$(B10_DIR)/targets \
-    TARGET_DEF=$(B10_FINAL)/final.def TARGET_NETLIST=$(B10_FINAL)/final.v TARGET_SPEF=$(B10_FINAL)/final.spef \
-    SCAN_CHAINS=$(B10_RESULTS)/7_scan_stitch.chains SCAN_LISTING=$(B10_KEPT_VIEWS)/$(B10_NAME)_scan_chains.csv \
-    KEPT_VIEWS_DIR=$(B10_KEPT_VIEWS) SIGNOFF_OUT=build/signoff/$(B10_NAME) DOC_PICTURE=doc/layout_b10.png \
-    SRAM_LATE_RESET=fakeram7_256x32
+B10_MAKE = $(MAKE) DESIGN_JSON=$(B10_DESIGN) TARGET_DESIGN=$(B10_DESIGN) FLOW_SETTINGS_EXTRA=derivative/settings.mk \
+    DESIGN_NAME=$(B10_NAME) $(call product_flow,$(B10_DIR),$(B10_NAME),$(B10_KEPT_VIEWS)) \
+    DOC_PICTURE=doc/layout_b10.png SRAM_LATE_RESET=fakeram7_256x32
 
 .PHONY: b10-floorplan b10-place b10-final b10-views b10-targets b10-check-views b10-views-update b10-check-floorplan \
     b10-signoff b10-doc-picture b10-scan-chains

@@ -55,16 +55,7 @@ export ECO_REMOVED_CELLS = cells of the old read multiplexer
 
 # SOURCES
 # The copies are made again when the frozen sources or the patch change in content.
-$(ECO_SOURCE_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/inputs.sha256
-	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done
-	@touch $@
+$(eval $(call patched_sources,$(ECO_SOURCE_DIR),$(ECO_PATCHES)))
 
 eco-sources: $(ECO_SOURCE_DIR)/applied
 

@@ -137,3 +137,27 @@ test-flow-checks: $(FLOW_NETLIST) $(RESULTS_DIR)/5_scan_swap.odb
 	run map_offset MAP_OFFSET=20 $(call pnr_run,flow/floorplan.tcl) && \
 	run outline CORE_HEIGHT=100 $(call pnr_run,flow/floorplan.tcl) && \
 	run open_supply FLOW_INPUT=5_scan_swap RESULTS_DIR=$(RESULTS_DIR) $(call pnr_run,tests/cases/flow_bad/open_supply.tcl)
+
+# PRODUCTS FROM PATCHED SOURCES
+# The frozen RTL and bench copied into folder 1 with the patches 2 applied in order, made again when the
+# content of the sources or the patches changes.
+define patched_sources
+$(1)/inputs.sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $$(sort $$(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/applied: $(1)/inputs.sha256
+	rm -rf $(1)/rtl $(1)/tb
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -p1 -s --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; done
+	@touch $$@
+endef
+
+# The flow's folders under a product's folder 1, for its top 2, with its views kept in folder 3
+product_flow = FLOW_NETLIST=$(1)/synth/synth.v RESULTS_DIR=$(1)/pnr REPORTS_DIR=$(1)/pnr/reports \
+    FLOW_LOGS=$(1)/pnr/logs FINAL_DIR=$(1)/final VIEWS_DIR=$(1)/views VIEW_CHECK_DIR=$(1)/views_check \
+    COMPARE_DIR=$(1)/timing_compare TARGET_TOP=$(2) TARGETS_DIR=$(1)/targets TARGET_DEF=$(1)/final/final.def \
+    TARGET_NETLIST=$(1)/final/final.v TARGET_SPEF=$(1)/final/final.spef \
+    SCAN_CHAINS=$(1)/pnr/7_scan_stitch.chains SCAN_LISTING=$(3)/$(2)_scan_chains.csv KEPT_VIEWS_DIR=$(3) \
+    SIGNOFF_OUT=build/signoff/$(notdir $(1))

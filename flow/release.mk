@@ -13,16 +13,7 @@ R14_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch eco/snc_router
 .PHONY: r14-sources r14-synth r14-function r14-early
 
 # SOURCES
-$(R14_SOURCE_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(R14_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(R14_SOURCE_DIR)/applied: $(R14_SOURCE_DIR)/inputs.sha256
-	rm -rf $(R14_SOURCE_DIR)/rtl $(R14_SOURCE_DIR)/tb
-	cp -r rtl tb $(R14_SOURCE_DIR)/
-	for patch in $(R14_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(R14_SOURCE_DIR) < $$patch || exit 1; done
-	@touch $@
+$(eval $(call patched_sources,$(R14_SOURCE_DIR),$(R14_PATCHES)))
 
 r14-sources: $(R14_SOURCE_DIR)/applied
 
@@ -39,15 +30,8 @@ r14-function: r14-sources
 # one edge late, from a register, so the SRAM enable check holds them to that.
 R14_RESULTS = $(R14_DIR)/pnr
 R14_FINAL = $(R14_DIR)/final
-R14_MAKE = $(MAKE) DESIGN_JSON=$(R14_DESIGN) SYNTH_DIR=$(R14_DIR)/synth \
-    FLOW_NETLIST=$(R14_DIR)/synth/synth.v RESULTS_DIR=$(R14_RESULTS) REPORTS_DIR=$(R14_RESULTS)/reports \
-    FLOW_LOGS=$(R14_RESULTS)/logs FINAL_DIR=$(R14_FINAL) VIEWS_DIR=$(R14_DIR)/views \
-    VIEW_CHECK_DIR=$(R14_DIR)/views_check COMPARE_DIR=$(R14_DIR)/timing_compare \
-    TARGET_DESIGN=$(R14_DESIGN) TARGET_TOP=snc_router TARGETS_DIR=$(R14_DIR)/targets \
-    TARGET_DEF=$(R14_FINAL)/final.def TARGET_NETLIST=$(R14_FINAL)/final.v TARGET_SPEF=$(R14_FINAL)/final.spef \
-    SCAN_CHAINS=$(R14_RESULTS)/7_scan_stitch.chains SCAN_LISTING=views/snc_router_scan_chains.csv \
-    KEPT_VIEWS_DIR=views SIGNOFF_OUT=build/signoff/$(R14_NAME) DOC_PICTURE=doc/layout.png \
-    SRAM_LATE_RESET=fakeram7_256x32
+R14_MAKE = $(MAKE) DESIGN_JSON=$(R14_DESIGN) TARGET_DESIGN=$(R14_DESIGN) SYNTH_DIR=$(R14_DIR)/synth \
+    $(call product_flow,$(R14_DIR),snc_router,views) DOC_PICTURE=doc/layout.png SRAM_LATE_RESET=fakeram7_256x32
 
 .PHONY: r14-floorplan r14-place r14-final r14-views r14-targets r14-check-views r14-views-update r14-check-floorplan \
     r14-signoff r14-doc-picture r14-scan-chains r14-test-check-views r14-equivalence-placed r14-target-sram-enable
