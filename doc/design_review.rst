@@ -558,8 +558,9 @@ R3-2 were reported as serious.
      - The walk bound's additions missed the two cycles after a recall enters
        an empty queue, and diagnostic commands were not placed against a
        forced read.
-     - Both are now in Walk rate: those cycles count, and a diagnostic
-       command never takes a forced read's slot.
+     - Both are now in Walk rate. The first two cycles of the oldest queued
+       recall in the queue count, and a diagnostic command never takes a
+       forced read's slot.
      - ``walks`` (bound under allocating traffic)
    * - R3-7
      - Whether the port register counts as queued was not stated.

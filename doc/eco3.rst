@@ -40,7 +40,8 @@ Logic
        there, registered, so the port is released a cycle after each load
      - a recall moves to the port register only once its order check has
        passed; the check runs on the head entry until it passes, then on the
-       entry behind it, so the next recall is ready when the port sends
+       entry behind it, so the next recall is ready when the port sends if it
+       waits for no decision and has been queued for two cycles
    * - walker refusals
      - a cycle counts as refused only while a recall entry is free
      - every cycle in which a bank wants its read and is not granted it
@@ -76,12 +77,12 @@ unread bank's slot, which a set meets at most three times, because the ports
 can reserve a bank only in a cycle in which the walker takes another one.
 Each set therefore ends within ``34 + N`` cycles of the previous one. The ports
 always leave the walker an entry, so only a recall port that sends nothing
-delays a forced read: each cycle of ``rcl_ready`` low, and each cycle in which
-the oldest queued recall waits for a decision, adds at most one cycle. This
-derivation is by hand from the RTL. It was checked in simulation with
-adversarial traffic on both ports at 6, 8 and 10 banks (longest set 36
-cycles, longest walk 8,469 cycles against bounds of 10,240 to 11,264), and is
-not proved formally.
+delays a forced read, and each cycle in which recalls are queued or no entry
+is free and the port sends nothing adds at most one cycle. The Interface
+specification lists those cycles under Walk rate. This derivation is by hand
+from the RTL. It was checked in simulation with adversarial traffic on both
+ports at 6, 8 and 10 banks (longest set 36 cycles, longest walk 8,469 cycles
+against bounds of 10,240 to 11,264), and is not proved formally.
 
 ``map_rst`` samples a reset that rises asynchronously. It is one register for
 both copies, so both gates see the same value, and it has nearly a cycle to

@@ -531,9 +531,9 @@ entry is free and the recall port sends nothing. Those are the cycles in which
 ``rcl_ready`` is low, the cycles in which the oldest queued recall waits for a
 decision on its line, up to the cycle before it is offered (at most five cycles
 with ``dec{p}_ready`` high, plus the cycles for which ``dec{p}_ready`` holds
-such a decision back), and the two cycles after a recall enters an empty
-queue. An unloaded walk takes about 4096 cycles, which is
-also the dwell.
+such a decision back), and the first two cycles of the oldest queued recall
+in the queue. An unloaded walk takes about 4096 cycles, which is also the
+dwell.
 
 *Recall queue.* Sixteen entries, sent in push order. An allocating request
 reserves an entry when it leaves the hash stage and releases it if it displaced
@@ -542,11 +542,11 @@ sixteenth entry: an allocating request then waits at the hash stage, and the
 walker pauses. A recall at the recall port is one of the sixteen and counts as
 queued. A recall moves to the recall port only when it waits for no decision
 (Throughput and latency), so ``rcl_valid`` is high in every cycle while recalls
-are queued and the oldest of them waits for none, and with ``rcl_ready`` high
-the port sends a recall in every such cycle. While a recall is queued,
-``rcl_valid`` is low only while the oldest queued recall waits for a decision,
-and in the cycle in which a recall enters an empty queue and the next one. A
-recall that waited is offered from the third cycle after the last of its
+are queued and the oldest of them waits for none and has been queued for two
+cycles, and with ``rcl_ready`` high the port sends a recall in every such
+cycle. While a recall is queued, ``rcl_valid`` is low only while the oldest
+queued recall waits for a decision or is in its first two cycles in the queue.
+A recall that waited is offered from the third cycle after the last of its
 decisions is accepted, or from the fourth when the next decision of that port,
 which takes the accepted one's place at the port in the following cycle, is on
 the recall's line too. The recall counts its decisions down a cycle after each

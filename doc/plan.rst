@@ -443,8 +443,9 @@ Triggers and walks.
   granted it is refused, also when no recall entry is free. After 16 refused
   cycles in one bank it takes that bank's next read slot and the competing
   port is held for one cycle. A walk therefore ends within 256 x (34 + N)
-  cycles plus one cycle for each cycle that ``rcl_ready`` is low or the oldest
-  queued recall waits for a decision.
+  cycles plus one cycle for each cycle in which recalls are queued or no entry
+  is free and the recall port sends nothing. The Interface specification lists
+  those cycles under Walk rate.
 
 Recall queue. The queue holds sixteen entries and sends them in push order.
 An allocating request reserves an entry as it leaves the hash stage and frees
@@ -456,7 +457,8 @@ entries carry about two walker reads a cycle, and more when fewer requests
 allocate. The pool is shared, except that while the walker wants a read the
 ports leave it the last free entry, so that allocating traffic cannot stop a
 walk. A recall moves to the recall port once it waits for no decision, so the
-port sends one in every cycle while recalls are queued and none waits.
+port sends one in every cycle while recalls are queued and the oldest of them
+waits for none and has been queued for two cycles.
 With ``rcl_ready`` low the queue fills, allocating requests wait at the hash
 stage and the walker pauses before its next read, never between a read and
 its write, so nothing is lost.
