@@ -161,3 +161,38 @@ product_flow = FLOW_NETLIST=$(1)/synth/synth.v RESULTS_DIR=$(1)/pnr REPORTS_DIR=
     TARGET_NETLIST=$(1)/final/final.v TARGET_SPEF=$(1)/final/final.spef \
     SCAN_CHAINS=$(1)/pnr/7_scan_stitch.chains SCAN_LISTING=$(3)/$(2)_scan_chains.csv KEPT_VIEWS_DIR=$(3) \
     SIGNOFF_OUT=build/signoff/$(notdir $(1))
+
+# The make rules that every product laid out anew has, for its target prefix 1 and variable prefix 2. The
+# product's file sets 2_NAME, 2_DIR, 2_DESIGN, 2_SOURCE_DIR, 2_SIGNOFF_CONFIG, 2_RESULTS and 2_MAKE, its
+# flow make, ahead of the call. The sign-off runs even when a target script fails.
+product_steps = floorplan place final views targets check-views check-floorplan scan-chains doc-picture \
+    target-sram-enable
+
+define product_rules
+.PHONY: $(1)-sources $(1)-synth $(1)-function $(1)-views-update $(1)-signoff $(1)-early \
+    $(addprefix $(1)-,$(product_steps))
+
+$(1)-sources: $$($(2)_SOURCE_DIR)/applied
+
+$(1)-synth: $(1)-sources
+	$$(MAKE) synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth
+
+$(1)-function: $(1)-sources
+	signoff run $$($(2)_SIGNOFF_CONFIG) --only $$(FUNCTION_CHECKS) --out build/signoff/$$($(2)_NAME)_function
+
+$(addprefix $(1)-,$(product_steps)): $(1)-sources
+	$$($(2)_MAKE) $$(patsubst $(1)-%,%,$$@)
+
+$(1)-views-update: $(1)-views
+	$$($(2)_MAKE) views-update scan-chains
+
+$(1)-signoff: $(1)-views
+	@status=0; \
+	$$($(2)_MAKE) -k targets check-views || status=1; \
+	signoff run $$($(2)_SIGNOFF_CONFIG) --out build/signoff/$$($(2)_NAME) $$(SIGNOFF_FLAGS) || status=1; \
+	$$($(2)_MAKE) -k ir-maps IR_MAP_DIR=$$($(2)_DIR)/ir || status=1; \
+	exit $$$$status
+
+$(1)-early: $(1)-place
+	signoff run $$($(2)_SIGNOFF_CONFIG) --early $$($(2)_RESULTS)/8_place.def --out build/signoff/$$($(2)_NAME)_early
+endef
