@@ -552,7 +552,7 @@ R3-2 were reported as serious.
    * - R3-5
      - A recall's wait for a decision with ``dec{p}_ready`` high can last four
        cycles, not one or two.
-     - The specification now says at most four.
+     - The specification now says at most five (Walk rate).
      - none (a figure of the bound's additions)
    * - R3-6
      - The walk bound's additions missed the two cycles after a recall enters
