@@ -10,8 +10,8 @@ include flow/flow.mk
 include flow/finish.mk
 include scripts/targets.mk
 include flow/eco.mk
-include flow/derivative.mk
 include flow/release.mk
+include flow/derivative.mk
 include model/model.mk
 
 .PHONY: help ci refmodel-test function early equivalence-placed signoff ir-maps

@@ -1,6 +1,6 @@
 # DERIVATIVE: TEN SHADOW BANKS
 # The release 1.4 RTL with SHADOW_BANKS = 10 under its own top, snc_router_b10. Its sources are the frozen
-# RTL and bench with the three ECO patches and then the derivative's own patch applied, in copies. The layout runs
+# RTL and bench with release 1.4's patches and then the derivative's own patch applied, in copies. The layout runs
 # the project's flow in a make of its own, pointed at the derivative's folders and settings.
 B10_NAME = snc_router_b10
 B10_DIR = build/$(B10_NAME)
@@ -8,13 +8,12 @@ B10_PATCH = derivative/$(B10_NAME).patch
 B10_DESIGN = derivative/design.json
 B10_SOURCE_DIR = $(B10_DIR)/src
 B10_SIGNOFF_CONFIG = signoff/$(B10_NAME).toml
-B10_ECO_PATCHES = eco/snc_router_eco1.patch eco/snc_router_eco2.patch eco/snc_router_eco3.patch
 
 B10_RESULTS = $(B10_DIR)/pnr
 B10_KEPT_VIEWS = views/$(B10_NAME)
 
 # SOURCES
-$(eval $(call patched_sources,$(B10_SOURCE_DIR),$(B10_ECO_PATCHES) $(B10_PATCH)))
+$(eval $(call patched_sources,$(B10_SOURCE_DIR),$(R14_PATCHES) $(B10_PATCH)))
 
 # SYNTHESIS, FUNCTION, LAYOUT AND SIGN-OFF
 # The project's flow in a make of its own, with the derivative's settings read after the block's and

@@ -155,7 +155,7 @@ $(1)/applied: $(1)/inputs.sha256
 endef
 
 # The flow's folders under a product's folder 1, for its top 2, with its views kept in folder 3
-product_flow = FLOW_NETLIST=$(1)/synth/synth.v RESULTS_DIR=$(1)/pnr REPORTS_DIR=$(1)/pnr/reports \
+product_flow = SYNTH_DIR=$(1)/synth FLOW_NETLIST=$(1)/synth/synth.v RESULTS_DIR=$(1)/pnr REPORTS_DIR=$(1)/pnr/reports \
     FLOW_LOGS=$(1)/pnr/logs FINAL_DIR=$(1)/final VIEWS_DIR=$(1)/views VIEW_CHECK_DIR=$(1)/views_check \
     COMPARE_DIR=$(1)/timing_compare TARGET_TOP=$(2) TARGETS_DIR=$(1)/targets TARGET_DEF=$(1)/final/final.def \
     TARGET_NETLIST=$(1)/final/final.v TARGET_SPEF=$(1)/final/final.spef \

@@ -19,7 +19,7 @@ $(eval $(call patched_sources,$(R14_SOURCE_DIR),$(R14_PATCHES)))
 # The project's flow in a make of its own, with every folder under the release's. The maps take their reset
 # one edge late, from a register, so the SRAM enable check holds them to that. The release's views and scan
 # chain listing go to views/, held to the built ones.
-R14_MAKE = $(MAKE) DESIGN_JSON=$(R14_DESIGN) TARGET_DESIGN=$(R14_DESIGN) SYNTH_DIR=$(R14_DIR)/synth \
+R14_MAKE = $(MAKE) DESIGN_JSON=$(R14_DESIGN) TARGET_DESIGN=$(R14_DESIGN) \
     $(call product_flow,$(R14_DIR),snc_router,views) DOC_PICTURE=doc/layout.png SRAM_LATE_RESET=fakeram7_256x32
 
 $(eval $(call product_rules,r14,R14))
